@@ -1,0 +1,178 @@
+.. ============================================================================
+.. interface.rst : behaviour at the ports and registers of Chard-ACR
+.. ============================================================================
+
+===========================================
+Chard-ACR Interface Behaviour
+===========================================
+
+1 Scope
+=======
+
+This document states what is seen at the ports and registers of ``acr`` in enough detail to verify the
+block from outside. The arithmetic is defined in the Chard-ACR Specification, and the numbering of
+sections there is used below. Where two requests can meet on one address or resource, the outcome is
+given, or the order is stated to be free.
+
+2 Sample bus
+============
+
+2.1 Beats and frames
+--------------------
+
+Every rising edge of ``clk_smp`` with ``s_axis_smp_tvalid`` high is a valid beat. There is no
+back-pressure. The block accepts a valid beat unless one of the following holds at that edge, in which case
+the beat is dropped.
+
+.. table:: Dropped beats
+
+   ==========================================================  ===================  =========================
+   Condition                                                   Parity advances      Counted in ``BEAT``
+   ==========================================================  ===================  =========================
+   ``clk_smp`` logic in reset                                  No (parity cleared)  No (count cleared)
+   Core logic in reset, or its initial load not yet done       Yes                  Yes
+   Beat consumed by a beat slip                                No                   Yes
+   ==========================================================  ===================  =========================
+
+The ``clk_smp`` logic is in reset from the fall of ``rst_smp_n`` up to and including the second rising
+edge of ``clk_smp`` after it rises. A frame is delivered when an odd beat is accepted right after an
+accepted even beat. An odd beat whose even beat was dropped is dropped too. One combined sample leaves the
+block for every frame delivered, in the order of the frames.
+
+2.2 Fabric obligations
+----------------------
+
+The fabric restarts its antenna rotation with ``rst_smp_n``. After ``rst_smp_n`` rises it holds ``tvalid``
+low for at least eight ``clk_smp`` cycles and then sends an even beat first. A fabric that cannot meet this
+leaves the parity to be found by software (section 4.5).
+
+2.3 Combined stream
+-------------------
+
+``m_axis_cmb_tvalid`` is high for exactly one ``clk_smp`` cycle per combined sample. At full rate it is
+high every other cycle, and the stream has no back-pressure. ``tvalid`` is low while the ``clk_smp``
+logic or the core logic is in reset. A combined sample that the core produces while the ``clk_smp`` logic
+is in reset is lost. The latency from the last beat of a frame to its combined sample is fixed and does
+not depend on the settings.
+
+3 AHB-Lite port
+===============
+
+3.1 Transfers
+-------------
+
+The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY
+transfers get a zero-wait OKAY response. The responses are listed below.
+
+.. table:: Responses
+
+   ===============================================================  ===========================================
+   Transfer                                                         Response
+   ===============================================================  ===========================================
+   ``hsize`` other than 2 (word)                                    ERROR, no effect
+   Address not in the register map                                  ERROR, no effect
+   Write to a read-only register                                    ERROR, no effect
+   Access to a "core" register, or a ``COMMIT`` or ``BEAT`` write,  ERROR, no effect
+   while ``COMMIT[1]`` (core in reset) reads 1
+   Read of a shadow register, ``ID`` or ``COMMIT``                  OKAY, no wait state
+   Shadow write with no commit in flight                            OKAY, no wait state
+   Shadow write or ``COMMIT`` write with a commit in flight         OKAY after wait states, written once the
+                                                                    commit is acknowledged
+   Read of a "core" register or ``BEAT`` write                      OKAY after wait states
+   ===============================================================  ===========================================
+
+An ERROR response takes two cycles, ``hresp`` high in both and ``hreadyout`` low in the first. The byte
+lanes of ``hwdata`` and ``hrdata`` are the little-endian word.
+
+3.2 Reset of the port
+---------------------
+
+``hresetn`` is released synchronously to ``hclk`` by the AHB system. A transfer in the first ``hclk``
+cycle after the release is taken. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low.
+
+4 Requests that meet
+====================
+
+4.1 Shadow write against a pending commit
+-----------------------------------------
+
+A commit is in flight from the ``COMMIT`` write until the core acknowledges it. A shadow write during that
+time is held with wait states and lands after the acknowledgement, so it belongs to the next commit and
+never to the one in flight. A second ``COMMIT`` write is held the same way and starts a new commit.
+
+4.2 Delay load against a delay load
+-----------------------------------
+
+A commit with a non-zero ``LOAD_MASK`` is taken by the core only when no earlier load is waiting
+(``STATUS[4]`` low). Until then the commit stays in flight.
+
+4.3 Software delay load against a solver trim
+---------------------------------------------
+
+A trim is discarded for every antenna that switches to a load in any frame from the first frame of the
+bank's integration up to and including the boundary where the trim would apply. ``TRIM_NOW`` of that
+antenna then reads zero, and the loaded delay is used unchanged.
+
+4.4 Software weight load against the solver
+-------------------------------------------
+
+At an integration boundary an antenna in a pending software weight load takes the software weight, and
+the solver's weight for it is dropped. A later commit replaces the pending software weight of the same
+antenna.
+
+4.5 Beat slip against the stream
+--------------------------------
+
+A ``BEAT`` write with bit 0 set arms a slip, and the write completes once the slip is armed. The next valid
+beat that would be accepted is dropped instead and does not advance the parity. Frames after it take the
+other parity, so a stream that started on an odd beat is realigned. The frame that contained the dropped
+beat is lost, and no other frame is lost. A second slip written before the first has taken effect is
+merged with it.
+
+4.6 Readback against the accumulator drain
+------------------------------------------
+
+``BANK`` reads and the drain share port 0 of the accumulator SRAM. The drain writes only the active bank
+and never the ready bank, so a read returns a word of a completed integration. The ready bank changes
+once per integration, when the drain after the boundary ends. A group of ``BANK`` reads that must come
+from one integration is framed by two reads of ``STATUS[31:16]``, and is repeated if the count changed.
+The order of a read and a drain access on port 0 is free. Before the first integration completes,
+``BANK`` reads return zero.
+
+4.7 Access while the core is in reset
+-------------------------------------
+
+``COMMIT[1]`` reads 1 from the fall of ``rst_core_n`` until the core has finished its initial load. Accesses
+that need the core get ERROR while it reads 1. Shadow writes are accepted while the core is in reset. They
+are held with wait states from the release of ``rst_core_n`` until the initial load is acknowledged, then
+land and belong to the next commit.
+
+5 Each reset alone
+==================
+
+5.1 Reset of the core
+---------------------
+
+While ``rst_core_n`` is low the stream output is idle and beats are dropped with parity kept. After its
+release the core loads every shadow register once and then accepts the next even beat. The frame index
+restarts at 0, every tap older than that frame reads zero, the carrier loop restarts at phase 0 and no
+bank is ready. The settings are those of the shadow registers, so the block resumes with the settings it
+had if no shadow register was written meanwhile. An access in the first ``hclk`` cycle after the release
+gets ERROR if it needs the core, and wait states if it is a shadow write.
+
+5.2 Reset of the sample clock logic
+-----------------------------------
+
+While ``rst_smp_n`` is low, beats are dropped, the parity and the valid-beat count are cleared and the
+output is idle. The core keeps its delays, weights, accumulators and loop, and sees a gap. Combined
+samples of frames delivered before the reset that leave the core during it are lost. After the fabric's
+eight idle cycles the first even beat starts a frame.
+
+5.3 Reset of the AHB-Lite logic
+-------------------------------
+
+While ``hresetn`` is low the shadow registers take their reset values and the slave is idle. A commit or a
+readback in flight is dropped on the ``hclk`` side, and the core neither takes nor loses a commit because
+of it. The stream and the core are not affected. The settings in the core stay those of the last commit,
+while the shadow registers read their reset values, so software commits again only after it has written
+every shadow register it needs.

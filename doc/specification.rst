@@ -1,0 +1,584 @@
+.. ============================================================================
+.. specification.rst : Chard-ACR array combining receiver specification
+.. ============================================================================
+
+=====================================================
+Chard-ACR Array Combining Receiver: Specification
+=====================================================
+
+1 Design
+========
+
+Chard-ACR combines the streams of 16 antennas of a deep-space ground station into one. Every antenna is
+delayed by a coarse sample buffer and a cubic Farrow interpolator, multiplied by a complex weight and
+added to the others. Each antenna is correlated against the requantized sum, and once per integration a
+weight solver turns the correlations into new weights and delay trims. A second-order carrier loop
+derotates the sum, which leaves the block on a 32-bit AXI4-Stream bus.
+
+The block is one flat level named ``acr`` in sky130hd. Four identical lanes do the per-antenna work, one
+antenna sample per core cycle each, so one combined sample is produced every four core cycles. At
+``clk_core`` = 75 MHz every antenna runs at 18.75 MS/s. The size parameter ``N_LANES`` in ``acr_pkg`` is 4.
+A 3-lane variant (14.06 MS/s per antenna) is described by the same parameter. The first synthesis
+decides between the two (section 12.1).
+
+1.1 Conventions
+---------------
+
+A frame is four core cycles, which is one sample period of all 16 antennas. Frames are counted from the
+release of ``rst_core_n`` by the frame index ``n``, which advances once for every frame that the ingress
+delivers. Input gaps therefore do not advance ``n``. ``x_a[n]`` is the sample of antenna ``a`` in frame
+``n``. Every sample and product is complex, with I the real and Q the imaginary part. ``>>>`` is an
+arithmetic shift to the right (rounding toward minus infinity), ``sat_k(v)`` clamps ``v`` to the range of
+a ``k``-bit two's complement number, and ``conj`` negates Q.
+
+1.2 Antennas and lanes
+----------------------
+
+Lane ``L`` (0 to 3) owns four antennas. Its local antenna index ``k`` (0 to 3) selects
+``a = 2L + (k mod 2) + 8 * (k div 2)``, so lane ``L`` processes antennas ``2L``, ``2L + 1``, ``2L + 8`` and
+``2L + 9`` in that order in every frame. Local antennas 0 and 1 are held in the lane's even delay SRAM and
+2 and 3 in its odd delay SRAM. The position of an antenna inside its SRAM is ``p = k mod 2``.
+
+2 Data flow
+===========
+
+The units and their clocks are listed below. Each is one module in ``rtl/``.
+
+.. table:: Units
+
+   ======================  ========================  =====  ===========================================================
+   Unit                    Module                    Count  Function
+   ======================  ========================  =====  ===========================================================
+   Ingress                 ``acr_ingress``           1      Beat capture and parity (``clk_smp``), frame hand-over to the core
+   Coarse delay            ``acr_delay_buffer``      4      Two 512x32 SRAMs, write assembly, port schedule, tap window
+   Delay model             ``acr_delay_model``       4      Delay accumulators, rate, loads and trims of four antennas
+   Interpolator            ``acr_farrow``            4      Cubic Farrow, one antenna per cycle
+   Weighting               ``acr_weight``            4      Complex multiply by the antenna weight, lane partial sum
+   Correlators             ``acr_correlator``        4      Early, prompt, late and power, short accumulators
+   Combiner                ``acr_combine``           1      16-antenna sum, requantizer, broadcast to the lanes
+   Long accumulators       ``acr_accumulator``       1      Double-banked accumulators in the 256x32 SRAM, drain, readback
+   Weight solver           ``acr_solver``            1      Own-term removal, CORDIC weight, delay trim
+   Carrier loop            ``acr_carrier_loop``      1      Derotation, phase detector, PI loop filter, NCO
+   Egress                  ``acr_egress``            1      Combined stream register and ``tvalid`` (``clk_smp``)
+   Registers               ``acr_regs``              1      AHB-Lite slave, shadow registers, commit and readback (``hclk``)
+   ======================  ========================  =====  ===========================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``acr_sram_512x32``, ``acr_sram_256x32``,
+``acr_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``, test enable on ``scan_en``), ``acr_sync`` and
+``acr_reset_sync``. The wrappers hold the kit cell or macro as instance ``u_macro``. The lanes are the
+generate block ``u_lane[L]`` of ``acr``, holding ``u_delay``, ``u_model``, ``u_farrow``, ``u_weight`` and
+``u_correlator``.
+
+2.1 Pipeline and latencies
+--------------------------
+
+Two latencies are fixed maximums. The cycle plan below, counted in core cycles from the interpolator
+output of local antenna 0 of a frame, meets both.
+
+.. table:: Cycle plan
+
+   ===========================================================  ========  ========
+   Step                                                         Cycle     Budget
+   ===========================================================  ========  ========
+   Interpolator output, local antennas 0 to 3                   0 to 3
+   Weighted product of local antenna 3                          5
+   Lane partial sum registered                                  6
+   Partial sums registered at the combiner                      7
+   16-antenna sum ``S``                                         8
+   Requantized sum ``q``                                        9
+   Requantized sum registered in every lane                     10        12
+   Sum derotated                                                10
+   Phase detector, loop filter, NCO phase, sine and cosine      11 to 14  17
+   ===========================================================  ========  ========
+
+The second budget is 9 cycles after the sum (cycle 8), that is cycle 17.
+
+3 Ingress and beat parity
+=========================
+
+The sample bus carries slots 0 to 7. Slot ``s`` occupies ``s_axis_smp_tdata[16s+15:16s]`` with I in the low
+byte and Q in the high byte, both signed. On an even beat slot ``s`` holds antenna ``s``, and on an odd
+beat antenna ``s + 8``. A frame is an even beat followed by the next odd beat.
+
+A beat is valid when ``s_axis_smp_tvalid`` is high at a rising edge of ``clk_smp`` while the ``clk_smp``
+logic is out of reset. The beat parity starts even at the release of ``rst_smp_n`` and advances on every
+valid beat, with two rules:
+
+* A valid beat that arrives while the core logic is in reset is dropped, and it still advances the parity.
+* A beat-slip command (``BEAT`` register) drops the next valid beat, and that beat does not advance the
+  parity. The parity and the count of valid beats can be read back (``BEAT``), so that a misaligned start
+  can be found and corrected.
+
+A frame is delivered to the core when an odd beat is accepted and the even beat before it was accepted
+too. The frame is then handed to the lanes, lane ``L`` taking slots ``2L`` and ``2L + 1`` of both beats.
+At full rate a frame arrives every two ``clk_smp`` cycles, which is every four core cycles.
+
+The integration notes require the fabric to restart its rotation with ``rst_smp_n``: after ``rst_smp_n``
+rises, the fabric holds ``tvalid`` low for at least eight ``clk_smp`` cycles and then starts with an even
+beat. This covers the case where the fabric's and the block's synchronizers release one cycle apart.
+
+4 Coarse delay and tap window
+=============================
+
+4.1 Delay model
+---------------
+
+Each antenna has a delay accumulator ``D`` of 40 bits, unsigned, with 9 integer and 31 fraction bits, and
+a rate ``R`` of 26 bits, signed, in units of ``2^-31`` sample per sample (so ``|R|`` is below ``2^-6``). The
+delay used in frame ``n`` is ``D(n)``. Its integer part is ``Di = D >> 31`` and the interpolation
+fraction is ``mu = (D >> 21) mod 1024``. After frame ``n``::
+
+   D(n+1) = clamp(D(n) + R, DMIN, DMAX)
+
+where ``DMIN = 16 * 2^31`` and ``DMAX = 500 * 2^31 - 1``. The legal delay is therefore 16 to 500 samples.
+A software load, a trim at an integration boundary (section 7.4) and the reset value
+(``DMIN``, ``R = 0``) are the other ways that ``D`` changes. A loaded value is clamped the same way.
+
+4.2 Taps and interpolation
+--------------------------
+
+The interpolator of antenna ``a`` in frame ``n`` uses four samples::
+
+   zA = x[n - Di + 1]    zB = x[n - Di]    zC = x[n - Di - 1]    zD = x[n - Di - 2]
+
+A sample with a negative index (older than the first frame after the release of ``rst_core_n``) reads as
+zero, so the output does not depend on the SRAM contents left from before the reset. With the fraction
+``mu`` (0 to 1023) the output ``y`` is the cubic Lagrange interpolation at delay ``Di + mu/1024``, computed
+in the Farrow form for I and Q alike::
+
+   d3 = -zA + 3 zB - 3 zC + zD
+   d2 = 3 zA - 6 zB + 3 zC
+   d1 = -2 zA - 3 zB + 6 zC - zD
+   h2 = d2 + ((mu * d3) >>> 10)
+   h1 = d1 + ((mu * h2) >>> 10)
+   h0 = (mu * h1) >>> 10
+   y  = sat_8((64 zB + ((683 h0) >>> 6) + 32) >>> 6)
+
+``y`` is 8 bits for I and Q. When ``y`` is clamped, the sticky status bit ``INTERP_CLIP`` is set.
+
+4.3 Delay SRAMs
+---------------
+
+A delay word holds two consecutive samples of one antenna: sample ``2j`` in bits 15:0 and sample ``2j + 1``
+in bits 31:16, each as ``{Q[7:0], I[7:0]}``. The word address is ``{p, j mod 256}``, so each antenna has
+exactly 512 samples. Only port 0 is used, on ``clk_core``. Port 1 is tied off (``csb1`` high), because its
+pins lie on the far edge of the macro.
+
+Every frame gives each delay SRAM one write slot and three read slots. A word is written when its second
+sample has arrived, so the word of the antenna at ``p = 0`` is written in the frame of its odd sample and
+that of ``p = 1`` one frame later. Each antenna keeps a window of four words, ``W0`` to ``W3``, which hold
+samples ``c`` to ``c + 7`` for an even ``c`` with ``c <= n - Di - 2 <= c + 1``. Taps come from ``W0`` to
+``W2``, and ``W3`` is read ahead. When the window base moves by one word, the words shift down and ``W3``
+is read again in a read slot. Steady operation reads one word per antenna every two frames, which leaves
+the other slots for delay loads.
+
+4.4 Delay loads
+---------------
+
+A software load takes effect at a frame that software chooses, so that every antenna switches without a
+bubble and without a stale sample. A commit with a non-zero ``LOAD_MASK`` carries the frame number
+``E = LOAD_EPOCH``. Each loaded antenna at ``p = 0`` switches at the frame whose index has its low 16 bits
+equal to ``E``, and each loaded antenna at ``p = 1`` three frames later. In its switch frame the antenna
+uses the loaded ``D`` and ``R``, and any trim for that antenna at the same boundary is discarded.
+
+The new window is read ahead in the spare read slots while the antenna runs on at its old delay. Each
+delay SRAM has one prefetch window of three words, filled for the ``p = 0`` antenna in the three frames
+before ``E`` and for the ``p = 1`` antenna in the three frames before ``E + 3``. In any three frames each antenna shifts its window at most twice, and
+the antenna that has just switched needs one more read for ``W3``, so at most five of the nine read slots
+are taken and three are always free. All 16 antennas can load in one commit and complete within six frames.
+
+The commit must reach the core at least three frames before ``E`` (in 16-bit frame arithmetic, ``E`` is 3
+to 32,767 frames ahead). A load that arrives later is applied at the third and sixth frames after its
+arrival instead, and sets the sticky status bit ``LOAD_LATE``. A commit with a non-zero ``LOAD_MASK`` is
+taken by the core only when no earlier load is still waiting. The smallest legal delay of 16 samples
+keeps every read away from the word being assembled or written. With ``Di >= 16`` the newest tap is
+``x[n - 15]``, the read-ahead word reaches ``x[n - 11]`` and a prefetch in the three frames before its
+switch reaches ``x[f - 10]`` in frame ``f``, while every sample up to ``x[n - 3]`` is already in the SRAM.
+The largest legal delay of 500 samples keeps the oldest tap clear of the word being overwritten.
+
+5 Weighting and the sum
+=======================
+
+The weight ``w`` of each antenna is 12 bits signed for I and Q, with 10 fraction bits (1.0 is 1024). The
+weighted product is::
+
+   pI = (yI wI - yQ wQ) >>> 8
+   pQ = (yI wQ + yQ wI) >>> 8
+
+and the sum is ``S = sum over all 16 antennas of p``, 17 bits signed for I and Q. Weights change only at
+integration boundaries (section 7.4).
+
+The requantized sum is 4 bits signed for I and Q::
+
+   q = sat_4(S >>> g)
+
+with ``g`` from ``REQUANT`` (0 to 15). When ``q`` is clamped, the sticky status bit ``REQUANT_CLIP`` is set.
+
+6 Correlators
+=============
+
+Each lane correlates its four antennas against ``q``. For antenna ``a`` and frame ``n``::
+
+   P += y[n]     * conj(q[n])
+   E += y[n + 1] * conj(q[n])
+   L += y[n - 1] * conj(q[n])
+   W += yI[n]^2 + yQ[n]^2
+
+where ``u * conj(q)`` is ``(uI qI + uQ qQ, uQ qI - uI qQ)``. ``y[-1]`` is zero. A short period is 256
+frames, starting at ``n = 0``. The short accumulators hold 21 bits signed for the correlations and 24 bits
+unsigned for the power, so none can wrap in a short period. At the end of each short period they are
+copied to holding registers and restart from zero.
+
+7 Long accumulators and the solver
+==================================
+
+7.1 Banks
+---------
+
+The 256x32 SRAM holds two banks of 128 words. Word ``i = 8a + w`` of a bank belongs to antenna ``a``.
+
+.. table:: Bank word layout
+
+   =====  ============================================
+   ``w``  Contents
+   =====  ============================================
+   0, 1   ``E`` (I, Q), 32 bits signed
+   2, 3   ``P`` (I, Q), 32 bits signed
+   4, 5   ``L`` (I, Q), 32 bits signed
+   6, 7   ``W`` (bits 31:0, bits 63:32), 64 bits unsigned
+   =====  ============================================
+
+An integration is ``INT_LEN`` short periods (2 to 4,095; a smaller value acts as 2). The holding registers
+are drained into the active bank during the following short period by read-modify-write on port 0, two
+slots per word. The first drain into a bank after it becomes active writes instead of adding.
+
+The drain that follows an integration boundary still goes to the bank being completed. When that drain
+ends, the bank becomes the ready bank: the solver and the ``BANK`` readback switch to it, and the
+integration count in ``STATUS`` advances. The next drain goes to the other bank, which becomes active.
+
+7.2 Longest integration
+-----------------------
+
+A correlation term is at most ``2 * 128 * 8 = 2,048`` in magnitude, so a short period adds at most
+``2^19`` to a correlation word and ``256 * 2 * 128^2 = 2^23`` to a power word. At the longest integration
+of 4,095 short periods a correlation word stays below ``4,095 * 2^19 < 2^31`` and a power word below
+``2^35``. No long accumulator can wrap, so none saturates.
+
+7.3 Solver
+----------
+
+The solver runs once per integration on the ready bank, one antenna at a time, and must finish within one
+integration. It uses, for antenna ``a``, the weight ``wb`` under which that bank was accumulated, which it
+keeps for both banks.
+
+Own-term removal. The sum contains ``p`` of the antenna itself, so ``P`` contains
+``conj(wb) * W / 2^(8 + g)``, with ``g`` as set during that bank. The sum-of-others correlation is::
+
+   RI = PI - ((wbI * W) >>> (8 + g))
+   RQ = PQ + ((wbQ * W) >>> (8 + g))
+
+New weight. ``R`` is shifted right by the smallest ``s`` that brings both parts within ``-2^15`` to
+``2^15 - 1``. A vectoring CORDIC gives its angle ``theta`` as a 16-bit binary angle (``2^16`` is a full
+turn), and a rotating CORDIC gives the weight at angle ``-theta`` with a magnitude of about 1024, so that
+``w = conj(R) / |R|``. Both CORDICs use the table ``atan_i = round(atan(2^-i) * 2^16 / (2 pi))`` for
+``i = 0`` to 13.
+
+* Vectoring: if ``x < 0``, ``(x, y) = (-x, -y)`` and ``theta = 2^15``, otherwise ``theta = 0``. Then for
+  ``i = 0`` to 13: if ``y >= 0``, ``(x, y) = (x + (y >>> i), y - (x >>> i))`` and ``theta += atan_i``,
+  otherwise ``(x, y) = (x - (y >>> i), y + (x >>> i))`` and ``theta -= atan_i``. ``theta`` wraps at 16 bits.
+* Rotation: ``phi = -theta`` (16 bits). If ``phi`` lies in ``[2^14, 3 * 2^14)``, start from ``x = -622`` and
+  ``phi -= 2^15``, otherwise from ``x = 622``, with ``y = 0``. Then for ``i = 0`` to 13: if ``phi`` (signed)
+  is not negative, ``(x, y) = (x - (y >>> i), y + (x >>> i))`` and ``phi -= atan_i``, otherwise
+  ``(x, y) = (x + (y >>> i), y - (x >>> i))`` and ``phi += atan_i``. The weight is ``(sat_12(x), sat_12(y))``.
+* If ``R`` is zero, the weight of that antenna does not change.
+
+Delay error. ``P`` and ``F = E - L`` are shifted right by the smallest common ``s`` that brings all four
+parts within ``-2^15`` to ``2^15 - 1``. Then::
+
+   num = FI PI + FQ PQ
+   den = PI^2 + PQ^2
+   e   = clamp(trunc(num * 2^14 / den), -2^16, 2^16)     (0 when den is 0)
+   r   = clamp((e * SLOPE_INV) >>> 12, -2^16, 2^16)
+
+``trunc`` rounds toward zero. ``e`` and ``r`` are in units of ``2^-14`` sample. ``e`` is the signed
+early-minus-late measure, which for a signal filling the band reads about twice the delay error near zero,
+and ``SLOPE_INV`` (``TRIM``, 4.12 unsigned) scales it to samples for the signal's bandwidth (0.5 for a
+signal filling the band). ``r`` is positive when the antenna lags the sum.
+
+Trim. A bank's trim reaches the delay one integration after the bank closes, so the loop has two
+integrations of latency. The solver subtracts the trim ``t_prev`` that was applied at the boundary that
+closed the bank, and scales by ``2^-TRIM_SHIFT`` (``TRIM_SHIFT`` of 1 to 7; 0 acts as 1, so the gain is at
+most 1/2)::
+
+   t = clamp((r - t_prev) >>> TRIM_SHIFT, -2^13, 2^13)
+
+The trim of an antenna is discarded (taken as zero, and zero becomes its ``t_prev``) when its delay
+switched to a load in any frame from the first frame of the bank's integration up to and including the
+boundary where the trim would apply. A trim measured before a load is therefore never added to it.
+With ``SLOPE_INV`` matching the signal and a gain of 1/2, a residual of 0.3 sample is halved every
+integration after the second: about 0.3, 0.3, 0.15 and 0.075 sample in four successive integrations. The
+reference model's self-check measures this within 0.03 sample for a signal filling the band and for one
+filling half of it. For a signal filling the band the cubic interpolator adds a bias of about 0.04 sample
+to ``r`` at fractional delays, so the residual settles near 0.04 sample rather than at zero.
+
+7.4 Integration boundary
+------------------------
+
+At the first frame of each integration, in this order:
+
+1. The short accumulators are copied to the holding registers (as at every short boundary).
+2. Weights: an antenna in a pending software weight load takes the software weight; otherwise, with
+   ``SOLVER_EN`` set and a solver result pending, it takes the solver's weight.
+3. Trims: with ``TRIM_EN`` set and a solver result pending, ``D -= t << 17`` (then clamped), except for
+   antennas whose trim is discarded.
+4. The weight set applied here is recorded for the bank that starts accumulating.
+5. A new ``INT_LEN`` or ``REQUANT`` value committed during the integration that ends here takes effect.
+
+A solver result is pending when the solver has finished before the ingress delivers the first frame of
+the integration. The drain ends about 300 core cycles after a boundary and the solver needs at most about
+1,200, against at least 2,048 in the shortest integration, so a result is always pending at the next
+boundary once a bank has been solved. Every step above applies to the whole of that frame, in every lane.
+The first frame after a core reset (``n = 0``) is a boundary too. ``TRIM_NOW`` is written at every
+boundary with the trim applied there, or zero when none is, and that value is ``t_prev`` for the bank that
+the boundary closes.
+
+8 Carrier loop and egress
+=========================
+
+The loop runs once per combined sample ``k``. The NCO phase ``phi`` is 32 bits. Its top 8 bits index a
+sine table built from the quarter table ``T[i] = round(2047 sin(2 pi i / 256))``, ``i = 0`` to 64::
+
+   quadrant 0: s =  T[r],      c =  T[64 - r]
+   quadrant 1: s =  T[64 - r], c = -T[r]
+   quadrant 2: s = -T[r],      c = -T[64 - r]
+   quadrant 3: s = -T[64 - r], c =  T[r]
+
+where the quadrant is bits 31:30 of ``phi`` and ``r`` is bits 29:24. The derotated sample and the phase
+detector are::
+
+   zI = sat_16((SI c + SQ s) >>> 11)
+   zQ = sat_16((SQ c - SI s) >>> 11)
+   pd = sat_12(zQ >>> 4)
+
+With ``LOOP_EN`` set, the PI loop filter updates ``acc = acc + (pd << KI)`` and gives
+``f = F0 + acc + (pd << KP)``, all modulo ``2^32``. With ``LOOP_EN`` clear, ``acc`` is zero and ``f = F0``.
+The phase is ``phi(0) = 0``, ``phi(1) = F0`` and ``phi(k + 2) = phi(k + 1) + f(k)``. The loop delay of one
+sample lets the phase, sine and cosine of sample ``k + 2`` be ready when its sum arrives. Loop settings
+take effect when the core takes the commit.
+
+The combined stream carries ``zI`` in ``m_axis_cmb_tdata[15:0]`` and ``zQ`` in bits 31:16. Each sample is
+presented for one ``clk_smp`` cycle with ``m_axis_cmb_tvalid`` high. At full rate ``tvalid`` is high every
+other ``clk_smp`` cycle.
+
+9 Registers
+===========
+
+9.1 AHB-Lite port
+-----------------
+
+The port accepts 32-bit word transfers (``hsize`` = 2) at word addresses. A transfer is taken when
+``hsel``, ``hready`` and ``htrans[1]`` are high. An ERROR response (two cycles) is given for an unmapped
+address, another ``hsize``, a write to a read-only register, and an access that needs the core while the
+core logic is in reset. Wait states (``hreadyout`` low) stretch a read that needs the core and a shadow
+write while a commit is in flight.
+
+9.2 Register map
+----------------
+
+Settings are written into shadow registers in the ``hclk`` domain. A commit copies them into the core.
+Registers marked "core" are read through the core.
+
+.. table:: Register map
+
+   =============  ================  ======  =========================================================================
+   Address        Name              Access  Fields
+   =============  ================  ======  =========================================================================
+   0x000          ``ID``            R       0x41435231
+   0x004          ``CONTROL``       RW      [0] ``SOLVER_EN``, [1] ``TRIM_EN``, [2] ``LOOP_EN``
+   0x008          ``COMMIT``        RW      W: [0] commit, [1] clear sticky status. R: [0] commit in flight, [1] core in reset
+   0x00C          ``STATUS``        R core  [0] ``INTERP_CLIP``, [1] ``REQUANT_CLIP``, [2] ``LOAD_LATE``, [4] load waiting, [31:16] integration count
+   0x010          ``INT_LEN``       RW      [11:0] short periods per integration
+   0x014          ``REQUANT``       RW      [3:0] ``g``
+   0x018          ``TRIM``          RW      [2:0] ``TRIM_SHIFT``, [31:16] ``SLOPE_INV``
+   0x01C          ``LOOP``          RW      [3:0] ``KP``, [11:8] ``KI``
+   0x020          ``LOOP_F0``       RW      [31:0] ``F0``
+   0x024          ``LOAD_MASK``     RW      [15:0] antennas loaded by the next commit
+   0x028          ``LOAD_EPOCH``    RW      [15:0] ``E``
+   0x02C          ``WEIGHT_MASK``   RW      [15:0] antennas whose weight is loaded by the next commit
+   0x030          ``BEAT``          RW core W: [0] beat slip. R: [0] parity of the next beat, [31:16] valid-beat count
+   0x034          ``FRAME``         R core  [15:0] index ``n`` of the next frame
+   0x100 + 8a     ``DELAY[a]``      RW      [31:23] integer, [22:0] fraction (``D = DELAY << 8``)
+   0x104 + 8a     ``RATE[a]``       RW      [25:0] ``R`` (reads back sign-extended)
+   0x180 + 4a     ``WEIGHT[a]``     RW      [11:0] I, [27:16] Q
+   0x200 + 4a     ``DELAY_NOW[a]``  R core  ``D >> 8`` of the next frame in the ``DELAY`` format, before a trim or switch in it
+   0x240 + 4a     ``WEIGHT_NOW[a]`` R core  current weight in the ``WEIGHT`` format
+   0x280 + 4a     ``TRIM_NOW[a]``   R core  trim ``t`` applied at the last boundary, signed (zero if none)
+   0x800 + 4i     ``BANK[i]``       R core  word ``i`` (0 to 127) of the ready bank; zero before the first
+   =============  ================  ======  =========================================================================
+
+Reset values are zero except ``INT_LEN`` (16), ``TRIM`` (``TRIM_SHIFT`` 1, ``SLOPE_INV`` 0x0800),
+``DELAY[a]`` (16.0 samples) and ``WEIGHT[a]`` (1024 + 0j). A read returns the defined fields and zero
+elsewhere, except ``RATE``, which reads back sign-extended. ``LOAD_MASK`` and ``WEIGHT_MASK`` are plain
+registers, so every commit loads the antennas they name until software clears them.
+
+9.3 Commit
+----------
+
+Writing ``COMMIT[0]`` sends the shadow registers to the core. The core takes ``CONTROL``, ``INT_LEN``,
+``REQUANT``, ``TRIM``, ``LOOP`` and ``LOOP_F0`` at once (``INT_LEN`` and ``REQUANT`` apply from the next
+integration boundary), the delays, rates and epoch of the antennas in ``LOAD_MASK`` as a pending load
+(section 4.4), and the weights in ``WEIGHT_MASK`` as a pending weight load for the next boundary. A later
+weight load replaces a pending one for the same antennas. The core copies what it takes and then
+acknowledges, so the commit is in flight for a few cycles of each clock, or longer while an earlier delay
+load is still waiting.
+
+10 Clocks, resets and modes
+===========================
+
+10.1 Clocks
+-----------
+
+.. table:: Clocks
+
+   ============  ==========================  ===========  ===========================================================
+   Clock         Port                        Period (ns)  Domain
+   ============  ==========================  ===========  ===========================================================
+   ``clk_core``  ``clk_core``                13.333       Lanes, combiner, accumulators, solver, carrier loop, SRAMs
+   ``clk_smp``   ``clk_smp``                 26.666       Sample capture and combined output registers
+   ``hclk``      ``hclk``                    20.0         AHB-Lite slave and shadow registers
+   ``clk_scan``  all three clock ports       50.0         Scan shift only
+   ============  ==========================  ===========  ===========================================================
+
+``clk_core`` and ``clk_smp`` come from one PLL with rising edges aligned. Every path between them is timed
+both ways with no synchronizer. The core finds the phase of ``clk_smp`` by sampling a toggle register of
+the ``clk_smp`` domain. ``hclk`` is asynchronous to both. Settings cross into the core through the shadow
+registers and a commit toggle, and readback crosses back by a request and acknowledge toggle pair. The
+data in both directions is held stable while its toggle is in flight, and the toggles pass through
+``acr_sync``. These crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one destination
+period with ``set_false_path -hold``.
+
+10.2 Resets
+-----------
+
+Each domain has its own active-low reset with asynchronous assertion and synchronous release:
+``rst_core_n``, ``rst_smp_n`` and ``hresetn``. ``rst_core_n`` and ``rst_smp_n`` are released inside the
+block by ``acr_reset_sync``, two flops deep, so the logic of the domain leaves reset at the second rising
+edge of its clock after the pin rises. ``hresetn`` is released synchronously to ``hclk`` by the AHB
+system, as AMBA requires, and is used directly, so that a transfer in the first cycle after the release is
+taken. Each reset also reaches the other domains through ``acr_reset_sync`` as a reset indication. Across ``hclk`` the indication is held for four cycles after the
+release, and every toggle takes two destination cycles longer than the indication, so a toggle never
+arrives while the indication still looks inactive. While either side of a toggle pair is in reset, its
+detector copies the incoming toggle without acting on it, so no reset alone creates or loses a commit or
+a readback.
+
+.. table:: What each reset does alone
+
+   ==============  ==========================================================================================
+   Reset           Effect
+   ==============  ==========================================================================================
+   ``rst_core_n``  Clears the lanes, combiner, accumulators, solver and loop. ``n`` restarts at 0, taps older
+                   than the release read zero, no bank is ready. Beats are dropped (parity still advances)
+                   and ``m_axis_cmb_tvalid`` stays low. AHB accesses that need the core get ERROR. After the
+                   release the core loads every shadow register once, all 16 delays and weights at once, and
+                   shadow writes wait until that load is acknowledged. Beats are dropped until the load is
+                   done, and the first frame is formed from the next even beat.
+   ``rst_smp_n``   Clears the beat parity (even), the valid-beat count, the frame being assembled and the
+                   output register. Beats are dropped and ``m_axis_cmb_tvalid`` is low. Combined samples
+                   that the core produces meanwhile are lost. The core keeps running and sees a gap.
+   ``hresetn``     Clears the shadow registers to their reset values and the AHB-Lite slave. The core keeps
+                   its settings and goes on. A commit or readback in flight is dropped on the ``hclk`` side.
+   ==============  ==========================================================================================
+
+10.3 Modes
+----------
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode``
+= 1). In ``test_mode`` each domain's internal reset comes straight from its pin, so that the reset
+synchronizers cannot disturb a shift. Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched
+by location after global placement, with lengths within 10% of each other. A chain that passes from one
+clock tree to another gets a lockup latch (``sky130_fd_sc_hd__dlxtn_1``). No chain ends on the first stage
+of a synchronizer, and the SRAMs are outside the chains. ``scan_out`` is tied low in the RTL.
+
+11 Ports
+========
+
+.. table:: Ports
+
+   ================  ==========================================================  =====  ==========  =====================================
+   Interface         Ports                                                       Edge   Clock       Budget
+   ================  ==========================================================  =====  ==========  =====================================
+   Samples           ``s_axis_smp_tdata[127:0]``, ``s_axis_smp_tvalid``          South  clk_smp     Input 12.0 ns max, 1.0 ns min
+   Combined stream   ``m_axis_cmb_tdata[31:0]``, ``m_axis_cmb_tvalid``           South  clk_smp     Output 12.0 ns max, hold 1.0 ns
+   AHB-Lite          ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,     West   hclk        10.0 ns max, 0.5 ns min
+                     ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
+                     ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+   Clocks, resets    ``clk_core``, ``clk_smp``, ``hclk``, ``rst_core_n``,        West               Resets asynchronous
+                     ``rst_smp_n``, ``hresetn``
+   Test              ``scan_en``, ``test_mode``, ``scan_in[7:0]``,               West   clk_scan    10.0 ns max, 0.5 ns min in ``shift``
+                     ``scan_out[7:0]``
+   ================  ==========================================================  =====  ==========  =====================================
+
+West to east, the south edge reads slot 0 I[7] to I[0], slot 0 Q[7] to Q[0], and so on to slot 7, then
+``s_axis_smp_tvalid``, then the combined I[15] to I[0], Q[15] to Q[0] and ``m_axis_cmb_tvalid``. Every
+input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF. Port budgets count from the
+mean clock arrival at the registers.
+
+12 Floorplan and sizing
+=======================
+
+12.1 Size
+---------
+
+The nine SRAMs cover 2.47 mm2: eight 683.1 x 416.54 um delay macros and one 479.78 x 397.5 um accumulator
+macro. The logic is about 37,000 cells, about 0.6 mm2 with taps, scan flops, clock tree and repair.
+At 46% utilization the core is about 3,700 x 1,850 um. The outline is fixed at RTL freeze from the routed
+cell area of the first full pass.
+
+12.2 Bands
+----------
+
+The core has three horizontal bands.
+
+.. table:: Bands
+
+   ================  ===========  ====================================================================================
+   Band              Height (um)  Contents
+   ================  ===========  ====================================================================================
+   North macro row   about 420    Lane 0 and 1 odd SRAMs, accumulator SRAM, lane 2 and 3 odd SRAMs, west to east, R0
+   Logic band        about 1,000  Lane logic under each lane's SRAMs, combiner, accumulators and solver at the centre,
+                                  carrier loop and egress east of it, ``acr_regs`` at the west end
+   South macro row   about 420    Lane even SRAMs, MX, pins facing north
+   ================  ===========  ====================================================================================
+
+Five vertical channels of about 190 um separate the south SRAMs. Lane ``L``'s 32 sample pins sit at the
+mouth of the channel west of its even SRAM, so each lane's write path stays above its own part of the
+south edge, and the easternmost channel carries ``s_axis_smp_tvalid`` and the combined stream.
+
+12.3 Power grid
+---------------
+
+Signals route on met1 to met4. Rails are on met1, and VDD and VSS straps run north and south on met4 over
+the logic. The SRAMs' met4 ring stripes are walled in by met4 obstructions and can only be reached from
+met5, so the block carries the chip grid's horizontal met5 straps across its area, at the pitch and width
+in the integration notes. The met4 straps meet them, the SRAM rings are strapped from them, and they are
+the block's supply pins. Static IR drop is judged with sources at both ends of each met5 strap, with each
+SRAM taken as 6 mW, against 3% per rail.
+
+13 Budgets
+==========
+
+.. table:: Budgets
+
+   ======================  =====================================================================================
+   Budget                  Value
+   ======================  =====================================================================================
+   Setup, ``func``, ss     13.333 ns less 0.40 ns uncertainty, 5% derate, 10% on the SRAMs' typical-only views
+   SRAM read               About 6.7 ns from the falling edge to the flop at the pins
+   Hold                    0.05 ns uncertainty, both modes, ss, tt and ff
+   Clock trees             Insertion 3.5 ns or less at ss, skew 0.6 ns within a domain, ``clk_smp`` and
+                           ``clk_core`` within 0.6 ns at crossing registers
+   Hold cells              Under 8% of standard-cell area, by cause
+   Scan                    Eight chains, lengths within 10%
+   IR drop                 3% per rail
+   Throughput              ``FIGURE cycles_per_output`` of the workload, at most 4.0
+   ======================  =====================================================================================

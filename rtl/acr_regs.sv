@@ -1,0 +1,728 @@
+// ============================================================================
+// acr_regs.sv : AHB-Lite registers, commit and readback
+// ============================================================================
+
+module acr_regs (
+  input  logic               hclk,
+  input  logic               hresetn,
+  input  logic               hsel,
+  input  logic [11:0]        haddr,
+  input  logic [1:0]         htrans,
+  input  logic               hwrite,
+  input  logic [2:0]         hsize,
+  input  logic               hready,
+  input  logic [31:0]        hwdata,
+  output logic [31:0]        hrdata,
+  output logic               hreadyout,
+  output logic               hresp,
+
+  input  logic               clk_core,
+  input  logic               core_rst_n,
+  input  logic               rst_core_n,
+  input  logic               test_mode,
+
+  input  logic               load_busy,
+  input  logic [3:0]         interp_clip,
+  input  logic               requant_clip,
+  input  logic [3:0]         load_late,
+  input  logic               solver_late,
+  input  logic [15:0]        int_count,
+  input  logic [15:0]        frame_index,
+  input  logic               beat_parity,
+  input  logic [15:0]        beat_count,
+  input  logic [16*32-1:0]   delay_now,
+  input  logic [16*15-1:0]   trim_now,
+  input  logic [16*24-1:0]   weight_now,
+  input  logic               bank_rd_ack,
+  input  logic [31:0]        bank_rd_data,
+
+  output logic [2:0]         sh_control,
+  output logic [11:0]        sh_int_len,
+  output logic [3:0]         sh_requant,
+  output logic [2:0]         sh_trim_shift,
+  output logic [15:0]        sh_slope_inv,
+  output logic [3:0]         sh_kp,
+  output logic [3:0]         sh_ki,
+  output logic [31:0]        sh_f0,
+  output logic [15:0]        sh_load_mask,
+  output logic [15:0]        sh_load_epoch,
+  output logic [15:0]        sh_weight_mask,
+  output logic [16*32-1:0]   sh_delay,
+  output logic [16*26-1:0]   sh_rate,
+  output logic [16*24-1:0]   sh_weight,
+
+  output logic               cfg_commit,
+  output logic               cfg_initial,
+  output logic               cfg_clear_status,
+  output logic               core_ready,
+  output logic               beat_slip,
+  output logic               bank_rd_req,
+  output logic [6:0]         bank_rd_index
+);
+
+  localparam logic [31:0] ID_VALUE    = 32'h4143_5231;
+  localparam logic [31:0] DELAY_RESET = 32'h0800_0000;
+  localparam logic [23:0] WEIGHT_ONE  = 24'h000_400;
+
+  // Word indices of the low registers
+  localparam logic [3:0] REG_ID          = 4'd0;
+  localparam logic [3:0] REG_CONTROL     = 4'd1;
+  localparam logic [3:0] REG_COMMIT      = 4'd2;
+  localparam logic [3:0] REG_STATUS      = 4'd3;
+  localparam logic [3:0] REG_INT_LEN     = 4'd4;
+  localparam logic [3:0] REG_REQUANT     = 4'd5;
+  localparam logic [3:0] REG_TRIM        = 4'd6;
+  localparam logic [3:0] REG_LOOP        = 4'd7;
+  localparam logic [3:0] REG_LOOP_F0     = 4'd8;
+  localparam logic [3:0] REG_LOAD_MASK   = 4'd9;
+  localparam logic [3:0] REG_LOAD_EPOCH  = 4'd10;
+  localparam logic [3:0] REG_WEIGHT_MASK = 4'd11;
+  localparam logic [3:0] REG_BEAT        = 4'd12;
+  localparam logic [3:0] REG_FRAME       = 4'd13;
+
+  // ==========================================================================
+  // Reset indications
+  // ==========================================================================
+
+  // Each reset reaches the other side through a reset synchronizer and four
+  // more flops. The toggles take four stages, so a toggle moved by the reset
+  // itself always lands while the indication is still active.
+  logic          core_up_sync;
+  logic [3:0]    core_up_hold;
+  logic          core_down;
+  logic          bus_up_sync;
+  logic [3:0]    bus_up_hold;
+  logic          bus_down;
+
+  acr_reset_sync u_core_reset_hclk (
+    .clk       (hclk),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_up_sync)
+  );
+
+  always_ff @(posedge hclk or negedge core_up_sync) begin
+    if (!core_up_sync) begin
+      core_up_hold <= 4'b0000;
+    end else begin
+      core_up_hold <= {core_up_hold[2:0], 1'b1};
+    end
+  end
+
+  assign core_down = !core_up_hold[3];
+
+  acr_reset_sync u_bus_reset_core (
+    .clk       (clk_core),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (bus_up_sync)
+  );
+
+  always_ff @(posedge clk_core or negedge bus_up_sync) begin
+    if (!bus_up_sync) begin
+      bus_up_hold <= 4'b0000;
+    end else begin
+      bus_up_hold <= {bus_up_hold[2:0], 1'b1};
+    end
+  end
+
+  assign bus_down = !bus_up_hold[3];
+
+  // ==========================================================================
+  // Settling after release
+  // ==========================================================================
+
+  // After hresetn the bus side copies the returning toggles for five cycles
+  // and starts none. A toggle sent earlier could reach the core while the
+  // core still sees hresetn active and would be lost.
+  logic [4:0]    bus_settle;
+  logic          bus_settled;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_settle <= 5'b00000;
+    end else begin
+      bus_settle <= {bus_settle[3:0], 1'b1};
+    end
+  end
+
+  assign bus_settled = bus_settle[4];
+
+  // After its own reset the core copies the incoming toggles for six cycles,
+  // until its toggle synchronizers have refilled. The bus side starts nothing
+  // before it sees the core out of reset, which is later than that.
+  logic [5:0]    core_settle;
+  logic          core_settled;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settle <= 6'd0;
+    end else begin
+      core_settle <= {core_settle[4:0], 1'b1};
+    end
+  end
+
+  assign core_settled = core_settle[5];
+
+  // ==========================================================================
+  // Address phase
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ST_IDLE   = 3'd0,
+    ST_WRITE  = 3'd1,
+    ST_COMMIT = 3'd2,
+    ST_CORE   = 3'd3,
+    ST_DONE   = 3'd4,
+    ST_ERROR  = 3'd5,
+    ST_ERROR2 = 3'd6
+  } state_t;
+
+  state_t        state;
+  state_t        state_next;
+  logic          transfer;
+  logic          ready_now;
+  logic [9:0]    word;
+  logic          in_low;
+  logic          in_delay;
+  logic          in_weight;
+  logic          in_now;
+  logic          in_bank;
+  logic          is_core;
+  logic          is_commit;
+  logic          read_only;
+  logic          mapped;
+  logic          bad;
+
+  assign transfer = hsel && hready && htrans[1];
+  assign word     = haddr[11:2];
+
+  assign in_low    = word[9:4] == 6'b000000 && word[3:0] <= REG_FRAME;
+  assign in_delay  = word[9:5] == 5'b00010;
+  assign in_weight = word[9:4] == 6'b000110;
+  assign in_now    = word[9:6] == 4'b0010 && word[5:4] != 2'b11;
+  assign in_bank   = word[9:7] == 3'b100;
+
+  assign mapped    = in_low || in_delay || in_weight || in_now || in_bank;
+  assign is_commit = in_low && word[3:0] == REG_COMMIT;
+  assign is_core   = in_now || in_bank
+                  || (in_low && (word[3:0] == REG_STATUS || word[3:0] == REG_BEAT || word[3:0] == REG_FRAME))
+                  || (hwrite && is_commit);
+  assign read_only = in_now || in_bank
+                  || (in_low && (word[3:0] == REG_ID || word[3:0] == REG_STATUS || word[3:0] == REG_FRAME));
+
+  assign bad = haddr[1:0] != 2'b00 || hsize != 3'b010 || !mapped || (hwrite && read_only);
+
+  always_comb begin
+    if (!transfer) begin
+      state_next = ST_IDLE;
+    end else if (bad || (is_core && core_down)) begin
+      state_next = ST_ERROR;
+    end else if (hwrite && is_commit) begin
+      state_next = ST_COMMIT;
+    end else if (is_core) begin
+      state_next = ST_CORE;
+    end else if (hwrite) begin
+      state_next = ST_WRITE;
+    end else begin
+      state_next = ST_IDLE;
+    end
+  end
+
+  // ==========================================================================
+  // Data phase
+  // ==========================================================================
+
+  logic [9:0]    data_word;
+  logic          data_write;
+  logic          write_stall;
+  logic          commit_take;
+  logic          shadow_take;
+
+  logic          commit_req;
+  logic          commit_ack;
+  logic          commit_busy;
+  logic          commit_initial;
+  logic          commit_clear;
+  logic          commit_apply;
+  logic          commit_ack_bus;
+  logic          commit_ack_seen;
+  logic          commit_acked;
+  logic          load_wait;
+
+  logic          readback_req;
+  logic          readback_ack;
+  logic          readback_busy;
+  logic          readback_slip;
+  logic          readback_ack_bus;
+  logic          readback_ack_seen;
+  logic          readback_acked;
+  logic          readback_send;
+  logic [31:0]   readback_data;
+  logic [31:0]   readback_data_bus;
+
+  // Settings written while the core is in reset go to the shadows without a
+  // stall. The core loads all of them after its release.
+  assign write_stall = (commit_busy || load_wait) && !core_down;
+
+  always_comb begin
+    case (state)
+      ST_WRITE,
+      ST_COMMIT: ready_now = !write_stall;
+      ST_CORE,
+      ST_ERROR:  ready_now = 1'b0;
+      default:   ready_now = 1'b1;
+    endcase
+  end
+
+  assign hreadyout     = ready_now;
+  assign hresp         = state == ST_ERROR || state == ST_ERROR2;
+  assign shadow_take   = state == ST_WRITE && !write_stall;
+  assign commit_take   = state == ST_COMMIT && !write_stall && hwdata[1:0] != 2'b00 && !core_down;
+  assign readback_send = state == ST_CORE && !core_down && !readback_busy && bus_settled;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state      <= ST_IDLE;
+      data_word  <= 10'd0;
+      data_write <= 1'b0;
+    end else begin
+      if (ready_now) begin
+        state <= state_next;
+        if (transfer) begin
+          data_word  <= word;
+          data_write <= hwrite;
+        end
+      end else if (state == ST_ERROR) begin
+        state <= ST_ERROR2;
+      end else if (state == ST_CORE && core_down) begin
+        state <= ST_ERROR;
+      end else if (state == ST_CORE && readback_acked) begin
+        state <= ST_DONE;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Shadow registers
+  // ==========================================================================
+
+  logic [31:0]   delay_reg  [16];
+  logic [25:0]   rate_reg   [16];
+  logic [23:0]   weight_reg [16];
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      sh_control     <= 3'd0;
+      sh_int_len     <= 12'd16;
+      sh_requant     <= 4'd0;
+      sh_trim_shift  <= 3'd1;
+      sh_slope_inv   <= 16'h0800;
+      sh_kp          <= 4'd0;
+      sh_ki          <= 4'd0;
+      sh_f0          <= 32'd0;
+      sh_load_mask   <= 16'd0;
+      sh_load_epoch  <= 16'd0;
+      sh_weight_mask <= 16'd0;
+    end else if (shadow_take && data_word[9:4] == 6'd0) begin
+      case (data_word[3:0])
+        REG_CONTROL:     sh_control     <= hwdata[2:0];
+        REG_INT_LEN:     sh_int_len     <= hwdata[11:0];
+        REG_REQUANT:     sh_requant     <= hwdata[3:0];
+        REG_TRIM: begin
+          sh_trim_shift <= hwdata[2:0];
+          sh_slope_inv  <= hwdata[31:16];
+        end
+        REG_LOOP: begin
+          sh_kp <= hwdata[3:0];
+          sh_ki <= hwdata[11:8];
+        end
+        REG_LOOP_F0:     sh_f0          <= hwdata;
+        REG_LOAD_MASK:   sh_load_mask   <= hwdata[15:0];
+        REG_LOAD_EPOCH:  sh_load_epoch  <= hwdata[15:0];
+        REG_WEIGHT_MASK: sh_weight_mask <= hwdata[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  for (genvar a = 0; a < 16; a++) begin : g_antenna
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        delay_reg[a] <= DELAY_RESET;
+      end else if (shadow_take && data_word[9:5] == 5'b00010 && data_word[4:1] == 4'(a) && !data_word[0]) begin
+        delay_reg[a] <= hwdata;
+      end
+    end
+
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        rate_reg[a] <= 26'd0;
+      end else if (shadow_take && data_word[9:5] == 5'b00010 && data_word[4:1] == 4'(a) && data_word[0]) begin
+        rate_reg[a] <= hwdata[25:0];
+      end
+    end
+
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        weight_reg[a] <= WEIGHT_ONE;
+      end else if (shadow_take && data_word[9:4] == 6'b000110 && data_word[3:0] == 4'(a)) begin
+        weight_reg[a] <= {hwdata[27:16], hwdata[11:0]};
+      end
+    end
+
+    assign sh_delay[32*a +: 32]  = delay_reg[a];
+    assign sh_rate[26*a +: 26]   = rate_reg[a];
+    assign sh_weight[24*a +: 24] = weight_reg[a];
+  end
+
+  // ==========================================================================
+  // Commit, bus side
+  // ==========================================================================
+
+  acr_sync #(.WIDTH(1), .STAGES(4)) u_commit_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (commit_ack),
+    .q     (commit_ack_bus)
+  );
+
+  assign commit_acked = commit_ack_bus != commit_ack_seen;
+
+  // A load is due after either reset, and it goes out as a commit marked
+  // initial. The core takes it as its initial load, or only acknowledges it
+  // when it has already loaded.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      commit_req      <= 1'b0;
+      commit_busy     <= 1'b0;
+      commit_initial  <= 1'b0;
+      commit_clear    <= 1'b0;
+      commit_apply    <= 1'b0;
+      commit_ack_seen <= 1'b0;
+      load_wait       <= 1'b1;
+    end else if (core_down || !bus_settled) begin
+      commit_busy     <= 1'b0;
+      commit_ack_seen <= commit_ack_bus;
+      if (core_down) begin
+        load_wait <= 1'b1;
+      end
+    end else if (commit_busy) begin
+      if (commit_acked) begin
+        commit_busy     <= 1'b0;
+        commit_ack_seen <= commit_ack_bus;
+        if (commit_initial) begin
+          load_wait <= 1'b0;
+        end
+      end
+    end else if (load_wait) begin
+      commit_req     <= !commit_req;
+      commit_busy    <= 1'b1;
+      commit_initial <= 1'b1;
+      commit_clear   <= 1'b0;
+      commit_apply   <= 1'b1;
+    end else if (commit_take) begin
+      commit_req     <= !commit_req;
+      commit_busy    <= 1'b1;
+      commit_initial <= 1'b0;
+      commit_clear   <= hwdata[1];
+      commit_apply   <= hwdata[0];
+    end
+  end
+
+  // ==========================================================================
+  // Readback, bus side
+  // ==========================================================================
+
+  acr_sync #(.WIDTH(1), .STAGES(4)) u_readback_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (readback_ack),
+    .q     (readback_ack_bus)
+  );
+
+  assign readback_acked = readback_busy && readback_ack_bus != readback_ack_seen;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      readback_req      <= 1'b0;
+      readback_busy     <= 1'b0;
+      readback_slip     <= 1'b0;
+      readback_ack_seen <= 1'b0;
+    end else if (core_down || !bus_settled) begin
+      readback_busy     <= 1'b0;
+      readback_ack_seen <= readback_ack_bus;
+    end else if (readback_acked) begin
+      readback_busy     <= 1'b0;
+      readback_ack_seen <= readback_ack_bus;
+    end else if (readback_send) begin
+      readback_req  <= !readback_req;
+      readback_busy <= 1'b1;
+      readback_slip <= data_write && hwdata[0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (readback_acked) begin
+      readback_data_bus <= readback_data;
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  // The register is picked in the address phase and held as one-hot selects,
+  // so that the data phase has only an AND-OR in front of hrdata.
+  logic          read_local;
+  logic [15:0]   antenna_hot;
+  logic [15:0]   read_low;
+  logic [15:0]   read_delay;
+  logic [15:0]   read_rate;
+  logic [15:0]   read_weight;
+  logic          read_done;
+
+  assign read_local = ready_now && transfer && !hwrite && !bad && !is_core;
+
+  always_comb begin
+    antenna_hot = 16'd0;
+    if (in_delay) begin
+      antenna_hot[word[4:1]] = 1'b1;
+    end else begin
+      antenna_hot[word[3:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_low    <= 16'd0;
+      read_delay  <= 16'd0;
+      read_rate   <= 16'd0;
+      read_weight <= 16'd0;
+    end else begin
+      read_low    <= {16{read_local && in_low}} & antenna_hot;
+      read_delay  <= {16{read_local && in_delay && !word[0]}} & antenna_hot;
+      read_rate   <= {16{read_local && in_delay && word[0]}} & antenna_hot;
+      read_weight <= {16{read_local && in_weight}} & antenna_hot;
+    end
+  end
+
+  assign read_done = state == ST_DONE;
+
+  always_comb begin
+    hrdata  = {32{read_done}}                  & readback_data_bus;
+    hrdata |= {32{read_low[REG_ID]}}          & ID_VALUE;
+    hrdata |= {32{read_low[REG_CONTROL]}}     & {29'd0, sh_control};
+    hrdata |= {32{read_low[REG_COMMIT]}}      & {30'd0, core_down, commit_busy || load_wait};
+    hrdata |= {32{read_low[REG_INT_LEN]}}     & {20'd0, sh_int_len};
+    hrdata |= {32{read_low[REG_REQUANT]}}     & {28'd0, sh_requant};
+    hrdata |= {32{read_low[REG_TRIM]}}        & {sh_slope_inv, 13'd0, sh_trim_shift};
+    hrdata |= {32{read_low[REG_LOOP]}}        & {20'd0, sh_ki, 4'd0, sh_kp};
+    hrdata |= {32{read_low[REG_LOOP_F0]}}     & sh_f0;
+    hrdata |= {32{read_low[REG_LOAD_MASK]}}   & {16'd0, sh_load_mask};
+    hrdata |= {32{read_low[REG_LOAD_EPOCH]}}  & {16'd0, sh_load_epoch};
+    hrdata |= {32{read_low[REG_WEIGHT_MASK]}} & {16'd0, sh_weight_mask};
+    for (int a = 0; a < 16; a++) begin
+      hrdata |= {32{read_delay[a]}}  & delay_reg[a];
+      hrdata |= {32{read_rate[a]}}   & {{6{rate_reg[a][25]}}, rate_reg[a]};
+      hrdata |= {32{read_weight[a]}} & {4'd0, weight_reg[a][23:12], 4'd0, weight_reg[a][11:0]};
+    end
+  end
+
+  // ==========================================================================
+  // Commit, core side
+  // ==========================================================================
+
+  logic          commit_req_core;
+  logic          commit_req_seen;
+  logic          commit_new;
+  logic          load_held;
+
+  acr_sync #(.WIDTH(1), .STAGES(4)) u_commit_req_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (commit_req),
+    .q     (commit_req_core)
+  );
+
+  assign commit_new = commit_req_core != commit_req_seen;
+  assign load_held  = sh_load_mask != 16'd0 && load_busy;
+
+  // While hresetn holds the shadows at their reset values, a core that has
+  // not loaded yet takes them as they are. The bus side stalls shadow writes
+  // after its own release until its initial commit is acknowledged.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_req_seen  <= 1'b0;
+      commit_ack       <= 1'b0;
+      core_ready       <= 1'b0;
+      cfg_commit       <= 1'b0;
+      cfg_initial      <= 1'b0;
+      cfg_clear_status <= 1'b0;
+    end else begin
+      cfg_commit       <= 1'b0;
+      cfg_initial      <= 1'b0;
+      cfg_clear_status <= 1'b0;
+      if (!core_settled || bus_down) begin
+        commit_req_seen <= commit_req_core;
+        if (core_settled && !core_ready) begin
+          core_ready  <= 1'b1;
+          cfg_commit  <= 1'b1;
+          cfg_initial <= 1'b1;
+        end
+      end else if (commit_new) begin
+        if (!core_ready) begin
+          commit_req_seen <= commit_req_core;
+          commit_ack      <= !commit_ack;
+          core_ready      <= 1'b1;
+          cfg_commit      <= 1'b1;
+          cfg_initial     <= 1'b1;
+        end else if (commit_initial) begin
+          commit_req_seen <= commit_req_core;
+          commit_ack      <= !commit_ack;
+        end else if (!commit_apply || !load_held) begin
+          commit_req_seen  <= commit_req_core;
+          commit_ack       <= !commit_ack;
+          cfg_commit       <= commit_apply;
+          cfg_clear_status <= commit_clear;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sticky status
+  // ==========================================================================
+
+  logic [3:0]    sticky;
+  logic [3:0]    sticky_set;
+
+  assign sticky_set = {solver_late, |load_late, requant_clip, |interp_clip};
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sticky <= 4'd0;
+    end else if (cfg_clear_status) begin
+      sticky <= sticky_set;
+    end else begin
+      sticky <= sticky | sticky_set;
+    end
+  end
+
+  // ==========================================================================
+  // Readback, core side
+  // ==========================================================================
+
+  logic          readback_req_core;
+  logic          readback_req_seen;
+  logic          readback_new;
+  logic          readback_active;
+  logic          readback_bank_wait;
+  logic          readback_abort;
+  logic          readback_write;
+  logic          readback_is_bank;
+  logic [6:0]    readback_index;
+  logic [2:0]    readback_low;
+  logic [15:0]   readback_delay;
+  logic [15:0]   readback_weight;
+  logic [15:0]   readback_trim;
+  logic [15:0]   readback_hot;
+  logic [31:0]   readback_select;
+
+  acr_sync #(.WIDTH(1), .STAGES(4)) u_readback_req_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (readback_req),
+    .q     (readback_req_core)
+  );
+
+  assign readback_new  = readback_req_core != readback_req_seen;
+  assign bank_rd_index = readback_index;
+
+  always_comb begin
+    readback_hot = 16'd0;
+    readback_hot[data_word[3:0]] = 1'b1;
+  end
+
+  // A request that hresetn overtakes is finished quietly, so that no stray
+  // acknowledge reaches a later request.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      readback_req_seen  <= 1'b0;
+      readback_ack       <= 1'b0;
+      readback_active    <= 1'b0;
+      readback_bank_wait <= 1'b0;
+      readback_abort     <= 1'b0;
+      readback_write     <= 1'b0;
+      readback_is_bank   <= 1'b0;
+      readback_index     <= 7'd0;
+      readback_low       <= 3'd0;
+      readback_delay     <= 16'd0;
+      readback_weight    <= 16'd0;
+      readback_trim      <= 16'd0;
+      bank_rd_req        <= 1'b0;
+      beat_slip          <= 1'b0;
+    end else begin
+      bank_rd_req <= 1'b0;
+      beat_slip   <= 1'b0;
+
+      if (!core_settled || bus_down) begin
+        readback_req_seen <= readback_req_core;
+      end else if (readback_new && !readback_active) begin
+        readback_req_seen <= readback_req_core;
+        readback_active   <= 1'b1;
+        readback_abort    <= 1'b0;
+        readback_write    <= readback_slip;
+        readback_is_bank  <= data_word[9:7] == 3'b100;
+        readback_index    <= data_word[6:0];
+        readback_low[0]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_STATUS;
+        readback_low[1]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_BEAT;
+        readback_low[2]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_FRAME;
+        readback_delay    <= {16{data_word[9:4] == 6'b001000}} & readback_hot;
+        readback_weight   <= {16{data_word[9:4] == 6'b001001}} & readback_hot;
+        readback_trim     <= {16{data_word[9:4] == 6'b001010}} & readback_hot;
+      end
+
+      if (readback_active && bus_down) begin
+        readback_abort <= 1'b1;
+      end
+
+      if (readback_active && !readback_bank_wait) begin
+        if (readback_is_bank) begin
+          bank_rd_req        <= 1'b1;
+          readback_bank_wait <= 1'b1;
+        end else begin
+          readback_active <= 1'b0;
+          readback_ack    <= readback_ack ^ !(readback_abort || bus_down);
+          beat_slip       <= readback_write && !(readback_abort || bus_down);
+        end
+      end
+
+      if (readback_bank_wait && bank_rd_ack) begin
+        readback_bank_wait <= 1'b0;
+        readback_active    <= 1'b0;
+        readback_ack       <= readback_ack ^ !(readback_abort || bus_down);
+      end
+    end
+  end
+
+  always_comb begin
+    readback_select  = {32{readback_low[0]}} & {int_count, 11'd0, load_busy, sticky};
+    readback_select |= {32{readback_low[1]}} & {beat_count, 15'd0, beat_parity};
+    readback_select |= {32{readback_low[2]}} & {16'd0, frame_index};
+    for (int a = 0; a < 16; a++) begin
+      readback_select |= {32{readback_delay[a]}}  & delay_now[32*a +: 32];
+      readback_select |= {32{readback_weight[a]}} & {4'd0, weight_now[24*a+12 +: 12], 4'd0, weight_now[24*a +: 12]};
+      readback_select |= {32{readback_trim[a]}}   & {{17{trim_now[15*a+14]}}, trim_now[15*a +: 15]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (readback_bank_wait && bank_rd_ack) begin
+      readback_data <= bank_rd_data;
+    end else if (readback_active && !readback_bank_wait && !readback_is_bank) begin
+      readback_data <= readback_select;
+    end
+  end
+
+endmodule

@@ -1,0 +1,762 @@
+// ============================================================================
+// acr_tb.sv : self-checking top-level testbench of acr
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module acr_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int MAX_BEATS   = 32768;
+  localparam int MAX_OUTPUTS = 16384;
+  localparam int WAIT_LIMIT  = 40000;
+  localparam int MAX_LOST    = 16;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk_core;
+  logic         clk_smp;
+  logic         hclk;
+  logic         rst_core_n;
+  logic         rst_smp_n;
+  logic         hresetn;
+
+  logic [127:0] s_axis_smp_tdata;
+  logic         s_axis_smp_tvalid;
+  wire  [31:0]  m_axis_cmb_tdata;
+  wire          m_axis_cmb_tvalid;
+
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  wire          hready;
+  logic [31:0]  hwdata;
+  wire  [31:0]  hrdata;
+  wire          hreadyout;
+  wire          hresp;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  // The block is the only slave on its bus.
+  assign hready = hreadyout;
+
+  acr dut (
+    .clk_core          (clk_core),
+    .clk_smp           (clk_smp),
+    .hclk              (hclk),
+    .rst_core_n        (rst_core_n),
+    .rst_smp_n         (rst_smp_n),
+    .hresetn           (hresetn),
+    .s_axis_smp_tdata  (s_axis_smp_tdata),
+    .s_axis_smp_tvalid (s_axis_smp_tvalid),
+    .m_axis_cmb_tdata  (m_axis_cmb_tdata),
+    .m_axis_cmb_tvalid (m_axis_cmb_tvalid),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hready            (hready),
+    .hwdata            (hwdata),
+    .hrdata            (hrdata),
+    .hreadyout         (hreadyout),
+    .hresp             (hresp),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Run name, failure and the end of a run
+  // ==========================================================================
+
+  string test_name;
+  string case_root;
+  string case_dir;
+  int    max_errors;
+  int    error_count;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    case_dir    = {case_root, "/", test_name};
+    error_count = 0;
+  end
+
+  int line_number;
+
+  task automatic fail(input string message);
+    $display("%0.3f us: run %s, script line %0d: %s", $realtime / 1000.0, test_name, line_number, message);
+    error_count = error_count + 1;
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period_ns;
+  real hclk_period_ns;
+
+  // clk_smp is clk_core divided by two with its edges placed in the same
+  // process, so both rise at the same instant without a delta-cycle skew.
+  initial begin
+    real edge_time;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 13.333;
+    end
+    clk_core  = 1'b0;
+    clk_smp   = 1'b0;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + core_period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk_core = 1'b1;
+      clk_smp  = ~clk_smp;
+      edge_time = edge_time + core_period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk_core = 1'b0;
+    end
+  end
+
+  // hclk is asynchronous to the other two and starts with an offset.
+  initial begin
+    hclk_period_ns = 20.0;
+    hclk           = 1'b0;
+    #3.7;
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Core cycle count for throughput stamps
+  longint core_cycle;
+
+  initial core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Resets and test pins
+  // ==========================================================================
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    hresetn    = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = 8'h00;
+  end
+
+  // Age of the clk_smp logic in rising edges since its reset pin rose
+  int smp_age;
+
+  initial smp_age = 0;
+
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      smp_age <= 0;
+    end else if (smp_age < 1000) begin
+      smp_age <= smp_age + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [128:0] beats    [0:MAX_BEATS-1];
+  logic [31:0]  expected [0:MAX_OUTPUTS-1];
+  int           beat_total;
+  int           output_total;
+
+  // ==========================================================================
+  // Sample source
+  // ==========================================================================
+
+  // Beat lines are driven at the falling edge of clk_smp and counted at the
+  // rising edge that samples them, so a script waiting on the falling edge
+  // sees a settled count.
+  int       beat_limit;
+  int       beats_sampled;
+  bit       beat_on_bus;
+  bit [7:0] junk;
+
+  initial begin
+    beat_limit        = 0;
+    beats_sampled     = 0;
+    beat_on_bus       = 1'b0;
+    s_axis_smp_tvalid = 1'b0;
+    s_axis_smp_tdata  = '0;
+  end
+
+  always @(posedge clk_smp) begin
+    if (beat_on_bus) begin
+      beats_sampled <= beats_sampled + 1;
+    end
+  end
+
+  always @(negedge clk_smp) begin
+    if (beats_sampled < beat_limit && beats_sampled < beat_total) begin
+      s_axis_smp_tvalid = beats[beats_sampled][128];
+      s_axis_smp_tdata  = beats[beats_sampled][127:0];
+      beat_on_bus       = 1'b1;
+    end else begin
+      junk              = 8'($urandom);
+      s_axis_smp_tvalid = 1'b0;
+      s_axis_smp_tdata  = {16{junk}};
+      beat_on_bus       = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Combined stream monitor
+  // ==========================================================================
+
+  int     outputs_seen;
+  longint output_stamp [0:MAX_OUTPUTS-1];
+
+  initial outputs_seen = 0;
+
+  // Outputs are judged only once the resets asserted at time zero have acted.
+  bit outputs_settled;
+
+  initial begin
+    outputs_settled = 1'b0;
+    #200;
+    outputs_settled = 1'b1;
+  end
+
+  always @(negedge clk_smp) begin
+    if (outputs_settled && scan_out !== 8'h00) begin
+      fail($sformatf("scan_out %02h in func mode", scan_out));
+    end
+  end
+
+  always @(negedge clk_smp) begin
+    if (outputs_settled && m_axis_cmb_tvalid === 1'b1) begin
+      if (!rst_smp_n || smp_age < 2) begin
+        fail("m_axis_cmb_tvalid high while the clk_smp logic is in reset");
+      end
+      if (!rst_core_n) begin
+        fail("m_axis_cmb_tvalid high while the core logic is in reset");
+      end
+      if (outputs_seen >= output_total) begin
+        fail($sformatf("sample %0d: unexpected, only %0d expected, actual %08h",
+                       outputs_seen, output_total, m_axis_cmb_tdata));
+      end else if (m_axis_cmb_tdata !== expected[outputs_seen]) begin
+        fail($sformatf("sample %0d: expected %08h (I %0d Q %0d), actual %08h (I %0d Q %0d)",
+                       outputs_seen, expected[outputs_seen],
+                       $signed(expected[outputs_seen][15:0]), $signed(expected[outputs_seen][31:16]),
+                       m_axis_cmb_tdata,
+                       $signed(m_axis_cmb_tdata[15:0]), $signed(m_axis_cmb_tdata[31:16])));
+      end
+      if (outputs_seen < MAX_OUTPUTS) begin
+        output_stamp[outputs_seen] = core_cycle;
+      end
+      outputs_seen = outputs_seen + 1;
+    end else if (outputs_settled && m_axis_cmb_tvalid !== 1'b0 && rst_smp_n && smp_age >= 2) begin
+      fail("m_axis_cmb_tvalid unknown");
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  // One process samples the slave's outputs and drives the bus at the falling
+  // edge of hclk, and checks the response protocol on the way. The script
+  // hands it one transfer at a time.
+  typedef enum int {RELEASE_NONE, RELEASE_CORE, RELEASE_SMP, RELEASE_H} release_t;
+  typedef enum int {BUS_IDLE, BUS_DATA, BUS_ERROR} bus_state_t;
+
+  bit          request;
+  bit          request_done;
+  bit          request_write;
+  logic [2:0]  request_size;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  release_t    request_release;
+  logic [31:0] response_data;
+  bit          response_error;
+  int          response_waits;
+  bit          release_only;
+  bus_state_t  bus_state;
+
+  initial begin
+    request         = 1'b0;
+    request_done    = 1'b0;
+    request_release = RELEASE_NONE;
+    release_only    = 1'b0;
+    bus_state       = BUS_IDLE;
+    hsel            = 1'b0;
+    haddr           = '0;
+    htrans          = 2'b00;
+    hwrite          = 1'b0;
+    hsize           = 3'd2;
+    hwdata          = '0;
+  end
+
+  task automatic release_pin(input release_t which);
+    case (which)
+      RELEASE_CORE: rst_core_n = 1'b1;
+      RELEASE_SMP:  rst_smp_n  = 1'b1;
+      RELEASE_H:    hresetn    = 1'b1;
+      default:      ;
+    endcase
+  endtask
+
+  // Idle cycles select the slave at random with htrans IDLE, which it must
+  // answer with OKAY and otherwise ignore. The data bus of a finished write
+  // is held until the edge that ends its data phase.
+  task automatic idle_bus();
+    hsel   = 1'($urandom);
+    htrans = 2'b00;
+    haddr  = 12'($urandom);
+    hwrite = 1'($urandom);
+    hsize  = 3'd2;
+    hwdata = $urandom;
+  endtask
+
+  always @(negedge hclk) begin
+    bit was_idle;
+    was_idle = bus_state == BUS_IDLE;
+
+    case (bus_state)
+      BUS_IDLE: begin
+        if (outputs_settled && !(hreadyout === 1'b1 && hresp === 1'b0)) begin
+          fail($sformatf("AHB: hreadyout %b hresp %b on an idle bus%s", hreadyout, hresp,
+                         hresetn ? "" : " while hresetn is low"));
+        end
+      end
+      BUS_DATA: begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        if (request_write) begin
+          hwdata = request_wdata;
+        end
+        if (hresp === 1'b1 && hreadyout === 1'b0) begin
+          bus_state = BUS_ERROR;
+        end else if (hresp === 1'b1) begin
+          fail("AHB: ERROR response without its first cycle");
+          bus_state = BUS_IDLE;
+        end else if (hreadyout === 1'b1) begin
+          response_data  = hrdata;
+          response_error = 1'b0;
+          request_done   = 1'b1;
+          bus_state      = BUS_IDLE;
+        end else if (hreadyout === 1'b0) begin
+          response_waits = response_waits + 1;
+          if (response_waits > WAIT_LIMIT) begin
+            fail($sformatf("AHB: %0d wait states at address %03h", response_waits, request_addr));
+          end
+        end else begin
+          fail("AHB: hreadyout unknown");
+        end
+      end
+      BUS_ERROR: begin
+        if (!(hresp === 1'b1 && hreadyout === 1'b1)) begin
+          fail($sformatf("AHB: second ERROR cycle has hreadyout %b hresp %b", hreadyout, hresp));
+        end
+        response_data  = 32'h0;
+        response_error = 1'b1;
+        request_done   = 1'b1;
+        bus_state      = BUS_IDLE;
+      end
+      default: ;
+    endcase
+
+    if (bus_state == BUS_IDLE && release_only) begin
+      release_pin(request_release);
+      request_release = RELEASE_NONE;
+      release_only    = 1'b0;
+      request_done    = 1'b1;
+    end else if (bus_state == BUS_IDLE && request && !request_done && !hresetn && request_release != RELEASE_H) begin
+      fail("AHB: transfer requested while hresetn is low");
+      request      = 1'b0;
+      request_done = 1'b1;
+    end else if (bus_state == BUS_IDLE && request && !request_done) begin
+      release_pin(request_release);
+      request_release = RELEASE_NONE;
+      request         = 1'b0;
+      response_waits  = 0;
+      hsel            = 1'b1;
+      htrans          = 2'b10;
+      haddr           = request_addr;
+      hwrite          = request_write;
+      hsize           = request_size;
+      bus_state       = BUS_DATA;
+    end else if (was_idle) begin
+      idle_bus();
+    end
+  end
+
+  task automatic ahb_wait_done();
+    while (!request_done) begin
+      @(posedge hclk);
+    end
+    request_done = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [2:0] size, input logic [11:0] addr,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    request_write = write;
+    request_size  = size;
+    request_addr  = addr;
+    request_wdata = wdata;
+    request       = 1'b1;
+    ahb_wait_done();
+    rdata = response_data;
+    error = response_error;
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  // The script sets the limit in simulated microseconds; a run that hangs
+  // anywhere ends here.
+  real timeout_us;
+
+  initial begin
+    timeout_us = 20000.0;
+    forever begin
+      #1000;
+      if ($realtime / 1000.0 > timeout_us) begin
+        $display("%0.3f us: run %s: watchdog expired after %0.1f us", $realtime / 1000.0, test_name, timeout_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+
+  // One command a line, '#' for a comment:
+  //   size B S            beat lines and combined samples in the vectors
+  //   timeout US          watchdog limit in simulated microseconds
+  //   stream N            the source may run up to beat line N
+  //   sync N              wait until beat lines 0 to N-1 have been sampled
+  //   deadline N          fail when the source is already past beat line N
+  //   wait N, hwait N     clk_core or hclk cycles
+  //   assert R            assert reset R (core, smp or h) between clock edges
+  //   release R           release reset R at a falling edge of hclk
+  //   first R             release R with the address phase of the next transfer
+  //   write Z A D RESP    AHB write of hsize Z with its expected response
+  //   read Z A M D RESP   AHB read, data compared under mask M
+  //   poll A M D LIMIT    read until the masked data match, LIMIT reads at most
+  //   waits N             the last transfer had N wait states or more
+  //   outputs N           exactly N combined samples seen so far
+  //   resync N MAX        go on from sample N after a reset lost MAX at most
+  //   figure A B          core cycles per combined sample from sample A to B
+  //   note TEXT, end
+
+  int          script_file;
+  string       line;
+  string       command;
+  string       word;
+  string       expect_text;
+  logic [31:0] value_a;
+  logic [31:0] value_b;
+  logic [31:0] value_c;
+  logic [31:0] value_d;
+  logic [31:0] read_data;
+  bit          read_error;
+  bit          finished;
+  release_t    pending_release;
+  int          figure_first;
+  int          figure_last;
+  int          lost_total;
+
+  function automatic release_t release_kind(input string name);
+    if (name == "core") return RELEASE_CORE;
+    if (name == "smp")  return RELEASE_SMP;
+    if (name == "h")    return RELEASE_H;
+    return RELEASE_NONE;
+  endfunction
+
+  function automatic bit expect_error(input string name);
+    return name == "ERROR";
+  endfunction
+
+  function automatic string response_name(input bit error);
+    string name;
+    name = error ? "ERROR" : "OKAY";
+    return name;
+  endfunction
+
+  task automatic script_error(input string message);
+    fail({"script: ", message});
+  endtask
+
+  task automatic check_response(input bit error, input string wanted, input string what);
+    if (error != expect_error(wanted)) begin
+      fail($sformatf("%s: expected %s, actual %s", what, wanted, response_name(error)));
+    end
+  endtask
+
+  task automatic run_write(input logic [2:0] size, input logic [11:0] addr, input logic [31:0] data,
+                           input string wanted);
+    request_release = pending_release;
+    pending_release = RELEASE_NONE;
+    ahb_transfer(1'b1, size, addr, data, read_data, read_error);
+    check_response(read_error, wanted, $sformatf("write %03h size %0d", addr, size));
+  endtask
+
+  task automatic run_read(input logic [2:0] size, input logic [11:0] addr, input logic [31:0] mask,
+                          input logic [31:0] data, input string wanted);
+    request_release = pending_release;
+    pending_release = RELEASE_NONE;
+    ahb_transfer(1'b0, size, addr, 32'h0, read_data, read_error);
+    check_response(read_error, wanted, $sformatf("read %03h size %0d", addr, size));
+    if (!read_error && !expect_error(wanted) && ((read_data & mask) !== (data & mask))) begin
+      fail($sformatf("read %03h: expected %08h (mask %08h), actual %08h", addr, data, mask, read_data));
+    end
+  endtask
+
+  task automatic run_poll(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] data,
+                          input int limit);
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_transfer(1'b0, 3'd2, addr, 32'h0, read_data, read_error);
+      if (!read_error && ((read_data & mask) === (data & mask))) begin
+        break;
+      end
+      tries = tries + 1;
+      if (tries >= limit) begin
+        fail($sformatf("poll %03h: no %08h (mask %08h) after %0d reads, last %08h %s",
+                       addr, data, mask, tries, read_data, response_name(read_error)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic assert_reset(input string name);
+    @(negedge clk_core);
+    case (name)
+      "core":  rst_core_n = 1'b0;
+      "smp":   rst_smp_n  = 1'b0;
+      "h":     hresetn    = 1'b0;
+      default: script_error({"unknown reset ", name});
+    endcase
+  endtask
+
+  task automatic release_reset(input string name);
+    request_release = release_kind(name);
+    if (request_release == RELEASE_NONE) begin
+      script_error({"unknown reset ", name});
+    end
+    release_only = 1'b1;
+    ahb_wait_done();
+  endtask
+
+  task automatic wait_beats(input int count);
+    if (count > beat_limit) begin
+      script_error($sformatf("sync %0d is past the stream limit %0d", count, beat_limit));
+    end
+    while (beats_sampled < count) begin
+      @(negedge clk_smp);
+    end
+  endtask
+
+  task automatic resync(input int index, input int lost_limit);
+    int lost;
+    lost = index - outputs_seen;
+    if (lost < 0) begin
+      fail($sformatf("resync: %0d samples seen, only %0d expected before the reset", outputs_seen, index));
+    end else if (lost > lost_limit) begin
+      fail($sformatf("resync: %0d samples lost in the reset, at most %0d allowed", lost, lost_limit));
+    end else begin
+      $display("%0.3f us: %0d samples in flight were lost in the reset", $realtime / 1000.0, lost);
+      lost_total   = lost_total + lost;
+      outputs_seen = index;
+    end
+  endtask
+
+  task automatic report_figure();
+    real per_output;
+    if (figure_last <= figure_first) begin
+      return;
+    end
+    if (outputs_seen <= figure_last || figure_last >= MAX_OUTPUTS) begin
+      fail($sformatf("figure window %0d to %0d not reached", figure_first, figure_last));
+      return;
+    end
+    per_output = real'(output_stamp[figure_last] - output_stamp[figure_first]) /
+                 real'(figure_last - figure_first);
+    $display("FIGURE cycles_per_output %0.3f", per_output);
+  endtask
+
+  task automatic finish_run();
+    if (outputs_seen != output_total) begin
+      fail($sformatf("end: %0d samples seen, %0d expected", outputs_seen, output_total));
+    end
+    report_figure();
+    if (error_count == 0) begin
+      $display("run %s: %0d beats, %0d combined samples checked", test_name, beats_sampled,
+               output_total - lost_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    beat_total      = 0;
+    output_total    = 0;
+    finished        = 1'b0;
+    pending_release = RELEASE_NONE;
+    figure_first    = 0;
+    figure_last     = 0;
+    lost_total      = 0;
+    line_number     = 0;
+
+    #0.5;
+    $readmemh({case_dir, "/beats.hex"}, beats);
+    $readmemh({case_dir, "/expect.hex"}, expected);
+    script_file = $fopen({case_dir, "/script.txt"}, "r");
+    if (script_file == 0) begin
+      fail({"cannot open ", case_dir, "/script.txt"});
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    while (!finished) begin
+      if ($feof(script_file) || $fgets(line, script_file) == 0) begin
+        script_error("script ends without 'end'");
+        finish_run();
+      end
+      line_number = line_number + 1;
+      command     = "";
+      word        = "";
+      expect_text = "";
+      void'($sscanf(line, "%s", command));
+      if (command == "" || command.substr(0, 0) == "#") begin
+        continue;
+      end
+
+      case (command)
+        "size": begin
+          void'($sscanf(line, "%s %d %d", command, beat_total, output_total));
+          if (beat_total > MAX_BEATS || output_total > MAX_OUTPUTS) begin
+            script_error("vectors exceed the bench memories");
+          end
+        end
+        "timeout": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          timeout_us = real'(value_a);
+        end
+        "note": begin
+          $display("%0.3f us: %s", $realtime / 1000.0, line.substr(5, line.len() - 2));
+        end
+        "stream": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          beat_limit = value_a;
+        end
+        "sync": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          wait_beats(value_a);
+        end
+        "deadline": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          if (beats_sampled > value_a) begin
+            fail($sformatf("readback window overran: at beat %0d, deadline %0d", beats_sampled, value_a));
+          end
+        end
+        "wait": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          repeat (value_a) @(posedge clk_core);
+        end
+        "hwait": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          repeat (value_a) @(posedge hclk);
+        end
+        "assert": begin
+          void'($sscanf(line, "%s %s", command, word));
+          assert_reset(word);
+        end
+        "release": begin
+          void'($sscanf(line, "%s %s", command, word));
+          release_reset(word);
+        end
+        "first": begin
+          void'($sscanf(line, "%s %s", command, word));
+          pending_release = release_kind(word);
+          if (pending_release == RELEASE_NONE) begin
+            script_error({"unknown reset ", word});
+          end
+        end
+        "write": begin
+          void'($sscanf(line, "%s %d %h %h %s", command, value_a, value_b, value_c, expect_text));
+          run_write(value_a[2:0], value_b[11:0], value_c, expect_text);
+        end
+        "read": begin
+          void'($sscanf(line, "%s %d %h %h %h %s", command, value_a, value_b, value_c, value_d, expect_text));
+          run_read(value_a[2:0], value_b[11:0], value_c, value_d, expect_text);
+        end
+        "poll": begin
+          void'($sscanf(line, "%s %h %h %h %d", command, value_a, value_b, value_c, value_d));
+          run_poll(value_a[11:0], value_b, value_c, value_d);
+        end
+        "waits": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          if (response_waits < value_a) begin
+            fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected",
+                           request_addr, response_waits, value_a));
+          end
+        end
+        "outputs": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          if (outputs_seen != value_a) begin
+            fail($sformatf("at beat %0d: %0d samples seen, %0d expected", beats_sampled, outputs_seen, value_a));
+          end
+        end
+        "resync": begin
+          void'($sscanf(line, "%s %d %d", command, value_a, value_b));
+          resync(value_a, value_b > MAX_LOST ? MAX_LOST : value_b);
+        end
+        "figure": begin
+          void'($sscanf(line, "%s %d %d", command, figure_first, figure_last));
+        end
+        "end": begin
+          finished = 1'b1;
+        end
+        default: begin
+          script_error({"unknown command ", command});
+        end
+      endcase
+    end
+
+    finish_run();
+  end
+
+endmodule
