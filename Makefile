@@ -1,0 +1,117 @@
+# ============================================================================
+# Makefile : build targets of the acr block
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+NUM_CORES  ?= 8
+PYTHON     ?= python3
+
+BUILD      ?= $(CURDIR)/build/flow
+RESULTS    := $(BUILD)/results/sky130hd/acr/base
+SRAM_KIT   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS      := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8V_25C.lib)
+
+export FLOW_HOME PDK_ROOT NUM_CORES
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+           $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan place cts clean test model views placed-odb check-place check-floorplan \
+        check-floorplan-fault check-place-fault clock-report
+
+all: place
+
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+
+# The kit's 0.04 ns input limit stops repair at the slow corner, and the LEFs
+# carry no antenna gate area, so the flow reads edited copies.
+views: $(VIEWS)
+
+$(BUILD)/views/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth: views
+	$(ORFS) synth
+
+floorplan: views
+	$(ORFS) floorplan
+
+place: views
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+cts: place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory clock-report
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Path of the placed database, for the early sign-off run
+placed-odb:
+	@echo $(RESULTS)/3_place.odb
+
+# The flow's own constraints with the layout, then each sign-off mode alone
+check-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
+	    CHECK_SDC=$(CURDIR)/flow/acr_flow.sdc CHECK_LAYOUT=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
+	    CHECK_SDC=$(CURDIR)/constraints/acr_func.sdc CHECK_LAYOUT=0
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+	    CHECK_SDC=$(CURDIR)/constraints/acr_shift.sdc CHECK_LAYOUT=0
+
+check-floorplan:
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
+
+# The floorplan check must fail on a database with a flipped SRAM and a pin
+# out of the fabric's order.
+check-floorplan-fault:
+	mkdir -p $(BUILD)/faults
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb BROKEN_ODB=$(BUILD)/faults/broken_floorplan.odb \
+	    $(OPENROAD) tests/faults/broken_floorplan.tcl
+	! FLOORPLAN_ODB=$(BUILD)/faults/broken_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/faults/check_floorplan.log 2>&1
+	grep -q "FAIL north row: .*u_sram_odd.* is MX, not R0" $(BUILD)/faults/check_floorplan.log
+	grep -q "FAIL pins: south edge order differs" $(BUILD)/faults/check_floorplan.log
+	@echo "check_floorplan fails on the broken floorplan, as it must"
+
+# The placement check must fail on constraints that name a missing port.
+check-place-fault:
+	mkdir -p $(BUILD)/faults
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_fault \
+	    CHECK_SDC=$(CURDIR)/tests/faults/unmatched_port.sdc CHECK_LAYOUT=0 > $(BUILD)/faults/check_place.log 2>&1
+	grep -q "FAIL SDC: get_ports s_axis_smp_tlast matches nothing" $(BUILD)/faults/check_place.log
+	@echo "check_place fails on the unmatched port, as it must"
+
+clock-report:
+	CLOCK_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log
+
+# ----------------------------------------------------------------------------
+# Project targets
+# ----------------------------------------------------------------------------
+
+test:
+	bash scripts/ci_test.sh
+
+model:
+	$(PYTHON) model/generate.py
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports

@@ -1,0 +1,123 @@
+# ============================================================================
+# acr_func.sdc : functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# clk_core and clk_smp come from one PLL with rising edges aligned, so every
+# path between them is timed as it stands, both ways.
+create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_smp  -period 26.666 [get_ports clk_smp]
+create_clock -name hclk     -period 20.000 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.40 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.80 [get_clocks clk_smp]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The implementation flow sets ::acr_test_pins_free and leaves both pins free,
+# so that placement, the tree and hold repair also see the shift paths.
+if {![info exists ::acr_test_pins_free] || !$::acr_test_pins_free} {
+    # Functional mode: scan multiplexers on their data inputs
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: resets through their synchronizers
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Derates and electrical environment
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views exist only at the typical corner, so they carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The kit's SRAM views limit every input to 0.04 ns, which no cell meets, and
+# the flow's copies of the views drop it. An SDC limit can't name a pin, so the
+# views' own default of 0.5 ns is set for the whole design and binds at the
+# SRAM inputs too.
+set_max_transition 0.5 [current_design]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Sample bus and combined stream, south edge
+set outside [at_mean_arrival clk_smp]
+set sample_inputs    [get_ports {s_axis_smp_tdata[*] s_axis_smp_tvalid}]
+set combined_outputs [get_ports {m_axis_cmb_tdata[*] m_axis_cmb_tvalid}]
+set_input_delay  {*}$outside -max 12.0 $sample_inputs
+set_input_delay  {*}$outside -min  1.0 $sample_inputs
+set_output_delay {*}$outside -max 12.0 $combined_outputs
+set_output_delay {*}$outside -min -1.0 $combined_outputs
+
+# AHB-Lite, west edge
+set outside [at_mean_arrival hclk]
+set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay  {*}$outside -max 10.0 $ahb_inputs
+set_input_delay  {*}$outside -min  0.5 $ahb_inputs
+set_output_delay {*}$outside -max 10.0 $ahb_outputs
+set_output_delay {*}$outside -min  0.5 $ahb_outputs
+
+# Test pins, west edge
+set outside [at_mean_arrival clk_core]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$outside -max 10.0 $test_inputs
+set_input_delay  {*}$outside -min  0.5 $test_inputs
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min  0.5 [get_ports {scan_out[*]}]
+
+# Resets, west edge. They are asynchronous, so their delays count from the
+# clock's edge itself rather than from the registers' mean arrival.
+foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666 hresetn hclk 20.0} {
+    set_input_delay -clock $clock -max 10.0 [get_ports $port]
+    set_input_delay -clock $clock -min  0.5 [get_ports $port]
+
+    # Asserted asynchronously and released through the domain's reset
+    # synchronizer, so bounded to one period of the domain after the latest
+    # arrival at the pin
+    set_max_delay [expr {10.0 + $period}] -ignore_clock_latency -from [get_ports $port]
+    # No hold check on an asynchronous reset
+    set_false_path -hold -from [get_ports $port]
+}
+
+# ----------------------------------------------------------------------------
+# hclk crossings
+# ----------------------------------------------------------------------------
+
+# Settings enter the core from shadow registers behind a commit toggle, and
+# readback returns behind a request and acknowledge toggle pair, each toggle
+# through a two-flop synchronizer. The data is held stable while its toggle is
+# in flight, so it must only settle within one period of the receiving clock.
+
+# Shadow registers and commit toggle into the core
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# No hold check on data held stable across the crossing
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# Readback data and acknowledge back to the AHB side
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+# No hold check on data held stable across the crossing
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -1,0 +1,7 @@
+# ============================================================================
+# cell_padding.tcl : padding of tie cells before legalization
+# ============================================================================
+
+# A conb_1 abutting some cells (o21ai_0, and3_1) breaks the npc.2 rule, so
+# tie cells keep one site clear on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

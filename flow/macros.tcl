@@ -1,0 +1,110 @@
+# ============================================================================
+# macros.tcl : SRAM rows and placement regions
+# ============================================================================
+
+source $::env(FLOW_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+lassign [core_box] core_left core_bottom core_right core_top
+set site_width 0.46
+
+proc place_sram {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# South row
+# ----------------------------------------------------------------------------
+
+# Even SRAMs in lane order, mirrored so that port 0 faces north, flush with
+# the core's bottom edge, with a channel west of each and one east of the last.
+foreach inst [even_srams] {
+    lassign [south_channel [lane_of $inst]] left right
+    place_sram $inst [snap $right $site_width $core_left] $core_bottom MX
+}
+
+# ----------------------------------------------------------------------------
+# North row
+# ----------------------------------------------------------------------------
+
+# Lane 0 and 1 odd SRAMs, the accumulator SRAM, then lane 2 and 3 odd SRAMs,
+# flush with the core's top edge with port 0 facing south, and equal gaps at
+# both ends and between them for the west-edge pins of each.
+set odd   [odd_srams]
+set half  [expr {[llength $odd] / 2}]
+set north [list {*}[lrange $odd 0 [expr {$half - 1}]] [accumulator_sram] {*}[lrange $odd $half end]]
+
+set used 0
+foreach inst $north {
+    set used [expr {$used + [um [[$inst getMaster] getWidth]]}]
+}
+set gap [expr {($core_right - $core_left - $used) / ([llength $north] + 1)}]
+
+set x [expr {$core_left + $gap}]
+foreach inst $north {
+    set height [um [[$inst getMaster] getHeight]]
+    place_sram $inst [snap $x $site_width $core_left] [expr {$core_top - $height}] R0
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Each lane's logic is kept to the column of the logic band over its even
+# SRAM, and the shared units to the band's columns over the channels, by
+# regions found by hierarchy name. Only port buffers and tie cells are then
+# free to enter the channels between the SRAMs, where logic would crowd the
+# routes into the band. Placement blockages would serve the channels too, but
+# the global placer counts every blockage inside every region and stops
+# (GPL-0301), so the regions alone keep them. They steer global placement
+# only and are released after it.
+lassign [logic_band] band_bottom band_top
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+proc fill_region {region name members} {
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "Region $name: [llength $members] instances in [llength [$region getBoundaries]] boxes"
+}
+
+# Tie cells stay free to sit at the SRAM pins they hold, on either edge.
+set lanes [dict create]
+set shared {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed] || [string match *__conb_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set lane [lane_of $inst]
+    if {$lane >= 0} {
+        dict lappend lanes $lane $inst
+    } else {
+        lappend shared $inst
+    }
+}
+
+foreach inst [even_srams] {
+    set lane   [lane_of $inst]
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [[$inst getBBox] xMin] [dbu $band_bottom] [[$inst getBBox] xMax] [dbu $band_top]
+    fill_region $region lane$lane [dict get $lanes $lane]
+}
+
+set region [odb::dbRegion_create $block shared]
+$region setRegionType INCLUSIVE
+set edges [list [dbu $core_left]]
+foreach inst [even_srams] {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+lappend edges [dbu $core_right]
+foreach {left right} $edges {
+    odb::dbBox_create $region $left [dbu $band_bottom] $right [dbu $band_top]
+}
+fill_region $region shared $shared
