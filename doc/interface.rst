@@ -51,7 +51,8 @@ leaves the parity to be found by software (section 4.5).
 
 ``m_axis_cmb_tvalid`` is high for exactly one ``clk_smp`` cycle per combined sample. At full rate it is
 high every other cycle, and the stream has no back-pressure. ``tvalid`` is low while the ``clk_smp``
-logic or the core logic is in reset. A combined sample that the core produces while the ``clk_smp`` logic
+logic or the core logic is in reset, except that a sample presented at a rising edge of ``clk_smp`` before
+``rst_core_n`` falls completes its cycle, so ``tvalid`` falls at the next rising edge. A combined sample that the core produces while the ``clk_smp`` logic
 is in reset is lost. The latency from the last beat of a frame to its combined sample is fixed and does
 not depend on the settings.
 

@@ -87,7 +87,7 @@ output of local antenna 0 of a frame, meets both.
    16-antenna sum ``S``                                         8
    Requantized sum ``q``                                        9
    Requantized sum registered in every lane                     10        12
-   Sum derotated                                                10
+   Derotated Q, then derotated I                                10, 11
    Phase detector, loop filter, NCO phase, sine and cosine      11 to 14  17
    ===========================================================  ========  ========
 
@@ -390,31 +390,31 @@ Registers marked "core" are read through the core.
 
 .. table:: Register map
 
-   =============  ================  ======  =========================================================================
-   Address        Name              Access  Fields
-   =============  ================  ======  =========================================================================
-   0x000          ``ID``            R       0x41435231
-   0x004          ``CONTROL``       RW      [0] ``SOLVER_EN``, [1] ``TRIM_EN``, [2] ``LOOP_EN``
-   0x008          ``COMMIT``        RW      W: [0] commit, [1] clear sticky status. R: [0] commit in flight, [1] core in reset
-   0x00C          ``STATUS``        R core  [0] ``INTERP_CLIP``, [1] ``REQUANT_CLIP``, [2] ``LOAD_LATE``, [4] load waiting, [31:16] integration count
-   0x010          ``INT_LEN``       RW      [11:0] short periods per integration
-   0x014          ``REQUANT``       RW      [3:0] ``g``
-   0x018          ``TRIM``          RW      [2:0] ``TRIM_SHIFT``, [31:16] ``SLOPE_INV``
-   0x01C          ``LOOP``          RW      [3:0] ``KP``, [11:8] ``KI``
-   0x020          ``LOOP_F0``       RW      [31:0] ``F0``
-   0x024          ``LOAD_MASK``     RW      [15:0] antennas loaded by the next commit
-   0x028          ``LOAD_EPOCH``    RW      [15:0] ``E``
-   0x02C          ``WEIGHT_MASK``   RW      [15:0] antennas whose weight is loaded by the next commit
-   0x030          ``BEAT``          RW core W: [0] beat slip. R: [0] parity of the next beat, [31:16] valid-beat count
-   0x034          ``FRAME``         R core  [15:0] index ``n`` of the next frame
-   0x100 + 8a     ``DELAY[a]``      RW      [31:23] integer, [22:0] fraction (``D = DELAY << 8``)
-   0x104 + 8a     ``RATE[a]``       RW      [25:0] ``R`` (reads back sign-extended)
-   0x180 + 4a     ``WEIGHT[a]``     RW      [11:0] I, [27:16] Q
-   0x200 + 4a     ``DELAY_NOW[a]``  R core  ``D >> 8`` of the next frame in the ``DELAY`` format, before a trim or switch in it
-   0x240 + 4a     ``WEIGHT_NOW[a]`` R core  current weight in the ``WEIGHT`` format
-   0x280 + 4a     ``TRIM_NOW[a]``   R core  trim ``t`` applied at the last boundary, signed (zero if none)
-   0x800 + 4i     ``BANK[i]``       R core  word ``i`` (0 to 127) of the ready bank; zero before the first
-   =============  ================  ======  =========================================================================
+   ==========  =================  =======  =========================================================================================================
+   Address     Name               Access   Fields
+   ==========  =================  =======  =========================================================================================================
+   0x000       ``ID``             R        0x41435231
+   0x004       ``CONTROL``        RW       [0] ``SOLVER_EN``, [1] ``TRIM_EN``, [2] ``LOOP_EN``
+   0x008       ``COMMIT``         RW       W: [0] commit, [1] clear sticky status. R: [0] commit in flight, [1] core in reset
+   0x00C       ``STATUS``         R core   [0] ``INTERP_CLIP``, [1] ``REQUANT_CLIP``, [2] ``LOAD_LATE``, [4] load waiting, [31:16] integration count
+   0x010       ``INT_LEN``        RW       [11:0] short periods per integration
+   0x014       ``REQUANT``        RW       [3:0] ``g``
+   0x018       ``TRIM``           RW       [2:0] ``TRIM_SHIFT``, [31:16] ``SLOPE_INV``
+   0x01C       ``LOOP``           RW       [3:0] ``KP``, [11:8] ``KI``
+   0x020       ``LOOP_F0``        RW       [31:0] ``F0``
+   0x024       ``LOAD_MASK``      RW       [15:0] antennas loaded by the next commit
+   0x028       ``LOAD_EPOCH``     RW       [15:0] ``E``
+   0x02C       ``WEIGHT_MASK``    RW       [15:0] antennas whose weight is loaded by the next commit
+   0x030       ``BEAT``           RW core  W: [0] beat slip. R: [0] parity of the next beat, [31:16] valid-beat count
+   0x034       ``FRAME``          R core   [15:0] index ``n`` of the next frame
+   0x100 + 8a  ``DELAY[a]``       RW       [31:23] integer, [22:0] fraction (``D = DELAY << 8``)
+   0x104 + 8a  ``RATE[a]``        RW       [25:0] ``R`` (reads back sign-extended)
+   0x180 + 4a  ``WEIGHT[a]``      RW       [11:0] I, [27:16] Q
+   0x200 + 4a  ``DELAY_NOW[a]``   R core   ``D >> 8`` of the next frame in the ``DELAY`` format, before a trim or switch in it
+   0x240 + 4a  ``WEIGHT_NOW[a]``  R core   current weight in the ``WEIGHT`` format
+   0x280 + 4a  ``TRIM_NOW[a]``    R core   trim ``t`` applied at the last boundary, signed (zero if none)
+   0x800 + 4i  ``BANK[i]``        R core   word ``i`` (0 to 127) of the ready bank, zero until the first integration ends
+   ==========  =================  =======  =========================================================================================================
 
 Reset values are zero except ``INT_LEN`` (16), ``TRIM`` (``TRIM_SHIFT`` 1, ``SLOPE_INV`` 0x0800),
 ``DELAY[a]`` (16.0 samples) and ``WEIGHT[a]`` (1024 + 0j). A read returns the defined fields and zero

@@ -11,6 +11,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import numpy as np
+
 import acr_model as am
 from scenarios import N_ANTENNAS, Scenario, antenna_frames, split_frame
 
@@ -130,18 +132,19 @@ def workload():
 # ============================================================================
 
 
-def reset_base(name, seed, control=0, **extra):
+def reset_base(name, seed, control=0, frames=2400, **extra):
     sc = Scenario(name, seed=seed)
     arrival, delays = geometry(sc)
     phase = sc.rng.uniform(-180.0, 180.0, N_ANTENNAS)
     sc.start(settings(delays=delays, weights=[weight_value(-p) for p in phase], control=control,
                       int_len=2, requant=9, **extra))
-    samples = antenna_frames(2400, sc.rng, arrival, phase, carrier=extra.get("f0", 0) / 2**32, tone=1.0)
+    samples = antenna_frames(frames, sc.rng, arrival, phase, carrier=extra.get("f0", 0) / 2**32, tone=1.0)
     return sc, samples
 
 
 def reset_core():
-    sc, samples = reset_base("reset_core", 202)
+    sc, samples = reset_base("reset_core", 202, control=SOLVER_EN | LOOP_EN, frames=4500, kp=13, ki=5,
+                             f0=int(round(3.0e-4 * 2**32)))
     sc.frames(samples[:700])
     samples = samples[700:]
 
@@ -162,6 +165,28 @@ def reset_core():
     sc.write(am.REG_REQUANT, 8)
     sc.emit("wait 64")
     sc.resync(before)
+    samples = core_release(sc, samples)
+
+    # the same at every core cycle of a frame, in a gap of the stream
+    for phase in range(4):
+        samples = run_to_frame(sc, samples, 740)
+        sc.sync()
+        sc.gap(3)
+        sc.emit(f"wait {phase}")
+        sc.assert_reset("core")
+        before = len(sc.model.outputs)
+        sc.frames(samples[:10])
+        samples = samples[10:]
+        sc.pause(flush=False)
+        sc.read(am.REG_STATUS, response="ERROR")
+        sc.emit("wait 64")
+        sc.resync(before)
+        samples = core_release(sc, samples)
+    return sc
+
+
+def core_release(sc, samples):
+    """Release the core with an access in the same cycle, then check it from the first sample."""
 
     # the core's side is seen in reset for a few hclk cycles after the pin rises
     sc.release_reset("core", first_access=True)
@@ -172,12 +197,14 @@ def reset_core():
     sc.read_now(trim=False)
     sc.read(am.REG_BEAT)
 
-    sc.frames(samples[:800])
+    # the first integration after the release, once drained
+    samples = run_to_frame(sc, samples, 700)
     sc.pause()
     sc.read(am.REG_FRAME)
     sc.read_status()
+    sc.read_bank(range(0, 128, 3))
     sc.read_now(antennas=range(4))
-    return sc
+    return samples
 
 
 def reset_smp():
@@ -227,12 +254,7 @@ def reset_h():
     # a transfer in the first cycle after the release is taken
     sc.release_reset("h", first_access=True)
     sc.write(am.REG_REQUANT, 7)
-    sc.read(am.REG_REQUANT)
-    sc.read(am.REG_CONTROL)
-    sc.read(am.REG_LOOP_F0)
-    sc.read(delay_address(3))
-    sc.read(weight_address(9))
-    sc.read(am.REG_ID)
+    sc.read_shadows(written=(am.REG_REQUANT,))
     sc.read_now(antennas=range(0, 16, 5), delay=False, trim=False)
     sc.frames(samples[:400])
     samples = samples[400:]
@@ -409,6 +431,123 @@ def integration_readback(sc, antennas=range(N_ANTENNAS)):
     sc.deadline(sc.integration_end - sc.model.frame_index - 48)
 
 
+def solver_weight(correlation, table):
+    """Weight that the solver gives for the correlation ``R`` with the arctangent table ``table``."""
+    saved = am.ATAN_TABLE
+    am.ATAN_TABLE = table
+    try:
+        return am.cordic_rotate(am.cordic_vector(*correlation))
+    finally:
+        am.ATAN_TABLE = saved
+
+
+def atan_variants():
+    """The arctangent table with one entry off by one LSB, each way."""
+    variants = []
+    for i in range(len(am.ATAN_TABLE)):
+        for step in (-1, 1):
+            table = list(am.ATAN_TABLE)
+            table[i] += step
+            variants.append(table)
+    return variants
+
+
+def atan_probes(count, candidates=4000, seed=77):
+    """Correlations whose solver weights, taken together, change with any one-LSB arctangent error.
+
+    Most correlations give the same weight with such an error, because the rotating CORDIC
+    undoes the vectoring one step by step. Small and odd correlations leave the two out of
+    step, so the candidates are spread over every magnitude.
+    """
+    rng = np.random.default_rng(seed)
+    variants = atan_variants()
+    pool = {}
+    for _ in range(candidates):
+        magnitude = math.exp(rng.uniform(math.log(2.0), math.log(32000.0)))
+        angle = rng.uniform(-math.pi, math.pi)
+        correlation = (int(round(magnitude * math.cos(angle))), int(round(magnitude * math.sin(angle))))
+        if correlation == (0, 0) or correlation in pool:
+            continue
+        weight = solver_weight(correlation, am.ATAN_TABLE)
+        pool[correlation] = {k for k, table in enumerate(variants)
+                             if solver_weight(correlation, table) != weight}
+
+    # greedy cover, twice over where the pool allows, then the strongest of the rest
+    hits = [0] * len(variants)
+    chosen = []
+    while len(chosen) < count and pool:
+        best = max(pool, key=lambda item: (sum(1 for k in pool[item] if hits[k] < 2), len(pool[item])))
+        chosen.append(best)
+        for k in pool.pop(best):
+            hits[k] += 1
+    if min(hits) == 0:
+        raise AssertionError("atan probes: some table error changes no candidate weight")
+    return chosen
+
+
+def spread(total, length, rng):
+    """``length`` integers that add up to ``total``, as even as possible, in random order."""
+    low = total // length
+    values = [low + 1] * (total - low * length) + [low] * (length - (total - low * length))
+    rng.shuffle(values)
+    return values
+
+
+def atan_case(sc, samples):
+    """One integration whose correlations make the solver's weights depend on every atan_i.
+
+    Antenna 0 alone carries weight and a constant sample, so q is 1 throughout. The other
+    antennas have weight zero and no own term, and their integer delay passes each sample
+    unchanged, so R of each is the sum of its samples over the integration.
+    """
+    probes = atan_probes(N_ANTENNAS - 1)
+    sc.note(f"solver atan case: correlations {probes}")
+    run_to_frame(sc, samples, sc.integration_end + 16)
+    sc.pause()
+
+    start = sc.integration_end
+    integer = [16.0] * N_ANTENNAS
+    load_delays(sc, integer, [0] * N_ANTENNAS, ALL, sc.model.frame_index + 40)
+    sc.write(weight_address(0), am.weight_register(1024, 0))
+    for a in range(1, N_ANTENNAS):
+        sc.write(weight_address(a), 0)
+    sc.write(am.REG_WEIGHT_MASK, ALL)
+    sc.write(am.REG_REQUANT, 2)
+    sc.write(am.REG_CONTROL, SOLVER_EN)
+    sc.commit()
+    sc.write(am.REG_LOAD_MASK, 0)
+    sc.write(am.REG_WEIGHT_MASK, 0)
+
+    window = 2 * am.SHORT_FRAMES
+    columns = [[(1, 0)] * window]
+    for a in range(1, N_ANTENNAS):
+        correlation = probes[a - 1]
+        parts_i = spread(correlation[0], window, sc.rng)
+        parts_q = spread(correlation[1], window, sc.rng)
+        columns.append(list(zip(parts_i, parts_q)))
+    designed = [[column[n] for column in columns] for n in range(window)]
+    lead = start - 16 - sc.model.frame_index
+    idle = [[(1, 0)] + [(0, 0)] * (N_ANTENNAS - 1)] * (3 * window)
+    sc.frames(idle[:lead] + designed)
+    run_to_frame(sc, idle, start + 2 * window + 16)
+    sc.pause()
+
+    # the ready bank is the designed one until the next drain ends
+    variants = atan_variants()
+    caught = set()
+    for a in range(1, N_ANTENNAS):
+        correlation = tuple(am.signed(sc.model.bank_word(8 * a + w), 32) for w in (2, 3))
+        if correlation != probes[a - 1]:
+            raise AssertionError(f"acquire: antenna {a} correlation {correlation} is not the one designed")
+        weight = solver_weight(correlation, am.ATAN_TABLE)
+        if am.weight_register(*weight) != am.weight_register(*sc.model.weights[a]):
+            raise AssertionError(f"acquire: antenna {a} weight {sc.model.weights[a]}, not {weight}")
+        caught |= {k for k, table in enumerate(variants) if solver_weight(correlation, table) != weight}
+    if len(caught) != len(variants):
+        raise AssertionError("acquire: the atan case misses a table error")
+    sc.read_now(weight=True, delay=False, trim=False)
+
+
 def acquire():
     residual = [2, 7, 12]
     sc, arrival, phase, _ = acquire_base("acquire", 707, residual)
@@ -425,6 +564,7 @@ def acquire():
     sc.pause()
     sc.read_status()
     sc.read_now(antennas=residual, weight=False, trim=False)
+    atan_case(sc, samples)
     return sc
 
 
@@ -507,10 +647,38 @@ def fullscale():
     # sticky bits clear, then set again
     sc.clear_status()
     sc.read(am.REG_STATUS, mask=0x1F)
-    samples = run_to_frame(sc, samples, 1024 + 300)
+
+    # BANK reads that meet the drain of a short boundary inside the integration
+    middle = 1024 + 256
+    samples = run_to_frame(sc, samples, middle - 8)
+    sc.sync()
+    for index in range(0, 128, 8):
+        sc.read(am.REG_BANK + 4 * index)
+        sc.emit("latency")
+    sc.deadline(sc.integration_end - sc.model.frame_index - 16)
+    samples = run_to_frame(sc, samples, middle + 200)
     sc.pause()
     sc.read_status()
     sc.read_bank(range(0, 128, 3))
+
+    # interpolator clipping on I alone, then on Q alone
+    for part in (0, 1):
+        quiet = [[(int(v[0]), int(v[1])) for v in sc.rng.integers(-6, 7, (N_ANTENNAS, 2))] for _ in range(48)]
+        sc.frames(quiet)
+        sc.pause()
+        sc.clear_status()
+        sc.read(am.REG_STATUS, mask=0x1F)
+        steps = []
+        for n in range(64):
+            level = 127 if n // 8 % 2 else -128
+            steps.append([(level, 0) if part == 0 else (0, level)] * N_ANTENNAS)
+        sc.frames(steps + quiet)
+        sc.pause()
+        if not sc.model.status & am.INTERP_CLIP:
+            raise AssertionError("fullscale: the steps do not clip in the interpolator")
+        sc.read(am.REG_STATUS, mask=0x1F)
+        sc.clear_status()
+        sc.read(am.REG_STATUS, mask=0x1F)
     return sc
 
 
@@ -523,7 +691,8 @@ def ahb_errors():
     sc = Scenario("ahb_errors", seed=1010)
     arrival, delays = geometry(sc)
     phase = sc.rng.uniform(-180.0, 180.0, N_ANTENNAS)
-    sc.start(settings(delays=delays, weights=[weight_value(-p) for p in phase], int_len=2, requant=9))
+    sc.start(settings(delays=delays, weights=[weight_value(-p) for p in phase], int_len=2, requant=9),
+             read_resets=True)
     samples = antenna_frames(1600, sc.rng, arrival, phase)
     samples = run_to_frame(sc, samples, 300)
     sc.pause()

@@ -80,6 +80,19 @@ def split_frame(samples):
 # ============================================================================
 
 
+def reset_value(address):
+    """Reset value of a shadow register as the register map gives it."""
+    if address == am.REG_INT_LEN:
+        return 16
+    if address == am.REG_TRIM:
+        return 0x08000001
+    if am.REG_DELAY <= address < am.REG_WEIGHT:
+        return 0 if address & 4 else 16 << 23
+    if am.REG_WEIGHT <= address < am.REG_WEIGHT + 4 * N_ANTENNAS:
+        return 1024
+    return 0
+
+
 class Scenario:
     """One testbench run: the beats, the script and the expected combined samples.
 
@@ -226,7 +239,7 @@ class Scenario:
     def resync(self, index, lost_limit=8):
         self.emit(f"resync {index} {lost_limit}")
 
-    def start(self, settings):
+    def start(self, settings, read_resets=False):
         """Power-on: shadows written under core reset, then the core loads them at its release."""
         for kind in ("core", "smp", "h"):
             setattr(self.model, f"in_reset_{kind}", True)
@@ -235,6 +248,8 @@ class Scenario:
         self.release_reset("smp")
         self.emit("hwait 2")
         self.read(am.REG_COMMIT, 0x2)
+        if read_resets:
+            self.read_shadows()
         for address, value in settings:
             self.write(address, value)
         self.release_reset("core")
@@ -262,6 +277,15 @@ class Scenario:
     def read_bank(self, words):
         for index in words:
             self.read(am.REG_BANK + 4 * index)
+
+    def read_shadows(self, written=()):
+        """ID and every shadow register, expected at its reset value unless in ``written``."""
+        self.read(am.REG_ID)
+        for address in sorted(am.SHADOW_FIELDS):
+            value = self.read(address)
+            if address not in written and value != reset_value(address):
+                raise AssertionError(f"{self.name}: model resets {address:03x} to {value:08x}, "
+                                     f"not {reset_value(address):08x}")
 
     # ------------------------------------------------------------------------
     # Output files

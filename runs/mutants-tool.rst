@@ -22,22 +22,31 @@ Diagnosis
 The same RTL was read and simulated in the ways below, each with the testbench's ``workload``,
 ``acquire`` and ``gaps`` runs.
 
-.. table:: What was simulated
+.. list-table:: What was simulated
+   :header-rows: 1
 
-   ===========================================================================  ==========
-   Netlist                                                                      Result
-   ===========================================================================  ==========
-   RTL, ``--x-initial unique --x-assign unique``, seeds 1 to 14                 pass
-   Each module alone through Yosys (``proc; flatten; techmap``), rest RTL       pass
-   Each module alone with the check's passes and ``setundef -zero``             pass
-   Whole design, ``read_slang --keep-hierarchy``                                pass
-   Whole design flattened, with and without the check's ``opt`` passes         pass
-   The check's own ``read_slang.ys`` up to ``write_json``, written by
-   ``write_verilog`` with ``setundef -zero``, with the check's cell and SRAM
-   models and ``--x-initial unique --x-assign unique``                          pass
-   The check's instrumented netlist, no mutant on, any seed                     fail
-   The check's instrumented netlist with ``acr_delay_model`` kept as written    pass
-   ===========================================================================  ==========
+   * - Netlist
+     - Result
+   * - RTL, ``--x-initial unique --x-assign unique``, seeds 1 to 14
+     - pass
+   * - Each module alone through Yosys (``proc; flatten; techmap``), rest RTL
+     - pass
+   * - Each module alone with the check's passes and ``setundef -zero``
+     - pass
+   * - Whole design, ``read_slang --keep-hierarchy``
+     - pass
+   * - Whole design flattened, with and without the check's ``opt`` passes         p
+     - ass
+   * - The check's own ``read_slang.ys`` up to ``write_json``, written by
+     - 
+   * - ``write_verilog`` with ``setundef -zero``, with the check's cell and SRAM
+     - 
+   * - models and ``--x-initial unique --x-assign unique``
+     - pass
+   * - The check's instrumented netlist, no mutant on, any seed
+     - fail
+   * - The check's instrumented netlist with ``acr_delay_model`` kept as written
+     - pass
 
 Only the check's instrumentation of ``acr_delay_model`` changes the behaviour. The module is kept as
 written under ``[[mutants.keep]]`` in ``signoff/acr.toml``, with this record as its reason, and

@@ -258,12 +258,23 @@ module acr_tb;
     end
   end
 
+  // The output register runs on clk_smp, so a sample launched just before the
+  // core reset falls stays on the bus for the rest of its cycle. The core
+  // reset is therefore judged at the edge that launched the sample.
+  bit core_down_at_launch;
+
+  initial core_down_at_launch = 1'b0;
+
+  always @(posedge clk_smp) begin
+    core_down_at_launch <= !rst_core_n;
+  end
+
   always @(negedge clk_smp) begin
     if (outputs_settled && m_axis_cmb_tvalid === 1'b1) begin
       if (!rst_smp_n || smp_age < 2) begin
         fail("m_axis_cmb_tvalid high while the clk_smp logic is in reset");
       end
-      if (!rst_core_n) begin
+      if (core_down_at_launch) begin
         fail("m_axis_cmb_tvalid high while the core logic is in reset");
       end
       if (outputs_seen >= output_total) begin
@@ -473,6 +484,7 @@ module acr_tb;
   //   read Z A M D RESP   AHB read, data compared under mask M
   //   poll A M D LIMIT    read until the masked data match, LIMIT reads at most
   //   waits N             the last transfer had N wait states or more
+  //   latency             print the wait states of the last transfer
   //   outputs N           exactly N combined samples seen so far
   //   resync N MAX        go on from sample N after a reset lost MAX at most
   //   figure A B          core cycles per combined sample from sample A to B
@@ -733,6 +745,10 @@ module acr_tb;
             fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected",
                            request_addr, response_waits, value_a));
           end
+        end
+        "latency": begin
+          $display("%0.3f us: transfer at %03h had %0d wait states", $realtime / 1000.0, request_addr,
+                   response_waits);
         end
         "outputs": begin
           void'($sscanf(line, "%s %d", command, value_a));
