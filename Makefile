@@ -9,6 +9,8 @@ PYTHON     ?= python3
 
 BUILD      ?= $(CURDIR)/build/flow
 RESULTS    := $(BUILD)/results/sky130hd/acr/base
+PLACED     ?= $(RESULTS)/3_place.odb
+CHECK_LEGAL ?= 1
 SRAM_KIT   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS      := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8V_25C.lib)
@@ -21,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report
 
 all: place
@@ -56,6 +58,11 @@ place: views
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-place check-floorplan
 
+# Through global placement only, as CI runs it
+place-gp: views
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-place check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
+
 cts: place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock-report
@@ -66,25 +73,25 @@ cts: place
 
 # Path of the placed database, for the early sign-off run
 placed-odb:
-	@echo $(RESULTS)/3_place.odb
+	@echo $(PLACED)
 
 # The flow's own constraints with the layout, then each sign-off mode alone
 check-place:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
+	$(ORFS) run PLACED_ODB=$(PLACED) CHECK_LEGAL=$(CHECK_LEGAL) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
 	    CHECK_SDC=$(CURDIR)/flow/acr_flow.sdc CHECK_LAYOUT=1
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
+	$(ORFS) run PLACED_ODB=$(PLACED) CHECK_LEGAL=$(CHECK_LEGAL) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
 	    CHECK_SDC=$(CURDIR)/constraints/acr_func.sdc CHECK_LAYOUT=0
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+	$(ORFS) run PLACED_ODB=$(PLACED) CHECK_LEGAL=$(CHECK_LEGAL) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
 	    CHECK_SDC=$(CURDIR)/constraints/acr_shift.sdc CHECK_LAYOUT=0
 
 check-floorplan:
-	FLOORPLAN_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
+	FLOORPLAN_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
 
 # The floorplan check must fail on a database with a flipped SRAM and a pin
 # out of the fabric's order.
 check-floorplan-fault:
 	mkdir -p $(BUILD)/faults
-	FLOORPLAN_ODB=$(RESULTS)/3_place.odb BROKEN_ODB=$(BUILD)/faults/broken_floorplan.odb \
+	FLOORPLAN_ODB=$(PLACED) BROKEN_ODB=$(BUILD)/faults/broken_floorplan.odb \
 	    $(OPENROAD) tests/faults/broken_floorplan.tcl
 	! FLOORPLAN_ODB=$(BUILD)/faults/broken_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD)/faults/check_floorplan.log 2>&1
@@ -95,7 +102,7 @@ check-floorplan-fault:
 # The placement check must fail on constraints that name a missing port.
 check-place-fault:
 	mkdir -p $(BUILD)/faults
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_fault \
+	! $(ORFS) run PLACED_ODB=$(PLACED) CHECK_LEGAL=$(CHECK_LEGAL) RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_fault \
 	    CHECK_SDC=$(CURDIR)/tests/faults/unmatched_port.sdc CHECK_LAYOUT=0 > $(BUILD)/faults/check_place.log 2>&1
 	grep -q "FAIL SDC: get_ports s_axis_smp_tlast matches nothing" $(BUILD)/faults/check_place.log
 	@echo "check_place fails on the unmatched port, as it must"

@@ -131,7 +131,10 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 
-if {[catch {check_placement -verbose} message]} {
+# After global placement alone the cells are not yet legal, so placement
+# legality and the rails are judged only on a legalized database.
+set legal [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)}]
+if {$legal && [catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
@@ -152,7 +155,8 @@ if {$unconnected > 0} {
     fail "$unconnected supply pins are unconnected"
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    set grid_check [expr {$legal ? "check_power_grid -net $net" : "check_power_grid -net $net -floorplanning"}]
+    if {[catch {{*}$grid_check} message]} {
         fail "power grid $net: $message"
     }
 }

@@ -16,3 +16,7 @@ foreach region [$block getRegions] {
     puts "Released region [$region getName]"
     odb::dbRegion_destroy $region
 }
+
+# Global placement buffers the ports, and those buffers come without supply
+# connections.
+global_connect

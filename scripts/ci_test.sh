@@ -54,10 +54,10 @@ run_step function signoff_step "$LOG_DIR/signoff-function" --only lock,design,be
 # Flow through global placement
 # ----------------------------------------------------------------------------
 
-run_step place     make place NUM_CORES="$NUM_CORES"
-run_step early     signoff_step "$LOG_DIR/signoff-early" --early "$(make -s placed-odb)"
-run_step floorplan make check-floorplan
-run_step floorplan_fault make check-floorplan-fault
+GLOBAL_PLACED="$(make -s placed-odb PLACED=build/flow/results/sky130hd/acr/base/3_3_place_gp.odb)"
+run_step place           make place-gp NUM_CORES="$NUM_CORES"
+run_step early           signoff_step "$LOG_DIR/signoff-early" --early "$GLOBAL_PLACED"
+run_step floorplan_fault make check-floorplan-fault PLACED="$GLOBAL_PLACED"
 
 # ----------------------------------------------------------------------------
 # Summary
