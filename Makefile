@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts picture mutants clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report
 
 all: place
@@ -122,3 +122,21 @@ model:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lef)
+
+picture: views
+	echo "read_db $(PLACED); write_def $(BUILD)/picture.def" > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/picture.def -rd png=runs/layout.png \
+	    -rd lefs="$(PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp
+
+# The project's own mutation run, for the module that the sign-off check keeps
+mutants:
+	$(PYTHON) scripts/mutants.py --jobs 3

@@ -62,3 +62,47 @@ With ``acr_delay_model`` kept::
 Four mutants survived, all lost resets of single flags (``q_valid`` of the combiner, the loop's
 quadrature step, and the bank and readback request flags of ``acr_regs``). The construct in
 ``acr_delay_model`` that the instrumentation reads differently was not found.
+
+Project mutation run
+====================
+
+``scripts/mutants.py`` draws its 26 mutants from the fixed list ``tests/mutants/list.txt``, over every
+module including ``acr_delay_model``. Its first run caught 10 of 12 over all modules and 11 of 14 in
+control logic, and missed the first bar. The testbench then gained the checks that the survivors asked for
+(an interpolator clip on I or Q alone, the reset values of the registers, a solve that depends on every
+arctangent constant, core resets at every cycle of a frame). The second run, on the commit of this record::
+
+   mutant  group    kind               place                      verdict   run
+   c01     control  lost-reset         acr_reset_sync.sv:18       caught    test=reset_core (BENCH FAIL)
+   c02     control  lost-reset         acr_sync.sv:20             survived  all runs pass
+   c03     control  enable-stuck-1     acr_clock_gate.sv:14       caught    test=workload (BENCH FAIL)
+   c04     control  condition-stuck-1  acr_ingress.sv:82          caught    test=beat_slip (BENCH FAIL)
+   c05     control  lost-reset         acr_egress.sv:34           caught    test=reset_core (BENCH FAIL)
+   c06     control  register-stuck-0   acr_delay_model.sv:253     caught    test=delay_load (BENCH FAIL)
+   c07     control  enable-stuck-1     acr_delay_buffer.sv:65     caught    test=workload (BENCH FAIL)
+   c08     control  condition-stuck-0  acr_farrow.sv:49           caught    test=fullscale (BENCH FAIL)
+   c09     control  constant-bit       acr_weight.sv:190          caught    test=workload (BENCH FAIL)
+   c10     control  constant-bit       acr_correlator.sv:108      caught    test=workload (BENCH FAIL)
+   c11     control  condition-stuck-1  acr_combine.sv:74          caught    test=acquire (BENCH FAIL)
+   c12     control  register-stuck-0   acr_accumulator.sv:213     survived  all runs pass
+   c13     control  constant-bit       acr_solver.sv:841          caught    test=workload (BENCH FAIL)
+   c14     control  constant-bit       acr_regs.sv:297            caught    test=workload (BENCH FAIL)
+   a01     any      constant-bit       acr_ingress.sv:193         caught    test=workload (BENCH FAIL)
+   a02     any      constant-bit       acr_carrier_loop.sv:120    caught    test=workload (BENCH FAIL)
+   a03     any      constant-bit       acr_sine_table.sv:37       caught    test=workload (BENCH FAIL)
+   a04     any      operator-bit       acr_correlator.sv:227      caught    test=workload (BENCH FAIL)
+   a05     any      constant-bit       acr_accumulator.sv:330     caught    test=workload (BENCH FAIL)
+   a06     any      constant-bit       acr_solver.sv:599          caught    test=acquire (BENCH FAIL)
+   a07     any      constant-bit       acr_delay_model.sv:371     caught    test=gaps (BENCH FAIL)
+   a08     any      constant-bit       acr_delay_buffer.sv:136    caught    test=workload (BENCH FAIL)
+   a09     any      constant-bit       acr_regs.sv:317            caught    test=reset_h (BENCH FAIL)
+   a10     any      constant-bit       acr.sv:39                  caught    test=workload (BENCH FAIL)
+   a11     any      pin-stuck-0        acr_sram_512x32.sv:20      caught    test=workload (BENCH FAIL)
+   a12     any      pin-stuck-0        acr_sram_256x32.sv:24      caught    test=workload (BENCH FAIL)
+
+   any      12 of 12 caught (100.0%), bar 85%: met
+   control  12 of 14 caught (85.7%), bar 70%: met
+
+Two mutants survive. The lost reset of a synchronizer stage (c02) is copied away by the detectors while
+either side is in reset, and no port shows it. Starving the drain (c12) only makes a ``BANK`` read a few
+cycles faster, and the specification gives no bound on wait states.
