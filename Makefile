@@ -85,7 +85,7 @@ check-place:
 	    CHECK_SDC=$(CURDIR)/constraints/acr_shift.sdc CHECK_LAYOUT=0
 
 check-floorplan:
-	FLOORPLAN_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
+	FLOORPLAN_ODB=$(PLACED) CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) scripts/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
 
 # The floorplan check must fail on a database with a flipped SRAM and a pin
 # out of the fabric's order.

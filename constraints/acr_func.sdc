@@ -110,7 +110,7 @@ foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666
 
 # Settings enter the core from shadow registers behind a commit toggle, and
 # readback returns behind a request and acknowledge toggle pair, each toggle
-# through a two-flop synchronizer. The data is held stable while its toggle is
+# through a four-stage synchronizer. The data is held stable while its toggle is
 # in flight, so it must only settle within one period of the receiving clock.
 
 # Shadow registers and commit toggle into the core

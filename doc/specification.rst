@@ -337,7 +337,8 @@ At the first frame of each integration, in this order:
 A solver result is pending when the solver has finished before the ingress delivers the first frame of
 the integration. The drain ends about 300 core cycles after a boundary and the solver needs at most about
 1,200, against at least 2,048 in the shortest integration, so a result is always pending at the next
-boundary once a bank has been solved. Every step above applies to the whole of that frame, in every lane.
+boundary once a bank has been solved. A solve that has not finished at a boundary is abandoned, and the
+sticky status bit ``SOLVER_LATE`` is set, which the timing above rules out at every legal setting. Every step above applies to the whole of that frame, in every lane.
 The first frame after a core reset (``n = 0``) is a boundary too. ``TRIM_NOW`` is written at every
 boundary with the trim applied there, or zero when none is, and that value is ``t_prev`` for the bank that
 the boundary closes.
@@ -396,7 +397,7 @@ Registers marked "core" are read through the core.
    0x000       ``ID``             R        0x41435231
    0x004       ``CONTROL``        RW       [0] ``SOLVER_EN``, [1] ``TRIM_EN``, [2] ``LOOP_EN``
    0x008       ``COMMIT``         RW       W: [0] commit, [1] clear sticky status. R: [0] commit in flight, [1] core in reset
-   0x00C       ``STATUS``         R core   [0] ``INTERP_CLIP``, [1] ``REQUANT_CLIP``, [2] ``LOAD_LATE``, [4] load waiting, [31:16] integration count
+   0x00C       ``STATUS``         R core   [0] ``INTERP_CLIP``, [1] ``REQUANT_CLIP``, [2] ``LOAD_LATE``, [3] ``SOLVER_LATE``, [4] load waiting, [31:16] integration count
    0x010       ``INT_LEN``        RW       [11:0] short periods per integration
    0x014       ``REQUANT``        RW       [3:0] ``g``
    0x018       ``TRIM``           RW       [2:0] ``TRIM_SHIFT``, [31:16] ``SLOPE_INV``

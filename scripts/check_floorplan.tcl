@@ -202,6 +202,7 @@ if {[tcl::mathfunc::min {*}$gaps] < 60.0} {
 # Keep-outs and regions
 # ----------------------------------------------------------------------------
 
+set legal [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)}]
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
@@ -214,14 +215,18 @@ foreach inst [$block getInsts] {
         if {[$box xMin] < [$keepout xMax] + $reach && [$keepout xMin] - $reach < [$box xMax]
             && [$box yMin] < [$keepout yMax] + $reach && [$keepout yMin] - $reach < [$box yMax]} {
             incr intruders
-            if {$intruders <= 5} {
+            if {$intruders <= 5 && $legal} {
                 fail "keep-out: [$inst getName] lies within $halo um of [$macro getName]"
             }
         }
     }
 }
+# Global placement does not honour the halos, and the legalizer clears them,
+# so intrusions are judged only on a legalized database.
 if {$intruders == 0} {
     pass "keep-out: no cell within the $halo um halo of any SRAM"
+} elseif {!$legal} {
+    puts "NOTE keep-out: $intruders cells within the halos before legalization, not judged"
 } elseif {$intruders > 5} {
     fail "keep-out: $intruders cells within the halos in all"
 }
@@ -248,7 +253,7 @@ set crowding 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]
-        || [regexp {__(buf|clkbuf|conb|tap|fill|decap|dlygate|dlymetal)} $master]} {
+        || [regexp {__(buf|clkbuf|clkdlybuf|conb|tap|fill|decap|dlygate|dlymetal)} $master]} {
         continue
     }
     set box [$inst getBBox]

@@ -1,0 +1,55 @@
+.. ============================================================================
+.. runs.rst : table of runs
+.. ============================================================================
+
+==========
+Runs
+==========
+
+Each run that decided something is listed below, with the stage it reached. Slack is at the ss corner in
+``func`` unless the record says otherwise, and it rests on the SRAMs' typical-only views, so it is an
+estimate. A dash marks a figure that the stage does not give.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``bench-1``
+     - d950872
+     - testbench, twelve runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all runs pass, ``bench_cycles_per_output`` 4.0
+   * - ``synth-first``
+     - e46c1f5
+     - synthesis, four mapping settings
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,733,496 (with SRAMs, setting 1)
+     - ``synthesis-first.rst``
+   * - ``mutants-1``
+     - 6c386d5
+     - ``signoff --only mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mutants-tool.rst``
