@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts picture mutants clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report
 
 all: place
@@ -140,3 +140,10 @@ picture: views
 # The project's own mutation run, for the module that the sign-off check keeps
 mutants:
 	$(PYTHON) scripts/mutants.py --jobs 3
+
+# Placed slack in each mode, with placement parasitics
+report-timing:
+	$(ORFS) run REPORT_ODB=$(PLACED) REPORT_SDC=$(CURDIR)/constraints/acr_func.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_func
+	$(ORFS) run REPORT_ODB=$(PLACED) REPORT_SDC=$(CURDIR)/constraints/acr_shift.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_shift
