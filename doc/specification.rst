@@ -531,9 +531,11 @@ mean clock arrival at the registers.
 ---------
 
 The nine SRAMs cover 2.47 mm2: eight 683.1 x 416.54 um delay macros and one 479.78 x 397.5 um accumulator
-macro. The logic is about 37,000 cells, about 0.6 mm2 with taps, scan flops, clock tree and repair.
-At 46% utilization the core is about 3,700 x 1,850 um. The outline is fixed at RTL freeze from the routed
-cell area of the first full pass.
+macro. The plan put the logic at about 37,000 cells and 0.6 mm2. The first full-size synthesis gives
+177,000 cells, and after placement and its repair the standard cells cover 1.79 mm2 (run ``place-rtl-1``).
+The core is therefore 4,200 x 2,100 um, where that placement reads 48.3%. Clock tree, hold repair and
+routing will add to the cells, so the outline is fixed at RTL freeze from the routed cell area of the first
+full pass, at 46% within one point.
 
 12.2 Bands
 ----------
@@ -546,12 +548,12 @@ The core has three horizontal bands.
    Band              Height (um)  Contents
    ================  ===========  ====================================================================================
    North macro row   about 420    Lane 0 and 1 odd SRAMs, accumulator SRAM, lane 2 and 3 odd SRAMs, west to east, R0
-   Logic band        about 1,000  Lane logic under each lane's SRAMs, combiner, accumulators and solver at the centre,
+   Logic band        about 1,250  Lane logic under each lane's SRAMs, combiner, accumulators and solver at the centre,
                                   carrier loop and egress east of it, ``acr_regs`` at the west end
    South macro row   about 420    Lane even SRAMs, MX, pins facing north
    ================  ===========  ====================================================================================
 
-Five vertical channels of about 190 um separate the south SRAMs. Lane ``L``'s 32 sample pins sit at the
+Five vertical channels separate the south SRAMs (about 290 um each on the 4,200 um core). Lane ``L``'s 32 sample pins sit at the
 mouth of the channel west of its even SRAM, so each lane's write path stays above its own part of the
 south edge, and the easternmost channel carries ``s_axis_smp_tvalid`` and the combined stream.
 

@@ -51,8 +51,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # ----------------------------------------------------------------------------
 
 # The outline is fixed later from the routed cell area at 46% utilization.
-export CORE_WIDTH          ?= 3700
-export CORE_HEIGHT         ?= 1850
+export CORE_WIDTH          ?= 4200
+export CORE_HEIGHT         ?= 2100
 export CORE_MARGIN          = 10
 export MACRO_HALO           = 6
 export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
