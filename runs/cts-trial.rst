@@ -22,5 +22,5 @@ existed. The stand-in is not in the repository, and no tree of the full design h
 
 Insertion stayed under 3.5 ns at ss on every clock, and the two related trees arrived within 0.15 ns of each
 other at their crossings. The skew of ``clk_core`` missed by 75 ps, between a register of lane 3 and the
-clock pin of lane 1's even SRAM. The full design has about 40,000 core registers, so these figures only
+clock pin of lane 1's even SRAM. The full design has about 21,900 registers, so these figures only
 show that a trunk from the west edge reaches the east end within the insertion limit.
