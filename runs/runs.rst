@@ -53,3 +53,43 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``mutants-tool.rst``
+   * - ``mutants-2``
+     - bafe414
+     - ``scripts/mutants.py``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 of 12 over all modules, 12 of 14 in control, ``mutants-tool.rst``
+   * - ``bench-2``
+     - e46c1f5
+     - testbench, twelve runs, coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all runs pass, 98.5% lines, 98.3% branches
+   * - ``cts-trial``
+     - c5aa11a
+     - trial clock trunk on an early stand-in netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``cts-trial.rst``
+   * - ``place-rtl-1``
+     - 6c386d5 (RTL), c5aa11a (flow)
+     - global placement and electrical repair
+     - -10.41 (recovery), -0.18 (``clk_core``)
+     - -5,902.9
+     - \-
+     - \-
+     - \-
+     - 1,788,737 (cells)
+     - ``place-rtl-1.rst``

@@ -6,7 +6,7 @@
 First full-size synthesis, 4 lanes
 =====================================
 
-Run ``synth-first`` (commit of this record), ORFS synthesis of the full RTL with the lanes kept as modules
+Run ``synth-first``, on the RTL of commit 6c386d5, ORFS synthesis of the full RTL with the lanes kept as modules
 (``SYNTH_HIERARCHICAL = 1``). The same RTL was synthesized with four mapping settings to see what the cell
 count rests on. Cells are counted in ``1_2_yosys.v``, and "logic" leaves out buffers and tie cells.
 
@@ -50,5 +50,6 @@ lane give six delay SRAMs of 1,024 samples each, 6,144 samples in all, against 1
 ``N_LANES`` stays 4. The block is about 3.3 times the planned size, and the item stays open until the
 size is agreed.
 
-The count is within the ceiling that sign-off applies only with run 3's mapping. Run 4 is about 3% above
-1.5 times the locked 74,000 cells, so the size check stays open with it.
+Sign-off holds synthesis to 1.5 times the locked 74,000 cells, that is 111,000 logic cells. Runs 2 and 3
+are within it, with ripple adders. Run 4 is 3% above it, and run 1, which the flow uses today, is 54% above
+it, so the size check stays open.
