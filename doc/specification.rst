@@ -533,7 +533,10 @@ mean clock arrival at the registers.
 The nine SRAMs cover 2.47 mm2: eight 683.1 x 416.54 um delay macros and one 479.78 x 397.5 um accumulator
 macro. The plan put the logic at about 37,000 cells and 0.6 mm2. The first full-size synthesis gives
 177,000 cells, and after placement and its repair the standard cells cover 1.79 mm2 (run ``place-rtl-1``).
-The core is therefore 4,200 x 2,100 um, where that placement reads 48.3%. Clock tree, hold repair and
+The core is therefore 4,200 x 2,100 um, where that placement reads 48.3%.
+
+The lane count stays 4. At 3 lanes the block would lie nearer the planned size, but two 512x32 SRAMs in
+each of 3 lanes hold 6,144 samples, against the 8,192 that 16 antennas of 512 samples need. Clock tree, hold repair and
 routing will add to the cells, so the outline is fixed at RTL freeze from the routed cell area of the first
 full pass, at 46% within one point.
 
