@@ -143,8 +143,9 @@ The order of a read and a drain access on port 0 is free. Before the first integ
 4.7 Access while the core is in reset
 -------------------------------------
 
-``COMMIT[1]`` reads 1 from the fall of ``rst_core_n`` until the core has finished its initial load. Accesses
-that need the core get ERROR while it reads 1. Shadow writes are accepted while the core is in reset. They
+``COMMIT[1]`` reads 1 from the fall of ``rst_core_n`` until a few ``hclk`` cycles after the core logic
+leaves reset, and ``COMMIT[0]`` then reads 1 until the core has acknowledged its initial load. Accesses
+that need the core get ERROR while ``COMMIT[1]`` reads 1. Shadow writes are accepted while the core is in reset. They
 are held with wait states from the release of ``rst_core_n`` until the initial load is acknowledged, then
 land and belong to the next commit.
 
