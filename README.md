@@ -42,7 +42,9 @@ The table gives each target against the latest figure, with the run that made it
 | `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts` | Flow stages; each saves its database under `build/flow/` |
-| `python3 scripts/mutants.py` | The project's own mutation run, which covers `acr_delay_model` (see below) |
+| `make report-timing PLACED=...` | Placed setup slack in each mode from a placed database |
+| `make picture PLACED=...` | The layout picture `runs/layout.png` from a placed database |
+| `make mutants` | The project's own mutation run (`scripts/mutants.py`), which covers `acr_delay_model` (see below) |
 
 Tools that the project needs: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
