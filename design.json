@@ -4,6 +4,7 @@
     "rtl/acr_pkg.sv",
     "rtl/acr_sync.sv",
     "rtl/acr_reset_sync.sv",
+    "rtl/acr_reset_stage.sv",
     "rtl/acr_clock_gate.sv",
     "rtl/acr_sram_512x32.sv",
     "rtl/acr_sram_256x32.sv",

@@ -462,9 +462,12 @@ period with ``set_false_path -hold``.
 -----------
 
 Each domain has its own active-low reset with asynchronous assertion and synchronous release:
-``rst_core_n``, ``rst_smp_n`` and ``hresetn``. ``rst_core_n`` and ``rst_smp_n`` are released inside the
-block by ``acr_reset_sync``, two flops deep, so the logic of the domain leaves reset at the second rising
-edge of its clock after the pin rises. ``hresetn`` is released synchronously to ``hclk`` by the AHB
+``rst_core_n``, ``rst_smp_n`` and ``hresetn``. ``rst_smp_n`` is released inside the block by
+``acr_reset_sync``, two flops deep, so the ``clk_smp`` logic leaves reset at the second rising edge of
+``clk_smp`` after the pin rises. ``rst_core_n`` passes the same synchronizer and then one registered copy
+(``acr_reset_stage``) for each lane and each shared unit, so the core leaves reset at the third rising edge
+of ``clk_core`` after the pin rises, every unit in the same cycle. The copies keep each reset net inside
+its unit, so that its recovery path is short. ``hresetn`` is released synchronously to ``hclk`` by the AHB
 system, as AMBA requires, and is used directly, so that a transfer in the first cycle after the release is
 taken. Each reset also reaches the other domains through ``acr_reset_sync`` as a reset indication. Across ``hclk`` the indication is held for four cycles after the
 release, and every toggle takes two destination cycles longer than the indication, so a toggle never

@@ -59,6 +59,65 @@ module acr
     .rst_out_n (smp_rst_n)
   );
 
+  // One registered copy a lane and a shared unit, so that each reset net
+  // stays local and every unit leaves reset in the same cycle
+  logic                          ingress_rst_n;
+  logic                          combine_rst_n;
+  logic                          accumulator_rst_n;
+  logic                          solver_rst_n;
+  logic                          loop_rst_n;
+  logic                          egress_rst_n;
+  logic                          regs_rst_n;
+
+  acr_reset_stage u_reset_ingress (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ingress_rst_n)
+  );
+
+  acr_reset_stage u_reset_combine (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (combine_rst_n)
+  );
+
+  acr_reset_stage u_reset_accumulator (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (accumulator_rst_n)
+  );
+
+  acr_reset_stage u_reset_solver (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (solver_rst_n)
+  );
+
+  acr_reset_stage u_reset_loop (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (loop_rst_n)
+  );
+
+  acr_reset_stage u_reset_egress (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (egress_rst_n)
+  );
+
+  acr_reset_stage u_reset_regs (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (regs_rst_n)
+  );
+
   // ==========================================================================
   // Nets
   // ==========================================================================
@@ -158,7 +217,7 @@ module acr
     .clk_smp           (clk_smp),
     .smp_rst_n         (smp_rst_n),
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (ingress_rst_n),
     .core_ready        (core_ready),
     .s_axis_smp_tdata  (s_axis_smp_tdata),
     .s_axis_smp_tvalid (s_axis_smp_tvalid),
@@ -180,6 +239,16 @@ module acr
   // ==========================================================================
 
   for (genvar L = 0; L < N_LANES; L++) begin : u_lane
+
+    // Lane reset
+    logic                      lane_rst_n;
+
+    acr_reset_stage u_reset_lane (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (lane_rst_n)
+    );
 
     // Local antenna k of this lane, in k order
     logic [63:0]               lane_samples;
@@ -243,7 +312,7 @@ module acr
 
     acr_delay_model u_model (
       .clk               (clk_core),
-      .rst_n             (core_rst_n),
+      .rst_n             (lane_rst_n),
       .frame_start       (frame_start),
       .frame_index       (frame_index),
       .frame_first_int   (frame_first_int),
@@ -278,7 +347,7 @@ module acr
 
     acr_delay_buffer u_delay (
       .clk               (clk_core),
-      .rst_n             (core_rst_n),
+      .rst_n             (lane_rst_n),
       .frame_start       (frame_start),
       .lane_samples      (lane_samples),
       .frame_index_q     (step_frame_index),
@@ -308,7 +377,7 @@ module acr
 
     acr_farrow u_farrow (
       .clk         (clk_core),
-      .rst_n       (core_rst_n),
+      .rst_n       (lane_rst_n),
       .tap_valid   (tap_valid),
       .tap_k       (tap_k),
       .tap_mu      (tap_mu),
@@ -325,7 +394,7 @@ module acr
 
     acr_weight u_weight (
       .clk            (clk_core),
-      .rst_n          (core_rst_n),
+      .rst_n          (lane_rst_n),
       .y_valid        (y_valid),
       .y_k            (y_k),
       .y_index        (y_index),
@@ -346,7 +415,7 @@ module acr
 
     acr_correlator u_correlator (
       .clk         (clk_core),
-      .rst_n       (core_rst_n),
+      .rst_n       (lane_rst_n),
       .scan_en     (scan_en),
       .y_valid     (y_valid),
       .y_k         (y_k),
@@ -375,7 +444,7 @@ module acr
   // The lanes run in step, so lane 0 stands for all of them in the controls
   acr_combine u_combine (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (combine_rst_n),
     .psum_valid     (psum_valid[0]),
     .psum_index     (psum_index[15:0]),
     .psum_first_int (psum_first_int[0]),
@@ -401,7 +470,7 @@ module acr
 
   acr_accumulator u_accumulator (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (accumulator_rst_n),
     .hold_ready    (hold_ready[0]),
     .hold_last     (hold_last[0]),
     .hold_data     (hold_data),
@@ -423,7 +492,7 @@ module acr
 
   acr_solver u_solver (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (solver_rst_n),
     .bank_ready      (bank_ready),
     .ready_bank      (ready_bank),
     .sol_rd_ack      (sol_rd_ack),
@@ -455,7 +524,7 @@ module acr
 
   acr_carrier_loop u_carrier_loop (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (loop_rst_n),
     .sum_valid  (sum_valid),
     .sum_i      (sum_i),
     .sum_q      (sum_q),
@@ -471,7 +540,7 @@ module acr
 
   acr_egress u_egress (
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (egress_rst_n),
     .out_valid         (out_valid),
     .out_i             (out_i),
     .out_q             (out_q),
@@ -499,7 +568,7 @@ module acr
     .hreadyout        (hreadyout),
     .hresp            (hresp),
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (regs_rst_n),
     .rst_core_n       (rst_core_n),
     .test_mode        (test_mode),
     .load_busy        (|load_busy),
