@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts route finish picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report
 
 all: place
@@ -32,13 +32,14 @@ all: place
 # SRAM views
 # ----------------------------------------------------------------------------
 
-# The kit's 0.04 ns input limit stops repair at the slow corner, and the LEFs
-# carry no antenna gate area, so the flow reads edited copies.
+# The kit's 0.04 ns input limit stops repair at the slow corner, so the flow's
+# copy holds the SRAM inputs to 0.5 ns, the view's own default. The LEFs carry
+# no antenna gate area, so the flow reads edited copies of them too.
 views: $(VIEWS)
 
 $(BUILD)/views/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 $(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
 	mkdir -p $(@D)
@@ -66,6 +67,13 @@ place-gp: views
 cts: place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock-report
+
+route: views
+	$(ORFS) route
+
+# Final database, GDS and routed netlist
+finish: views
+	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -41,11 +41,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The kit's SRAM views limit every input to 0.04 ns, which no cell meets, and
-# the flow's copies of the views drop it. An SDC limit can't name a pin, so the
-# views' own default of 0.5 ns is set for the whole design and binds at the
-# SRAM inputs too.
-set_max_transition 0.5 [current_design]
+# The kit's SRAM views limit every input to 0.04 ns, which no cell meets. The
+# flow's copies of the views hold those inputs to 0.5 ns instead, and the
+# design as a whole keeps the cell library's own limit of 1.5 ns, since an SDC
+# limit can't name a macro pin.
+set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------
 # Ports

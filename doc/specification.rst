@@ -498,10 +498,19 @@ a readback.
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode``
 = 1). In ``test_mode`` each domain's internal reset comes straight from its pin, so that the reset
-synchronizers cannot disturb a shift. Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched
-by location after global placement, with lengths within 10% of each other. A chain that passes from one
-clock tree to another gets a lockup latch (``sky130_fd_sc_hd__dlxtn_1``). No chain ends on the first stage
-of a synchronizer, and the SRAMs are outside the chains. ``scan_out`` is tied low in the RTL.
+synchronizers cannot disturb a shift.
+
+Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by location after global placement
+(``flow/scan_stitch.tcl``). ``scan_out`` is tied low in the RTL, and the stitch replaces the tie by the
+chain. The scan flops are cut by height into eight strips of equal count, so the chain lengths differ by one
+flop at most. Inside its strip a chain visits the ``hclk`` registers, then the ``clk_smp`` registers, then
+the ``clk_core`` registers, each group east along its lower half and back west along its upper half, so that
+it starts and ends near the scan pins on the west edge. Where a chain passes from one clock tree to another
+it goes through a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``) that is open
+while the earlier register's clock is low. The flops of ``acr_sync`` and ``acr_reset_sync`` stay out of the
+chains with their scan inputs tied low, because a scan path into a synchronizer's first stage would be a
+second input from another domain there. The SRAMs are outside the chains. The stitch writes the chain
+lengths to ``scan_chains.txt`` and the order to ``scan_order.txt`` in the flow's report folder.
 
 11 Ports
 ========

@@ -86,7 +86,7 @@ export MET5_STRAP_PITCH     = 54.4
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/release_regions.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
 export SETUP_SLACK_MARGIN     = 0.0
@@ -112,3 +112,5 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met4
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl

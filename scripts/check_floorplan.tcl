@@ -433,7 +433,7 @@ if {$high > 0} {
 # ----------------------------------------------------------------------------
 
 # A chain runs from scan_in[i] through scan data inputs (SCD) and lockup
-# latches to scan_out[i].
+# latches to scan_out[i]. Port and repair buffers on the way are passed.
 proc next_stage {net} {
     set stages {}
     foreach iterm [$net getITerms] {
@@ -445,6 +445,8 @@ proc next_stage {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match *dlx* $master])} {
             lappend stages $inst
+        } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
+            lappend stages {*}[next_stage [[$inst findITerm X] getNet]]
         }
     }
     return $stages
