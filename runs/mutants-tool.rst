@@ -106,3 +106,17 @@ arctangent constant, core resets at every cycle of a frame). The second run, on 
 Two mutants survive. The lost reset of a synchronizer stage (c02) is copied away by the detectors while
 either side is in reset, and no port shows it. Starving the drain (c12) only makes a ``BANK`` read a few
 cycles faster, and the specification gives no bound on wait states.
+
+Retry with signoff 1.6d
+=======================
+
+The check was run again without the ``[[mutants.keep]]`` entry, on commit 937ec1f with signoff 1.6d
+(``--only mutants``, a copy of ``signoff/acr.toml`` without the entry). It stopped as before::
+
+   ERROR mutants      0 of 1 items passed, 87 s
+           error run: with no mutant on, run test=workload of acr_tb does not pass on the RTL as
+           Yosys reads it: BENCH FAIL, after: 85.618 us: run workload, script line 53: sample 1558:
+           expected 01540634 (I 1588 Q 340), actual 01510631 (I 1585 Q 337)
+
+The runs ``acquire``, ``gaps`` and ``load_during_int`` failed too, and the RTL passes every run. The entry
+stays, with this record as its reason.
