@@ -155,3 +155,5 @@ report-timing:
 	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_func
 	$(ORFS) run REPORT_ODB=$(PLACED) REPORT_SDC=$(CURDIR)/constraints/acr_shift.sdc \
 	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_shift
+
+include flow/signoff.mk

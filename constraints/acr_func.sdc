@@ -90,9 +90,10 @@ set_input_delay  {*}$outside -min  0.5 $test_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min  0.5 [get_ports {scan_out[*]}]
 
-# Resets, west edge. They are asynchronous, so their delays count from the
-# clock's edge itself rather than from the registers' mean arrival.
-foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666 hresetn hclk 20.0} {
+# Resets, west edge. The core and sample resets are asynchronous, so their
+# delays count from the clock's edge itself rather than from the registers'
+# mean arrival.
+foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666} {
     set_input_delay -clock $clock -max 10.0 [get_ports $port]
     set_input_delay -clock $clock -min  0.5 [get_ports $port]
 
@@ -103,6 +104,17 @@ foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666
     # No hold check on an asynchronous reset
     set_false_path -hold -from [get_ports $port]
 }
+
+# The AHB system releases hresetn synchronously to hclk, and the hclk
+# registers take it directly, so it is timed like the other AHB inputs.
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 10.0 [get_ports hresetn]
+set_input_delay {*}$outside -min  0.5 [get_ports hresetn]
+# Into the core it only clears the reset indication's synchronizer, so that
+# path is bounded to one core period after the latest arrival at the pin
+set_max_delay 23.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+# No hold check on the asynchronous clear of that synchronizer
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
 # hclk crossings

@@ -58,6 +58,43 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Buffers for groups of nearby loads, each at the centre of its group, with
+# the groups cut in rows of the core's shape. Returns the buffers' inputs.
+proc spread {loads group_size buffer_cell prefix} {
+    set block [ord::get_db_block]
+    set entries {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend entries [list $iterm $x $y]
+    }
+    set groups [expr {([llength $entries] + $group_size - 1) / $group_size}]
+    set rows   [expr {max(1, int(round(sqrt($groups / 2.0))))}]
+    set per_row [expr {([llength $entries] + $rows - 1) / $rows}]
+    set inputs {}
+    set entries [lsort -integer -index 2 $entries]
+    for {set row 0} {$row < $rows} {incr row} {
+        set members [lsort -integer -index 1 [lrange $entries [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+        for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+            set group [lrange $members $first [expr {$first + $group_size - 1}]]
+            set name ${prefix}_[llength $inputs]
+            set buffer [odb::dbInst_create $block [master $buffer_cell] $name]
+            set net [odb::dbNet_create $block ${name}_out]
+            set x_sum 0
+            set y_sum 0
+            foreach entry $group {
+                lassign $entry iterm x y
+                $iterm connect $net
+                incr x_sum $x
+                incr y_sum $y
+            }
+            place_at $buffer [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+            [$buffer findITerm X] connect $net
+            lappend inputs [$buffer findITerm A]
+        }
+    }
+    return $inputs
+}
+
 # Output net of a register, made if the register's Q is unused
 proc output_net {inst} {
     set q [$inst findITerm Q]
@@ -118,7 +155,7 @@ foreach inst $synchronizer_flops {
     set tie [odb::dbInst_create $block [master $tie_cell] scan_tie_[$inst getId]]
     lassign [$inst getLocation] x y
     place_at $tie $x $y
-    set low [odb::dbNet_create $block scan_tie_[$inst getId]]
+    set low [odb::dbNet_create $block scan_tie_[$inst getId]_low]
     [$tie findITerm LO] connect $low
     [$inst findITerm SCE] connect $low
     [$inst findITerm SCD] connect $low
@@ -131,6 +168,7 @@ foreach inst $synchronizer_flops {
 set registers [lsort -integer -index 2 $registers]
 set count     [llength $registers]
 set lockups   0
+set enables   {}
 
 set chain_file [open $report_dir/scan_chains.txt w]
 set order_file [open $report_dir/scan_order.txt w]
@@ -175,14 +213,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             place_at $latch $latch_x $latch_y
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-            set previous [odb::dbNet_create $block $name]
+            set previous [odb::dbNet_create $block ${name}_out]
             [$latch findITerm Q] connect $previous
             incr chain_lockups
             puts "scan stitch: chain $chain passes from $previous_domain to $domain through $name"
         }
 
         [$inst findITerm SCD] connect $previous
-        [$inst findITerm SCE] connect $scan_en
+        lappend enables [$inst findITerm SCE]
         puts $order_file [format "%-7d  %-8d  %-8s  %s" $chain $position $domain [$inst getName]]
         set previous        [output_net $inst]
         set previous_domain $domain
@@ -213,5 +251,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_file
 close $order_file
 puts "scan stitch: $chains chains of $count registers, $lockups lockup latches"
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The enable reaches every scan flop. Two levels of buffers over groups of
+# nearby flops keep placement repair from splitting one net of 21,000 pins,
+# which its delay calculation handles in quadratic time.
+set leaves [spread $enables 48 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
+foreach input [spread $leaves 24 sky130_fd_sc_hd__buf_8 scan_enable_branch] {
+    $input connect $scan_en
+}
+puts "scan stitch: scan enable through [llength $leaves] leaf buffers"
 
 global_connect

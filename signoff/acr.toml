@@ -2,9 +2,13 @@
 # acr.toml : sign-off configuration of the combining receiver
 # ============================================================================
 
-include = "signoff/acr.limits.toml"
-design  = "design.json"
+include  = "signoff/acr.limits.toml"
+design   = "design.json"
 patience = 4
+
+# clk_core and clk_smp come from one PLL with rising edges aligned, and the
+# SDC times every path between them both ways.
+related_clocks = [["clk_core", "clk_smp"]]
 
 [files]
 synth = "build/flow/results/sky130hd/acr/base/1_2_yosys.v"
@@ -27,11 +31,87 @@ sdc  = ["constraints/acr_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The flow builds the layout from copies of the SRAM LEFs that carry an
+# antenna gate area on every input, so those copies are the macros' LEFs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_sram*addr0*", "*u_sram*wmask0*", "*u_sram*addr1*"]
+reason = "the SRAM views limit these inputs to 0.04 ns, which no cell of the kit can drive, so they are held to the SDC's 1.5 ns, and the flow holds them to 0.5 ns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "the eight chains are stitched by location after global placement, and func holds both test pins low"
+
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "sky130_fd_sc_hd__dlxtn_1 lockup latches where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on hsel, hready and htrans[1], so SEQ and NONSEQ are served alike"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# hclk toggles
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_req", "u_regs.readback_req", "u_regs.commit_ack", "u_regs.readback_ack"]
+stages = 4
+reason = "commit and readback request and acknowledge toggles, each through a four-stage acr_sync"
+
+# Held data
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.sh_*", "u_regs.commit_apply", "u_regs.commit_initial", "u_regs.commit_clear",
+            "u_regs.data_word", "u_regs.readback_slip"]
+gated_by = ["u_regs.u_commit_req_sync.*", "u_regs.u_readback_req_sync.*"]
+reason   = "shadow registers, commit flags and the readback address, held stable by the bus side until the core acknowledges"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.readback_data"]
+gated_by = ["u_regs.u_readback_ack_sync.*"]
+reason   = "readback word, held stable by the core until the bus side has seen the acknowledge toggle"
+
+# Raw resets in func
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_smp_n", "hresetn"]
+to     = ["u_reset_core.*", "u_reset_smp.*", "u_regs.u_core_reset_hclk.*", "u_regs.u_bus_reset_core.*"]
+modes  = ["func"]
+reason = "each reset pin reaches only acr_reset_sync stages, for its own domain and as the reset indication of the other side"
+
+# hresetn in its own domain
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_regs.*"]
+modes  = ["func"]
+reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers take it directly"
+
+# Raw resets in shift
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_smp_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode takes each domain's reset straight from its pin, and the pins are held inactive through a shift"
 
 # ----------------------------------------------------------------------------
 # Mutants
@@ -42,3 +122,96 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 [[mutants.keep]]
 module = "acr_delay_model"
 reason = "the check's instrumented netlist of this module fails the testbench with no mutant on (runs/mutants-tool.rst); scripts/mutants.py mutates it instead"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# Feed points at both ends of every met5 strap, where the chip grid continues
+# beyond the block. The table below is generated from the routed database by
+# make signoff-sources, and make signoff stops while it no longer matches.
+[power.sources]
+VDD = [
+  ["met5", 1.600, 59.840], ["met5", 4218.440, 59.840],
+  ["met5", 1.600, 114.240], ["met5", 4218.440, 114.240],
+  ["met5", 1.600, 168.640], ["met5", 4218.440, 168.640],
+  ["met5", 1.600, 223.040], ["met5", 4218.440, 223.040],
+  ["met5", 1.600, 277.440], ["met5", 4218.440, 277.440],
+  ["met5", 1.600, 331.840], ["met5", 4218.440, 331.840],
+  ["met5", 1.600, 386.240], ["met5", 4218.440, 386.240],
+  ["met5", 1.600, 440.640], ["met5", 4218.440, 440.640],
+  ["met5", 1.600, 495.040], ["met5", 4218.440, 495.040],
+  ["met5", 1.600, 549.440], ["met5", 4218.440, 549.440],
+  ["met5", 1.600, 603.840], ["met5", 4218.440, 603.840],
+  ["met5", 1.600, 658.240], ["met5", 4218.440, 658.240],
+  ["met5", 1.600, 712.640], ["met5", 4218.440, 712.640],
+  ["met5", 1.600, 767.040], ["met5", 4218.440, 767.040],
+  ["met5", 1.600, 821.440], ["met5", 4218.440, 821.440],
+  ["met5", 1.600, 875.840], ["met5", 4218.440, 875.840],
+  ["met5", 1.600, 930.240], ["met5", 4218.440, 930.240],
+  ["met5", 1.600, 984.640], ["met5", 4218.440, 984.640],
+  ["met5", 1.600, 1039.040], ["met5", 4218.440, 1039.040],
+  ["met5", 1.600, 1093.440], ["met5", 4218.440, 1093.440],
+  ["met5", 1.600, 1147.840], ["met5", 4218.440, 1147.840],
+  ["met5", 1.600, 1202.240], ["met5", 4218.440, 1202.240],
+  ["met5", 1.600, 1256.640], ["met5", 4218.440, 1256.640],
+  ["met5", 1.600, 1311.040], ["met5", 4218.440, 1311.040],
+  ["met5", 1.600, 1365.440], ["met5", 4218.440, 1365.440],
+  ["met5", 1.600, 1419.840], ["met5", 4218.440, 1419.840],
+  ["met5", 1.600, 1474.240], ["met5", 4218.440, 1474.240],
+  ["met5", 1.600, 1528.640], ["met5", 4218.440, 1528.640],
+  ["met5", 1.600, 1583.040], ["met5", 4218.440, 1583.040],
+  ["met5", 1.600, 1637.440], ["met5", 4218.440, 1637.440],
+  ["met5", 1.600, 1691.840], ["met5", 4218.440, 1691.840],
+  ["met5", 1.600, 1746.240], ["met5", 4218.440, 1746.240],
+  ["met5", 1.600, 1800.640], ["met5", 4218.440, 1800.640],
+  ["met5", 1.600, 1855.040], ["met5", 4218.440, 1855.040],
+  ["met5", 1.600, 1909.440], ["met5", 4218.440, 1909.440],
+  ["met5", 1.600, 1963.840], ["met5", 4218.440, 1963.840],
+  ["met5", 1.600, 2018.240], ["met5", 4218.440, 2018.240],
+  ["met5", 1.600, 2072.640], ["met5", 4218.440, 2072.640],
+]
+VSS = [
+  ["met5", 1.600, 32.640], ["met5", 4218.440, 32.640],
+  ["met5", 1.600, 87.040], ["met5", 4218.440, 87.040],
+  ["met5", 1.600, 141.440], ["met5", 4218.440, 141.440],
+  ["met5", 1.600, 195.840], ["met5", 4218.440, 195.840],
+  ["met5", 1.600, 250.240], ["met5", 4218.440, 250.240],
+  ["met5", 1.600, 304.640], ["met5", 4218.440, 304.640],
+  ["met5", 1.600, 359.040], ["met5", 4218.440, 359.040],
+  ["met5", 1.600, 413.440], ["met5", 4218.440, 413.440],
+  ["met5", 1.600, 467.840], ["met5", 4218.440, 467.840],
+  ["met5", 1.600, 522.240], ["met5", 4218.440, 522.240],
+  ["met5", 1.600, 576.640], ["met5", 4218.440, 576.640],
+  ["met5", 1.600, 631.040], ["met5", 4218.440, 631.040],
+  ["met5", 1.600, 685.440], ["met5", 4218.440, 685.440],
+  ["met5", 1.600, 739.840], ["met5", 4218.440, 739.840],
+  ["met5", 1.600, 794.240], ["met5", 4218.440, 794.240],
+  ["met5", 1.600, 848.640], ["met5", 4218.440, 848.640],
+  ["met5", 1.600, 903.040], ["met5", 4218.440, 903.040],
+  ["met5", 1.600, 957.440], ["met5", 4218.440, 957.440],
+  ["met5", 1.600, 1011.840], ["met5", 4218.440, 1011.840],
+  ["met5", 1.600, 1066.240], ["met5", 4218.440, 1066.240],
+  ["met5", 1.600, 1120.640], ["met5", 4218.440, 1120.640],
+  ["met5", 1.600, 1175.040], ["met5", 4218.440, 1175.040],
+  ["met5", 1.600, 1229.440], ["met5", 4218.440, 1229.440],
+  ["met5", 1.600, 1283.840], ["met5", 4218.440, 1283.840],
+  ["met5", 1.600, 1338.240], ["met5", 4218.440, 1338.240],
+  ["met5", 1.600, 1392.640], ["met5", 4218.440, 1392.640],
+  ["met5", 1.600, 1447.040], ["met5", 4218.440, 1447.040],
+  ["met5", 1.600, 1501.440], ["met5", 4218.440, 1501.440],
+  ["met5", 1.600, 1555.840], ["met5", 4218.440, 1555.840],
+  ["met5", 1.600, 1610.240], ["met5", 4218.440, 1610.240],
+  ["met5", 1.600, 1664.640], ["met5", 4218.440, 1664.640],
+  ["met5", 1.600, 1719.040], ["met5", 4218.440, 1719.040],
+  ["met5", 1.600, 1773.440], ["met5", 4218.440, 1773.440],
+  ["met5", 1.600, 1827.840], ["met5", 4218.440, 1827.840],
+  ["met5", 1.600, 1882.240], ["met5", 4218.440, 1882.240],
+  ["met5", 1.600, 1936.640], ["met5", 4218.440, 1936.640],
+  ["met5", 1.600, 1991.040], ["met5", 4218.440, 1991.040],
+  ["met5", 1.600, 2045.440], ["met5", 4218.440, 2045.440],
+  ["met5", 1.600, 2099.840], ["met5", 4218.440, 2099.840],
+]
