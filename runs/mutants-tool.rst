@@ -120,3 +120,29 @@ The check was run again without the ``[[mutants.keep]]`` entry, on commit 937ec1
 
 The runs ``acquire``, ``gaps`` and ``load_during_int`` failed too, and the RTL passes every run. The entry
 stays, with this record as its reason.
+
+Cause
+=====
+
+Per-cycle traces of ``acr_delay_model``'s outputs, from the RTL and from the check's own ``read_slang.ys``
+written out by ``write_verilog``, first differ at the 4,264th falling edge of ``clk_core`` (about 56.9 us
+into ``workload``), in lane 0, on ``trim_now`` alone::
+
+   RTL      trim_now 00000003f06ffbb
+   netlist  trim_now 000000000007fbb
+
+The line is ``trim_now[15*antenna_k +: 15] <= antenna_trimmed ? antenna_trim : 15'd0;`` (line 330), a
+write of 15 bits into a 60-bit register, always in range. Yosys represents it with a ``$shiftx`` whose
+shift is ``-(15*k)``, and its Verilog writer renders that as a part-select with a negative base::
+
+   assign _02205_ = - _02201_;
+   assign _02206_ = _20013_[$signed(_02205_) +: 60];
+
+Icarus places the 15 bits at 15k as the part-select rules of IEEE 1800 give, but Verilator returns the
+operand shifted right by 1, 2 or 3 for bases of -15, -30 and -45, with a SELRANGE warning that the check's
+build hides. Replacing only those four lines of the check's netlist by ``A << (-B)`` makes all twelve runs
+pass with no mutant on, with several seeds. A module of one such slice write shows the same difference on
+its own. The RTL is well defined, so the fault lies in the check's netlist and simulator pairing, and the
+``[[mutants.keep]]`` entry stays with this cause as its reason. The earlier table's row for
+``write_verilog`` with ``setundef -zero`` was found wrong in this trace: that route fails too.
+

@@ -117,11 +117,12 @@ reason = "test_mode takes each domain's reset straight from its pin, and the pin
 # Mutants
 # ----------------------------------------------------------------------------
 
-# With no mutant on, the check's instrumented copy of this module fails the
-# workload and acquire runs, while Yosys's own netlist of it passes every run.
+# With no mutant on, the check's netlist of this module fails the workload
+# and acquire runs. Its Verilog writer renders the slice write of trim_now as
+# a part-select with a negative base, which Verilator evaluates wrongly.
 [[mutants.keep]]
 module = "acr_delay_model"
-reason = "the check's instrumented netlist of this module fails the testbench with no mutant on (runs/mutants-tool.rst); scripts/mutants.py mutates it instead"
+reason = "tool: the check's netlist of this module renders a slice write as a part-select with a negative base, which Verilator misreads, so the unmutated bench fails (runs/mutants-tool.rst); scripts/mutants.py mutates the module instead"
 
 # ----------------------------------------------------------------------------
 # Power and IR drop
