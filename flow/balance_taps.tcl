@@ -9,8 +9,9 @@
 
 source $::env(FLOW_DIR)/clock_latency.tcl
 
-set delay_buffer sky130_fd_sc_hd__clkbuf_4
-set tolerance    0.15
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set buffer_delay 0.40
+set tolerance    0.10
 set tap_pattern  {(?:^|/)(clk_smp|clk_core|hclk)_tap_}
 
 # Tap that drives a sink, found by walking up the buffers and clock gates of
@@ -22,7 +23,7 @@ proc tap_of {iterm tap_pattern} {
             return ""
         }
         set inst [[$net getFirstOutput] getInst]
-        if {[regexp $tap_pattern [$inst getName]] && [[$inst getMaster] getName] eq $::env(CTS_TRUNK_BUFFER)} {
+        if {[regexp $tap_pattern [$inst getName]]} {
             return $inst
         }
         set iterm [$inst findITerm A]
@@ -40,22 +41,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Port 1 of every SRAM is deselected, so only port 0's clock pin counts.
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin lib_pin_name] ne "clk1"} {
-        lappend sinks $pin
-    }
-}
 set taps [dict create]
-foreach pin $sinks {
+set sinks 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "clk1"} {
+        continue
+    }
+    incr sinks
     set tap [tap_of [sta::sta_to_db_pin $pin] $tap_pattern]
     if {$tap ne ""} {
         dict lappend taps [$tap getName] $pin
     }
 }
-puts "[llength $sinks] clock sinks under [dict size $taps] taps"
+puts "$sinks clock sinks under [dict size $taps] taps"
 
-for {set round 0} {$round < 8} {incr round} {
+# The target is the latest tap's mean arrival before any buffer is added, so
+# that an overshoot in one round does not raise it for the next.
+for {set round 0} {$round < 10} {incr round} {
+    # The worst-slack report also brings the arrivals up to date.
     report_worst_slack -max
     set means [dict create]
     dict for {name pins} $taps {
@@ -71,16 +74,26 @@ for {set round 0} {$round < 8} {incr round} {
             dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         }
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        dict for {name mean} $means {
+            puts [format "  %-50s %6d sinks %7.3f ns" $name [llength [dict get $taps $name]] $mean]
+        }
+    }
+
+    # Each delay buffer is counted at more than it adds at ss, so that a
+    # round does not overshoot and the next round adds what is still missing.
     set added 0
     dict for {name mean} $means {
+        set count [expr {int(($target - $mean) / $buffer_delay)}]
         if {$target - $mean > $tolerance} {
-            set tap [[ord::get_db_block] findInst $name]
-            lassign [$tap getLocation] x y
-            set input [get_full_name [get_nets -of_objects [get_pins $name/A]]]
-            insert_buffer -buffer_cell $delay_buffer -net $input -load_pins [get_pins $name/A] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${name}_delay -net_name ${name}_delay
+            set count [expr {max(1, $count)}]
+        }
+        set tap [[ord::get_db_block] findInst $name]
+        lassign [$tap getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_delay_${round}_$index
             incr added
         }
     }
@@ -90,3 +103,33 @@ for {set round 0} {$round < 8} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on a branch net of its tree, one
+# level above the other sinks, and they come out early. Each register that
+# is still more than the early limit ahead of the target gets delay buffers
+# ahead of its own clock pin.
+set early_limit 0.30
+report_worst_slack -max
+set delayed 0
+dict for {name pins} $taps {
+    regexp $tap_pattern $name -> clock
+    foreach pin $pins {
+        set time [arrival $pin $clock slow]
+        if {$time eq "" || $target - $time <= $early_limit} {
+            continue
+        }
+        set count [expr {max(1, int(($target - $time) / $buffer_delay))}]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay_$index
+        }
+        incr delayed
+    }
+}
+puts "$delayed early registers delayed"
+estimate_parasitics -placement

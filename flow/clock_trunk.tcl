@@ -2,22 +2,24 @@
 # clock_trunk.tcl : designed trunk of each clock ahead of the tree
 # ============================================================================
 
-# Each clock enters at the middle of the west edge. Its trunk runs east along
-# the middle of the logic band through large repeaters to the core's centre
-# and from there splits as an H-tree into equal columns, so that every column
-# sees the same wire and the same number of repeaters. Each split point has
-# one repeater for each arm, which keeps the trunk's loads and slews low. The
-# last repeaters drive each column's registers in the band's north and south
-# halves and its SRAM clock pins apart, and the tree builder builds the tree
-# below each of them.
+# Each clock enters at the middle of the west edge, and two large repeaters
+# carry it east along the middle of the logic band to the core's centre. The
+# band is cut into regions by column and row, and each column's SRAM clock
+# pins form one more region. At the centre a tap for each region drives a
+# wire of its own to it, and the tree builder builds at most three levels
+# below the tap. All taps share one feed point, so they differ only in their
+# own wire and tree, which the balance after the tree evens out.
 
 source $::env(FLOW_DIR)/geometry.tcl
 
 lassign [core_box] core_left core_bottom core_right core_top
 lassign [logic_band] band_bottom band_top
 set width   [expr {$core_right - $core_left}]
-set levels  $::env(CTS_TAP_LEVELS)
-set columns [expr {1 << $levels}]
+set centre  [expr {$core_left + $width / 2}]
+set quarter [expr {$core_left + $width / 4}]
+set middle  [expr {($band_bottom + $band_top) / 2}]
+set columns $::env(CTS_TAP_COLUMNS)
+set rows    $::env(CTS_TAP_ROWS)
 
 # A repeater for the given loads of a net, placed at a location. The tool
 # names the new net after the loads' module and appends a number, which the
@@ -25,84 +27,119 @@ set columns [expr {1 << $levels}]
 # buffer's input pin and output net are returned.
 proc drive {net loads x y name} {
     set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net $net -load_pins $loads \
-                    -location [list $x $y] -buffer_name $name -net_name $name]
+                    -location [list $x $y] -buffer_name $name -net_name ${name}_out]
     set output [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
-    $output rename $name
-    return [list [get_pins [get_full_name $buffer]/A] $name]
+    $output rename ${name}_out
+    return [list [get_pins [get_full_name $buffer]/A] ${name}_out]
 }
 
-proc node_x {core_left width level index} {
-    return [expr {$core_left + ($index + 0.5) * $width / (1 << $level)}]
-}
-
-set tap_nets   {}
-set trunk_nets {}
-set row 0
-foreach clock {clk_smp clk_core hclk} {
-    set net [[[[ord::get_db_block] findBTerm $clock] getNet] getName]
-    set y   [expr {($band_bottom + $band_top) / 2 + 40.0 * ($row - 1)}]
-    incr row
-
-    # Sinks by column, SRAM clock pins apart from the registers so that the
-    # tree builder adds no level to separate them, and registers split into
-    # the band's north and south halves to keep each tree shallow
-    set loads [dict create]
-    set middle [expr {($band_bottom + $band_top) / 2}]
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set x [ord::dbu_to_microns $x]
-        set column [expr {max(0, min($columns - 1, int(($x - $core_left) * $columns / $width)))}]
-        if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            set kind sram
-        } elseif {[ord::dbu_to_microns $y] > $middle} {
-            set kind north
-        } else {
-            set kind south
-        }
-        dict lappend loads $column,$kind $pin
+# The tree builder moves the driver of each net that it builds to the root of
+# its tree, which would leave one repeater driving the wires of every region.
+# Each tap is therefore fixed on the first free site of a row near the centre
+# until the tree is built. ORFS sources this file inside a procedure, so the
+# spans already taken in each row are kept in a global.
+set ::occupied [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
+}
 
-    # From the columns up to the centre, one repeater for each arm at its
-    # split point
-    set inputs [dict create]
-    for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
-        set above [dict create]
-        for {set node 0} {$node < (1 << $level)} {incr node} {
-            set x [node_x $core_left $width $level $node]
-            foreach child [list [expr {2 * $node}] [expr {2 * $node + 1}]] {
-                if {$level == $levels - 1} {
-                    foreach kind {north south sram} {
-                        if {[dict exists $loads $child,$kind]} {
-                            lassign [drive $net [dict get $loads $child,$kind] $x $y ${clock}_tap_${kind}_${child}] input output
-                            dict lappend above $node $input
-                            lappend tap_nets $output
-                        }
-                    }
-                } elseif {[dict exists $inputs $child]} {
-                    lassign [drive $net [dict get $inputs $child] $x $y ${clock}_arm_${level}_${child}] input output
-                    dict lappend above $node $input
-                    lappend trunk_nets $output
-                }
+proc fix_on_row {inst x y} {
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+            break
+        }
+    }
+    set site   [[$row getSite] getWidth]
+    set width  [[$inst getMaster] getWidth]
+    set bottom [$box yMin]
+    set left   [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    set taken  [expr {[dict exists $::occupied $bottom] ? [dict get $::occupied $bottom] : {}}]
+    set free 0
+    while {!$free} {
+        set free 1
+        foreach span $taken {
+            if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                set left [expr {[$box xMin] + ([lindex $span 1] - [$box xMin] + $site - 1) / $site * $site}]
+                set free 0
             }
         }
-        set inputs $above
     }
-    puts "$clock: sinks in columns [lsort -unique [lmap key [dict keys $loads] {lindex [split $key ,] 0}]]"
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    dict lappend ::occupied $bottom [list $left [expr {$left + $width}]]
+}
 
-    # Repeaters a quarter apart from the centre back to the west pin, the
-    # last one at the pin itself
-    set next [dict get $inputs 0]
-    set stage 0
-    set quarter [expr {$width / 4}]
-    set centre  [node_x $core_left $width 0 0]
-    for {set x [expr {$centre - $quarter}]} {$x > $core_left - $quarter / 2} {set x [expr {$x - $quarter}]} {
-        set x [expr {max($x, $core_left)}]
-        lassign [drive $net $next $x $y ${clock}_trunk_${stage}] input output
-        set next [list $input]
-        lappend trunk_nets $output
-        incr stage
+# ----------------------------------------------------------------------------
+# Taps and trunk of each clock
+# ----------------------------------------------------------------------------
+
+set row_height  [expr {($band_top - $band_bottom) / $rows}]
+set site_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set tap_nets    {}
+set trunk_nets  {}
+set track       0
+foreach clock {clk_smp clk_core hclk} {
+    set net [[[[ord::get_db_block] findBTerm $clock] getNet] getName]
+    set y   [expr {$middle + 40.0 * ($track - 1)}]
+    incr track
+
+    # Sinks by region. SRAM clock pins and clock gates are kept apart from the
+    # registers, so that the tree builder adds no level to separate them.
+    set loads [dict create]
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x_dbu y_dbu
+        set x [ord::dbu_to_microns $x_dbu]
+        set column [expr {max(0, min($columns - 1, int(($x - $core_left) * $columns / $width)))}]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sky130_sram_* $master]} {
+            set kind sram
+        } elseif {[string match *dlclkp* $master]} {
+            set kind gate
+        } else {
+            set kind row[expr {max(0, min($rows - 1, int(([ord::dbu_to_microns $y_dbu] - $band_bottom) / $row_height)))}]
+        }
+        dict lappend loads $kind,$column $pin
     }
-    lappend trunk_nets $net
+
+    # Register and SRAM taps at the centre, four rows deep. The tree builder
+    # takes a net driven by one of its own buffers as built already, so a tap
+    # is a trunk repeater.
+    set taps {}
+    foreach region [lsort [dict keys $loads]] {
+        lassign [split $region ,] kind column
+        if {$kind eq "gate"} {
+            continue
+        }
+        set tap_y [expr {$y + $site_height * ([llength $taps] % 4)}]
+        lassign [drive $net [dict get $loads $region] $centre $tap_y ${clock}_tap_${kind}_${column}] input output
+        fix_on_row [[sta::sta_to_db_pin $input] getInst] $centre $tap_y
+        lappend taps $input
+        lappend tap_nets $output
+    }
+    puts "$clock: [llength $taps] taps"
+
+    # A clock gate delays its registers by about one repeater, so the gate
+    # taps are fed one repeater earlier, from the first trunk repeater.
+    set gate_taps {}
+    foreach region [lsort [dict keys $loads gate,*]] {
+        lassign [split $region ,] kind column
+        lassign [drive $net [dict get $loads $region] $quarter $y ${clock}_tap_${kind}_${column}] input output
+        lappend gate_taps $input
+        lappend trunk_nets $output
+    }
+
+    # Trunk repeaters at the quarter point and at the pin
+    lassign [drive $net $taps $quarter $y ${clock}_trunk_1] input output
+    lappend trunk_nets $output
+    lassign [drive $net [concat [list $input] $gate_taps] $core_left $y ${clock}_trunk_0] input output
+    lappend trunk_nets $output $net
 }
 
 # ----------------------------------------------------------------------------
@@ -136,7 +173,10 @@ foreach net $trunk_nets {
 }
 
 # The tree builder takes a net whose driver is one of its own buffers as built
-# already, so the trunk's repeaters are kept out of its list.
+# already, so the trunk's repeaters are kept out of its list. Its repair of
+# clock nets re-levels the whole timing graph for each repeater and had not
+# finished after ten minutes at this size, so it is left out. Every trunk
+# wire ends in a repeater within about 2 mm.
 set ::env(CTS_ARGS) [list -clk_nets $tap_nets -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
                          -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-                         -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets]
+                         -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -apply_ndr none]

@@ -98,9 +98,10 @@ export SKIP_REPORT_METRICS    = 1
 # ----------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
-export CTS_TAP_LEVELS         = 2
-export CTS_TRUNK_BUFFER       = sky130_fd_sc_hd__buf_16
-export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_TAP_COLUMNS        = 4
+export CTS_TAP_ROWS           = 3
+export CTS_TRUNK_BUFFER       = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_LIST           = sky130_fd_sc_hd__buf_16
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -114,3 +115,14 @@ export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met4
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
+
+# Electrical and timing repair at global routing takes about an hour at this
+# size, because every repaired net updates the timing graph. Slews and setup
+# are repaired after the tree, and the last violations by the ECO stage on
+# the routed database, with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing is bounded, so that a run that stops converging ends with
+# its violations reported rather than running on.
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
