@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts route finish picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts route finish scan-shift xprop scan-shift-fault xprop-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report
 
 all: place
@@ -64,7 +64,7 @@ place-gp: views
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-place check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 
-cts: place
+cts: views
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock-report
 
@@ -114,6 +114,42 @@ check-place-fault:
 	    CHECK_SDC=$(CURDIR)/tests/faults/unmatched_port.sdc CHECK_LAYOUT=0 > $(BUILD)/faults/check_place.log 2>&1
 	grep -q "FAIL SDC: get_ports s_axis_smp_tlast matches nothing" $(BUILD)/faults/check_place.log
 	@echo "check_place fails on the unmatched port, as it must"
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+
+SIM_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/reports/sky130hd/acr/base/scan_chains.txt
+SCANSIM     ?= $(CURDIR)/build/scansim
+
+scan-shift:
+	bash scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS) $(SCANSIM)
+
+xprop:
+	bash scripts/xprop.sh $(SIM_NETLIST) $(SCANSIM)
+
+# The shift must fail on chain 3 cut behind its scan_in and on a chain file
+# that gives chain 5 one flop too many, and pass the other six chains.
+scan-shift-fault:
+	mkdir -p $(SCANSIM)/fault
+	$(PYTHON) tests/faults/broken_netlist.py cut-chain $(SIM_NETLIST) $(SCANSIM)/fault/cut_chain.v --chain 3
+	awk -v chain=5 -f tests/faults/wrong_chain_length.awk $(SCAN_CHAINS) > $(SCANSIM)/fault/wrong_length.txt
+	! bash scripts/scan_shift.sh $(SCANSIM)/fault/cut_chain.v $(SCANSIM)/fault/wrong_length.txt $(SCANSIM)/fault \
+	    > $(SCANSIM)/fault/scan_shift.out 2>&1
+	grep -q "^FAIL chain 3 .*the output follows no delay of the input" $(SCANSIM)/fault/scan_shift.out
+	grep -q "^FAIL chain 5 .*the output is the input delayed by" $(SCANSIM)/fault/scan_shift.out
+	test "$$(grep -c '^PASS chain' $(SCANSIM)/fault/scan_shift.out)" -eq 6
+	@echo "scan_shift fails on the cut chain and the wrong length, as it must"
+
+# The four-state run must fail on a netlist whose egress toggle has its reset
+# tied off, which leaves m_axis_cmb_tvalid unknown.
+xprop-fault:
+	mkdir -p $(SCANSIM)/fault
+	$(PYTHON) tests/faults/broken_netlist.py tie-reset $(SIM_NETLIST) $(SCANSIM)/fault/reset_tied.v
+	! bash scripts/xprop.sh $(SCANSIM)/fault/reset_tied.v $(SCANSIM)/fault > $(SCANSIM)/fault/xprop.out 2>&1
+	grep -q "^FAIL .*: m_axis_cmb_tvalid is x" $(SCANSIM)/fault/xprop.out
+	@echo "xprop fails on the tied reset, as it must"
 
 clock-report:
 	CLOCK_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log

@@ -502,7 +502,7 @@ synchronizers cannot disturb a shift.
 
 Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by location after global placement
 (``flow/scan_stitch.tcl``). ``scan_out`` is tied low in the RTL, and the stitch replaces the tie by the
-chain. The scan flops are cut by height into eight strips of equal count, so the chain lengths differ by one
+chain's last register, gated by ``scan_en`` so that the port stays low in ``func``. The scan flops are cut by height into eight strips of equal count, so the chain lengths differ by one
 flop at most. Inside its strip a chain visits the ``hclk`` registers, then the ``clk_smp`` registers, then
 the ``clk_core`` registers, each group east along its lower half and back west along its upper half, so that
 it starts and ends near the scan pins on the west edge. Where a chain passes from one clock tree to another

@@ -16,6 +16,7 @@ set domains     {hclk clk_smp clk_core}
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
 set tie_cell    sky130_fd_sc_hd__conb_1
 set port_buffer sky130_fd_sc_hd__buf_2
+set output_gate sky130_fd_sc_hd__and2_2
 set report_dir  $::env(REPORTS_DIR)
 
 proc master {name} {
@@ -228,7 +229,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr position
     }
 
-    # Scan output port, freed of the RTL's tie and driven through a buffer
+    # Scan output port, freed of the RTL's tie and gated by the scan enable,
+    # so that in functional mode it stays low rather than following a data
+    # register that has no reset
     set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
     foreach iterm [$port_net getITerms] {
         set tie [$iterm getInst]
@@ -238,11 +241,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
-    set buffer [odb::dbInst_create $block [master $port_buffer] scan_out_buffer_$chain]
+    set gate [odb::dbInst_create $block [master $output_gate] scan_out_gate_$chain]
     set pin_box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
-    place_at $buffer [expr {[[$block getCoreArea] xMin] + 2000}] [$pin_box yMin]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $port_net
+    place_at $gate [expr {[[$block getCoreArea] xMin] + 2000}] [$pin_box yMin]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_en
+    [$gate findITerm X] connect $port_net
 
     puts $chain_file [format "%-7d  %-11s  %-12s  %-5d  %d" $chain scan_in\[$chain\] scan_out\[$chain\] \
                           [llength $order] $chain_lockups]
