@@ -131,8 +131,12 @@ FORCE:
 utilization:
 	UTILIZATION_ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl -log $(BUILD)/logs/utilization.log
 
+# The chains of the final database, or of the chain table that the stitch
+# wrote (SCAN_INPUT=.../scan_chains.txt), as CI checks it after placement
+SCAN_INPUT ?= $(FINAL_ODB)
+
 scan-balance:
-	SCAN_INPUT=$(FINAL_ODB) $(OPENROAD) scripts/scan_balance.tcl -log $(BUILD)/logs/scan_balance.log
+	SCAN_INPUT=$(SCAN_INPUT) $(OPENROAD) scripts/scan_balance.tcl -log $(BUILD)/logs/scan_balance.log
 
 # The utilization check must fail on a database without its SRAMs, and on a
 # file that is no database.

@@ -48,7 +48,7 @@ signoff_step() {
 
 run_step model    python3 model/test_model.py
 run_step vectors  bash -c "rm -rf $LOG_DIR/cases && python3 model/generate.py --out $LOG_DIR/cases && diff -r $LOG_DIR/cases tests/cases"
-run_step function signoff_step "$LOG_DIR/signoff-function" --only lock,design,bench,mutants
+run_step function signoff_step "$LOG_DIR/signoff-function" --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Flow through global placement
@@ -58,6 +58,8 @@ GLOBAL_PLACED="$(make -s placed-odb PLACED=build/flow/results/sky130hd/acr/base/
 run_step place           make place-gp NUM_CORES="$NUM_CORES"
 run_step early           signoff_step "$LOG_DIR/signoff-early" --early "$GLOBAL_PLACED"
 run_step floorplan_fault make check-floorplan-fault PLACED="$GLOBAL_PLACED"
+run_step scan_balance    make scan-balance SCAN_INPUT=build/flow/reports/sky130hd/acr/base/scan_chains.txt
+run_step balance_fault   make scan-balance-fault
 
 # ----------------------------------------------------------------------------
 # Summary
