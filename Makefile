@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place place-gp cts route finish scan-shift xprop scan-shift-fault xprop-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
-        check-floorplan-fault check-place-fault clock-report
+        check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault
 
 all: place
 
@@ -153,6 +153,28 @@ xprop-fault:
 
 clock-report:
 	CLOCK_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log
+
+hold-cells:
+	HOLD_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/hold_cells.tcl -log $(BUILD)/logs/hold_cells.log
+
+# The clock report must fail on a tree with one SRAM clock pin delayed.
+clock-report-fault:
+	mkdir -p $(BUILD)/faults
+	CLOCK_ODB=$(RESULTS)/4_cts.odb BROKEN_ODB=$(BUILD)/faults/late_sram_clock.odb $(OPENROAD) tests/faults/late_sram_clock.tcl
+	! CLOCK_ODB=$(BUILD)/faults/late_sram_clock.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/faults/clock_report.log 2>&1
+	grep -q "^MISS clk_core skew .* at fast" $(BUILD)/faults/clock_report.log
+	@echo "clock_report fails on the late SRAM clock, as it must"
+
+# The hold-cell report must fail on a hold cell within one clock domain.
+hold-cells-fault:
+	mkdir -p $(BUILD)/faults
+	HOLD_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views BROKEN_ODB=$(BUILD)/faults/unclassified_hold.odb \
+	    $(OPENROAD) tests/faults/unclassified_hold.tcl
+	! HOLD_ODB=$(BUILD)/faults/unclassified_hold.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/hold_cells.tcl \
+	    > $(BUILD)/faults/hold_cells.log 2>&1
+	grep -q "^UNCLASSIFIED .*hold900001" $(BUILD)/faults/hold_cells.log
+	@echo "hold_cells fails on the unclassified hold cell, as it must"
 
 # ----------------------------------------------------------------------------
 # Project targets

@@ -55,68 +55,40 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "$sinks clock sinks under [dict size $taps] taps"
 
-# Mean arrival of a tap's sinks at one corner
-proc mean_arrival {pins clock corner} {
-    set times {}
-    foreach pin $pins {
-        set time [arrival $pin $clock $corner]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    if {[llength $times] == 0} {
-        return ""
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# A tap is judged by the mean of its ss arrival and its ff arrival scaled to
-# ss. Wires keep their delay at ff while cells speed up, so taps balanced at ss
-# alone differ at ff, and there a difference costs hold cells. The target is
-# the latest tap before any buffer is added, so that an overshoot in one round
-# does not raise it for the next. Each buffer is first counted at more than it
-# adds, and from the second round at what it added to that tap in the last.
-set step     [dict create]
-set last     [dict create]
-set inserted [dict create]
+# The target is the latest tap's mean arrival at ss before any buffer is
+# added, so that an overshoot in one round does not raise it for the next.
 for {set round 0} {$round < 10} {incr round} {
     # The worst-slack report also brings the arrivals up to date.
     report_worst_slack -max
     set means [dict create]
     dict for {name pins} $taps {
         regexp $tap_pattern $name -> clock
-        set slow [mean_arrival $pins $clock slow]
-        set fast [mean_arrival $pins $clock fast]
-        if {$slow ne "" && $fast ne ""} {
-            dict set means $name [list $slow $fast]
+        set times {}
+        foreach pin $pins {
+            set time [arrival $pin $clock slow]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        if {[llength $times] > 0} {
+            dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         }
     }
     if {$round == 0} {
-        set ratio [expr {[tcl::mathop::+ {*}[lmap pair [dict values $means] {lindex $pair 0}]] /
-                         [tcl::mathop::+ {*}[lmap pair [dict values $means] {lindex $pair 1}]]}]
-        set target 0.0
-        dict for {name pair} $means {
-            lassign $pair slow fast
-            set target [expr {max($target, ($slow + $ratio * $fast) / 2)}]
-            puts [format "  %-50s %6d sinks %7.3f ns at ss %7.3f ns at ff" $name [llength [dict get $taps $name]] $slow $fast]
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        dict for {name mean} $means {
+            puts [format "  %-50s %6d sinks %7.3f ns" $name [llength [dict get $taps $name]] $mean]
         }
     }
 
+    # Each delay buffer is counted at more than it adds at ss, so that a
+    # round does not overshoot and the next round adds what is still missing.
     set added 0
-    dict for {name pair} $means {
-        lassign $pair slow fast
-        set metric [expr {($slow + $ratio * $fast) / 2}]
-        if {[dict exists $inserted $name] && [dict get $inserted $name] > 0} {
-            dict set step $name [expr {max(0.05, ($metric - [dict get $last $name]) / [dict get $inserted $name])}]
-        } elseif {![dict exists $step $name]} {
-            dict set step $name $buffer_delay
-        }
-        dict set last $name $metric
-        set count [expr {int(($target - $metric) / [dict get $step $name])}]
-        if {$target - $metric > $tolerance} {
+    dict for {name mean} $means {
+        set count [expr {int(($target - $mean) / $buffer_delay)}]
+        if {$target - $mean > $tolerance} {
             set count [expr {max(1, $count)}]
         }
-        dict set inserted $name $count
         set tap [[ord::get_db_block] findInst $name]
         lassign [$tap getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
@@ -125,7 +97,7 @@ for {set round 0} {$round < 10} {incr round} {
             incr added
         }
     }
-    puts [format "Tap balance round %d: target %.3f ns, %d delay buffers added" $round $target $added]
+    puts [format "Tap balance round %d: target %.3f ns at ss, %d delay buffers added" $round $target $added]
     if {$added == 0} {
         break
     }
@@ -146,13 +118,8 @@ set delayed 0
 dict for {name pins} $taps {
     regexp $tap_pattern $name -> clock
     foreach pin $pins {
-        set slow [arrival $pin $clock slow]
-        set fast [arrival $pin $clock fast]
-        if {$slow eq "" || $fast eq ""} {
-            continue
-        }
-        set time [expr {($slow + $ratio * $fast) / 2}]
-        if {$target - $time <= $early_limit} {
+        set time [arrival $pin $clock slow]
+        if {$time eq "" || $target - $time <= $early_limit} {
             continue
         }
         set count [expr {max(1, int(($target - $time) / $buffer_delay))}]

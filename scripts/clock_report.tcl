@@ -5,7 +5,7 @@
 set insertion_limit 3.5
 set skew_limit      0.6
 set crossing_limit  0.6
-set misses 0
+set misses          0
 
 proc miss {message} {
     global misses
@@ -13,9 +13,19 @@ proc miss {message} {
     puts "MISS $message"
 }
 
-# Database and SRAM views, by default the flow's
-set results build/flow/results/sky130hd/acr/base
-set odb $results/4_cts.odb
+# Anything that can't be read stops the report, since a partial report would
+# read as a pass.
+proc fail {message} {
+    puts "MISS $message"
+    puts "CLOCK REPORT FAIL: cannot measure"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Database, views and corners
+# ----------------------------------------------------------------------------
+
+set odb build/flow/results/sky130hd/acr/base/4_cts.odb
 if {[info exists ::env(CLOCK_ODB)]} {
     set odb $::env(CLOCK_ODB)
 }
@@ -24,104 +34,149 @@ if {[info exists ::env(VIEWS)]} {
     set views $::env(VIEWS)
 }
 
-set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set libs [dict create \
-    slow [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib] \
-    fast [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
-define_corners slow fast
-dict for {corner files} $libs {
-    foreach lib [concat $files [glob $views/*.lib]] {
-        read_liberty -corner $corner $lib
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {
+    slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+    fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
+    typical sky130_fd_sc_hd__tt_025C_1v80.lib
+}
+
+# The SRAMs have only a typical view, which every corner reads.
+set sram_views [glob -nocomplain $views/sky130_sram_*_TT_1p8V_25C.lib]
+if {[llength $sram_views] == 0} {
+    fail "no SRAM view in $views"
+}
+
+define_corners {*}[dict keys $corners]
+dict for {corner file} $corners {
+    if {![file readable $kit/$file]} {
+        fail "corner $corner: cannot read $kit/$file"
+    }
+    foreach lib [concat [list $kit/$file] $sram_views] {
+        if {[catch {read_liberty -corner $corner $lib} message]} {
+            fail "corner $corner: $lib: $message"
+        }
     }
 }
-read_db $odb
+
+if {![file readable $odb]} {
+    fail "cannot read database $odb"
+}
+if {[catch {read_db $odb} message]} {
+    fail "database $odb: $message"
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */$master]] == 0} {
+        fail "no timing view of $master"
+    }
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/acr_func.sdc
 
-# Extracted parasitics if CLOCK_SPEF gives {slow FILE fast FILE}, else an
-# estimate from placement
+# Extracted parasitics when CLOCK_SPEF names one file for each corner, as in
+# "slow a.spef fast b.spef typical c.spef", else an estimate from placement
 if {[info exists ::env(CLOCK_SPEF)]} {
-    dict for {corner spef} $::env(CLOCK_SPEF) {
-        read_spef -corner $corner $spef
+    foreach corner [dict keys $corners] {
+        if {![dict exists $::env(CLOCK_SPEF) $corner]} {
+            fail "CLOCK_SPEF names no file for corner $corner"
+        }
+        set spef [dict get $::env(CLOCK_SPEF) $corner]
+        if {![file readable $spef] || [catch {read_spef -corner $corner $spef} message]} {
+            fail "corner $corner: cannot read $spef"
+        }
     }
+    puts "Parasitics: extracted"
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     estimate_parasitics -placement
+    puts "Parasitics: estimated from placement"
 }
 report_worst_slack -max
 
 source flow/clock_latency.tcl
 
-# Clock pin of the register that owns a data pin
-proc register_clock {pin clock_pins} {
-    set instance [file dirname [get_full_name $pin]]
-    if {![dict exists $clock_pins $instance]} {
-        return ""
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# Registers' clock pins and the SRAMs' port 0 clock pins. Port 1 is
+# deselected, so its clock pin launches and captures nothing, and a clock
+# gate is a node of the tree rather than a sink.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin lib_pin_name] eq "clk1" || [string match *dlclkp* [get_property $cell ref_name]]} {
+            continue
+        }
+        lappend sinks $pin
     }
-    return [dict get $clock_pins $instance]
+    return $sinks
+}
+
+set clocks {clk_core clk_smp hclk}
+set sinks [dict create]
+foreach clock $clocks {
+    dict set sinks $clock [clock_sinks $clock]
+
+    # A sink on the clock port's own net means that no tree was built.
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK clk0 GATE}} {
+            miss "$clock drives [[$iterm getInst] getName] straight from its port, no tree is built"
+            break
+        }
+    }
+}
+
+# Arrival of every sink, keyed by clock, corner and pin name
+set arrivals [dict create]
+foreach clock $clocks {
+    foreach corner [dict keys $corners] {
+        foreach pin [dict get $sinks $clock] {
+            set time [arrival $pin $clock $corner]
+            if {$time ne ""} {
+                dict set arrivals $clock $corner [get_full_name $pin] $time
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Insertion and skew within each domain
 # ----------------------------------------------------------------------------
 
-# Sinks are the registers' clock pins and the SRAMs' port-0 clock pins.
-# Port 1 is deselected, so its clock pin launches and captures nothing.
-proc domain_sinks {clock} {
-    set sinks [dict create]
-    set srams [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] \
-                   -filter "lib_pin_name == clk0"]
-    foreach pin [concat [all_registers -clock $clock -clock_pins] $srams] {
-        if {[get_property $pin lib_pin_name] ne "clk1"} {
-            dict set sinks [get_full_name $pin] $pin
-        }
-    }
-    return [dict values $sinks]
+# Arrival is the midpoint of the early and late latency, which is the tree's
+# delay without the derates. Insertion is judged at ss, skew at every corner.
+proc spread {times} {
+    set names [dict keys $times]
+    set values [dict values $times]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set first [lindex $names [lsearch -exact -real $values $low]]
+    set last [lindex $names [lsearch -exact -real $values $high]]
+    return [list [llength $values] $low $mean $high $first $last]
 }
 
-puts [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner sinks min mean max skew]
-foreach clock {clk_core clk_smp hclk} {
-    set sinks [domain_sinks $clock]
-
-    # A sink on the clock port's own net means that no tree was built.
-    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            if {[regexp {^(CLK|clk0|clk1|GATE)$} [[$iterm getMTerm] getName]]} {
-                miss "$clock drives [[$iterm getInst] getName] straight from its port, no tree is built"
-                break
-            }
-        }
-    }
-
-    foreach corner {slow fast} {
-        set times {}
-        set first ""
-        set last ""
-        foreach pin $sinks {
-            set time [arrival $pin $clock $corner]
-            if {$time eq ""} {
-                continue
-            }
-            if {[llength $times] == 0 || $time < [tcl::mathfunc::min {*}$times]} {
-                set first [get_full_name $pin]
-            }
-            if {[llength $times] == 0 || $time > [tcl::mathfunc::max {*}$times]} {
-                set last [get_full_name $pin]
-            }
-            lappend times $time
-        }
-        if {[llength $times] == 0} {
+set means [dict create]
+puts ""
+puts [format "%-9s %-8s %6s %8s %8s %8s %8s" clock corner sinks min mean max skew]
+foreach clock $clocks {
+    foreach corner [dict keys $corners] {
+        if {![dict exists $arrivals $clock $corner]} {
             miss "$clock at $corner: no propagated clock reaches any sink"
             continue
         }
-        set low  [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lassign [spread [dict get $arrivals $clock $corner]] count low mean high first last
+        dict set means $clock $corner $mean
         set skew [expr {$high - $low}]
-        puts [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $times] $low $mean $high $skew]
-        puts "          earliest $first, latest $last"
+        puts [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low $mean $high $skew]
+        puts "          earliest $first"
+        puts "          latest   $last"
         if {$corner eq "slow" && $high > $insertion_limit} {
             miss [format "%s insertion %.3f ns at ss exceeds %.1f ns" $clock $high $insertion_limit]
         }
@@ -131,39 +186,83 @@ foreach clock {clk_core clk_smp hclk} {
     }
 }
 
+# In scan shift one clock drives all three pins, so the three trees form one
+# domain there.
+puts ""
+puts [format "%-9s %-8s %6s %8s %8s %8s %8s" shift corner sinks min mean max skew]
+foreach corner [dict keys $corners] {
+    set times [dict create]
+    foreach clock $clocks {
+        if {[dict exists $arrivals $clock $corner]} {
+            set times [dict merge $times [dict get $arrivals $clock $corner]]
+        }
+    }
+    lassign [spread $times] count low mean high first last
+    set skew [expr {$high - $low}]
+    puts [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f" clk_scan $corner $count $low $mean $high $skew]
+    if {$skew > $skew_limit} {
+        miss [format "clk_scan skew %.3f ns over the three trees at %s exceeds %.1f ns" $skew $corner $skew_limit]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # clk_smp and clk_core at the registers of their crossings
 # ----------------------------------------------------------------------------
 
-# For each path between the two clocks, the launching and the capturing
-# register's clock arrivals are compared.
+# Every register that captures from the other clock is compared with every
+# register of that clock in its fan-in, not only with the worst path's.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-    dict set clock_pins [file dirname [get_full_name $pin]] $pin
+    if {[get_property $pin lib_pin_name] ne "clk1"} {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+}
+
+proc clock_pin_of {pin clock_pins} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $clock_pins $name]} {
+        return ""
+    }
+    return [dict get $clock_pins $name]
 }
 
 puts ""
-puts [format "%-20s %-5s %6s %10s" crossing corner paths "worst (ns)"]
+puts [format "%-20s %-8s %8s %8s %10s" crossing corner captures pairs "worst (ns)"]
 foreach {from to} {clk_smp clk_core clk_core clk_smp} {
-    foreach corner {slow fast} {
-        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -corner $corner \
-                      -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set pairs {}
+    foreach end $ends {
+        set data [get_property $end endpoint]
+        set capture [clock_pin_of $data $clock_pins]
+        if {$capture eq ""} {
+            continue
+        }
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {[get_cells -quiet -of_objects $start] eq ""} {
+                continue
+            }
+            set launch [clock_pin_of $start $clock_pins]
+            if {$launch ne ""} {
+                lappend pairs [list $launch $capture]
+            }
+        }
+    }
+    set pairs [lsort -unique $pairs]
+    set captures [llength [lsort -unique [lmap pair $pairs {lindex $pair 1}]]]
+
+    foreach corner [dict keys $corners] {
         set worst ""
         set measured 0
-        foreach end $ends {
-            set launch  [register_clock [get_property $end startpoint] $clock_pins]
-            set capture [register_clock [get_property $end endpoint] $clock_pins]
-            if {$launch eq "" || $capture eq ""} {
+        foreach pair $pairs {
+            lassign $pair launch capture
+            if {![dict exists $arrivals $from $corner $launch] || ![dict exists $arrivals $to $corner $capture]} {
                 continue
             }
-            set launched [arrival $launch $from $corner]
-            set captured [arrival $capture $to $corner]
-            if {$launched eq "" || $captured eq ""} {
-                continue
-            }
-            set difference [expr {abs($captured - $launched)}]
+            set difference [expr {abs([dict get $arrivals $to $corner $capture] - [dict get $arrivals $from $corner $launch])}]
             if {$worst eq "" || $difference > $worst} {
                 set worst $difference
+                set worst_pair $pair
             }
             incr measured
         }
@@ -171,11 +270,30 @@ foreach {from to} {clk_smp clk_core clk_core clk_smp} {
             miss "$from to $to at $corner: no register-to-register crossing could be measured"
             continue
         }
-        puts [format "%-20s %-5s %6d %10.3f" "$from > $to" $corner $measured $worst]
+        puts [format "%-20s %-8s %8d %8d %10.3f" "$from > $to" $corner $captures $measured $worst]
         if {$worst > $crossing_limit} {
-            miss [format "%s to %s: arrival differs by %.3f ns at %s, over %.1f ns" $from $to $worst $corner $crossing_limit]
+            miss [format "%s to %s: arrival differs by %.3f ns at %s between %s and %s, over %.1f ns" \
+                      $from $to $worst $corner {*}$worst_pair $crossing_limit]
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Mean arrival of each tree
+# ----------------------------------------------------------------------------
+
+puts ""
+puts [format "%-8s %10s %10s %10s" corner clk_core clk_smp hclk]
+foreach corner [dict keys $corners] {
+    set row {}
+    foreach clock $clocks {
+        if {[dict exists $means $clock $corner]} {
+            lappend row [format %.3f [dict get $means $clock $corner]]
+        } else {
+            lappend row -
+        }
+    }
+    puts [format "%-8s %10s %10s %10s" $corner {*}$row]
 }
 
 if {$misses > 0} {
