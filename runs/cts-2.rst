@@ -26,10 +26,27 @@ Trees
    CLOCK REPORT FAIL: 11 misses
 
 Every clock misses the 3.5 ns insertion limit at ss, and ``clk_core`` misses the skew limit by 1.6 ns,
-with an SRAM clock pin 2.2 ns after the earliest register. Trials of the same hooks on an earlier placed
-database of the full design had read 3.79 ns insertion and 0.72 ns skew for ``clk_core``. The tap
-balance of this run added 200 delay buffers in its second round, against tens in the trials, and the
-SRAM taps came out latest, so the balance overshot. The trees are the first work of the next pass.
+with an SRAM clock pin 2.2 ns after the earliest register. The tap balance of commit 8742e09 was an
+experiment that balanced the slow and fast corners together. It added 200 delay buffers in its second
+round and overshot, so the SRAM taps came out latest. Commit c801894 balances on the slow corner's latest
+tap again and then delays single registers that the tree builder left one level early. A trial of it on
+the same placed database (``cts-trial-2``: tree, balance and the repair of ``post_cts.tcl``, placement
+parasitics) read:
+
+.. code-block:: text
+
+   clock     ss min/mean/max          skew ss / ff / tt
+   clk_core  3.578 / 3.800 / 4.018    0.441 / 0.216 / 0.280
+   clk_smp   3.810 / 3.928 / 4.008    0.198 / 0.093 / 0.128
+   hclk      3.691 / 3.785 / 4.047    0.357 / 0.120 / 0.180
+   clk_smp > clk_core 0.352 ns, clk_core > clk_smp 0.325 ns at ss
+   308 hold cells, 3,298 um2, 0.19% of standard-cell area
+   CLOCK REPORT FAIL: 3 misses (insertion of each clock over 3.5 ns)
+
+The routed pass ``route-1`` went on from this run's database, with the tree of 8742e09, because the
+next placement could not reach sign-off within the same working day. The trees of c801894 are the first
+work of the next pass. The remaining insertion miss of about 0.5 ns comes from about 4 mm of trunk wire
+and six buffers to the far regions, so the smaller outline of the freeze shortens it.
 
 Repair after the tree
 =====================
