@@ -93,3 +93,43 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 1,788,737 (cells)
      - ``place-rtl-1.rst``
+   * - ``mutants-3``
+     - 937ec1f
+     - ``signoff --only mutants`` without the keep entry
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fails with no mutant on, cause found, ``mutants-tool.rst``
+   * - ``place-2``
+     - 937ec1f (RTL), 75bfac8 (flow)
+     - placement with scan chains and local resets
+     - -7.15 (``clk_core``, ideal clocks)
+     - -1,577.8
+     - \-
+     - \-
+     - \-
+     - 1,635,636 (cells)
+     - ``place-2.rst``
+   * - ``cts-2``
+     - 8742e09 (flow)
+     - clock trees, repair after the tree
+     - -3.07
+     - -465.7
+     - -0.28 (ff)
+     - \-
+     - \-
+     - 1,697,808 (cells)
+     - ``cts-2.rst``
+   * - ``cts-trial-2``
+     - c801894 (flow)
+     - clock trees and repair on ``place-2``'s database, a trial
+     - -5.95
+     - -1,022
+     - +0.02
+     - \-
+     - \-
+     - \-
+     - ``cts-2.rst``
