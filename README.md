@@ -4,47 +4,56 @@ Chard-ACR combines the sample streams of 16 antennas of a deep-space ground stat
 is delayed by a 512-sample buffer and a cubic Farrow interpolator, weighted and summed, and correlated
 against the requantized sum. A weight solver turns the correlations into new weights and delay trims once
 per integration, and a second-order carrier loop derotates the sum. The block is one flat level, `acr`, in
-sky130hd at 75 MHz, with four lanes and nine SRAMs.
+sky130hd at 75 MHz, with four lanes and nine SRAMs. `acr` is the only level, so no flat timing across a
+hierarchy is needed.
 
-![Placed design](runs/layout.png)
+![Layout](runs/layout.png)
 
-The design is not signed off. It has reached global placement, and no clock tree, routing or GDS of the
-full design exists yet.
+The design is not signed off. The full design has been placed with its scan chains and given its clock trees
+(runs `place-2` and `cts-2`). Global routing of that database was still removing overflow when this
+state was recorded, and no detailed routing, GDS or whole sign-off run exists yet (`runs/route-1.rst`).
+RTL freeze is not declared, because the outline is to be fixed from a routed cell area.
 
 ## Targets
 
 The table gives each target against the latest figure, with the run that made it (runs are listed in
-`runs/runs.rst`). Figures of the placed design rest on the SRAMs' typical-only views and are estimates.
+`runs/runs.rst`). Every figure of a placed or routed database rests on the SRAMs' typical-only views and
+is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass | `bench-2`, e46c1f5 |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | `bench-2`, e46c1f5 |
-| Line and branch coverage | 90% or more | 98.5% lines, 98.3% branches | `signoff --only coverage`, e46c1f5 |
-| Mutants | 26 of 30, 14 of 20 in control | passes, with `acr_delay_model` kept as written (tool fault) | `mutants-1`, bafe414 |
+| Function against the reference model | every run passes | 12 of 12 runs pass | CI dry run, 81327c6 |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI dry run, 81327c6 |
+| Line and branch coverage | 90% or more | passes, 3 of 3 items | CI dry run, 81327c6 |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 3 of 3 items, with `acr_delay_model` kept as written (fault of the check) | CI dry run, 81327c6 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
-| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 177,430 cells, 170,651 logic (open) | `synth-first`, e46c1f5 |
-| Setup, ss, `func` and `shift` (placed, estimate) | 0 ns or better | `clk_core` -0.18 ns, recovery -10.41 ns on the core reset net (open), `shift` +19.91 ns | `place-rtl-1`, RTL 6c386d5 |
-| Hold, ss, tt and ff | 0 ns or better | not run (no clock tree on the full design) | |
-| Clock insertion and skew | 3.5 ns, 0.6 ns, 0.6 ns at crossings | not run on the full design; a trial tree on an early stand-in netlist read 3.41 ns insertion and 0.675 ns skew of `clk_core` at ss | `cts-trial` |
-| Hold cells | under 8% of cell area | not run | |
-| Scan chains | eight, lengths within 10% | not stitched | |
-| Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 48.3% after placement repair (judged on the routed design) | `place-rtl-1` |
-| Routing layers | met1 to met4 for signals | not routed | |
+| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 177,030 cells, 170,705 logic (open) | `place-2`, 937ec1f |
+| Setup, ss, `func` (estimate) | 0 ns or better | -3.07 ns after the tree's repair, placement parasitics (open) | `cts-2`, 8742e09 |
+| Setup, ss, `shift` | 0 ns or better | not run on the tree | |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.28 ns at ff, SRAM pins of lane 2 (open) | `cts-2`, 8742e09 |
+| Clock insertion at ss | 3.5 ns or less | 5.76 ns (`clk_core`); 4.02 ns in a trial of the current balance (open) | `cts-2`, `cts-trial-2` |
+| Skew within a domain | 0.6 ns or less | 2.18 ns (`clk_core`); 0.44 ns in the trial | `cts-2`, `cts-trial-2` |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 1.04 ns; 0.35 ns in the trial | `cts-2`, `cts-trial-2` |
+| Hold cells | under 8% of cell area, by cause | 1,088 cells in `cts-2`, the report stops in OpenSTA there; 308 cells, 0.19%, in the trial | `cts-2`, `cts-trial-2` |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,703 to 2,704 flops, 8 lockup latches | `place-2` |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 1da73fc |
+| Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 46.5% after placement (judged on the routed design) | `place-2` |
+| Routing layers | met1 to met4 for signals | global routing only, not finished (`route-1`) | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
-
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench and mutants, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages; each saves its database under `build/flow/` |
+| `make signoff` | Rebuilds from a clean tree to GDS, runs `signoff run signoff/acr.toml` whole and the project's checks (scan shift, four-state reset, clock report, hold cells, utilization, chain balance), and prints a summary. It takes hours and runs outside CI |
+| `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist, SPEF and both mode SDCs into `build/handoff/`, from the last sign-off run |
+| `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input |
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts` | Flow stages; each saves its database under `build/flow/` |
-| `make report-timing PLACED=...` | Placed setup slack in each mode from a placed database |
-| `make picture PLACED=...` | The layout picture `runs/layout.png` from a placed database |
 | `make mutants` | The project's own mutation run (`scripts/mutants.py`), which covers `acr_delay_model` (see below) |
+| `make picture PLACED=...` | The layout picture `runs/layout.png` from a database |
 
 Tools that the project needs: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
@@ -52,24 +61,36 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Size.** The first full-size synthesis gives 177,430 cells against the planned 37,000, and sign-off holds
-  synthesis to 111,000 logic cells. The plan's rule would choose 3 lanes, but 3 lanes of two 512x32 SRAMs
-  cannot hold 16 antennas of 512 samples, so `N_LANES` stays 4 (`runs/synthesis-first.rst`). A mapping with
-  fast adders and the default ABC script gives 124,000 cells and is the next one to place.
-- **Reset recovery.** The synchronized core reset reaches every core register from one flop, and placement
-  repair strings about 60 buffers along it: recovery misses by 10.4 ns (`runs/place-rtl-1.rst`).
-- **Mutants.** The sign-off check's instrumented copy of `acr_delay_model` fails the testbench with no mutant
-  on, while Yosys's own netlist of it passes. The module is kept as written under `[[mutants.keep]]`, and
-  `scripts/mutants.py` mutates it instead (`runs/mutants-tool.rst`). Two of its mutants survive: a lost
-  reset of a synchronizer stage and a change that only shortens `BANK` read wait states.
-- **Not built yet.** Scan stitching, clock trees, hold repair, routing, GDS, the hand-off views and a whole
-  sign-off run. The designed clock trunk has been tried only on an early stand-in netlist, where the
-  skew of `clk_core` missed 0.6 ns (`runs/cts-trial.rst`).
+- **Not built yet.** Detailed routing, GDS, the hand-off views and a whole sign-off run. Global routing
+  of `cts-2`'s database with the layer adjustments of `flow/global_route_pre.tcl` kept finding overflow
+  for three rounds of 30 iterations (`runs/route-1.rst`). The layout picture shows each lane's cells packed
+  over its even SRAM by the lane regions, with the bands over the channels nearly empty.
+- **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by about 0.5 ns at best, from four
+  millimetres of trunk wire and six buffers to the far regions. The tree of the routed pass came from a
+  balance that overshot (`runs/cts-2.rst`); the committed balance is the corrected one.
+- **Setup.** The solver's Booth step (a 36-bit three-input sum in one cycle) and the delay model's step
+  are the worst paths. Setup repair after the tree reached -0.03 ns before hold repair and legalization,
+  and the tree's skew left -3.07 ns.
+- **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
+  synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
+  so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
+- **RTL freeze** is not declared. It waits for the routed cell area that fixes the outline. From the cell
+  area after the clock tree (1.70 mm2) and the macros (2.47 mm2), 46% gives a core of about
+  4,256 x 2,128 um, an estimate only.
+- **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
+  part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
+  The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
+  (`runs/mutants-tool.rst`). Survivors of both runs are listed there and in the check's report.
+- **ECO stage.** `flow/eco.tcl` (timing repair on the routed database with the sign-off run's parasitics)
+  is written and has not been run.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
   the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
-  settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge.
+  settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge. No testbench
+  run drives `test_mode`, so a mutant of the reset copies' test bypass survives.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
+
+Every open item with a figure stands in `signoff/pending`.
 
 ## Documents
 
@@ -77,3 +98,4 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - `doc/interface.rst`: behaviour at the ports and registers.
 - `doc/design_review.rst`: the design review table.
 - `runs/`: the table of runs and a record of each run that decided something.
+- `signoff/pending`: every open sign-off item with its figure.
