@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts route finish scan-shift xprop scan-shift-fault xprop-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault
 
 all: place
@@ -74,6 +74,12 @@ route: views
 # Final database, GDS and routed netlist
 finish: views
 	$(ORFS) finish
+
+# Timing repair on the routed database, with the parasitics of the last
+# sign-off run
+eco: views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/6_final.odb \
+	    ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_OUT=$(RESULTS)/6_eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks
