@@ -580,6 +580,12 @@ Five vertical channels separate the south SRAMs (about 290 um each on the 4,200 
 mouth of the channel west of its even SRAM, so each lane's write path stays above its own part of the
 south edge, and the easternmost channel carries ``s_axis_smp_tvalid`` and the combined stream.
 
+Global placement works inside regions of the logic band, which are released before repair. Each lane
+has the column over its even SRAM. The solver, the combiner and the accumulator control share a central
+column as wide as the accumulator SRAM, which cuts into the inner edges of the lane 1 and lane 2 columns.
+``acr_regs`` has the column over the westernmost channel, and the other units the columns over the
+remaining channels.
+
 12.3 Power grid
 ---------------
 

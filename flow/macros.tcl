@@ -54,12 +54,15 @@ foreach inst $north {
 
 # Each lane's logic is kept to the column of the logic band over its even
 # SRAM, and the shared units to the band's columns over the channels, by
-# regions found by hierarchy name. Only port buffers and tie cells are then
-# free to enter the channels between the SRAMs, where logic would crowd the
-# routes into the band. Placement blockages would serve the channels too, but
-# the global placer counts every blockage inside every region and stops
-# (GPL-0301), so the regions alone keep them. They steer global placement
-# only and are released after it.
+# regions found by hierarchy name. The solver, combiner and accumulator
+# control take the band under the accumulator SRAM, as wide as that SRAM, and
+# the registers the column at the west end, because in one region with the
+# rest they gathered in the central channel's column and filled it solid.
+# Only port buffers and tie cells are free to enter the channels between the
+# SRAMs, where logic would crowd the routes into the band. Placement blockages
+# would serve the channels too, but the global placer counts every blockage
+# inside every region and stops (GPL-0301), so the regions alone keep them.
+# They steer global placement only and are released after it.
 lassign [logic_band] band_bottom band_top
 
 proc dbu {microns} {
@@ -75,8 +78,10 @@ proc fill_region {region name members} {
 }
 
 # Tie cells stay free to sit at the SRAM pins they hold, on either edge.
-set lanes [dict create]
-set shared {}
+set lanes   [dict create]
+set centre  {}
+set west    {}
+set shared  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed] || [string match *__conb_* [[$inst getMaster] getName]]} {
         continue
@@ -84,27 +89,58 @@ foreach inst [$block getInsts] {
     set lane [lane_of $inst]
     if {$lane >= 0} {
         dict lappend lanes $lane $inst
+    } elseif {[regexp {^(u_solver|u_combine|u_accumulator)/} [$inst getName]]} {
+        lappend centre $inst
+    } elseif {[regexp {^u_regs/} [$inst getName]]} {
+        lappend west $inst
     } else {
         lappend shared $inst
     }
 }
 
+set centre_left  [[[accumulator_sram] getBBox] xMin]
+set centre_right [[[accumulator_sram] getBBox] xMax]
+
+# Lane columns, cut back where they meet the centre
 foreach inst [even_srams] {
     set lane   [lane_of $inst]
+    set left   [[$inst getBBox] xMin]
+    set right  [[$inst getBBox] xMax]
+    if {$left < $centre_left && $right > $centre_left} {
+        set right $centre_left
+    }
+    if {$right > $centre_right && $left < $centre_right} {
+        set left $centre_right
+    }
     set region [odb::dbRegion_create $block lane$lane]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [[$inst getBBox] xMin] [dbu $band_bottom] [[$inst getBBox] xMax] [dbu $band_top]
+    odb::dbBox_create $region $left [dbu $band_bottom] $right [dbu $band_top]
     fill_region $region lane$lane [dict get $lanes $lane]
 }
 
-set region [odb::dbRegion_create $block shared]
+# Centre under the accumulator SRAM
+set region [odb::dbRegion_create $block centre]
 $region setRegionType INCLUSIVE
+odb::dbBox_create $region $centre_left [dbu $band_bottom] $centre_right [dbu $band_top]
+fill_region $region centre $centre
+
+# Channel columns: the westernmost for the registers, the others outside the
+# centre for the rest
 set edges [list [dbu $core_left]]
 foreach inst [even_srams] {
     lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }
 lappend edges [dbu $core_right]
+set west_region [odb::dbRegion_create $block west]
+$west_region setRegionType INCLUSIVE
+set region [odb::dbRegion_create $block shared]
+$region setRegionType INCLUSIVE
 foreach {left right} $edges {
-    odb::dbBox_create $region $left [dbu $band_bottom] $right [dbu $band_top]
+    if {$left == [dbu $core_left]} {
+        odb::dbBox_create $west_region $left [dbu $band_bottom] $right [dbu $band_top]
+    } elseif {$right <= $centre_left || $left >= $centre_right} {
+        odb::dbBox_create $region $left [dbu $band_bottom] $right [dbu $band_top]
+    }
 }
+fill_region $west_region west $west
 fill_region $region shared $shared
