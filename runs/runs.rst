@@ -133,3 +133,33 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - ``cts-2.rst``
+   * - ``route-1``
+     - 8742e09 (flow)
+     - global routing of ``cts-2``, stopped in overflow after 90 minutes
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - \-
+     - ``route-1.rst``
+   * - ``route-1b``
+     - 8742e09 (flow), lighter layer adjustments
+     - global routing of ``cts-2``, stopped in overflow after 60 minutes
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - \-
+     - ``route-1.rst``
+   * - ``place-3-gp``
+     - adcb6ff (flow)
+     - global placement with the central and west regions
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,512,895 (cells)
+     - highest tile 75% (was 105%), ``route-1.rst``

@@ -10,9 +10,11 @@ hierarchy is needed.
 ![Layout](runs/layout.png)
 
 The design is not signed off. The full design has been placed with its scan chains and given its clock trees
-(runs `place-2` and `cts-2`). Global routing of that database was still removing overflow when this
-state was recorded, and no detailed routing, GDS or whole sign-off run exists yet (`runs/route-1.rst`).
-RTL freeze is not declared, because the outline is to be fixed from a routed cell area.
+(runs `place-2` and `cts-2`). Global routing of that database did not converge, because the shared units
+had gathered in the central channel's column, and no detailed routing, GDS or whole sign-off run exists
+yet (`runs/route-1.rst`). The placement regions were changed for that, and global placement with the new
+regions has no tile above 75% cell density. RTL freeze is not declared, because the outline is to be fixed
+from a routed cell area.
 
 ## Targets
 
@@ -38,7 +40,7 @@ is an estimate.
 | Scan chains | eight, lengths within 10% | 8 chains of 2,703 to 2,704 flops, 8 lockup latches | `place-2` |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 1da73fc |
 | Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 46.5% after placement (judged on the routed design) | `place-2` |
-| Routing layers | met1 to met4 for signals | global routing only, not finished (`route-1`) | |
+| Routing layers | met1 to met4 for signals | global routing did not converge (`route-1`) | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -62,9 +64,11 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 - **Not built yet.** Detailed routing, GDS, the hand-off views and a whole sign-off run. Global routing
-  of `cts-2`'s database with the layer adjustments of `flow/global_route_pre.tcl` kept finding overflow
-  for three rounds of 30 iterations (`runs/route-1.rst`). The layout picture shows each lane's cells packed
-  over its even SRAM by the lane regions, with the bands over the channels nearly empty.
+  of `cts-2`'s database kept finding overflow for three rounds of 30 iterations, and with lighter layer
+  adjustments too (`runs/route-1.rst`). 41 tiles of 100 x 100 um stood above 80% cell density around the
+  central channel, where the shared region had gathered the solver and its neighbours (the dense block at
+  the centre of the layout picture). The new regions of `flow/macros.tcl` spread them at global placement;
+  their repair, trees and routing are the next pass.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by about 0.5 ns at best, from four
   millimetres of trunk wire and six buffers to the far regions. The tree of the routed pass came from a
   balance that overshot (`runs/cts-2.rst`); the committed balance is the corrected one.
