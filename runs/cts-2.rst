@@ -43,8 +43,8 @@ parasitics) read:
    308 hold cells, 3,298 um2, 0.19% of standard-cell area
    CLOCK REPORT FAIL: 3 misses (insertion of each clock over 3.5 ns)
 
-The routed pass ``route-1`` went on from this run's database, with the tree of 8742e09, because the
-next placement could not reach sign-off within the same working day. The trees of c801894 are the first
+Global routing (``route-1``) went on from this run's database, with the tree of 8742e09, rather than
+wait for the tree to be built again. The trees of c801894 are the first
 work of the next pass. The remaining insertion miss of about 0.5 ns comes from about 4 mm of trunk wire
 and six buffers to the far regions, so the smaller outline of the freeze shortens it.
 

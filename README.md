@@ -84,7 +84,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`). Survivors of both runs are listed there and in the check's report.
+  (`runs/mutants-tool.rst`). The check's survivors are lost resets of single flags and the test bypass
+  of the reset copies; the project run's two survivors are listed in that record.
 - **ECO stage.** `flow/eco.tcl` (timing repair on the routed database with the sign-off run's parasitics)
   is written and has not been run.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
