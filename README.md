@@ -84,14 +84,16 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`). The check's survivors are lost resets of single flags and the test bypass
-  of the reset copies; the project run's two survivors are listed in that record.
+  (`runs/mutants-tool.rst`). The check's six survivors are four lost resets of single flags (`q_valid`,
+  `quadrature_step`, `bank_rd_req`, `readback_req`) and the `test_mode` bypass of the reset synchronizer
+  and of the reset copies, which no testbench run drives; they wait for better tests. The project run's
+  two survivors are listed in that record.
 - **ECO stage.** `flow/eco.tcl` (timing repair on the routed database with the sign-off run's parasitics)
   is written and has not been run.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
   the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
   settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge. No testbench
-  run drives `test_mode`, so a mutant of the reset copies' test bypass survives.
+  run drives `test_mode`.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
