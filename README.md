@@ -94,6 +94,13 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
   settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge. No testbench
   run drives `test_mode`.
+- **Beats right after `rst_smp_n`.** A trial testbench run drove valid beats from the first `clk_smp`
+  edge after `rst_smp_n` rose. `BEAT` counted from the third edge as `doc/interface.rst` 2.1 states, but
+  the pair at the third and fourth edges formed no frame, and the first frame came from the fifth and
+  sixth. The fabric must hold `tvalid` low for eight cycles after the release (2.2), so the case is outside
+  legal traffic, and the document or the RTL is still to be made to agree. That run also caught three of
+  the six mutation survivors, but it would make a thirteenth run where sign-off allows twelve, so it is not
+  in the testbench yet.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
