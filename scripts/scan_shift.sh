@@ -75,19 +75,8 @@ plusargs="$(awk '
 # Models
 # ----------------------------------------------------------------------------
 
-# Icarus cannot bind the SRAM models' memory in the displays that come before
-# its declaration, so it reads copies with the declaration moved up. The
-# copies print no access, since a shift drives the macros at random.
-mkdir -p "$build/scan_models"
-sram_models=()
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-    sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
-        -e '/^  reg  csb0_reg;/i\  reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];' \
-        -e 's/^\( *parameter VERBOSE *= *\)1/\10/' \
-        "$srams/$macro.v" > "$build/scan_models/$macro.v"
-    grep -q '^  reg \[DATA_WIDTH-1:0\]    mem' "$build/scan_models/$macro.v" || fail "cannot edit $srams/$macro.v"
-    sram_models+=("$build/scan_models/$macro.v")
-done
+source scripts/netlist_sim.sh
+sram_model_copies "$build/scan_models"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -96,15 +85,8 @@ done
 # Icarus, not Verilator. Verilator updates the kit's sequential UDPs with
 # blocking assignments, so a flop can take its neighbour's new value on the
 # same edge, and two chains of a stitched netlist came out 2 and 7 flops
-# short there. Flops and latches switch 1 ns after their clock here, so that
-# no flop behind a gated or buffered clock races either.
-echo "Compiling $netlist with Icarus into $build/scan_shift.vvp"
-start=$SECONDS
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s acr_scan_tb -o "$build/scan_shift.vvp" \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    "${sram_models[@]}" "$netlist" tb/acr_scan_tb.sv > "$build/scan_build.log" 2>&1 \
-    || { tail -n 30 "$build/scan_build.log"; fail "compile failed, see $build/scan_build.log"; }
-echo "Compiled in $((SECONDS - start)) s"
+# short there.
+compile_netlist acr_scan_tb "$build/scan_shift.vvp" "$build/scan_build.log" tb/acr_scan_tb.sv
 
 # ----------------------------------------------------------------------------
 # Shift

@@ -32,34 +32,14 @@ command -v vvp > /dev/null      || fail "vvp not found"
 # Models
 # ----------------------------------------------------------------------------
 
-# Icarus cannot bind the SRAM models' memory in the displays that come before
-# its declaration, so it reads copies with the declaration moved up. The
-# copies print no access.
-mkdir -p "$build/xprop_models"
-sram_models=()
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-    sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
-        -e '/^  reg  csb0_reg;/i\  reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];' \
-        -e 's/^\( *parameter VERBOSE *= *\)1/\10/' \
-        "$srams/$macro.v" > "$build/xprop_models/$macro.v"
-    grep -q '^  reg \[DATA_WIDTH-1:0\]    mem' "$build/xprop_models/$macro.v" || fail "cannot edit $srams/$macro.v"
-    sram_models+=("$build/xprop_models/$macro.v")
-done
+source scripts/netlist_sim.sh
+sram_model_copies "$build/xprop_models"
 
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
-# Flops and latches switch 1 ns after their clock. With zero delay, a flop
-# behind a deeper branch of the clock tree would take its neighbour's new
-# value in the same time step.
-echo "Compiling $netlist with Icarus into $build/xprop.vvp"
-start=$SECONDS
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s acr_xprop_tb -o "$build/xprop.vvp" \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    "${sram_models[@]}" "$netlist" tb/acr_xprop_tb.sv > "$build/xprop_build.log" 2>&1 \
-    || { tail -n 30 "$build/xprop_build.log"; fail "compile failed, see $build/xprop_build.log"; }
-echo "Compiled in $((SECONDS - start)) s"
+compile_netlist acr_xprop_tb "$build/xprop.vvp" "$build/xprop_build.log" tb/acr_xprop_tb.sv
 
 # ----------------------------------------------------------------------------
 # Simulation
