@@ -38,7 +38,7 @@ is an estimate.
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 1.04 ns; 0.35 ns in the trial | `cts-2`, `cts-trial-2` |
 | Hold cells | under 8% of cell area, by cause | 1,088 cells in `cts-2`, the report stops in OpenSTA there; 308 cells, 0.19%, in the trial | `cts-2`, `cts-trial-2` |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,703 to 2,704 flops, 8 lockup latches | `place-2` |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 1da73fc |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a netlist stitched by the current script after a trial placement; not run on a routed netlist | trial, 9417631 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 46.5% after placement (judged on the routed design) | `place-2` |
 | Routing layers | met1 to met4 for signals | global routing did not converge (`route-1`) | |
 | Static IR drop | 3% per rail | not run | |
