@@ -146,3 +146,16 @@ its own. The RTL is well defined, so the fault lies in the check's netlist and s
 ``[[mutants.keep]]`` entry stays with this cause as its reason. The earlier table's row for
 ``write_verilog`` with ``setundef -zero`` was found wrong in this trace: that route fails too.
 
+
+Retry
+=====
+
+The check was run again on 2026-12-21 with signoff 1.6d, from a clean checkout of commit 93b2a47 and
+without the ``[[mutants.keep]]`` entry (``--only mutants``). It stopped at the same place::
+
+   ERROR mutants      0 of 1 items passed, 95 s
+           error run: with no mutant on, run test=workload of acr_tb does not pass on the RTL as Yosys
+           reads it: BENCH FAIL, after: 85.618 us: run workload, script line 53: sample 1558:
+           expected 01540634 (I 1588 Q 340), actual 01510631 (I 1585 Q 337)
+
+The entry stays.
