@@ -5,96 +5,22 @@
 set insertion_limit 3.5
 set skew_limit      0.6
 set crossing_limit  0.6
-set misses          0
-
-proc miss {message} {
-    global misses
-    incr misses
-    puts "MISS $message"
-}
-
-# Anything that can't be read stops the report, since a partial report would
-# read as a pass.
-proc fail {message} {
-    puts "MISS $message"
-    puts "CLOCK REPORT FAIL: cannot measure"
-    exit 1
-}
 
 # ----------------------------------------------------------------------------
 # Database, views and corners
 # ----------------------------------------------------------------------------
 
-set odb build/flow/results/sky130hd/acr/base/4_cts.odb
-if {[info exists ::env(CLOCK_ODB)]} {
-    set odb $::env(CLOCK_ODB)
-}
-set views build/flow/views
-if {[info exists ::env(VIEWS)]} {
-    set views $::env(VIEWS)
-}
-
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set report        "CLOCK REPORT"
+set odb_variable  CLOCK_ODB
+set spef_variable CLOCK_SPEF
+set sdc           constraints/acr_func.sdc
 set corners {
     slow    sky130_fd_sc_hd__ss_100C_1v60.lib
     fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
     typical sky130_fd_sc_hd__tt_025C_1v80.lib
 }
+source scripts/load_design.tcl
 
-# The SRAMs have only a typical view, which every corner reads.
-set sram_views [glob -nocomplain $views/sky130_sram_*_TT_1p8V_25C.lib]
-if {[llength $sram_views] == 0} {
-    fail "no SRAM view in $views"
-}
-
-define_corners {*}[dict keys $corners]
-dict for {corner file} $corners {
-    if {![file readable $kit/$file]} {
-        fail "corner $corner: cannot read $kit/$file"
-    }
-    foreach lib [concat [list $kit/$file] $sram_views] {
-        if {[catch {read_liberty -corner $corner $lib} message]} {
-            fail "corner $corner: $lib: $message"
-        }
-    }
-}
-
-if {![file readable $odb]} {
-    fail "cannot read database $odb"
-}
-if {[catch {read_db $odb} message]} {
-    fail "database $odb: $message"
-}
-
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */$master]] == 0} {
-        fail "no timing view of $master"
-    }
-}
-
-set ::clock_tree_built 1
-read_sdc constraints/acr_func.sdc
-
-# Extracted parasitics when CLOCK_SPEF names one file for each corner, as in
-# "slow a.spef fast b.spef typical c.spef", else an estimate from placement
-if {[info exists ::env(CLOCK_SPEF)]} {
-    foreach corner [dict keys $corners] {
-        if {![dict exists $::env(CLOCK_SPEF) $corner]} {
-            fail "CLOCK_SPEF names no file for corner $corner"
-        }
-        set spef [dict get $::env(CLOCK_SPEF) $corner]
-        if {![file readable $spef] || [catch {read_spef -corner $corner $spef} message]} {
-            fail "corner $corner: cannot read $spef"
-        }
-    }
-    puts "Parasitics: extracted"
-} else {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    estimate_parasitics -placement
-    puts "Parasitics: estimated from placement"
-}
 report_worst_slack -max
 
 source flow/clock_latency.tcl

@@ -5,82 +5,23 @@
 set area_limit   8.0
 set hold_pattern {(?:^|/)hold\d+$}
 set causes       {crossing sram scan port}
-set misses       0
-
-proc miss {message} {
-    global misses
-    incr misses
-    puts "MISS $message"
-}
-
-# Anything that can't be read stops the report, since a partial count would
-# read as a pass.
-proc fail {message} {
-    puts "MISS $message"
-    puts "HOLD CELLS FAIL: cannot count"
-    exit 1
-}
 
 # ----------------------------------------------------------------------------
 # Database, views and constraints
 # ----------------------------------------------------------------------------
 
-set odb build/flow/results/sky130hd/acr/base/4_cts.odb
-if {[info exists ::env(HOLD_ODB)]} {
-    set odb $::env(HOLD_ODB)
-}
-set views build/flow/views
-if {[info exists ::env(VIEWS)]} {
-    set views $::env(VIEWS)
-}
-
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set report        "HOLD CELLS"
+set odb_variable  HOLD_ODB
+set spef_variable HOLD_SPEF
 set corners {
     slow sky130_fd_sc_hd__ss_100C_1v60.lib
     fast sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
-set sram_views [glob -nocomplain $views/sky130_sram_*_TT_1p8V_25C.lib]
-if {[llength $sram_views] == 0} {
-    fail "no SRAM view in $views"
-}
-
-define_corners {*}[dict keys $corners]
-dict for {corner file} $corners {
-    foreach lib [concat [list $kit/$file] $sram_views] {
-        if {![file readable $lib] || [catch {read_liberty -corner $corner $lib} message]} {
-            fail "corner $corner: cannot read $lib"
-        }
-    }
-}
-if {![file readable $odb] || [catch {read_db $odb} message]} {
-    fail "cannot read database $odb"
-}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
-        fail "no timing view of [$master getName]"
-    }
-}
 
 # The flow's constraints, with the test pins free as the repair saw them
 set ::env(CONSTRAINTS_DIR) constraints
-set ::clock_tree_built 1
-read_sdc flow/acr_flow.sdc
-
-if {[info exists ::env(HOLD_SPEF)]} {
-    foreach corner [dict keys $corners] {
-        if {![dict exists $::env(HOLD_SPEF) $corner]} {
-            fail "HOLD_SPEF names no file for corner $corner"
-        }
-        set spef [dict get $::env(HOLD_SPEF) $corner]
-        if {![file readable $spef] || [catch {read_spef -corner $corner $spef} message]} {
-            fail "corner $corner: cannot read $spef"
-        }
-    }
-} else {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    estimate_parasitics -placement
-}
+set sdc                    flow/acr_flow.sdc
+source scripts/load_design.tcl
 
 # ----------------------------------------------------------------------------
 # Hold cells and standard-cell area
@@ -89,7 +30,6 @@ if {[info exists ::env(HOLD_SPEF)]} {
 # The hold repair names each buffer it adds holdN, inside the module of the
 # net it splits. Fill and decap cells of a routed database are left out of the
 # standard-cell area.
-set block [ord::get_db_block]
 set cell_area 0.0
 set hold_cells {}
 foreach inst [$block getInsts] {
@@ -139,12 +79,10 @@ proc served_pins {inst} {
     return $found
 }
 
-# The cause of the tightest hold path to an endpoint: a scan input (SCD, or
-# the D pin of a lockup latch), an SRAM pin, a port at either end, or a
-# register pair on clk_smp and clk_core. Any other path has none.
-proc cause_of {path} {
-    set end [get_property $path endpoint]
-    set start [get_property $path startpoint]
+# The cause of a hold path: a scan input (SCD, or the D pin of a lockup
+# latch), an SRAM pin, a port at either end, or a register pair on clk_smp and
+# clk_core. Any other path has none.
+proc cause_of {start end clocks} {
     if {[$end is_top_level_port] || [$start is_top_level_port]} {
         return port
     }
@@ -156,11 +94,31 @@ proc cause_of {path} {
     if {[string match sky130_sram_* $master]} {
         return sram
     }
-    set clocks [lsort [list [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]]]]
-    if {$clocks eq {clk_core clk_smp}} {
+    if {[lsort $clocks] eq {clk_core clk_smp}} {
         return crossing
     }
     return ""
+}
+
+# Hold paths that end at a pin, or else the tightest through it, as lists of
+# slack, cause, startpoint, launch clock, endpoint and capture clock. Each
+# find_timing_paths call frees the path ends of the call before, so they are
+# read out here and no handle outlives the call that made it.
+proc hold_paths {pin} {
+    set ends [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+    if {[llength $ends] == 0} {
+        set ends [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+    }
+    set paths {}
+    foreach end $ends {
+        set start_pin [get_property $end startpoint]
+        set end_pin   [get_property $end endpoint]
+        set launch    [get_name [get_property $end startpoint_clock]]
+        set capture   [get_name [get_property $end endpoint_clock]]
+        set cause     [cause_of $start_pin $end_pin [list $launch $capture]]
+        lappend paths [list [get_property $end slack] $cause [get_full_name $start_pin] $launch [get_full_name $end_pin] $capture]
+    }
+    return $paths
 }
 
 # A cell is charged to the served endpoint with the least hold slack. Where
@@ -173,22 +131,15 @@ foreach cause [concat $causes unclassified] {
 }
 foreach entry $hold_cells {
     lassign $entry name area
-    set inst [$block findInst $name]
-    set paths {}
-    foreach pin [served_pins $inst] {
-        set found [find_timing_paths -to $pin -path_delay min -group_path_count 1]
-        if {[llength $found] == 0} {
-            set found [find_timing_paths -through $pin -path_delay min -group_path_count 1]
-        }
-        lappend paths {*}$found
-    }
     set tightest ""
-    foreach path $paths {
-        if {$tightest eq "" || [get_property $path slack] < [get_property $tightest slack]} {
-            set tightest $path
+    foreach pin [served_pins [$block findInst $name]] {
+        foreach path [hold_paths $pin] {
+            if {$tightest eq "" || [lindex $path 0] < [lindex $tightest 0]} {
+                set tightest $path
+            }
         }
     }
-    set cause [expr {$tightest eq "" ? "" : [cause_of $tightest]}]
+    lassign $tightest slack cause start launch end capture
     if {$cause eq ""} {
         set cause unclassified
     }
@@ -200,9 +151,7 @@ foreach entry $hold_cells {
     if {$tightest eq ""} {
         puts "UNCLASSIFIED $name: no constrained hold path runs through it"
     } else {
-        puts [format "UNCLASSIFIED %s: %s (%s) to %s (%s)" $name \
-                  [get_full_name [get_property $tightest startpoint]] [get_name [get_property $tightest startpoint_clock]] \
-                  [get_full_name [get_property $tightest endpoint]] [get_name [get_property $tightest endpoint_clock]]]
+        puts "UNCLASSIFIED $name: $start ($launch) to $end ($capture)"
     }
 }
 
