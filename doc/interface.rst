@@ -35,9 +35,18 @@ the beat is dropped.
    ==========================================================  ===================  =========================
 
 The ``clk_smp`` logic is in reset from the fall of ``rst_smp_n`` up to and including the second rising
-edge of ``clk_smp`` after it rises. A frame is delivered when an odd beat is accepted right after an
-accepted even beat. An odd beat whose even beat was dropped is dropped too. One combined sample leaves the
-block for every frame delivered, in the order of the frames.
+edge of ``clk_smp`` after it rises. The ingress sees the state of the core one edge late, so a valid beat
+at the third rising edge is always dropped as in the second row of the table. It is counted in ``BEAT``
+and advances the parity. From the fourth edge on, a valid beat is accepted while the core logic is out of
+reset and its initial load is done.
+
+A frame is delivered when an odd beat is accepted right after an accepted even beat. An odd beat whose
+even beat was dropped is dropped too. After ``rst_smp_n`` rises, the first frame can therefore start with
+an even beat at the fourth edge if the third edge has no valid beat. Valid beats at both the third and the
+fourth edge form no frame, and the first frame then starts at the fifth edge at the earliest. A fabric that
+keeps the eight idle cycles of section 2.2 sends its first beat at the ninth edge or later, and with the
+core ready that beat starts the first frame. One combined sample leaves the block for every frame
+delivered, in the order of the frames.
 
 2.2 Fabric obligations
 ----------------------

@@ -101,10 +101,15 @@ module acr_tb;
     error_count = 0;
   end
 
-  int line_number;
+  int    line_number;
+  string phase;
 
   task automatic fail(input string message);
-    $display("%0.3f us: run %s, script line %0d: %s", $realtime / 1000.0, test_name, line_number, message);
+    if (phase != "") begin
+      $display("%0.3f us: run %s, phase '%s': %s", $realtime / 1000.0, test_name, phase, message);
+    end else begin
+      $display("%0.3f us: run %s, script line %0d: %s", $realtime / 1000.0, test_name, line_number, message);
+    end
     error_count = error_count + 1;
     if (error_count >= max_errors) begin
       $display("BENCH FAIL");
@@ -173,8 +178,12 @@ module acr_tb;
     scan_in    = 8'h00;
   end
 
-  // Age of the clk_smp logic in rising edges since its reset pin rose
+  // Age in rising edges of clk_smp since its reset pin rose. The clk_smp
+  // logic acts from the third edge, or from the first in test_mode.
   int smp_age;
+  int smp_first_edge;
+
+  assign smp_first_edge = test_mode ? 1 : 3;
 
   initial smp_age = 0;
 
@@ -271,7 +280,7 @@ module acr_tb;
 
   always @(negedge clk_smp) begin
     if (outputs_settled && m_axis_cmb_tvalid === 1'b1) begin
-      if (!rst_smp_n || smp_age < 2) begin
+      if (!rst_smp_n || smp_age < smp_first_edge) begin
         fail("m_axis_cmb_tvalid high while the clk_smp logic is in reset");
       end
       if (core_down_at_launch) begin
@@ -291,7 +300,7 @@ module acr_tb;
         output_stamp[outputs_seen] = core_cycle;
       end
       outputs_seen = outputs_seen + 1;
-    end else if (outputs_settled && m_axis_cmb_tvalid !== 1'b0 && rst_smp_n && smp_age >= 2) begin
+    end else if (outputs_settled && m_axis_cmb_tvalid !== 1'b0 && rst_smp_n && smp_age >= smp_first_edge) begin
       fail("m_axis_cmb_tvalid unknown");
     end
   end
@@ -642,6 +651,441 @@ module acr_tb;
     $finish;
   endtask
 
+  // ==========================================================================
+  // Reset phases after the script
+  // ==========================================================================
+
+  // The reset runs go on after their script. Each phase restarts all three
+  // domains, so every setting has its reset value (delay 16.0, weight
+  // 1024 + 0j, g = 0, F0 = 0, loop off) unless the phase writes it. All
+  // antennas carry the same sample in a frame, so a combined sample is 64
+  // times the sample TAP_DELAY frames earlier, derotated at phase 0.
+  localparam int TAP_DELAY = 16;
+  localparam int INT_SHORT = 2;
+
+  int next_line;
+  int segment_start;
+  int segment_frames;
+
+  function automatic logic [15:0] frame_sample(input int frame);
+    logic [7:0] level_i;
+    logic [7:0] level_q;
+    level_i = 8'((frame * 7 + 3) % 61 - 30);
+    level_q = 8'((frame * 5 + 11) % 41 - 20);
+    return {level_q, level_i};
+  endfunction
+
+  // Interpolator output of frame n of the current segment
+  function automatic logic [15:0] tap_sample(input int frame);
+    if (frame < TAP_DELAY) begin
+      return 16'h0;
+    end
+    return frame_sample(segment_start + frame - TAP_DELAY);
+  endfunction
+
+  function automatic logic [31:0] combined_sample(input int frame);
+    logic [15:0] sample;
+    int          part_i;
+    int          part_q;
+    sample = tap_sample(frame);
+    part_i = (64 * int'($signed(sample[7:0])) * 2047) >>> 11;
+    part_q = (64 * int'($signed(sample[15:8])) * 2047) >>> 11;
+    return {16'(part_q), 16'(part_i)};
+  endfunction
+
+  // With g = 0 the sum 64 y clamps to 7 or -8 unless y is zero
+  function automatic int requantized(input logic [7:0] level);
+    if ($signed(level) > 0) begin
+      return 7;
+    end else if ($signed(level) < 0) begin
+      return -8;
+    end
+    return 0;
+  endfunction
+
+  task automatic start_phase(input string name);
+    phase      = name;
+    timeout_us = $realtime / 1000.0 + 1000.0;
+    $display("%0.3f us: %s", $realtime / 1000.0, name);
+  endtask
+
+  task automatic start_segment();
+    segment_start  = output_total;
+    segment_frames = 0;
+  endtask
+
+  // Stimulus queue
+  task automatic queue_lines(input int count, input bit valid);
+    for (int i = 0; i < count; i++) begin
+      beats[next_line] = {valid, {8{16'h7f81}}};
+      next_line        = next_line + 1;
+    end
+    beat_total = next_line;
+  endtask
+
+  task automatic queue_frames(input int count);
+    logic [15:0] sample;
+    for (int i = 0; i < count; i++) begin
+      sample                 = frame_sample(segment_start + segment_frames);
+      beats[next_line]       = {1'b1, {8{sample}}};
+      beats[next_line + 1]   = {1'b1, {8{sample}}};
+      expected[output_total] = combined_sample(segment_frames);
+      next_line              = next_line + 2;
+      output_total           = output_total + 1;
+      segment_frames         = segment_frames + 1;
+    end
+    beat_total = next_line;
+  endtask
+
+  task automatic stream_queued();
+    beat_limit = next_line;
+    wait_beats(next_line);
+  endtask
+
+  task automatic stop_source();
+    beat_limit = beats_sampled;
+    repeat (2) @(negedge clk_smp);
+    next_line  = beats_sampled;
+    beat_limit = next_line;
+    beat_total = next_line;
+  endtask
+
+  task automatic check_outputs_done();
+    repeat (96) @(posedge clk_core);
+    if (outputs_seen != output_total) begin
+      fail($sformatf("%0d samples seen, %0d frames delivered", outputs_seen, output_total));
+    end
+  endtask
+
+  task automatic wait_core_loaded();
+    run_poll(12'h008, 32'h00000003, 32'h00000000, 400);
+  endtask
+
+  // BEAT holds the valid beats since the clk_smp logic left reset, and the
+  // parity of the next beat, as no slip is made.
+  task automatic check_beat_count(input int count);
+    run_read(3'd2, 12'h030, 32'hffff0001, {16'(count), 15'h0, 1'(count)}, "OKAY");
+  endtask
+
+  // A shadow read has no wait state whatever reset came before it, and the
+  // core reports no frame of the segment that it has not seen.
+  task automatic check_bus_quiet();
+    run_read(3'd2, 12'h000, 32'hffffffff, 32'h41435231, "OKAY");
+    if (response_waits != 0) begin
+      fail($sformatf("ID read after a reset had %0d wait states", response_waits));
+    end
+    run_read(3'd2, 12'h034, 32'h0000ffff, 32'(segment_frames), "OKAY");
+  endtask
+
+  // The pin rises just after a clk_smp edge, and the first queued line is on
+  // the bus at the next edge, which is the first after the release.
+  task automatic release_smp_streaming();
+    @(posedge clk_smp);
+    #1;
+    rst_smp_n  = 1'b1;
+    beat_limit = next_line;
+  endtask
+
+  task automatic restart_all(input bit test);
+    if (outputs_seen != output_total) begin
+      fail($sformatf("%0d samples seen, %0d expected before the restart", outputs_seen, output_total));
+    end
+    stop_source();
+    assert_reset("core");
+    assert_reset("smp");
+    assert_reset("h");
+    repeat (4) @(posedge clk_core);
+    test_mode = test;
+    repeat (4) @(posedge hclk);
+    release_reset("h");
+  endtask
+
+  task automatic start_streaming(input bit test);
+    restart_all(test);
+    release_reset("smp");
+    release_reset("core");
+    wait_core_loaded();
+    start_segment();
+  endtask
+
+  // Samples of frames delivered before a core reset are lost, and nothing
+  // leaves the block until a frame is delivered after the initial load.
+  task automatic check_stream_frozen(input int frozen);
+    wait_core_loaded();
+    repeat (64) @(posedge clk_core);
+    if (outputs_seen != frozen) begin
+      fail($sformatf("%0d combined samples after a core reset with no frame delivered", outputs_seen - frozen));
+    end
+    resync(output_total, MAX_LOST);
+    start_segment();
+  endtask
+
+  // ==========================================================================
+  // Long accumulators after a core reset
+  // ==========================================================================
+
+  // The first integration after a core reset has INT_SHORT short periods, as
+  // the initial load takes INT_LEN from the shadow. The ready bank must hold
+  // the correlations of exactly the frames 0 to 256 * INT_SHORT - 1 of the
+  // segment, the same for every antenna.
+  task automatic check_first_bank();
+    int     frames;
+    int     column;
+    int     rows [3];
+    longint early_i;
+    longint early_q;
+    longint prompt_i;
+    longint prompt_q;
+    longint late_i;
+    longint late_q;
+    longint power;
+    logic [15:0] q_level;
+    logic [15:0] y_level;
+    int     q_i;
+    int     q_q;
+    int     y_i;
+    int     y_q;
+    longint words [8];
+
+    frames = 256 * INT_SHORT;
+    queue_frames(frames + 96);
+    stream_queued();
+    check_outputs_done();
+    run_poll(12'h00c, 32'hffff0000, 32'h00010000, 400);
+
+    early_i  = 0;
+    early_q  = 0;
+    prompt_i = 0;
+    prompt_q = 0;
+    late_i   = 0;
+    late_q   = 0;
+    power    = 0;
+    for (int n = 0; n < frames; n++) begin
+      q_level = tap_sample(n);
+      q_i     = requantized(q_level[7:0]);
+      q_q     = requantized(q_level[15:8]);
+      rows[0] = n + 1;
+      rows[1] = n;
+      rows[2] = n - 1;
+      for (int term = 0; term < 3; term++) begin
+        y_level = rows[term] < 0 ? 16'h0 : tap_sample(rows[term]);
+        y_i     = int'($signed(y_level[7:0]));
+        y_q     = int'($signed(y_level[15:8]));
+        case (term)
+          0: begin
+            early_i += y_i * q_i + y_q * q_q;
+            early_q += y_q * q_i - y_i * q_q;
+          end
+          1: begin
+            prompt_i += y_i * q_i + y_q * q_q;
+            prompt_q += y_q * q_i - y_i * q_q;
+            power    += y_i * y_i + y_q * y_q;
+          end
+          default: begin
+            late_i += y_i * q_i + y_q * q_q;
+            late_q += y_q * q_i - y_i * q_q;
+          end
+        endcase
+      end
+    end
+    words = '{early_i, early_q, prompt_i, prompt_q, late_i, late_q, power, power >>> 32};
+
+    for (int antenna = 0; antenna < 16; antenna++) begin
+      for (column = 0; column < 8; column++) begin
+        run_read(3'd2, 12'h800 + 12'(4 * (8 * antenna + column)), 32'hffffffff, words[column][31:0], "OKAY");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sample reset phases
+  // ==========================================================================
+
+  task automatic smp_release_phases();
+    start_phase("rst_smp_n rises under a running stream while the core is in reset");
+    restart_all(1'b0);
+    queue_lines(4, 1'b1);
+    release_smp_streaming();
+    wait_beats(next_line);
+    release_reset("core");
+    wait_core_loaded();
+    check_beat_count(2);
+
+    // The beat at the third edge is dropped and the pair breaks, so the
+    // first frame is the even beat of the fifth edge and the odd of the sixth.
+    start_phase("beats from the first clk_smp edge after rst_smp_n rises");
+    assert_reset("smp");
+    repeat (8) @(posedge clk_core);
+    start_segment();
+    queue_lines(4, 1'b1);
+    queue_frames(24);
+    release_smp_streaming();
+    wait_beats(next_line);
+    check_outputs_done();
+    check_beat_count(2 + 48);
+    check_bus_quiet();
+
+    start_phase("beats from the fourth clk_smp edge after rst_smp_n rises");
+    assert_reset("smp");
+    repeat (8) @(posedge clk_core);
+    queue_lines(3, 1'b0);
+    queue_frames(24);
+    release_smp_streaming();
+    wait_beats(next_line);
+    check_outputs_done();
+    check_beat_count(48);
+    check_bus_quiet();
+
+    start_phase("beats after eight idle clk_smp cycles");
+    assert_reset("smp");
+    repeat (8) @(posedge clk_core);
+    queue_lines(8, 1'b0);
+    queue_frames(24);
+    release_smp_streaming();
+    wait_beats(next_line);
+    check_outputs_done();
+    check_beat_count(48);
+    check_bus_quiet();
+
+    start_phase("test_mode: the clk_smp logic follows rst_smp_n");
+    restart_all(1'b1);
+    queue_lines(4, 1'b1);
+    release_smp_streaming();
+    wait_beats(next_line);
+    release_reset("core");
+    wait_core_loaded();
+    check_beat_count(4);
+    start_segment();
+    queue_frames(40);
+    stream_queued();
+    check_outputs_done();
+    check_bus_quiet();
+    phase = "";
+  endtask
+
+  // ==========================================================================
+  // Core reset phases
+  // ==========================================================================
+
+  task automatic core_reset_in_read(input logic [11:0] addr, input int delay);
+    int frozen;
+    fork
+      ahb_transfer(1'b0, 3'd2, addr, 32'h0, read_data, read_error);
+      begin
+        repeat (delay) @(posedge hclk);
+        #1;
+        rst_core_n = 1'b0;
+      end
+    join
+    repeat (2) @(negedge clk_smp);
+    frozen = outputs_seen;
+    repeat (16) @(posedge clk_core);
+    release_reset("core");
+    check_stream_frozen(frozen);
+    check_bus_quiet();
+    run_read(3'd2, 12'h800, 32'hffffffff, 32'h00000000, "OKAY");
+  endtask
+
+  // In test_mode the pulse falls and rises between two clk_core edges, so
+  // no edge of any core register sees it.
+  task automatic core_pulse_after_stream(input int offset);
+    int frozen;
+    queue_frames(24);
+    stream_queued();
+    @(posedge clk_core);
+    repeat (offset) @(posedge clk_core);
+    #2;
+    rst_core_n = 1'b0;
+    #4;
+    rst_core_n = 1'b1;
+    repeat (2) @(negedge clk_smp);
+    frozen = outputs_seen;
+    check_stream_frozen(frozen);
+    check_bus_quiet();
+    check_first_bank();
+  endtask
+
+  task automatic core_reset_phases();
+    int frozen;
+
+    start_phase("taps older than the core release read zero");
+    start_streaming(1'b0);
+    queue_frames(36);
+    stream_queued();
+    check_outputs_done();
+    check_bus_quiet();
+
+    start_phase("core reset while the pipeline holds frames");
+    run_write(3'd2, 12'h010, 32'(INT_SHORT), "OKAY");
+    queue_frames(24);
+    stream_queued();
+    repeat (3) @(posedge clk_core);
+    assert_reset("core");
+    repeat (2) @(negedge clk_smp);
+    frozen = outputs_seen;
+    repeat (24) @(posedge clk_core);
+    release_reset("core");
+    check_stream_frozen(frozen);
+    check_bus_quiet();
+    check_first_bank();
+
+    start_phase("core reset during a FRAME read and during BANK reads");
+    core_reset_in_read(12'h034, 2);
+    for (int delay = 1; delay <= 6; delay++) begin
+      core_reset_in_read(12'h800, delay);
+    end
+
+    start_phase("test_mode: the core follows rst_core_n");
+    start_streaming(1'b1);
+    run_write(3'd2, 12'h010, 32'(INT_SHORT), "OKAY");
+    queue_frames(36);
+    stream_queued();
+    check_outputs_done();
+
+    for (int offset = 0; offset < 4; offset++) begin
+      start_phase($sformatf("test_mode: core reset pulse at frame cycle %0d", offset));
+      core_pulse_after_stream(offset);
+    end
+    phase = "";
+  endtask
+
+  // ==========================================================================
+  // Bus reset phases
+  // ==========================================================================
+
+  task automatic bus_reset_phases();
+    start_phase("hresetn during a core read");
+    start_streaming(1'b0);
+    queue_frames(24);
+    stream_queued();
+    fork
+      ahb_transfer(1'b0, 3'd2, 12'h034, 32'h0, read_data, read_error);
+      begin
+        repeat (2) @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+      end
+    join
+    repeat (4) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    check_bus_quiet();
+    queue_frames(20);
+    stream_queued();
+    check_outputs_done();
+    check_bus_quiet();
+    phase = "";
+  endtask
+
+  task automatic reset_phases();
+    case (test_name)
+      "reset_smp":  smp_release_phases();
+      "reset_core": core_reset_phases();
+      "reset_h":    bus_reset_phases();
+      default:      ;
+    endcase
+  endtask
+
   initial begin
     beat_total      = 0;
     output_total    = 0;
@@ -772,6 +1216,7 @@ module acr_tb;
       endcase
     end
 
+    reset_phases();
     finish_run();
   end
 

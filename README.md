@@ -84,23 +84,21 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`). The check's six survivors are four lost resets of single flags (`q_valid`,
-  `quadrature_step`, `bank_rd_req`, `readback_req`) and the `test_mode` bypass of the reset synchronizer
-  and of the reset copies, which no testbench run drives; they wait for better tests. The project run's
-  two survivors are listed in that record.
+  (`runs/mutants-tool.rst`). The check's last run (on commit 93b2a47's testbench) left six survivors.
+  The runs `reset_smp`, `reset_core` and `reset_h` now end with reset phases that catch three of them in
+  hand-mutated copies of the RTL: the `test_mode` bypass of the reset synchronizer, the `test_mode` branch
+  of the reset copies and the lost reset of `quadrature_step`. The lost resets of `q_valid`, `bank_rd_req`
+  and `readback_req` still survive, because in `func` mode the internal reset spans at least two clock
+  edges, at which these flags load 0 from their own logic. The project run's two survivors are listed in
+  that record.
 - **ECO stage.** `flow/eco.tcl` (timing repair on the routed database with the sign-off run's parasitics)
   is written and has not been run.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
   the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
-  settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge. No testbench
-  run drives `test_mode`.
-- **Beats right after `rst_smp_n`.** A trial testbench run drove valid beats from the first `clk_smp`
-  edge after `rst_smp_n` rose. `BEAT` counted from the third edge as `doc/interface.rst` 2.1 states, but
-  the pair at the third and fourth edges formed no frame, and the first frame came from the fifth and
-  sixth. The fabric must hold `tvalid` low for eight cycles after the release (2.2), so the case is outside
-  legal traffic, and the document or the RTL is still to be made to agree. That run also caught three of
-  the six mutation survivors, but it would make a thirteenth run where sign-off allows twelve, so it is not
-  in the testbench yet.
+  settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge.
+- **Reset in `test_mode` (not simulated).** An `hresetn` pulse with no `clk_core` edge inside it may let
+  the toggle that the reset leaves reach the core after the bus reset indication has ended, which would
+  make a spurious readback. Outside `shift`, `test_mode` is not a specified mode.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
