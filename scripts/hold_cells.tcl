@@ -80,8 +80,9 @@ proc served_pins {inst} {
 }
 
 # The cause of a hold path: a scan input (SCD, or the D pin of a lockup
-# latch), an SRAM pin, a port at either end, or a register pair on clk_smp and
-# clk_core. Any other path has none.
+# latch), an SRAM pin, a port at either end, a register pair on clk_smp and
+# clk_core, or the output of a synchronizer (acr_sync, acr_reset_sync), which
+# belongs to its crossing. Any other path has none.
 proc cause_of {start end clocks} {
     if {[$end is_top_level_port] || [$start is_top_level_port]} {
         return port
@@ -96,6 +97,13 @@ proc cause_of {start end clocks} {
     }
     if {[lsort $clocks] eq {clk_core clk_smp}} {
         return crossing
+    }
+    set launch [get_cells -quiet -of_objects $start]
+    if {$launch ne ""} {
+        set module [[[sta::sta_to_db_inst $launch] getModule] getName]
+        if {[regexp {^acr_(reset_)?sync\$} $module]} {
+            return crossing
+        }
     }
     return ""
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Deliberate test input: scripts/hold_cells.tcl must fail on it, since a
-# hold cell between two clk_core registers has none of the expected causes.
+# hold cell between two clk_core registers, neither of them a synchronizer,
+# has none of the expected causes.
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach view [glob $::env(VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
     read_liberty $view
@@ -17,7 +18,11 @@ set target ""
 foreach path [find_timing_paths -from [get_clocks clk_core] -to [get_clocks clk_core] -path_delay min -group_path_count 200] {
     set end [get_property $path endpoint]
     set start [get_property $path startpoint]
-    if {[get_property $end lib_pin_name] eq "D" && [get_cells -quiet -of_objects $start] ne ""
+    set launch [get_cells -quiet -of_objects $start]
+    if {$launch eq "" || [regexp {^acr_(reset_)?sync\$} [[[sta::sta_to_db_inst $launch] getModule] getName]]} {
+        continue
+    }
+    if {[get_property $end lib_pin_name] eq "D"
         && ![string match sky130_sram_* [get_property [get_cells -of_objects $end] ref_name]]} {
         set target $end
         break
