@@ -116,9 +116,9 @@ export MAX_ROUTING_LAYER      = met4
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
 
 # The first full pass overflows in the logic band west of the centre, where
-# the settings and readback buses of acr_regs run, and five more iterations
-# did not change that. The routes are kept with their overflow, so that the
-# pass reaches the GDS and its sign-off run (runs/pass-1.rst).
+# the settings and readback buses of acr_regs run, and 15 iterations did not
+# change that. The routes are kept with their overflow, so that the pass
+# reaches the GDS (runs/pass-1.rst).
 export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 
@@ -129,6 +129,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing is bounded, so that a run that stops converging ends with
-# its violations reported rather than running on.
-export DETAILED_ROUTE_END_ITERATION = 8
+# its violations reported rather than running on. Two iterations serve while
+# global routing overflows, since the violations cannot converge anyway.
+export DETAILED_ROUTE_END_ITERATION = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
