@@ -114,12 +114,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met4
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
-
-# The first full pass overflows in the logic band west of the centre, where
-# the settings and readback buses of acr_regs run, and 15 iterations did not
-# change that. The routes are kept with their overflow, so that the pass
-# reaches the GDS (runs/pass-1.rst).
-export GLOBAL_ROUTE_ARGS      = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 
 # Electrical and timing repair at global routing takes about an hour at this
@@ -129,7 +123,6 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing is bounded, so that a run that stops converging ends with
-# its violations reported rather than running on. Two iterations serve while
-# global routing overflows, since the violations cannot converge anyway.
-export DETAILED_ROUTE_END_ITERATION = 2
+# its violations reported rather than running on.
+export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
