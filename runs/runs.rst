@@ -163,3 +163,73 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 1,512,895 (cells)
      - highest tile 75% (was 105%), ``route-1.rst``
+   * - ``mutants-4``
+     - 93b2a47
+     - ``signoff --only mutants`` without the keep entry, signoff 1.6d
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fails with no mutant on, as before, ``mutants-tool.rst``
+   * - ``place-3``
+     - 93b2a47 (flow, regions of adcb6ff)
+     - placement repair and detailed placement of ``place-3-gp``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,754,988 (cells)
+     - 12,226 repair buffers, floorplan check 7 flops in a channel, ``pass-1.rst``
+   * - ``cts-3``
+     - 93b2a47 (flow)
+     - clock trees, repair after the tree
+     - -0.04
+     - \-
+     - -0.02
+     - \-
+     - \-
+     - 1,799,054 (cells)
+     - 249 hold cells, insertion 4.13 ns, ``pass-1.rst``
+   * - ``route-2``
+     - 93b2a47 (flow)
+     - global routing of ``cts-3``, stopped after 15 extra iterations
+     - \-
+     - \-
+     - \-
+     - 88,277
+     - \-
+     - \-
+     - ``pass-1.rst``
+   * - ``route-2b``
+     - b071e98 (flow), ad4ed56 (trunk rule)
+     - global routing with ``-allow_congestion``, stopped by GRT-0116
+     - \-
+     - \-
+     - \-
+     - 166,840
+     - \-
+     - \-
+     - ``pass-1.rst``
+   * - ``place-4-gp``
+     - 93b2a47 with the registers beside the centre (not committed)
+     - global placement and a global routing of it alone
+     - \-
+     - \-
+     - \-
+     - 107,518 (95,516 for ``place-3-gp``)
+     - \-
+     - \-
+     - ``pass-1.rst``
+   * - ``ci-4``
+     - b071e98
+     - CI dry run in a clean clone, empty HOME, 4 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8 passed, 0 failed, 38 minutes; mutants 3 survivors
