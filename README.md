@@ -9,12 +9,13 @@ hierarchy is needed.
 
 ![Layout](runs/layout.png)
 
-The design is not signed off. The full design has been placed with its scan chains and given its clock trees
-(runs `place-2` and `cts-2`). Global routing of that database did not converge, because the shared units
-had gathered in the central channel's column, and no detailed routing, GDS or whole sign-off run exists
-yet (`runs/route-1.rst`). The placement regions were changed for that, and global placement with the new
-regions has no tile above 75% cell density. RTL freeze is not declared, because the outline is to be fixed
-from a routed cell area.
+The design is not signed off. The first full pass (`runs/pass-1.rst`) placed the design with its scan
+chains, built the clock trees and repaired timing to -0.04 ns of setup and -0.02 ns of hold with placement
+parasitics, with 249 hold cells. Global routing then overflowed in the logic band west of the centre, where
+the setting and readback buses of `acr_regs` (about 2,700 bits) run to and from every lane, and no placement
+of the registers cured it. The remedy is an RTL change that keeps the shadow registers and readback
+multiplexers in the units that use them; it changes the register structure, so it is reviewed before it is
+built. There is no detailed routing, GDS or whole sign-off run yet, and RTL freeze is not declared.
 
 ## Targets
 
@@ -24,23 +25,23 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass | CI dry run, 81327c6 |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI dry run, 81327c6 |
-| Line and branch coverage | 90% or more | passes, 3 of 3 items | CI dry run, 81327c6 |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 3 of 3 items, with `acr_delay_model` kept as written (fault of the check) | CI dry run, 81327c6 |
+| Function against the reference model | every run passes | 12 of 12 runs pass | CI dry run `ci-4`, b071e98 |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI dry run `ci-4`, b071e98 |
+| Line and branch coverage | 90% or more | passes, 3 of 3 items | CI dry run `ci-4`, b071e98 |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 3 of 3 items, 3 survivors, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-4`, b071e98 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 177,030 cells, 170,705 logic (open) | `place-2`, 937ec1f |
-| Setup, ss, `func` (estimate) | 0 ns or better | -3.07 ns after the tree's repair, placement parasitics (open) | `cts-2`, 8742e09 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -0.04 ns after the tree's repair, placement parasitics (open) | `cts-3`, 93b2a47 |
 | Setup, ss, `shift` | 0 ns or better | not run on the tree | |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.28 ns at ff, SRAM pins of lane 2 (open) | `cts-2`, 8742e09 |
-| Clock insertion at ss | 3.5 ns or less | 5.76 ns (`clk_core`); 4.02 ns in a trial of the current balance (open) | `cts-2`, `cts-trial-2` |
-| Skew within a domain | 0.6 ns or less | 2.18 ns (`clk_core`); 0.44 ns in the trial | `cts-2`, `cts-trial-2` |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 1.04 ns; 0.35 ns in the trial | `cts-2`, `cts-trial-2` |
-| Hold cells | under 8% of cell area, by cause | 1,088 cells in `cts-2`, the report stops in OpenSTA there; 308 cells, 0.19%, in the trial | `cts-2`, `cts-trial-2` |
-| Scan chains | eight, lengths within 10% | 8 chains of 2,703 to 2,704 flops, 8 lockup latches | `place-2` |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.02 ns after the tree's repair, both corners of the flow (open) | `cts-3`, 93b2a47 |
+| Clock insertion at ss | 3.5 ns or less | 4.13 ns `clk_core`, 4.04 ns `clk_smp`, 3.89 ns `hclk` (open) | `cts-3`, 93b2a47 |
+| Skew within a domain | 0.6 ns or less | 0.654 ns `clk_core`, 0.128 ns `clk_smp`, 0.102 ns `hclk` at ss (open) | `cts-3`, 93b2a47 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.372 ns and 0.325 ns at ss (passes on the tree) | `cts-3`, 93b2a47 |
+| Hold cells | under 8% of cell area, by cause | 249 cells, 0.17%: crossing 20, SRAM pin 0, scan 132, port 97 (passes on the tree) | `cts-3`, 98371ab (report) |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,703 to 2,704 flops, 11 lockup latches | `place-3`, 93b2a47 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a netlist stitched by the current script after a trial placement; not run on a routed netlist | trial, 9417631 |
-| Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 46.5% after placement (judged on the routed design) | `place-2` |
-| Routing layers | met1 to met4 for signals | global routing did not converge (`route-1`) | |
+| Outline and utilization | about 2:1, 46% within one point | core 4,200 x 2,100 um, 47.9% after placement (judged on the routed design) | `place-3`, 93b2a47 |
+| Routing layers | met1 to met4 for signals | global routing overflows, 88,277 after 15 iterations (open) | `route-2`, 93b2a47 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -63,34 +64,39 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Not built yet.** Detailed routing, GDS, the hand-off views and a whole sign-off run. Global routing
-  of `cts-2`'s database kept finding overflow for three rounds of 30 iterations, and with lighter layer
-  adjustments too (`runs/route-1.rst`). 41 tiles of 100 x 100 um stood above 80% cell density around the
-  central channel, where the shared region had gathered the solver and its neighbours (the dense block at
-  the centre of the layout picture). The new regions of `flow/macros.tcl` spread them at global placement;
-  their repair, trees and routing are the next pass.
-- **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by about 0.5 ns at best, from four
-  millimetres of trunk wire and six buffers to the far regions. The tree of the routed pass came from a
-  balance that overshot (`runs/cts-2.rst`); the committed balance is the corrected one.
-- **Setup.** The solver's Booth step (a 36-bit three-input sum in one cycle) and the delay model's step
-  are the worst paths. Setup repair after the tree reached -0.03 ns before hold repair and legalization,
-  and the tree's skew left -3.07 ns.
+- **Routing.** Global routing of `cts-3`'s database overflowed (88,277 after 15 iterations) in the logic
+  band between the west edge and the centre, three quarters of it on the horizontal layers. The SRAM rows
+  close the band's top and bottom to routing, so a vertical cut offers only about 3,600 horizontal tracks,
+  and the 1,460 setting bits out of `acr_regs` and 1,240 readback bits into it cross such cuts. A trial
+  placement with the registers beside the centre cut the demand by 26% but moved the overflow to the
+  centre (`runs/pass-1.rst`). The planned remedy keeps the per-antenna shadow registers and the readback
+  multiplexers in the lanes and the solver, written and read over 32-bit buses, and narrows the solver's
+  broadcast of weights and trims the same way. It is under review and not built. The stock global routing
+  stage cannot carry overflow to detailed routing (its incremental route after power recovery stops with
+  GRT-0116), so detailed routing, GDS, the hand-off views and a whole sign-off run wait for it.
+- **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.39 to 0.63 ns, and
+  `clk_core`'s skew misses 0.6 ns by 0.05 ns between a lane 2 interpolator register and lane 2's even SRAM
+  (`cts-3`). About 4 mm of trunk to the far taps sets the insertion.
+- **Placement.** Seven `u_ingress` sample flops are legalized into a south channel between SRAMs
+  (floorplan check on `place-3`'s database). Placement repair took 89 minutes and 12,226 buffers, twice
+  `place-2`'s, for the long nets of `acr_regs`.
+- **Setup.** Repair after the tree closed the solver's product and the delay model's step by sizing
+  (-0.04 ns left, placement parasitics). A pipelined version of both was written and passes the
+  testbench, but is not committed, because no run of this pass asks for it.
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
   synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
   so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
-- **RTL freeze** is not declared. It waits for the routed cell area that fixes the outline. From the cell
-  area after the clock tree (1.70 mm2) and the macros (2.47 mm2), 46% gives a core of about
-  4,256 x 2,128 um, an estimate only.
+- **RTL freeze** is not declared, because the routing finding asks for the register change above. The
+  outline then follows from that pass's routed cell area. The cell area after the tree is 1.80 mm2
+  (`cts-3`), which with the macros' 2.47 mm2 gives a core of about 4,310 x 2,155 um at 46%, an estimate.
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`). The check's last run (on commit 93b2a47's testbench) left six survivors.
-  The runs `reset_smp`, `reset_core` and `reset_h` now end with reset phases that catch three of them in
-  hand-mutated copies of the RTL: the `test_mode` bypass of the reset synchronizer, the `test_mode` branch
-  of the reset copies and the lost reset of `quadrature_step`. The lost resets of `q_valid`, `bank_rd_req`
-  and `readback_req` still survive, because in `func` mode the internal reset spans at least two clock
-  edges, at which these flags load 0 from their own logic. The project run's two survivors are listed in
-  that record.
+  (`runs/mutants-tool.rst`), retried with signoff 1.6d with the same result. The check leaves three
+  survivors (CI dry run `ci-4`), the lost resets of `q_valid`, `bank_rd_req` and `readback_req`. In `func`
+  the internal reset spans at least two clock edges, at which these flags load 0 from their own logic, so
+  no port shows the mutation. The reset phases at the end of `reset_smp`, `reset_core` and `reset_h` catch
+  the other three survivors of the earlier runs. The project run's two survivors are listed in that record.
 - **ECO stage.** `flow/eco.tcl` (timing repair on the routed database with the sign-off run's parasitics)
   is written and has not been run.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
