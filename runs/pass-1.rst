@@ -31,8 +31,13 @@ every readback value back, over up to 4 mm. The ports of ``acr_regs`` carry abou
 
 The floorplan check on ``3_place.odb`` passed outline, macro rows, halos, lanes (95.1 to 99.6% of each
 lane's cells over its even SRAM), pins, routing layers and 8 chains of 2,703 to 2,704 flops. It failed on
-seven ``u_ingress`` sample flops that legalization put into a channel between the south SRAMs. Cells cover
-1.755 mm2, so utilization reads 47.9% before the clock trees.
+seven ``u_ingress`` sample flops that legalization put into a channel between the south SRAMs, 10 to 25 um
+below the band's edge. Cells cover 1.755 mm2, so utilization reads 47.9% before the clock trees.
+
+A trial legalization of ``3_4_place_resized.odb`` with hard placement blockages 40 um deep at every channel
+mouth (a hook that is not committed) moved those flops into the band, but then failed its placement check
+(``[WARNING DPL-0004] Placed in rows check failed (1312)``), because the tap cells of the rows under the
+blockages stand inside them. The finding stays open.
 
 Clock trees and repair (``cts-3``)
 ==================================
