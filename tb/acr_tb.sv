@@ -901,6 +901,24 @@ module acr_tb;
   // Sample reset phases
   // ==========================================================================
 
+  // One release of rst_smp_n with a number of lines ahead of 24 frames
+  task automatic smp_release_case(input string name, input int lines, input bit valid, input int beats,
+                                  input bit new_segment);
+    start_phase(name);
+    assert_reset("smp");
+    repeat (8) @(posedge clk_core);
+    if (new_segment) begin
+      start_segment();
+    end
+    queue_lines(lines, valid);
+    queue_frames(24);
+    release_smp_streaming();
+    wait_beats(next_line);
+    check_outputs_done();
+    check_beat_count(beats);
+    check_bus_quiet();
+  endtask
+
   task automatic smp_release_phases();
     start_phase("rst_smp_n rises under a running stream while the core is in reset");
     restart_all(1'b0);
@@ -913,39 +931,9 @@ module acr_tb;
 
     // The beat at the third edge is dropped and the pair breaks, so the
     // first frame is the even beat of the fifth edge and the odd of the sixth.
-    start_phase("beats from the first clk_smp edge after rst_smp_n rises");
-    assert_reset("smp");
-    repeat (8) @(posedge clk_core);
-    start_segment();
-    queue_lines(4, 1'b1);
-    queue_frames(24);
-    release_smp_streaming();
-    wait_beats(next_line);
-    check_outputs_done();
-    check_beat_count(2 + 48);
-    check_bus_quiet();
-
-    start_phase("beats from the fourth clk_smp edge after rst_smp_n rises");
-    assert_reset("smp");
-    repeat (8) @(posedge clk_core);
-    queue_lines(3, 1'b0);
-    queue_frames(24);
-    release_smp_streaming();
-    wait_beats(next_line);
-    check_outputs_done();
-    check_beat_count(48);
-    check_bus_quiet();
-
-    start_phase("beats after eight idle clk_smp cycles");
-    assert_reset("smp");
-    repeat (8) @(posedge clk_core);
-    queue_lines(8, 1'b0);
-    queue_frames(24);
-    release_smp_streaming();
-    wait_beats(next_line);
-    check_outputs_done();
-    check_beat_count(48);
-    check_bus_quiet();
+    smp_release_case("beats from the first clk_smp edge after rst_smp_n rises", 4, 1'b1, 2 + 48, 1'b1);
+    smp_release_case("beats from the fourth clk_smp edge after rst_smp_n rises", 3, 1'b0, 48, 1'b0);
+    smp_release_case("beats after eight idle clk_smp cycles", 8, 1'b0, 48, 1'b0);
 
     start_phase("test_mode: the clk_smp logic follows rst_smp_n");
     restart_all(1'b1);
