@@ -41,8 +41,8 @@ that covers it.
    * - 3
      - High
      - ``hresetn`` alone clears the commit toggle and the core takes reset values as a commit; ``rst_core_n`` alone leaves the toggles unequal and a commit can be lost.
-     - Each side's reset reaches the other through a synchronizer; detectors copy toggles while either side is in reset; the      w core loads every shadow once after its reset.
-     - ``reset_h`` and ``reset_core`` runs, each ith an access in the first cycle after the release
+     - Each side's reset reaches the other through a synchronizer; detectors copy toggles while either side is in reset; the core loads every shadow once after its reset.
+     - ``reset_h`` and ``reset_core`` runs, each with an access in the first cycle after the release
    * - 4
      - High
      - Bank ``k`` is solved with weights that were not those it was accumulated under, so the own term is removed wrongly.
@@ -56,8 +56,8 @@ that covers it.
    * - 6
      - Medium
      - Holding registers taken at an integration boundary drain into the new bank, or the solver reads a bank that is still being drained.
-     - The drain after a boundary goes to the completing bank, the ready bank switches when it ends, and the first drain into a   r bank writes.
-     - ``acquire`` and ``fullscale`` runs (bank eadback against the model)
+     - The drain after a boundary goes to the completing bank, the ready bank switches when it ends, and the first drain into a new bank writes.
+     - ``acquire`` and ``fullscale`` runs (bank readback against the model)
    * - 7
      - Medium
      - A new four-tap window needs up to six reads per SRAM against three slots, so the loaded frame uses a stale window or drops samples.
@@ -91,5 +91,5 @@ that covers it.
    * - 13
      - High
      - After ``hresetn`` alone the cleared toggle can reach the core a cycle before the reset indication, which is taken as a commit of cleared settings; the readback pair can return a false acknowledge the same way.
-     - Each toggle takes two destination cycles longer than the reset indication, and the indication is held four cycles       s after the release.
-     - ``reset_h`` and ``reset_core`` runs at everal release phases
+     - Each toggle takes two destination cycles longer than the reset indication, and the indication is held four cycles after the release.
+     - ``reset_h`` and ``reset_core`` runs at several release phases
