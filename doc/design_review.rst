@@ -93,3 +93,67 @@ that covers it.
      - After ``hresetn`` alone the cleared toggle can reach the core a cycle before the reset indication, which is taken as a commit of cleared settings; the readback pair can return a false acknowledge the same way.
      - Each toggle takes two destination cycles longer than the reset indication, and the indication is held four cycles after the release.
      - ``reset_h`` and ``reset_core`` runs at several release phases
+
+3 Register distribution, revision B
+===================================
+
+The change of specification 9.4 was read against the requirements and the specification by two reviewers
+who had no part in it, one for function and crossings and one for physical and timing budgets, in the same
+way. They worked the first draft, whose fixes are in the table. The draft sent the solver's software
+weight loads and the initial load to the lanes over a shared bus and acknowledged the initial load after
+those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
+commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
+``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below exist today
+and must pass on the revised RTL; the last column says where a run still has to be added.
+
+.. list-table:: Findings on revision B
+   :header-rows: 1
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - High
+     - A commit with ``WEIGHT_MASK`` = 0xFFFF one cycle before a boundary: written one antenna a cycle, at
+       least four antennas reach their lanes after the lane has taken them, and apply an old weight while
+       ``WEIGHT_NOW`` shows the load. A commit just after a boundary applies a load one integration early.
+     - Software loads stay in the solver's store and the boundary decision in the solver. After a boundary
+       the solver sends each lane the applied weights on a 24-bit port of its own, antenna ``k`` at
+       ``t + 1 + k``, five cycles ahead of the lane's take.
+     - ``acquire`` (weights against the model every integration); a run with a commit at each cycle around
+       a boundary is to be added
+   * - B2
+     - Medium
+     - A software load written into a lane during the drain is overwritten by the engine's result for the
+       same antenna, so the lane applies the solver weight while ``WEIGHT_NOW`` shows the load.
+     - Removed by B1, since software loads no longer travel to the lanes ahead of the boundary.
+     - As B1
+   * - B3
+     - High
+     - After ``rst_core_n`` the initial weights written into the lanes' next registers are never applied,
+       because no antenna is due at frame 0, so the lanes keep 1024 + 0j while ``WEIGHT_NOW`` reads the
+       shadow.
+     - The initial writes load the lanes' applied weights, four cycles a lane, before the first frame can
+       start.
+     - ``reset_core`` (first integration's bank words against weights computed in the testbench)
+   * - B4
+     - High
+     - With the initial load acknowledged 17 cycles after the take, an ``hresetn`` pulse then a second
+       initial commit give two acknowledge toggles 13 ns apart, which cancel or leave a stray one, so
+       ``COMMIT`` hangs or a later commit is acknowledged at once.
+     - The acknowledge stays at the take, as today.
+     - ``reset_h`` and ``reset_core`` at several release phases
+   * - B5
+     - Low
+     - An ``hclk`` reset copy built as a plain register sits in a scan chain, and a 0 shifted through it
+       clears the moved shadow flops in the middle of a shift.
+     - Each copy is an ``acr_reset_stage`` clocked by ``hclk``, which ``test_mode`` bypasses.
+     - Scan shift simulation of the netlist (``scripts/scan_shift.sh``)
+   * - B6
+     - Low
+     - The draft counted about 520 nets left at ``acr_regs`` and 45 between solver and lanes, leaving out
+       the status and bank inputs and ``trim_now``.
+     - Counts corrected to about 610 and 300 (specification 9.4).
+     - Global routing of the next pass

@@ -433,6 +433,53 @@ weight load replaces a pending one for the same antennas. The core copies what i
 acknowledges, so the commit is in flight for a few cycles of each clock, or longer while an earlier delay
 load is still waiting.
 
+9.4 Register distribution, revision B
+-------------------------------------
+
+The first full pass could not be routed (run ``route-2``). Global routing overflowed in the logic band
+west of the centre, because the SRAM rows close the band above and below and leave a vertical cut about
+3,600 horizontal tracks on met1 and met3, while ``acr_regs`` at the west end sends about 1,450 setting
+bits to the lanes and the solver and takes about 1,230 readback bits back, and the solver broadcasts 624
+bits of weights and trims to the lanes. Revision B moves storage into the units that use it. It changes no
+port, register, commit rule, reset rule or latency seen at the ports, and the crossing scheme of 10.1
+stays. The RTL does not have revision B yet, and it has been reviewed (design review, section 3).
+
+.. table:: Revision B
+
+   ===========================  ================================================================================
+   Item                         Revision B
+   ===========================  ================================================================================
+   Shadow registers             ``DELAY[a]`` and ``RATE[a]`` in the lane that owns antenna ``a``, ``WEIGHT[a]``
+                                in the solver, still clocked by ``hclk``. Each of these units gets its own
+                                ``hclk`` reset copy, built as ``acr_reset_stage`` so that ``test_mode`` bypasses it
+   Shadow writes                A write bus from ``acr_regs`` in the ``hclk`` domain (strobe, antenna, register,
+                                32 data bits), taken in the cycle of today's write, so wait states and responses
+                                stay as they are
+   Shadow reads                 Each unit returns one 32-bit word selected by the held read address, and
+                                ``acr_regs`` selects the unit. Reads keep zero wait states
+   Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
+                                broadcast as today. The acknowledge stays at the take
+   Core readback                A core-side read index, held from the request to the acknowledge, selects one
+                                32-bit word in each lane and in the solver. ``acr_regs`` captures the unit's word
+                                one cycle later and then acknowledges
+   Weights to the lanes         Software loads stay in the solver's next-weight store and the boundary decision
+                                stays in the solver. After a boundary the solver sends each lane the weights that
+                                the boundary applied, local antenna ``k`` in cycle ``t + 1 + k`` on the lane's own
+                                24-bit port, at least five cycles before the lane takes it
+   Initial weight load          After ``rst_core_n`` the solver writes the lanes' applied weights directly, four
+                                cycles a lane, before the first frame can start (six cycles after the take)
+   Trims to the lanes           One shared bus (strobe, antenna, 15 bits), written during a solve, which starts
+                                only after the 32-cycle hold
+   ===========================  ================================================================================
+
+About 610 nets then remain between ``acr_regs`` and the other units, against about 2,680, and about 300
+between the solver and the lanes, against about 880 (``trim_now`` stays as it is). A vertical cut west of
+the centre is crossed by about 650 of these nets instead of about 2,280. The 1,312 shadow flops move, the
+lanes gain 624 flops for the weights and trims they receive, and about 12 word multiplexers are added,
+about 0.04 mm2 in all. The
+``hclk`` tree then spans the logic band and is built to the common insertion target. Its tightest new path
+is a shadow read from lane 3 to ``hrdata``, estimated at 7.6 ns against 8.65 ns.
+
 10 Clocks, resets and modes
 ===========================
 

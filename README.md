@@ -71,7 +71,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   placement with the registers beside the centre cut the demand by 26% but moved the overflow to the
   centre (`runs/pass-1.rst`). The planned remedy keeps the per-antenna shadow registers and the readback
   multiplexers in the lanes and the solver, written and read over 32-bit buses, and narrows the solver's
-  broadcast of weights and trims the same way. It is under review and not built. The stock global routing
+  broadcast of weights and trims (specification 9.4, revision B). It has been reviewed and is not built. The stock global routing
   stage cannot carry overflow to detailed routing (its incremental route after power recovery stops with
   GRT-0116), so detailed routing, GDS, the hand-off views and a whole sign-off run wait for it.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.39 to 0.63 ns, and
@@ -105,6 +105,14 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Reset in `test_mode` (not simulated).** An `hresetn` pulse with no `clk_core` edge inside it may let
   the toggle that the reset leaves reach the core after the bus reset indication has ended, which would
   make a spurious readback. Outside `shift`, `test_mode` is not a specified mode.
+- **Shadow write right after `rst_core_n` (found by reading the RTL, not simulated).** For about six `hclk`
+  edges after `rst_core_n` rises, the bus side still sees the core in reset, so a shadow write there gets
+  OKAY with no wait state and joins the initial load. `doc/interface.rst` 4.7 and 5.1 say such a write
+  waits and belongs to the next commit. The `reset_core` run does not write a shadow register in that
+  window.
+- **Register distribution, revision B** (specification 9.4, design review section 3) is reviewed and not
+  yet built. The testbench still lacks a run with a commit at each cycle around an integration boundary,
+  which the review asks for.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
