@@ -126,7 +126,8 @@ cuts on top of each lane's own traffic. The remedy lies in the RTL,
 not in the floorplan: settings reach the lanes and the solver over a narrow write bus into shadow registers
 kept in each unit, and readback comes back through a word multiplexer in each unit, so that about 300 nets
 remain between ``acr_regs`` and the rest. That changes the architecture's register and crossing structure,
-so it needs the same review as the plan before it is built, and the RTL freeze waits for it.
+so it was reviewed before it is built (specification 9.4 and the design review's section 3), and the RTL
+freeze waits for it.
 
 Routing anyway
 ==============

@@ -14,8 +14,8 @@ chains, built the clock trees and repaired timing to -0.04 ns of setup and -0.02
 parasitics, with 249 hold cells. Global routing then overflowed in the logic band west of the centre, where
 the setting and readback buses of `acr_regs` (about 2,700 bits) run to and from every lane, and no placement
 of the registers cured it. The remedy is an RTL change that keeps the shadow registers and readback
-multiplexers in the units that use them; it changes the register structure, so it is reviewed before it is
-built. There is no detailed routing, GDS or whole sign-off run yet, and RTL freeze is not declared.
+multiplexers in the units that use them (specification 9.4, revision B), which has been reviewed and is the
+next RTL work. There is no detailed routing, GDS or whole sign-off run yet, and RTL freeze is not declared.
 
 ## Targets
 
@@ -68,12 +68,13 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   band between the west edge and the centre, three quarters of it on the horizontal layers. The SRAM rows
   close the band's top and bottom to routing, so a vertical cut offers only about 3,600 horizontal tracks,
   and the 1,460 setting bits out of `acr_regs` and 1,240 readback bits into it cross such cuts. A trial
-  placement with the registers beside the centre cut the demand by 26% but moved the overflow to the
-  centre (`runs/pass-1.rst`). The planned remedy keeps the per-antenna shadow registers and the readback
+  placement with the registers beside the centre cut the demand by 26% but moved the overflow to the centre
+  (`runs/pass-1.rst`). The planned remedy keeps the per-antenna shadow registers and the readback
   multiplexers in the lanes and the solver, written and read over 32-bit buses, and narrows the solver's
-  broadcast of weights and trims (specification 9.4, revision B). It has been reviewed and is not built. The stock global routing
-  stage cannot carry overflow to detailed routing (its incremental route after power recovery stops with
-  GRT-0116), so detailed routing, GDS, the hand-off views and a whole sign-off run wait for it.
+  broadcast of weights and trims (specification 9.4, revision B). It has been reviewed and is not built. The
+  stock global routing stage cannot carry overflow to detailed routing (its incremental route after power
+  recovery stops with GRT-0116), so detailed routing, GDS, the hand-off views and a whole sign-off run wait
+  for it.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.39 to 0.63 ns, and
   `clk_core`'s skew misses 0.6 ns by 0.05 ns between a lane 2 interpolator register and lane 2's even SRAM
   (`cts-3`). About 4 mm of trunk to the far taps sets the insertion.
