@@ -9,6 +9,7 @@
     "rtl/acr_sram_512x32.sv",
     "rtl/acr_sram_256x32.sv",
     "rtl/acr_ingress.sv",
+    "rtl/acr_lane_shadow.sv",
     "rtl/acr_delay_model.sv",
     "rtl/acr_delay_buffer.sv",
     "rtl/acr_farrow.sv",

@@ -97,6 +97,16 @@ module acr
     .rst_out_n (solver_rst_n)
   );
 
+  // hclk copy for the weight shadows
+  logic                          solver_hrst_n;
+
+  acr_reset_stage u_reset_solver_bus (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (solver_hrst_n)
+  );
+
   acr_reset_stage u_reset_loop (
     .clk       (clk_core),
     .rst_in_n  (core_rst_n),
@@ -149,14 +159,22 @@ module acr
   logic [15:0]                   sh_load_mask;
   logic [15:0]                   sh_load_epoch;
   logic [15:0]                   sh_weight_mask;
-  logic [N_ANTENNAS*32-1:0]      sh_delay;
-  logic [N_ANTENNAS*26-1:0]      sh_rate;
-  logic [N_ANTENNAS*24-1:0]      sh_weight;
+
+  // Shadow write bus and read words
+  logic                          shadow_write;
+  logic [3:0]                    shadow_antenna;
+  logic [1:0]                    shadow_select;
+  logic [31:0]                   shadow_data;
+  logic [N_LANES*32-1:0]         lane_shadow_word;
+  logic [31:0]                   weight_shadow_word;
+
+  // Core readback
+  logic [6:0]                    readback_index;
+  logic [N_LANES*32-1:0]         lane_readback_word;
+  logic [31:0]                   weight_readback_word;
 
   // Per-antenna state, indexed by antenna
-  logic [N_ANTENNAS*32-1:0]      delay_now;
   logic [N_ANTENNAS*15-1:0]      trim_now;
-  logic [N_ANTENNAS*24-1:0]      weight_now;
   logic [N_ANTENNAS*24-1:0]      weight_next;
   logic [N_ANTENNAS-1:0]         weight_apply;
   logic [N_ANTENNAS*15-1:0]      trim_value;
@@ -196,7 +214,6 @@ module acr
   logic                          sol_rd_ack;
   logic [31:0]                   sol_rd_data;
   logic                          bank_rd_req;
-  logic [6:0]                    bank_rd_index;
   logic                          bank_rd_ack;
   logic [31:0]                   bank_rd_data;
   logic                          bank_ready;
@@ -250,16 +267,24 @@ module acr
       .rst_out_n (lane_rst_n)
     );
 
+    // hclk copy for the lane's shadows
+    logic                      lane_hrst_n;
+
+    acr_reset_stage u_reset_lane_bus (
+      .clk       (hclk),
+      .rst_in_n  (hresetn),
+      .test_mode (test_mode),
+      .rst_out_n (lane_hrst_n)
+    );
+
     // Local antenna k of this lane, in k order
     logic [63:0]               lane_samples;
     logic [3:0]                lane_load_mask;
     logic [4*32-1:0]           lane_delay;
     logic [4*26-1:0]           lane_rate;
-    logic [4*24-1:0]           lane_weight;
     logic [4*24-1:0]           lane_weight_next;
     logic [3:0]                lane_weight_apply;
     logic [4*15-1:0]           lane_trim_value;
-    logic [4*32-1:0]           lane_delay_now;
     logic [4*15-1:0]           lane_trim_now;
 
     for (genvar k = 0; k < 4; k++) begin : g_antenna
@@ -267,15 +292,24 @@ module acr
 
       assign lane_samples[16*k +: 16]      = frame_samples[16*A +: 16];
       assign lane_load_mask[k]             = sh_load_mask[A];
-      assign lane_delay[32*k +: 32]        = sh_delay[32*A +: 32];
-      assign lane_rate[26*k +: 26]         = sh_rate[26*A +: 26];
-      assign lane_weight[24*k +: 24]       = sh_weight[24*A +: 24];
       assign lane_weight_next[24*k +: 24]  = weight_next[24*A +: 24];
       assign lane_weight_apply[k]          = weight_apply[A];
       assign lane_trim_value[15*k +: 15]   = trim_value[15*A +: 15];
-      assign delay_now[32*A +: 32]         = lane_delay_now[32*k +: 32];
       assign trim_now[15*A +: 15]          = lane_trim_now[15*k +: 15];
     end
+
+    // DELAY and RATE of the lane's antennas
+    acr_lane_shadow #(.LANE(L)) u_shadow (
+      .hclk           (hclk),
+      .rst_n          (lane_hrst_n),
+      .shadow_write   (shadow_write),
+      .shadow_antenna (shadow_antenna),
+      .shadow_select  (shadow_select),
+      .shadow_data    (shadow_data),
+      .shadow_word    (lane_shadow_word[32*L +: 32]),
+      .sh_delay       (lane_delay),
+      .sh_rate        (lane_rate)
+    );
 
     // Delay model to buffer
     logic [15:0]               step_frame_index;
@@ -325,6 +359,8 @@ module acr
       .sh_rate           (lane_rate),
       .trim_apply        (trim_apply),
       .trim_value        (lane_trim_value),
+      .read_trim         (readback_index[5]),
+      .read_k            ({readback_index[3], readback_index[0]}),
       .frame_index_q     (step_frame_index),
       .frame_first_int_q (step_frame_first_int),
       .step_valid        (step_valid),
@@ -339,7 +375,7 @@ module acr
       .prefetch_word     (prefetch_word),
       .load_base         (load_base),
       .window_reset      (window_reset),
-      .delay_now         (lane_delay_now),
+      .read_word         (lane_readback_word[32*L +: 32]),
       .trim_now          (lane_trim_now),
       .load_busy         (load_busy[L]),
       .load_late         (load_late[L])
@@ -403,7 +439,6 @@ module acr
       .y_q            (y_q),
       .cfg_commit     (cfg_commit),
       .cfg_initial    (cfg_initial),
-      .sh_weight_lane (lane_weight),
       .weight_next    (lane_weight_next),
       .weight_apply   (lane_weight_apply),
       .psum_valid     (psum_valid[L]),
@@ -482,7 +517,7 @@ module acr
     .sol_rd_ack    (sol_rd_ack),
     .sol_rd_data   (sol_rd_data),
     .bank_rd_req   (bank_rd_req),
-    .bank_rd_index (bank_rd_index),
+    .bank_rd_index (readback_index),
     .bank_rd_ack   (bank_rd_ack),
     .bank_rd_data  (bank_rd_data),
     .bank_ready    (bank_ready),
@@ -506,16 +541,23 @@ module acr
     .sh_control      (sh_control),
     .sh_trim_shift   (sh_trim_shift),
     .sh_slope_inv    (sh_slope_inv),
-    .sh_weight_mask  (sh_weight_mask),
-    .sh_weight       (sh_weight),
-    .sol_rd_req      (sol_rd_req),
-    .sol_rd_index    (sol_rd_index),
-    .weight_next     (weight_next),
-    .weight_apply    (weight_apply),
-    .trim_value      (trim_value),
-    .trim_apply      (trim_apply),
-    .weight_now      (weight_now),
-    .solver_late     (solver_late)
+    .sh_weight_mask   (sh_weight_mask),
+    .readback_antenna (readback_index[3:0]),
+    .sol_rd_req       (sol_rd_req),
+    .sol_rd_index     (sol_rd_index),
+    .weight_next      (weight_next),
+    .weight_apply     (weight_apply),
+    .trim_value       (trim_value),
+    .trim_apply       (trim_apply),
+    .readback_word    (weight_readback_word),
+    .solver_late      (solver_late),
+    .hclk             (hclk),
+    .hrst_n           (solver_hrst_n),
+    .shadow_write     (shadow_write),
+    .shadow_antenna   (shadow_antenna),
+    .shadow_select    (shadow_select),
+    .shadow_data      (shadow_data),
+    .shadow_word      (weight_shadow_word)
   );
 
   // ==========================================================================
@@ -555,57 +597,59 @@ module acr
   // ==========================================================================
 
   acr_regs u_regs (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hready           (hready),
-    .hwdata           (hwdata),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .clk_core         (clk_core),
-    .core_rst_n       (regs_rst_n),
-    .rst_core_n       (rst_core_n),
-    .test_mode        (test_mode),
-    .load_busy        (|load_busy),
-    .interp_clip      (interp_clip),
-    .requant_clip     (requant_clip),
-    .load_late        (load_late),
-    .solver_late      (solver_late),
-    .int_count        (int_count),
-    .frame_index      (frame_next),
-    .beat_parity      (beat_parity),
-    .beat_count       (beat_count),
-    .delay_now        (delay_now),
-    .trim_now         (trim_now),
-    .weight_now       (weight_now),
-    .bank_rd_ack      (bank_rd_ack),
-    .bank_rd_data     (bank_rd_data),
-    .sh_control       (sh_control),
-    .sh_int_len       (sh_int_len),
-    .sh_requant       (sh_requant),
-    .sh_trim_shift    (sh_trim_shift),
-    .sh_slope_inv     (sh_slope_inv),
-    .sh_kp            (sh_kp),
-    .sh_ki            (sh_ki),
-    .sh_f0            (sh_f0),
-    .sh_load_mask     (sh_load_mask),
-    .sh_load_epoch    (sh_load_epoch),
-    .sh_weight_mask   (sh_weight_mask),
-    .sh_delay         (sh_delay),
-    .sh_rate          (sh_rate),
-    .sh_weight        (sh_weight),
-    .cfg_commit       (cfg_commit),
-    .cfg_initial      (cfg_initial),
-    .cfg_clear_status (cfg_clear_status),
-    .core_ready       (core_ready),
-    .beat_slip        (beat_slip),
-    .bank_rd_req      (bank_rd_req),
-    .bank_rd_index    (bank_rd_index)
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
+    .hsel                 (hsel),
+    .haddr                (haddr),
+    .htrans               (htrans),
+    .hwrite               (hwrite),
+    .hsize                (hsize),
+    .hready               (hready),
+    .hwdata               (hwdata),
+    .hrdata               (hrdata),
+    .hreadyout            (hreadyout),
+    .hresp                (hresp),
+    .clk_core             (clk_core),
+    .core_rst_n           (regs_rst_n),
+    .rst_core_n           (rst_core_n),
+    .test_mode            (test_mode),
+    .load_busy            (|load_busy),
+    .interp_clip          (interp_clip),
+    .requant_clip         (requant_clip),
+    .load_late            (load_late),
+    .solver_late          (solver_late),
+    .int_count            (int_count),
+    .frame_index          (frame_next),
+    .beat_parity          (beat_parity),
+    .beat_count           (beat_count),
+    .bank_rd_ack          (bank_rd_ack),
+    .bank_rd_data         (bank_rd_data),
+    .lane_readback_word   (lane_readback_word),
+    .weight_readback_word (weight_readback_word),
+    .sh_control           (sh_control),
+    .sh_int_len           (sh_int_len),
+    .sh_requant           (sh_requant),
+    .sh_trim_shift        (sh_trim_shift),
+    .sh_slope_inv         (sh_slope_inv),
+    .sh_kp                (sh_kp),
+    .sh_ki                (sh_ki),
+    .sh_f0                (sh_f0),
+    .sh_load_mask         (sh_load_mask),
+    .sh_load_epoch        (sh_load_epoch),
+    .sh_weight_mask       (sh_weight_mask),
+    .shadow_write         (shadow_write),
+    .shadow_antenna       (shadow_antenna),
+    .shadow_select        (shadow_select),
+    .shadow_data          (shadow_data),
+    .lane_shadow_word     (lane_shadow_word),
+    .weight_shadow_word   (weight_shadow_word),
+    .cfg_commit           (cfg_commit),
+    .cfg_initial          (cfg_initial),
+    .cfg_clear_status     (cfg_clear_status),
+    .core_ready           (core_ready),
+    .beat_slip            (beat_slip),
+    .bank_rd_req          (bank_rd_req),
+    .readback_index       (readback_index)
   );
 
 endmodule

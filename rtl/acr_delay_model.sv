@@ -21,6 +21,9 @@ module acr_delay_model (
   input  logic            trim_apply,
   input  logic [4*15-1:0] trim_value,
 
+  input  logic            read_trim,
+  input  logic [1:0]      read_k,
+
   output logic [15:0]     frame_index_q,
   output logic            frame_first_int_q,
   output logic            step_valid,
@@ -36,7 +39,7 @@ module acr_delay_model (
   output logic [4*8-1:0]  load_base,
   output logic            window_reset,
 
-  output logic [4*32-1:0] delay_now,
+  output logic [31:0]     read_word,
   output logic [4*15-1:0] trim_now,
   output logic            load_busy,
   output logic            load_late
@@ -402,10 +405,20 @@ module acr_delay_model (
     end
   end
 
-  // Readback in the DELAY format
+  // ==========================================================================
+  // Core readback
+  // ==========================================================================
+
+  // DELAY_NOW in the DELAY format, TRIM_NOW sign-extended
+  logic [14:0] read_trim_value;
+
+  assign read_trim_value = trim_now[15*read_k +: 15];
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      delay_now[32*k +: 32] = delay[k][39:8];
+    if (read_trim) begin
+      read_word = {{17{read_trim_value[14]}}, read_trim_value};
+    end else begin
+      read_word = delay[read_k][39:8];
     end
   end
 

@@ -2,67 +2,73 @@
 // acr_regs.sv : AHB-Lite registers, commit and readback
 // ============================================================================
 
-module acr_regs (
-  input  logic               hclk,
-  input  logic               hresetn,
-  input  logic               hsel,
-  input  logic [11:0]        haddr,
-  input  logic [1:0]         htrans,
-  input  logic               hwrite,
-  input  logic [2:0]         hsize,
-  input  logic               hready,
-  input  logic [31:0]        hwdata,
-  output logic [31:0]        hrdata,
-  output logic               hreadyout,
-  output logic               hresp,
+module acr_regs
+  import acr_pkg::*;
+(
+  input  logic                   hclk,
+  input  logic                   hresetn,
+  input  logic                   hsel,
+  input  logic [11:0]            haddr,
+  input  logic [1:0]             htrans,
+  input  logic                   hwrite,
+  input  logic [2:0]             hsize,
+  input  logic                   hready,
+  input  logic [31:0]            hwdata,
+  output logic [31:0]            hrdata,
+  output logic                   hreadyout,
+  output logic                   hresp,
 
-  input  logic               clk_core,
-  input  logic               core_rst_n,
-  input  logic               rst_core_n,
-  input  logic               test_mode,
+  input  logic                   clk_core,
+  input  logic                   core_rst_n,
+  input  logic                   rst_core_n,
+  input  logic                   test_mode,
 
-  input  logic               load_busy,
-  input  logic [3:0]         interp_clip,
-  input  logic               requant_clip,
-  input  logic [3:0]         load_late,
-  input  logic               solver_late,
-  input  logic [15:0]        int_count,
-  input  logic [15:0]        frame_index,
-  input  logic               beat_parity,
-  input  logic [15:0]        beat_count,
-  input  logic [16*32-1:0]   delay_now,
-  input  logic [16*15-1:0]   trim_now,
-  input  logic [16*24-1:0]   weight_now,
-  input  logic               bank_rd_ack,
-  input  logic [31:0]        bank_rd_data,
+  input  logic                   load_busy,
+  input  logic [3:0]             interp_clip,
+  input  logic                   requant_clip,
+  input  logic [3:0]             load_late,
+  input  logic                   solver_late,
+  input  logic [15:0]            int_count,
+  input  logic [15:0]            frame_index,
+  input  logic                   beat_parity,
+  input  logic [15:0]            beat_count,
+  input  logic                   bank_rd_ack,
+  input  logic [31:0]            bank_rd_data,
+  input  logic [N_LANES*32-1:0]  lane_readback_word,
+  input  logic [31:0]            weight_readback_word,
 
-  output logic [2:0]         sh_control,
-  output logic [11:0]        sh_int_len,
-  output logic [3:0]         sh_requant,
-  output logic [2:0]         sh_trim_shift,
-  output logic [15:0]        sh_slope_inv,
-  output logic [3:0]         sh_kp,
-  output logic [3:0]         sh_ki,
-  output logic [31:0]        sh_f0,
-  output logic [15:0]        sh_load_mask,
-  output logic [15:0]        sh_load_epoch,
-  output logic [15:0]        sh_weight_mask,
-  output logic [16*32-1:0]   sh_delay,
-  output logic [16*26-1:0]   sh_rate,
-  output logic [16*24-1:0]   sh_weight,
+  output logic [2:0]             sh_control,
+  output logic [11:0]            sh_int_len,
+  output logic [3:0]             sh_requant,
+  output logic [2:0]             sh_trim_shift,
+  output logic [15:0]            sh_slope_inv,
+  output logic [3:0]             sh_kp,
+  output logic [3:0]             sh_ki,
+  output logic [31:0]            sh_f0,
+  output logic [15:0]            sh_load_mask,
+  output logic [15:0]            sh_load_epoch,
+  output logic [15:0]            sh_weight_mask,
 
-  output logic               cfg_commit,
-  output logic               cfg_initial,
-  output logic               cfg_clear_status,
-  output logic               core_ready,
-  output logic               beat_slip,
-  output logic               bank_rd_req,
-  output logic [6:0]         bank_rd_index
+  output logic                   shadow_write,
+  output logic [3:0]             shadow_antenna,
+  output logic [1:0]             shadow_select,
+  output logic [31:0]            shadow_data,
+  input  logic [N_LANES*32-1:0]  lane_shadow_word,
+  input  logic [31:0]            weight_shadow_word,
+
+  output logic                   cfg_commit,
+  output logic                   cfg_initial,
+  output logic                   cfg_clear_status,
+  output logic                   core_ready,
+  output logic                   beat_slip,
+  output logic                   bank_rd_req,
+  output logic [6:0]             readback_index
 );
 
-  localparam logic [31:0] ID_VALUE    = 32'h4143_5231;
-  localparam logic [31:0] DELAY_RESET = 32'h0800_0000;
-  localparam logic [23:0] WEIGHT_ONE  = 24'h000_400;
+  localparam logic [31:0] ID_VALUE   = 32'h4143_5231;
+  localparam logic [1:0]  SEL_DELAY  = 2'd0;
+  localparam logic [1:0]  SEL_RATE   = 2'd1;
+  localparam logic [1:0]  SEL_WEIGHT = 2'd2;
 
   // Word indices of the low registers
   localparam logic [3:0] REG_ID          = 4'd0;
@@ -281,17 +287,29 @@ module acr_regs (
   assign commit_take   = state == ST_COMMIT && !write_stall && hwdata[1:0] != 2'b00 && !core_down;
   assign readback_send = state == ST_CORE && !core_down && !readback_busy && bus_settled;
 
+  // The antenna and register of a shadow access are decoded here, so that
+  // they reach the units straight from flops in the data phase.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      state      <= ST_IDLE;
-      data_word  <= 10'd0;
-      data_write <= 1'b0;
+      state          <= ST_IDLE;
+      data_word      <= 10'd0;
+      data_write     <= 1'b0;
+      shadow_antenna <= 4'd0;
+      shadow_select  <= SEL_DELAY;
     end else begin
       if (ready_now) begin
         state <= state_next;
         if (transfer) begin
-          data_word  <= word;
-          data_write <= hwrite;
+          data_word      <= word;
+          data_write     <= hwrite;
+          shadow_antenna <= in_delay ? word[4:1] : word[3:0];
+          if (in_weight) begin
+            shadow_select <= SEL_WEIGHT;
+          end else if (word[0]) begin
+            shadow_select <= SEL_RATE;
+          end else begin
+            shadow_select <= SEL_DELAY;
+          end
         end
       end else if (state == ST_ERROR) begin
         state <= ST_ERROR2;
@@ -307,9 +325,10 @@ module acr_regs (
   // Shadow registers
   // ==========================================================================
 
-  logic [31:0]   delay_reg  [16];
-  logic [25:0]   rate_reg   [16];
-  logic [23:0]   weight_reg [16];
+  // DELAY, RATE and WEIGHT are held in the lanes and the solver, which take
+  // this write bus in the cycle of the write.
+  assign shadow_write = shadow_take && (data_word[9:5] == 5'b00010 || data_word[9:4] == 6'b000110);
+  assign shadow_data  = hwdata;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -344,36 +363,6 @@ module acr_regs (
         default: ;
       endcase
     end
-  end
-
-  for (genvar a = 0; a < 16; a++) begin : g_antenna
-    always_ff @(posedge hclk or negedge hresetn) begin
-      if (!hresetn) begin
-        delay_reg[a] <= DELAY_RESET;
-      end else if (shadow_take && data_word[9:5] == 5'b00010 && data_word[4:1] == 4'(a) && !data_word[0]) begin
-        delay_reg[a] <= hwdata;
-      end
-    end
-
-    always_ff @(posedge hclk or negedge hresetn) begin
-      if (!hresetn) begin
-        rate_reg[a] <= 26'd0;
-      end else if (shadow_take && data_word[9:5] == 5'b00010 && data_word[4:1] == 4'(a) && data_word[0]) begin
-        rate_reg[a] <= hwdata[25:0];
-      end
-    end
-
-    always_ff @(posedge hclk or negedge hresetn) begin
-      if (!hresetn) begin
-        weight_reg[a] <= WEIGHT_ONE;
-      end else if (shadow_take && data_word[9:4] == 6'b000110 && data_word[3:0] == 4'(a)) begin
-        weight_reg[a] <= {hwdata[27:16], hwdata[11:0]};
-      end
-    end
-
-    assign sh_delay[32*a +: 32]  = delay_reg[a];
-    assign sh_rate[26*a +: 26]   = rate_reg[a];
-    assign sh_weight[24*a +: 24] = weight_reg[a];
   end
 
   // ==========================================================================
@@ -474,36 +463,32 @@ module acr_regs (
 
   // The register is picked in the address phase and held as one-hot selects,
   // so that the data phase has only an AND-OR in front of hrdata.
-  logic          read_local;
-  logic [15:0]   antenna_hot;
-  logic [15:0]   read_low;
-  logic [15:0]   read_delay;
-  logic [15:0]   read_rate;
-  logic [15:0]   read_weight;
-  logic          read_done;
+  logic               read_local;
+  logic [15:0]        low_hot;
+  logic [15:0]        read_low;
+  logic [N_LANES-1:0] read_lane;
+  logic               read_weight;
+  logic               read_done;
 
   assign read_local = ready_now && transfer && !hwrite && !bad && !is_core;
 
   always_comb begin
-    antenna_hot = 16'd0;
-    if (in_delay) begin
-      antenna_hot[word[4:1]] = 1'b1;
-    end else begin
-      antenna_hot[word[3:0]] = 1'b1;
-    end
+    low_hot = 16'd0;
+    low_hot[word[3:0]] = 1'b1;
   end
 
+  // A DELAY or RATE word comes from lane a[2:1], a WEIGHT word from the solver
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       read_low    <= 16'd0;
-      read_delay  <= 16'd0;
-      read_rate   <= 16'd0;
-      read_weight <= 16'd0;
+      read_lane   <= '0;
+      read_weight <= 1'b0;
     end else begin
-      read_low    <= {16{read_local && in_low}} & antenna_hot;
-      read_delay  <= {16{read_local && in_delay && !word[0]}} & antenna_hot;
-      read_rate   <= {16{read_local && in_delay && word[0]}} & antenna_hot;
-      read_weight <= {16{read_local && in_weight}} & antenna_hot;
+      read_low    <= {16{read_local && in_low}} & low_hot;
+      read_weight <= read_local && in_weight;
+      for (int L = 0; L < N_LANES; L++) begin
+        read_lane[L] <= read_local && in_delay && word[3:2] == 2'(L);
+      end
     end
   end
 
@@ -522,10 +507,9 @@ module acr_regs (
     hrdata |= {32{read_low[REG_LOAD_MASK]}}   & {16'd0, sh_load_mask};
     hrdata |= {32{read_low[REG_LOAD_EPOCH]}}  & {16'd0, sh_load_epoch};
     hrdata |= {32{read_low[REG_WEIGHT_MASK]}} & {16'd0, sh_weight_mask};
-    for (int a = 0; a < 16; a++) begin
-      hrdata |= {32{read_delay[a]}}  & delay_reg[a];
-      hrdata |= {32{read_rate[a]}}   & {{6{rate_reg[a][25]}}, rate_reg[a]};
-      hrdata |= {32{read_weight[a]}} & {4'd0, weight_reg[a][23:12], 4'd0, weight_reg[a][11:0]};
+    hrdata |= {32{read_weight}}               & weight_shadow_word;
+    for (int L = 0; L < N_LANES; L++) begin
+      hrdata |= {32{read_lane[L]}} & lane_shadow_word[32*L +: 32];
     end
   end
 
@@ -613,21 +597,18 @@ module acr_regs (
   // Readback, core side
   // ==========================================================================
 
-  logic          readback_req_core;
-  logic          readback_req_seen;
-  logic          readback_new;
-  logic          readback_active;
-  logic          readback_bank_wait;
-  logic          readback_abort;
-  logic          readback_write;
-  logic          readback_is_bank;
-  logic [6:0]    readback_index;
-  logic [2:0]    readback_low;
-  logic [15:0]   readback_delay;
-  logic [15:0]   readback_weight;
-  logic [15:0]   readback_trim;
-  logic [15:0]   readback_hot;
-  logic [31:0]   readback_select;
+  logic               readback_req_core;
+  logic               readback_req_seen;
+  logic               readback_new;
+  logic               readback_active;
+  logic               readback_bank_wait;
+  logic               readback_abort;
+  logic               readback_write;
+  logic               readback_is_bank;
+  logic [2:0]         readback_low;
+  logic [N_LANES-1:0] readback_lane;
+  logic               readback_weight;
+  logic [31:0]        readback_select;
 
   acr_sync #(.WIDTH(1), .STAGES(4)) u_readback_req_sync (
     .clk   (clk_core),
@@ -636,13 +617,7 @@ module acr_regs (
     .q     (readback_req_core)
   );
 
-  assign readback_new  = readback_req_core != readback_req_seen;
-  assign bank_rd_index = readback_index;
-
-  always_comb begin
-    readback_hot = 16'd0;
-    readback_hot[data_word[3:0]] = 1'b1;
-  end
+  assign readback_new = readback_req_core != readback_req_seen;
 
   // A request that hresetn overtakes is finished quietly, so that no stray
   // acknowledge reaches a later request.
@@ -657,9 +632,8 @@ module acr_regs (
       readback_is_bank   <= 1'b0;
       readback_index     <= 7'd0;
       readback_low       <= 3'd0;
-      readback_delay     <= 16'd0;
-      readback_weight    <= 16'd0;
-      readback_trim      <= 16'd0;
+      readback_lane      <= '0;
+      readback_weight    <= 1'b0;
       bank_rd_req        <= 1'b0;
       beat_slip          <= 1'b0;
     end else begin
@@ -678,9 +652,10 @@ module acr_regs (
         readback_low[0]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_STATUS;
         readback_low[1]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_BEAT;
         readback_low[2]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_FRAME;
-        readback_delay    <= {16{data_word[9:4] == 6'b001000}} & readback_hot;
-        readback_weight   <= {16{data_word[9:4] == 6'b001001}} & readback_hot;
-        readback_trim     <= {16{data_word[9:4] == 6'b001010}} & readback_hot;
+        readback_weight   <= data_word[9:4] == 6'b001001;
+        for (int L = 0; L < N_LANES; L++) begin
+          readback_lane[L] <= (data_word[9:4] == 6'b001000 || data_word[9:4] == 6'b001010) && data_word[2:1] == 2'(L);
+        end
       end
 
       if (readback_active && bus_down) begin
@@ -706,14 +681,15 @@ module acr_regs (
     end
   end
 
+  // readback_index selects DELAY_NOW or TRIM_NOW in every lane and WEIGHT_NOW
+  // in the solver. The words return to readback_data within the next cycle.
   always_comb begin
     readback_select  = {32{readback_low[0]}} & {int_count, 11'd0, load_busy, sticky};
     readback_select |= {32{readback_low[1]}} & {beat_count, 15'd0, beat_parity};
     readback_select |= {32{readback_low[2]}} & {16'd0, frame_index};
-    for (int a = 0; a < 16; a++) begin
-      readback_select |= {32{readback_delay[a]}}  & delay_now[32*a +: 32];
-      readback_select |= {32{readback_weight[a]}} & {4'd0, weight_now[24*a+12 +: 12], 4'd0, weight_now[24*a +: 12]};
-      readback_select |= {32{readback_trim[a]}}   & {{17{trim_now[15*a+14]}}, trim_now[15*a +: 15]};
+    readback_select |= {32{readback_weight}} & weight_readback_word;
+    for (int L = 0; L < N_LANES; L++) begin
+      readback_select |= {32{readback_lane[L]}} & lane_readback_word[32*L +: 32];
     end
   end
 

@@ -21,18 +21,48 @@ module acr_solver
   input  logic [2:0]                sh_trim_shift,
   input  logic [15:0]               sh_slope_inv,
   input  logic [15:0]               sh_weight_mask,
-  input  logic [N_ANTENNAS*24-1:0]  sh_weight,
+  input  logic [3:0]                readback_antenna,
   output logic                      sol_rd_req,
   output logic [6:0]                sol_rd_index,
   output logic [N_ANTENNAS*24-1:0]  weight_next,
   output logic [15:0]               weight_apply,
   output logic [N_ANTENNAS*15-1:0]  trim_value,
   output logic                      trim_apply,
-  output logic [N_ANTENNAS*24-1:0]  weight_now,
-  output logic                      solver_late
+  output logic [31:0]               readback_word,
+  output logic                      solver_late,
+
+  input  logic                      hclk,
+  input  logic                      hrst_n,
+  input  logic                      shadow_write,
+  input  logic [3:0]                shadow_antenna,
+  input  logic [1:0]                shadow_select,
+  input  logic [31:0]               shadow_data,
+  output logic [31:0]               shadow_word
 );
 
-  localparam int HOLD_CYCLES = 32;
+  localparam int          HOLD_CYCLES = 32;
+  localparam logic [23:0] WEIGHT_ONE  = 24'h000_400;
+  localparam logic [1:0]  SEL_WEIGHT  = 2'd2;
+
+  // ==========================================================================
+  // Weight shadow registers (hclk)
+  // ==========================================================================
+
+  logic [23:0] sh_weight [N_ANTENNAS];
+  logic [23:0] shadow_read;
+
+  for (genvar a = 0; a < N_ANTENNAS; a++) begin : g_shadow
+    always_ff @(posedge hclk or negedge hrst_n) begin
+      if (!hrst_n) begin
+        sh_weight[a] <= WEIGHT_ONE;
+      end else if (shadow_write && shadow_select == SEL_WEIGHT && shadow_antenna == 4'(a)) begin
+        sh_weight[a] <= {shadow_data[27:16], shadow_data[11:0]};
+      end
+    end
+  end
+
+  assign shadow_read = sh_weight[shadow_antenna];
+  assign shadow_word = {4'd0, shadow_read[23:12], 4'd0, shadow_read[11:0]};
 
   // ==========================================================================
   // Settings
@@ -98,7 +128,7 @@ module acr_solver
       end
     end else if (cfg_commit && cfg_initial) begin
       for (int a = 0; a < N_ANTENNAS; a++) begin
-        weight_mirror[a] <= sh_weight[24*a +: 24];
+        weight_mirror[a] <= sh_weight[a];
       end
     end else if (boundary) begin
       for (int a = 0; a < N_ANTENNAS; a++) begin
@@ -124,7 +154,7 @@ module acr_solver
   always_ff @(posedge clk) begin
     for (int a = 0; a < N_ANTENNAS; a++) begin
       if (load_mask[a]) begin
-        weight_store[a] <= sh_weight[24*a +: 24];
+        weight_store[a] <= sh_weight[a];
       end else if (weight_write && engine_antenna == 4'(a) && !software_pending[a]) begin
         weight_store[a] <= solver_weight;
       end
@@ -199,11 +229,16 @@ module acr_solver
   // weight_apply is set.
   always_comb begin
     for (int a = 0; a < N_ANTENNAS; a++) begin
-      weight_now[24*a +: 24]  = weight_mirror[a];
       weight_next[24*a +: 24] = weight_mirror[a];
       trim_value[15*a +: 15]  = trim_result[a];
     end
   end
+
+  // WEIGHT_NOW readback
+  logic [23:0]           readback_weight;
+
+  assign readback_weight = weight_mirror[readback_antenna];
+  assign readback_word   = {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
 
   // ==========================================================================
   // Solve control

@@ -15,7 +15,6 @@ module acr_weight (
 
   input  logic                cfg_commit,
   input  logic                cfg_initial,
-  input  logic [4*24-1:0]     sh_weight_lane,
   input  logic [4*24-1:0]     weight_next,
   input  logic [3:0]          weight_apply,
 
@@ -62,15 +61,28 @@ module acr_weight (
   assign take_fresh = y_first_int && apply_fresh;
   assign weight_use = take_fresh ? weight_fresh : weight_held;
 
+  // The initial weights are copied from weight_next one cycle after the take,
+  // when the solver's record already holds them. The first frame starts
+  // several cycles later.
+  logic                initial_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      initial_load <= 1'b0;
+    end else begin
+      initial_load <= cfg_commit && cfg_initial;
+    end
+  end
+
   // Initial load and boundary update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         weight[k] <= WEIGHT_ONE;
       end
-    end else if (cfg_commit && cfg_initial) begin
+    end else if (initial_load) begin
       for (int k = 0; k < 4; k++) begin
-        weight[k] <= sh_weight_lane[24*k +: 24];
+        weight[k] <= weight_next[24*k +: 24];
       end
     end else if (y_valid && take_fresh) begin
       weight[y_k] <= weight_fresh;

@@ -79,10 +79,10 @@ reason = "commit and readback request and acknowledge toggles, each through a fo
 # Held data
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_regs.sh_*", "u_regs.commit_apply", "u_regs.commit_initial", "u_regs.commit_clear",
-            "u_regs.data_word", "u_regs.readback_slip"]
+from     = ["u_regs.sh_*", "u_lane*.u_shadow.sh_*", "u_solver.sh_weight*", "u_regs.commit_apply",
+            "u_regs.commit_initial", "u_regs.commit_clear", "u_regs.data_word", "u_regs.readback_slip"]
 gated_by = ["u_regs.u_commit_req_sync.*", "u_regs.u_readback_req_sync.*"]
-reason   = "shadow registers, commit flags and the readback address, held stable by the bus side until the core acknowledges"
+reason   = "shadow registers in acr_regs, the lanes and the solver, commit flags and the readback address, held stable by the bus side until the core acknowledges"
 
 [[crossing]]
 scheme   = "qualified"
@@ -102,9 +102,9 @@ reason = "each reset pin reaches only acr_reset_sync stages, for its own domain 
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-to     = ["u_regs.*"]
+to     = ["u_regs.*", "u_lane*.u_reset_lane_bus.*", "u_reset_solver_bus.*"]
 modes  = ["func"]
-reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers take it directly"
+reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers and the hclk reset copies of the lanes and the solver take it directly"
 
 # Raw resets in shift
 [[crossing]]
