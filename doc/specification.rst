@@ -442,7 +442,7 @@ west of the centre, because the SRAM rows close the band above and below and lea
 bits to the lanes and the solver and takes about 1,230 readback bits back, and the solver broadcasts 624
 bits of weights and trims to the lanes. Revision B moves storage into the units that use it. It changes no
 port, register, commit rule, reset rule or latency seen at the ports, and the crossing scheme of 10.1
-stays. The RTL does not have revision B yet, and it has been reviewed (design review, section 3).
+stays. The RTL has revision B, which has been reviewed (design review, section 3).
 
 .. table:: Revision B
 
@@ -466,19 +466,19 @@ stays. The RTL does not have revision B yet, and it has been reviewed (design re
                                 stays in the solver. After a boundary the solver sends each lane the weights that
                                 the boundary applied, local antenna ``k`` in cycle ``t + 1 + k`` on the lane's own
                                 24-bit port, at least five cycles before the lane takes it
-   Initial weight load          After ``rst_core_n`` the solver writes the lanes' applied weights directly, four
-                                cycles a lane, before the first frame can start (six cycles after the take)
+   Initial weight load          After ``rst_core_n`` the solver writes the lanes' applied weights directly over
+                                the same ports, all lanes at once in the four cycles after the take, before the
+                                first frame can start (six cycles after the take)
    Trims to the lanes           One shared bus (strobe, antenna, 15 bits), written during a solve, which starts
                                 only after the 32-cycle hold
    ===========================  ================================================================================
 
-About 610 nets then remain between ``acr_regs`` and the other units, against about 2,680, and about 300
-between the solver and the lanes, against about 880 (``trim_now`` stays as it is). A vertical cut west of
-the centre is crossed by about 650 of these nets instead of about 2,280. The 1,312 shadow flops move, the
-lanes gain 624 flops for the weights and trims they receive, and about 12 word multiplexers are added,
-about 0.04 mm2 in all. The
-``hclk`` tree then spans the logic band and is built to the common insertion target. Its tightest new path
-is a shadow read from lane 3 to ``hrdata``, estimated at 7.6 ns against 8.65 ns.
+About 610 nets then remain between ``acr_regs`` and the other units, against about 2,680, and about 370
+between the solver and the lanes, against about 880 (``trim_now`` stays as it is). The 1,312 shadow flops
+move, the lanes gain 624 flops for the weights and trims they receive, the solver drops the 240 that drove
+the trims, and about 12 word multiplexers are added. The ``hclk`` tree then spans the logic band and is
+built to the common insertion target. Its tightest new path is a shadow read from lane 3 to ``hrdata``,
+estimated at 7.6 ns against 8.65 ns.
 
 10 Clocks, resets and modes
 ===========================

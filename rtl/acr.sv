@@ -175,10 +175,14 @@ module acr
 
   // Per-antenna state, indexed by antenna
   logic [N_ANTENNAS*15-1:0]      trim_now;
-  logic [N_ANTENNAS*24-1:0]      weight_next;
   logic [N_ANTENNAS-1:0]         weight_apply;
-  logic [N_ANTENNAS*15-1:0]      trim_value;
   logic                          trim_apply;
+
+  // Solver to lanes
+  logic [N_LANES*24-1:0]         lane_weight;
+  logic                          trim_write;
+  logic [3:0]                    trim_antenna;
+  logic [14:0]                   trim_data;
 
   // Lane results
   logic [N_LANES-1:0]            psum_valid;
@@ -282,9 +286,7 @@ module acr
     logic [3:0]                lane_load_mask;
     logic [4*32-1:0]           lane_delay;
     logic [4*26-1:0]           lane_rate;
-    logic [4*24-1:0]           lane_weight_next;
     logic [3:0]                lane_weight_apply;
-    logic [4*15-1:0]           lane_trim_value;
     logic [4*15-1:0]           lane_trim_now;
 
     for (genvar k = 0; k < 4; k++) begin : g_antenna
@@ -292,9 +294,7 @@ module acr
 
       assign lane_samples[16*k +: 16]      = frame_samples[16*A +: 16];
       assign lane_load_mask[k]             = sh_load_mask[A];
-      assign lane_weight_next[24*k +: 24]  = weight_next[24*A +: 24];
       assign lane_weight_apply[k]          = weight_apply[A];
-      assign lane_trim_value[15*k +: 15]   = trim_value[15*A +: 15];
       assign trim_now[15*A +: 15]          = lane_trim_now[15*k +: 15];
     end
 
@@ -344,7 +344,7 @@ module acr
     logic [7:0]                y_i;
     logic [7:0]                y_q;
 
-    acr_delay_model u_model (
+    acr_delay_model #(.LANE(L)) u_model (
       .clk               (clk_core),
       .rst_n             (lane_rst_n),
       .frame_start       (frame_start),
@@ -358,7 +358,9 @@ module acr
       .sh_delay          (lane_delay),
       .sh_rate           (lane_rate),
       .trim_apply        (trim_apply),
-      .trim_value        (lane_trim_value),
+      .trim_write        (trim_write),
+      .trim_antenna      (trim_antenna),
+      .trim_data         (trim_data),
       .read_trim         (readback_index[5]),
       .read_k            ({readback_index[3], readback_index[0]}),
       .frame_index_q     (step_frame_index),
@@ -429,23 +431,25 @@ module acr
     );
 
     acr_weight u_weight (
-      .clk            (clk_core),
-      .rst_n          (lane_rst_n),
-      .y_valid        (y_valid),
-      .y_k            (y_k),
-      .y_index        (y_index),
-      .y_first_int    (y_first_int),
-      .y_i            (y_i),
-      .y_q            (y_q),
-      .cfg_commit     (cfg_commit),
-      .cfg_initial    (cfg_initial),
-      .weight_next    (lane_weight_next),
-      .weight_apply   (lane_weight_apply),
-      .psum_valid     (psum_valid[L]),
-      .psum_index     (psum_index[16*L +: 16]),
-      .psum_first_int (psum_first_int[L]),
-      .psum_i         (psum_i[15*L +: 15]),
-      .psum_q         (psum_q[15*L +: 15])
+      .clk             (clk_core),
+      .rst_n           (lane_rst_n),
+      .frame_start     (frame_start),
+      .frame_first_int (frame_first_int),
+      .y_valid         (y_valid),
+      .y_k             (y_k),
+      .y_index         (y_index),
+      .y_first_int     (y_first_int),
+      .y_i             (y_i),
+      .y_q             (y_q),
+      .cfg_commit      (cfg_commit),
+      .cfg_initial     (cfg_initial),
+      .lane_weight     (lane_weight[24*L +: 24]),
+      .weight_apply    (lane_weight_apply),
+      .psum_valid      (psum_valid[L]),
+      .psum_index      (psum_index[16*L +: 16]),
+      .psum_first_int  (psum_first_int[L]),
+      .psum_i          (psum_i[15*L +: 15]),
+      .psum_q          (psum_q[15*L +: 15])
     );
 
     acr_correlator u_correlator (
@@ -545,9 +549,11 @@ module acr
     .readback_antenna (readback_index[3:0]),
     .sol_rd_req       (sol_rd_req),
     .sol_rd_index     (sol_rd_index),
-    .weight_next      (weight_next),
+    .lane_weight      (lane_weight),
     .weight_apply     (weight_apply),
-    .trim_value       (trim_value),
+    .trim_write       (trim_write),
+    .trim_antenna     (trim_antenna),
+    .trim_data        (trim_data),
     .trim_apply       (trim_apply),
     .readback_word    (weight_readback_word),
     .solver_late      (solver_late),

@@ -2,7 +2,9 @@
 // acr_delay_model.sv : delay accumulators, loads and trims of one lane
 // ============================================================================
 
-module acr_delay_model (
+module acr_delay_model #(
+  parameter int LANE = 0
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -19,7 +21,9 @@ module acr_delay_model (
   input  logic [4*26-1:0] sh_rate,
 
   input  logic            trim_apply,
-  input  logic [4*15-1:0] trim_value,
+  input  logic            trim_write,
+  input  logic [3:0]      trim_antenna,
+  input  logic [14:0]     trim_data,
 
   input  logic            read_trim,
   input  logic [1:0]      read_k,
@@ -262,6 +266,23 @@ module acr_delay_model (
   assign load_busy = take_first || take_second || load_waiting;
 
   // ==========================================================================
+  // Trims from the solver
+  // ==========================================================================
+
+  // Antenna a sits in lane a[2:1] as local antenna {a[3], a[0]}
+  logic [14:0] trim_value [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        trim_value[k] <= '0;
+      end
+    end else if (trim_write && trim_antenna[2:1] == 2'(LANE)) begin
+      trim_value[{trim_antenna[3], trim_antenna[0]}] <= trim_data;
+    end
+  end
+
+  // ==========================================================================
   // Step: switch or trim of one antenna a cycle
   // ==========================================================================
 
@@ -285,7 +306,7 @@ module acr_delay_model (
   // Antenna of this cycle
   always_comb begin
     antenna_delay   = delay[antenna_k];
-    antenna_trim    = trim_value[15*antenna_k +: 15];
+    antenna_trim    = trim_value[antenna_k];
     antenna_switch  = load_pending[antenna_k] && (antenna_k[0] ? at_epoch_high : at_epoch);
     antenna_discard = antenna_switch || switched_current[antenna_k] || switched_previous[antenna_k];
     antenna_trimmed = frame_first_int_q && trim_apply && !antenna_discard;

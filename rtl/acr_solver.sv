@@ -24,9 +24,11 @@ module acr_solver
   input  logic [3:0]                readback_antenna,
   output logic                      sol_rd_req,
   output logic [6:0]                sol_rd_index,
-  output logic [N_ANTENNAS*24-1:0]  weight_next,
+  output logic [N_LANES*24-1:0]     lane_weight,
   output logic [15:0]               weight_apply,
-  output logic [N_ANTENNAS*15-1:0]  trim_value,
+  output logic                      trim_write,
+  output logic [3:0]                trim_antenna,
+  output logic [14:0]               trim_data,
   output logic                      trim_apply,
   output logic [31:0]               readback_word,
   output logic                      solver_late,
@@ -92,6 +94,7 @@ module acr_solver
   // ==========================================================================
 
   logic                  boundary;
+  logic                  initial_take;
   logic                  software_load;
   logic [N_ANTENNAS-1:0] load_mask;
   logic [N_ANTENNAS-1:0] apply_mask;
@@ -100,7 +103,6 @@ module acr_solver
   logic [23:0]           weight_store  [N_ANTENNAS];
   logic [23:0]           bank_weight   [N_ANTENNAS];
   logic [3:0]            bank_g;
-  logic [14:0]           trim_result   [N_ANTENNAS];
   logic [N_ANTENNAS-1:0] software_pending;
   logic [N_ANTENNAS-1:0] solver_valid;
   logic                  result_pending;
@@ -109,13 +111,14 @@ module acr_solver
   logic                  solving;
   logic                  solve_done;
   logic                  weight_write;
-  logic                  trim_write;
+  logic                  trim_finish;
   logic [3:0]            engine_antenna;
   logic [23:0]           solver_weight;
   logic                  engine_r_zero;
   logic [14:0]           trim_out;
 
   assign boundary      = frame_start & frame_first_int;
+  assign initial_take  = cfg_commit & cfg_initial;
   assign software_load = cfg_commit & ~cfg_initial;
   assign load_mask     = software_load ? sh_weight_mask : '0;
   assign apply_mask    = software_pending | ({N_ANTENNAS{result_pending & solver_enable}} & solver_valid);
@@ -126,7 +129,7 @@ module acr_solver
       for (int a = 0; a < N_ANTENNAS; a++) begin
         weight_mirror[a] <= '0;
       end
-    end else if (cfg_commit && cfg_initial) begin
+    end else if (initial_take) begin
       for (int a = 0; a < N_ANTENNAS; a++) begin
         weight_mirror[a] <= sh_weight[a];
       end
@@ -165,7 +168,7 @@ module acr_solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       software_pending <= '0;
-    end else if (cfg_commit && cfg_initial) begin
+    end else if (initial_take) begin
       software_pending <= '0;
     end else if (boundary) begin
       software_pending <= load_mask;
@@ -183,15 +186,20 @@ module acr_solver
     end
   end
 
-  // The results double as trim_value. A solve starts only after the hold, so
-  // they stay put while the lanes take them.
+  // Trims go to the lanes as each antenna finishes. A solve starts only after
+  // the hold, so no lane trim changes while the lanes apply them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int a = 0; a < N_ANTENNAS; a++) begin
-        trim_result[a] <= '0;
-      end
-    end else if (trim_write) begin
-      trim_result[engine_antenna] <= trim_out;
+      trim_write <= 1'b0;
+    end else begin
+      trim_write <= trim_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trim_finish) begin
+      trim_antenna <= engine_antenna;
+      trim_data    <= trim_out;
     end
   end
 
@@ -225,13 +233,23 @@ module acr_solver
     end
   end
 
-  // The mirror doubles as weight_next, since it holds the new weight wherever
-  // weight_apply is set.
-  always_comb begin
-    for (int a = 0; a < N_ANTENNAS; a++) begin
-      weight_next[24*a +: 24] = weight_mirror[a];
-      trim_value[15*a +: 15]  = trim_result[a];
+  // Applied weights to the lanes, one local antenna a cycle from the cycle
+  // after a boundary or the initial take. The mirror holds the new weight
+  // wherever weight_apply is set, and a lane takes it seven cycles later.
+  logic [1:0]            send_k;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_k <= 2'd3;
+    end else if (boundary || initial_take) begin
+      send_k <= 2'd0;
+    end else if (send_k != 2'd3) begin
+      send_k <= send_k + 2'd1;
     end
+  end
+
+  for (genvar L = 0; L < N_LANES; L++) begin : g_lane_weight
+    assign lane_weight[24*L +: 24] = weight_mirror[{send_k[1], 2'(L), send_k[0]}];
   end
 
   // WEIGHT_NOW readback
@@ -856,7 +874,7 @@ module acr_solver
     end
   end
 
-  assign trim_write   = (trim_state == TRIM_OUT);
+  assign trim_finish  = (trim_state == TRIM_OUT);
   assign engines_idle = (cordic_state == CORDIC_IDLE) & (trim_state == TRIM_IDLE);
 
   // Trim sequence

@@ -6,6 +6,9 @@ module acr_weight (
   input  logic                clk,
   input  logic                rst_n,
 
+  input  logic                frame_start,
+  input  logic                frame_first_int,
+
   input  logic                y_valid,
   input  logic [1:0]          y_k,
   input  logic [15:0]         y_index,
@@ -15,7 +18,7 @@ module acr_weight (
 
   input  logic                cfg_commit,
   input  logic                cfg_initial,
-  input  logic [4*24-1:0]     weight_next,
+  input  logic [23:0]         lane_weight,
   input  logic [3:0]          weight_apply,
 
   output logic                psum_valid,
@@ -32,6 +35,7 @@ module acr_weight (
   // ==========================================================================
 
   logic [23:0]         weight [4];
+  logic [23:0]         weight_next [4];
   logic [23:0]         weight_held;
   logic [23:0]         weight_fresh;
   logic                apply_fresh;
@@ -47,7 +51,7 @@ module acr_weight (
 
   always_ff @(posedge clk) begin
     weight_held  <= weight[next_k];
-    weight_fresh <= weight_next[24*next_k +: 24];
+    weight_fresh <= weight_next[next_k];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,16 +65,33 @@ module acr_weight (
   assign take_fresh = y_first_int && apply_fresh;
   assign weight_use = take_fresh ? weight_fresh : weight_held;
 
-  // The initial weights are copied from weight_next one cycle after the take,
-  // when the solver's record already holds them. The first frame starts
-  // several cycles later.
-  logic                initial_load;
+  // The solver sends local antenna k in cycle k + 1 after a boundary or the
+  // initial take. A boundary weight waits in weight_next for the take seven
+  // cycles later. The initial weights go straight to the applied registers,
+  // all before the first frame can start six cycles after the take.
+  logic                receive_start;
+  logic [3:0]          receive_slot;
+  logic                receive_initial;
+
+  assign receive_start = (frame_start && frame_first_int) || (cfg_commit && cfg_initial);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      initial_load <= 1'b0;
+      receive_slot    <= '0;
+      receive_initial <= 1'b0;
     end else begin
-      initial_load <= cfg_commit && cfg_initial;
+      receive_slot <= {receive_slot[2:0], receive_start};
+      if (receive_start) begin
+        receive_initial <= cfg_commit && cfg_initial;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (receive_slot[k]) begin
+        weight_next[k] <= lane_weight;
+      end
     end
   end
 
@@ -80,12 +101,14 @@ module acr_weight (
       for (int k = 0; k < 4; k++) begin
         weight[k] <= WEIGHT_ONE;
       end
-    end else if (initial_load) begin
+    end else begin
       for (int k = 0; k < 4; k++) begin
-        weight[k] <= weight_next[24*k +: 24];
+        if (receive_initial && receive_slot[k]) begin
+          weight[k] <= lane_weight;
+        end else if (y_valid && take_fresh && y_k == 2'(k)) begin
+          weight[k] <= weight_fresh;
+        end
       end
-    end else if (y_valid && take_fresh) begin
-      weight[y_k] <= weight_fresh;
     end
   end
 
