@@ -126,8 +126,8 @@ cuts on top of each lane's own traffic. The remedy lies in the RTL,
 not in the floorplan: settings reach the lanes and the solver over a narrow write bus into shadow registers
 kept in each unit, and readback comes back through a word multiplexer in each unit, so that about 300 nets
 remain between ``acr_regs`` and the rest. That changes the architecture's register and crossing structure,
-so it was reviewed before it is built (specification 9.4 and the design review's section 3), and the RTL
-freeze waits for it.
+so it was reviewed before it was built (specification 9.4 and the design review's section 3), and the RTL
+freeze waits for its routed pass.
 
 Routing anyway
 ==============
@@ -147,6 +147,28 @@ The stock stage routes incrementally once more after its power recovery, and tha
 whatever the first one allowed. Carrying the overflow to detailed routing would take a global routing stage
 of the project's own, for a layout whose detailed routing cannot converge, and the settings were withdrawn
 (commit 08b9a04). Routing waits for the register change above.
+
+Revision B at global placement (``place-5-gp``)
+===============================================
+
+The first step of revision B (commit ed567ec: shadow registers and readback words in the units, solver
+broadcasts unchanged) was synthesized and globally placed with the regions of the pass, and routed
+globally from the global placement in the same way as above:
+
+.. code-block:: text
+
+   layer   resource    demand   usage   overflow
+   met1      989946    252440   25.5%         15
+   met2     1083028    367362   33.9%         52
+   met3     1025487    317761   31.0%         27
+   met4      733866    143368   19.5%         14
+   total    3832327   1080931   28.2%        108
+
+   Total wirelength: 10102428 um (15854544 um for place-3-gp)
+
+The ports of ``acr_regs`` fell from 2,772 to 683 bits, the wire length by 36% and the overflow from 95,516
+to 108, spread thinly over the band. The floorplan check passed on this placement, with 8 chains of 2,695
+to 2,696 flops. Synthesis gives 178,732 cells, about as before.
 
 What was not run
 ================

@@ -233,3 +233,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 8 passed, 0 failed, 38 minutes; mutants 3 survivors
+   * - ``place-5-gp``
+     - ed567ec (register distribution revision B, first step)
+     - synthesis, global placement and a global routing of it alone
+     - \-
+     - \-
+     - \-
+     - 108 (95,516 for ``place-3-gp``)
+     - \-
+     - \-
+     - wire length 10.1 m against 15.9 m, ``pass-1.rst``

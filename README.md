@@ -12,10 +12,11 @@ hierarchy is needed.
 The design is not signed off. The first full pass (`runs/pass-1.rst`) placed the design with its scan
 chains, built the clock trees and repaired timing to -0.04 ns of setup and -0.02 ns of hold with placement
 parasitics, with 249 hold cells. Global routing then overflowed in the logic band west of the centre, where
-the setting and readback buses of `acr_regs` (about 2,700 bits) run to and from every lane, and no placement
-of the registers cured it. The remedy is an RTL change that keeps the shadow registers and readback
-multiplexers in the units that use them (specification 9.4, revision B), which has been reviewed and is the
-next RTL work. There is no detailed routing, GDS or whole sign-off run yet, and RTL freeze is not declared.
+the setting and readback buses of `acr_regs` (about 2,700 bits) ran to and from every lane. The RTL now
+keeps the shadow registers and readback multiplexers in the units that use them and narrows the solver's
+broadcasts (specification 9.4, revision B, reviewed before it was built). A global routing of its global
+placement reads 108 of overflow, against 95,516 before. Its full pass is the next work, so there is no
+detailed routing, GDS or whole sign-off run yet, and RTL freeze is not declared.
 
 ## Targets
 
@@ -67,14 +68,14 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Routing.** Global routing of `cts-3`'s database overflowed (88,277 after 15 iterations) in the logic
   band between the west edge and the centre, three quarters of it on the horizontal layers. The SRAM rows
   close the band's top and bottom to routing, so a vertical cut offers only about 3,600 horizontal tracks,
-  and the 1,460 setting bits out of `acr_regs` and 1,240 readback bits into it cross such cuts. A trial
+  and the 1,460 setting bits out of `acr_regs` and 1,240 readback bits into it crossed such cuts. A trial
   placement with the registers beside the centre cut the demand by 26% but moved the overflow to the centre
-  (`runs/pass-1.rst`). The planned remedy keeps the per-antenna shadow registers and the readback
-  multiplexers in the lanes and the solver, written and read over 32-bit buses, and narrows the solver's
-  broadcast of weights and trims (specification 9.4, revision B). It has been reviewed and is not built. The
-  stock global routing stage cannot carry overflow to detailed routing (its incremental route after power
-  recovery stops with GRT-0116), so detailed routing, GDS, the hand-off views and a whole sign-off run wait
-  for it.
+  (`runs/pass-1.rst`). Revision B of the register distribution (specification 9.4, commits ed567ec and
+  01800b7) cut the ports of `acr_regs` to 683 bits and the solver's ports to the lanes from 881 to 373. With
+  its first step, global routing of the global placement reads 108 of overflow and 36% less wire
+  (`place-5-gp`). The stock global routing stage cannot carry overflow to detailed routing (its incremental
+  route after power recovery stops with GRT-0116), so detailed routing, GDS, the hand-off views and a whole
+  sign-off run wait for the full pass of revision B.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.39 to 0.63 ns, and
   `clk_core`'s skew misses 0.6 ns by 0.05 ns between a lane 2 interpolator register and lane 2's even SRAM
   (`cts-3`). About 4 mm of trunk to the far taps sets the insertion.
@@ -87,8 +88,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
   synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
   so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
-- **RTL freeze** is not declared, because the routing finding asks for the register change above. The
-  outline then follows from that pass's routed cell area. The cell area after the tree is 1.80 mm2
+- **RTL freeze** is not declared. It waits for the routed cell area of revision B's full pass, from which
+  the outline follows. The cell area after the tree is 1.80 mm2
   (`cts-3`), which with the macros' 2.47 mm2 gives a core of about 4,310 x 2,155 um at 46%, an estimate.
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
@@ -111,9 +112,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   OKAY with no wait state and joins the initial load. `doc/interface.rst` 4.7 and 5.1 say such a write
   waits and belongs to the next commit. The `reset_core` run does not write a shadow register in that
   window.
-- **Register distribution, revision B** (specification 9.4, design review section 3) is reviewed and not
-  yet built. The testbench still lacks a run with a commit at each cycle around an integration boundary,
-  which the review asks for.
+- **Register distribution, revision B** is built and passes the testbench; no run yet drives a commit at
+  each cycle around an integration boundary, which its review asks for (design review, section 3).
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
