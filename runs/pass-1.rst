@@ -170,6 +170,11 @@ The ports of ``acr_regs`` fell from 2,772 to 683 bits, the wire length by 36% an
 to 108, spread thinly over the band. The floorplan check passed on this placement, with 8 chains of 2,695
 to 2,696 flops. Synthesis gives 178,732 cells, about as before.
 
+With the second step as well (commit 01800b7: per-lane weight ports and a trim bus from the solver), the
+same global routing reads 191 of overflow (met1 33, met2 71, met3 54, met4 33) and 9.85 m of wire
+(``place-6-gp``), synthesis 178,958 cells, and the floorplan check passes with 8 chains of 2,748 to 2,749
+flops and 99.9% of each lane's cells over its even SRAM.
+
 What was not run
 ================
 

@@ -243,3 +243,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - wire length 10.1 m against 15.9 m, ``pass-1.rst``
+   * - ``place-6-gp``
+     - 01800b7 (register distribution revision B, both steps)
+     - synthesis, global placement and a global routing of it alone
+     - \-
+     - \-
+     - \-
+     - 191
+     - \-
+     - \-
+     - wire length 9.85 m, floorplan check passes, ``pass-1.rst``
