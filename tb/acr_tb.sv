@@ -10,8 +10,9 @@ module acr_tb;
   // Sizes and limits
   // ==========================================================================
 
-  localparam int MAX_BEATS   = 32768;
-  localparam int MAX_OUTPUTS = 16384;
+  localparam int MAX_BEATS   = 65536;
+  localparam int MAX_OUTPUTS = 32768;
+  localparam int MAX_GROUPS  = 64;
   localparam int WAIT_LIMIT  = 40000;
   localparam int MAX_LOST    = 16;
 
@@ -156,6 +157,12 @@ module acr_tb;
     end
   end
 
+  real hclk_rise_ns;
+
+  always @(posedge hclk) begin
+    hclk_rise_ns = $realtime;
+  end
+
   // Core cycle count for throughput stamps
   longint core_cycle;
 
@@ -224,9 +231,12 @@ module acr_tb;
     s_axis_smp_tdata  = '0;
   end
 
+  real beat_edge_ns;
+
   always @(posedge clk_smp) begin
     if (beat_on_bus) begin
       beats_sampled <= beats_sampled + 1;
+      beat_edge_ns  <= $realtime;
     end
   end
 
@@ -251,6 +261,40 @@ module acr_tb;
   longint output_stamp [0:MAX_OUTPUTS-1];
 
   initial outputs_seen = 0;
+
+  // A sample of a choice group may match expected_other instead, but every
+  // sample of the group must then take the same side: 1 expected, 2 other.
+  logic [31:0] expected_other [0:MAX_OUTPUTS-1];
+  int          choice_group   [0:MAX_OUTPUTS-1];
+  int          group_choice   [0:MAX_GROUPS-1];
+
+  initial begin
+    for (int i = 0; i < MAX_OUTPUTS; i++) begin
+      choice_group[i] = 0;
+    end
+    for (int i = 0; i < MAX_GROUPS; i++) begin
+      group_choice[i] = 0;
+    end
+  end
+
+  function automatic bit sample_matches(input int index, input logic [31:0] data);
+    int group;
+    bit first;
+    bit other;
+    group = choice_group[index];
+    first = data === expected[index];
+    if (group == 0) begin
+      return first;
+    end
+    other = data === expected_other[index];
+    if (first && other) begin
+      return 1'b1;
+    end
+    if (group_choice[group] == 0) begin
+      group_choice[group] = first ? 1 : (other ? 2 : 0);
+    end
+    return (first && group_choice[group] == 1) || (other && group_choice[group] == 2);
+  endfunction
 
   // Outputs are judged only once the resets asserted at time zero have acted.
   bit outputs_settled;
@@ -289,10 +333,13 @@ module acr_tb;
       if (outputs_seen >= output_total) begin
         fail($sformatf("sample %0d: unexpected, only %0d expected, actual %08h",
                        outputs_seen, output_total, m_axis_cmb_tdata));
-      end else if (m_axis_cmb_tdata !== expected[outputs_seen]) begin
-        fail($sformatf("sample %0d: expected %08h (I %0d Q %0d), actual %08h (I %0d Q %0d)",
+      end else if (!sample_matches(outputs_seen, m_axis_cmb_tdata)) begin
+        fail($sformatf("sample %0d: expected %08h (I %0d Q %0d)%s, actual %08h (I %0d Q %0d)",
                        outputs_seen, expected[outputs_seen],
                        $signed(expected[outputs_seen][15:0]), $signed(expected[outputs_seen][31:16]),
+                       choice_group[outputs_seen] == 0 ? "" :
+                         $sformatf(" or %08h, whichever its group %0d took first",
+                                   expected_other[outputs_seen], choice_group[outputs_seen]),
                        m_axis_cmb_tdata,
                        $signed(m_axis_cmb_tdata[15:0]), $signed(m_axis_cmb_tdata[31:16])));
       end
@@ -325,6 +372,7 @@ module acr_tb;
   logic [31:0] response_data;
   bit          response_error;
   int          response_waits;
+  real         response_ns;
   bit          release_only;
   bus_state_t  bus_state;
 
@@ -388,6 +436,7 @@ module acr_tb;
         end else if (hreadyout === 1'b1) begin
           response_data  = hrdata;
           response_error = 1'b0;
+          response_ns    = $realtime;
           request_done   = 1'b1;
           bus_state      = BUS_IDLE;
         end else if (hreadyout === 1'b0) begin
@@ -652,12 +701,13 @@ module acr_tb;
   endtask
 
   // ==========================================================================
-  // Reset phases after the script
+  // Phases after the script
   // ==========================================================================
 
-  // The reset runs go on after their script. Each phase restarts all three
-  // domains, so every setting has its reset value (delay 16.0, weight
-  // 1024 + 0j, g = 0, F0 = 0, loop off) unless the phase writes it. All
+  // The reset runs and load_during_int go on after their script. Each phase
+  // restarts all three domains, so every setting has its reset value (delay
+  // 16.0, weight 1024 + 0j, g = 0, F0 = 0, loop off) unless the phase writes
+  // it. All
   // antennas carry the same sample in a frame, so a combined sample is 64
   // times the sample TAP_DELAY frames earlier, derotated at phase 0.
   localparam int TAP_DELAY = 16;
@@ -1065,12 +1115,249 @@ module acr_tb;
     phase = "";
   endtask
 
-  task automatic reset_phases();
+  // ==========================================================================
+  // Weight loads around an integration boundary
+  // ==========================================================================
+
+  // Each trial loads eight antennas, the even trials 0 to 7 and the odd ones
+  // 8 to 15, so that the load of one trial has always reached the stream
+  // when the next is committed. The COMMIT write ends OFFSET core cycles
+  // from the clk_smp edge that accepts the odd beat of the boundary frame.
+  localparam int INT_FRAMES       = 256 * INT_SHORT;
+  localparam int OFFSET_FIRST     = -11;
+  localparam int OFFSET_LAST      = 13;
+  localparam int DECISION_FRAMES  = 48;
+  localparam int TAIL_FRAMES      = 48;
+
+  typedef logic [15:0][23:0] weight_set_t;
+
+  weight_set_t weights_settled;
+  weight_set_t weights_loaded;
+
+  function automatic logic [23:0] trial_weight(input int antenna, input int trial);
+    int level_i;
+    int level_q;
+    if ((trial / 2) % 2 == 0) begin
+      level_i = -512 + 53 * antenna;
+      level_q = 450 - 31 * antenna;
+    end else begin
+      level_i = 700 - 41 * antenna;
+      level_q = -300 + 23 * antenna;
+    end
+    return {12'(level_q), 12'(level_i)};
+  endfunction
+
+  function automatic bit trial_loads(input int antenna, input int trial);
+    return (antenna >= 8) == (trial % 2 == 1);
+  endfunction
+
+  // Combined sample of frame n of the segment with all antennas carrying the
+  // same sample under their own weights, derotated at phase 0
+  function automatic logic [31:0] weighted_sample(input int frame, input weight_set_t weights);
+    logic [15:0] sample;
+    int          y_i;
+    int          y_q;
+    int          w_i;
+    int          w_q;
+    int          sum_i;
+    int          sum_q;
+    sample = tap_sample(frame);
+    y_i    = int'($signed(sample[7:0]));
+    y_q    = int'($signed(sample[15:8]));
+    sum_i  = 0;
+    sum_q  = 0;
+    for (int a = 0; a < 16; a++) begin
+      w_i   = int'($signed(weights[a][11:0]));
+      w_q   = int'($signed(weights[a][23:12]));
+      sum_i += (y_i * w_i - y_q * w_q) >>> 8;
+      sum_q += (y_i * w_q + y_q * w_i) >>> 8;
+    end
+    return {16'((sum_q * 2047) >>> 11), 16'((sum_i * 2047) >>> 11)};
+  endfunction
+
+  // Frames whose expected sample depends on the boundary of a load go into
+  // a choice group, the early side as expected and the late as other.
+  task automatic queue_weighted(input int count, input weight_set_t early, input weight_set_t late,
+                                input int group);
+    logic [15:0] sample;
+    for (int i = 0; i < count; i++) begin
+      sample                       = frame_sample(segment_start + segment_frames);
+      beats[next_line]             = {1'b1, {8{sample}}};
+      beats[next_line + 1]         = {1'b1, {8{sample}}};
+      expected[output_total]       = weighted_sample(segment_frames, early);
+      expected_other[output_total] = weighted_sample(segment_frames, late);
+      choice_group[output_total]   = group;
+      next_line                    = next_line + 2;
+      output_total                 = output_total + 1;
+      segment_frames               = segment_frames + 1;
+    end
+    beat_total = next_line;
+  endtask
+
+  task automatic require_choice(input int group, input int choice, input string reason);
+    if (group_choice[group] != 0 && group_choice[group] != choice) begin
+      fail($sformatf("the stream applied the load at the %0s boundary, but %s",
+                     group_choice[group] == 1 ? "first" : "next", reason));
+    end
+    group_choice[group] = choice;
+  endtask
+
+  // Earliest pair of waits from a clk_smp edge that puts the end of the
+  // COMMIT data phase OFFSET core cycles from the odd beat edge
+  task automatic plan_offset(input int offset, input real start_ns, output int hclk_wait,
+                             output int smp_wait);
+    real best_ns;
+    real commit_ns;
+    real beat_ns;
+    best_ns   = 1.0e9;
+    hclk_wait = -1;
+    smp_wait  = -1;
+    for (int j = 1; j <= 40; j++) begin
+      for (int m = 0; m <= 30; m++) begin
+        commit_ns = hclk_rise_ns + hclk_period_ns * real'(j + 2);
+        beat_ns   = start_ns + core_period_ns * real'(2 * m + 4);
+        if ($ceil((commit_ns - beat_ns) / core_period_ns) == real'(offset) &&
+            (commit_ns > beat_ns ? commit_ns : beat_ns) < best_ns) begin
+          best_ns   = commit_ns > beat_ns ? commit_ns : beat_ns;
+          hclk_wait = j;
+          smp_wait  = m;
+        end
+      end
+    end
+  endtask
+
+  task automatic boundary_trial(input int trial, input int offset, output int choice);
+    int  group;
+    int  hclk_wait;
+    int  smp_wait;
+    int  landed;
+    real start_ns;
+    real commit_ns;
+    real ack_ns;
+    real beat_ns;
+    bit  acked;
+
+    start_phase($sformatf("weight load with COMMIT written %0d core cycles from the boundary frame", offset));
+    group = trial + 1;
+
+    for (int a = 0; a < 16; a++) begin
+      weights_loaded[a] = trial_loads(a, trial) ? trial_weight(a, trial) : weights_settled[a];
+      if (trial_loads(a, trial)) begin
+        run_write(3'd2, 12'h180 + 12'(4 * a), {4'h0, weights_loaded[a][23:12], 4'h0, weights_loaded[a][11:0]},
+                  "OKAY");
+      end
+    end
+    run_write(3'd2, 12'h02c, trial % 2 == 1 ? 32'h0000ff00 : 32'h000000ff, "OKAY");
+    wait_beats(next_line);
+    queue_weighted(INT_FRAMES, weights_loaded, weights_settled, group);
+
+    // Boundary frame and COMMIT write
+    @(posedge clk_smp);
+    start_ns = $realtime;
+    plan_offset(offset, start_ns, hclk_wait, smp_wait);
+    if (hclk_wait < 0) begin
+      fail($sformatf("no placement found for offset %0d", offset));
+    end
+    acked = 1'b0;
+    fork
+      begin
+        repeat (smp_wait) @(posedge clk_smp);
+        #1;
+        beat_limit = beats_sampled + 2;
+        wait_beats(beat_limit);
+        beat_ns = beat_edge_ns;
+      end
+      begin
+        repeat (hclk_wait) @(posedge hclk);
+        #1;
+        run_write(3'd2, 12'h008, 32'h00000001, "OKAY");
+        commit_ns = response_ns + hclk_period_ns / 2.0;
+        while (!acked) begin
+          ahb_transfer(1'b0, 3'd2, 12'h008, 32'h0, read_data, read_error);
+          acked  = !read_error && read_data[0] == 1'b0;
+          ack_ns = response_ns;
+        end
+      end
+    join
+
+    landed = int'($ceil((commit_ns - beat_ns) / core_period_ns));
+    if (landed != offset) begin
+      fail($sformatf("COMMIT data phase ended %0d core cycles from the boundary beat, %0d planned", landed,
+                     offset));
+    end
+
+    // A frame is delivered when its odd beat is accepted, and the core takes
+    // a commit after its write and before it acknowledges.
+    if (commit_ns > beat_ns) begin
+      require_choice(group, 2, "COMMIT was written after the boundary frame was delivered");
+    end else if (ack_ns < beat_ns) begin
+      require_choice(group, 1, "COMMIT was acknowledged before the boundary frame was delivered");
+    end
+
+    // Stream and WEIGHT_NOW agree
+    beat_limit = next_line;
+    wait_beats(beats_sampled + 2 * DECISION_FRAMES);
+    choice = group_choice[group];
+    if (choice == 0) begin
+      fail($sformatf("%0d frames after the boundary the stream shows neither weight set", DECISION_FRAMES));
+    end
+    for (int a = 0; a < 16; a++) begin
+      logic [23:0] weight;
+      weight = choice == 1 ? weights_loaded[a] : weights_settled[a];
+      run_read(3'd2, 12'h240 + 12'(4 * a), 32'h0fff0fff, {4'h0, weight[23:12], 4'h0, weight[11:0]}, "OKAY");
+    end
+    if (choice == 1) begin
+      $display("%0.3f us: load applied at the first boundary", $realtime / 1000.0);
+    end else begin
+      $display("%0.3f us: load applied at the next boundary", $realtime / 1000.0);
+    end
+    weights_settled = weights_loaded;
+  endtask
+
+  task automatic boundary_phases();
+    int choice;
+    int late_from;
+
+    start_phase("weight loads around an integration boundary: start");
+    restart_all(1'b0);
+    run_write(3'd2, 12'h010, 32'(INT_SHORT), "OKAY");
+    release_reset("smp");
+    release_reset("core");
+    wait_core_loaded();
+    start_segment();
+    for (int a = 0; a < 16; a++) begin
+      weights_settled[a] = 24'h000400;
+    end
+    queue_weighted(INT_FRAMES, weights_settled, weights_settled, 0);
+    beat_limit = next_line;
+
+    late_from = OFFSET_LAST + 1;
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+      boundary_trial(offset - OFFSET_FIRST, offset, choice);
+      if (choice == 1 && offset > late_from) begin
+        fail("a COMMIT written later than one applied at the next boundary applied at the first");
+      end
+      if (choice == 2 && offset < late_from) begin
+        late_from = offset;
+      end
+    end
+    $display("%0.3f us: loads apply at the next boundary from offset %0d", $realtime / 1000.0, late_from);
+
+    start_phase("weight loads around an integration boundary: last load applied");
+    wait_beats(next_line);
+    queue_weighted(TAIL_FRAMES, weights_settled, weights_settled, 0);
+    stream_queued();
+    check_outputs_done();
+    phase = "";
+  endtask
+
+  task automatic run_phases();
     case (test_name)
-      "reset_smp":  smp_release_phases();
-      "reset_core": core_reset_phases();
-      "reset_h":    bus_reset_phases();
-      default:      ;
+      "reset_smp":       smp_release_phases();
+      "reset_core":      core_reset_phases();
+      "reset_h":         bus_reset_phases();
+      "load_during_int": boundary_phases();
+      default:           ;
     endcase
   endtask
 
@@ -1204,7 +1491,7 @@ module acr_tb;
       endcase
     end
 
-    reset_phases();
+    run_phases();
     finish_run();
   end
 
