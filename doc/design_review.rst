@@ -103,8 +103,8 @@ way. They worked the first draft, whose fixes are in the table. The draft sent t
 weight loads and the initial load to the lanes over a shared bus and acknowledged the initial load after
 those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
 commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
-``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below exist today
-and must pass on the revised RTL; the last column says where a run still has to be added.
+``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below pass on the
+revised RTL.
 
 .. list-table:: Findings on revision B
    :header-rows: 1
@@ -122,8 +122,8 @@ and must pass on the revised RTL; the last column says where a run still has to 
      - Software loads stay in the solver's store and the boundary decision in the solver. After a boundary
        the solver sends each lane the applied weights on a 24-bit port of its own, antenna ``k`` at
        ``t + 1 + k``, five cycles ahead of the lane's take.
-     - ``acquire`` (weights against the model every integration); a run with a commit at each cycle around
-       a boundary is to be added
+     - ``acquire`` (weights against the model every integration); ``load_during_int``, whose last phases
+       commit weight loads that reach the core from 8 cycles before to 16 after a boundary
    * - B2
      - Medium
      - A software load written into a lane during the drain is overwritten by the engine's result for the

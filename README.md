@@ -112,8 +112,6 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   OKAY with no wait state and joins the initial load. `doc/interface.rst` 4.7 and 5.1 say such a write
   waits and belongs to the next commit. The `reset_core` run does not write a shadow register in that
   window.
-- **Register distribution, revision B** is built and passes the testbench; no run yet drives a commit at
-  each cycle around an integration boundary, which its review asks for (design review, section 3).
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
