@@ -1351,12 +1351,50 @@ module acr_tb;
     phase = "";
   endtask
 
+  // ==========================================================================
+  // Shadow register retention
+  // ==========================================================================
+
+  // Every shadow register gets a value of its own, weights first, and each is
+  // read back twice among reads of the others and of ID, with the data bus
+  // random during reads. No access may change a register other than its own.
+  task automatic shadow_phases();
+    logic [31:0] delay_value[16];
+    logic [31:0] rate_value[16];
+    logic [31:0] weight_value[16];
+
+    start_phase("shadow registers keep their values across other accesses");
+    for (int a = 0; a < 16; a++) begin
+      delay_value[a]  = $urandom;
+      rate_value[a]   = {6'd0, 26'($urandom)};
+      weight_value[a] = $urandom & 32'h0fff0fff;
+    end
+    for (int a = 0; a < 16; a++) begin
+      run_write(3'd2, 12'h180 + 12'(4 * a), weight_value[a], "OKAY");
+    end
+    for (int a = 0; a < 16; a++) begin
+      run_write(3'd2, 12'h100 + 12'(8 * a), delay_value[a], "OKAY");
+      run_write(3'd2, 12'h104 + 12'(8 * a), rate_value[a], "OKAY");
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 0; a < 16; a++) begin
+        run_read(3'd2, 12'h000, 32'hffffffff, 32'h41435231, "OKAY");
+        run_read(3'd2, 12'h100 + 12'(8 * a), 32'hffffffff, delay_value[a], "OKAY");
+        run_read(3'd2, 12'h104 + 12'(8 * a), 32'hffffffff, {{6{rate_value[a][25]}}, rate_value[a][25:0]}, "OKAY");
+        run_read(3'd2, 12'h180 + 12'(4 * a), 32'h0fff0fff, weight_value[a], "OKAY");
+      end
+    end
+    phase = "";
+  endtask
+
   task automatic run_phases();
     case (test_name)
       "reset_smp":       smp_release_phases();
       "reset_core":      core_reset_phases();
       "reset_h":         bus_reset_phases();
       "load_during_int": boundary_phases();
+      "ahb_errors":      shadow_phases();
       default:           ;
     endcase
   endtask
