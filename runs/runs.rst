@@ -253,3 +253,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - wire length 9.85 m, floorplan check passes, ``pass-1.rst``
+   * - ``ci-5``
+     - 01800b7
+     - CI dry run in a clean clone, empty HOME, 4 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8 passed, 0 failed, 47 minutes; early run 865 s
+   * - ``mutants-5``
+     - e69759e
+     - ``signoff --only mutants`` with the shadow retention phase
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passes, 3 survivors (lost resets of ``q_valid``, ``bank_rd_req``, ``readback_req``)

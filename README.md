@@ -26,12 +26,12 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass | CI dry run `ci-4`, b071e98 |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI dry run `ci-4`, b071e98 |
-| Line and branch coverage | 90% or more | passes, 3 of 3 items | CI dry run `ci-4`, b071e98 |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 3 of 3 items, 3 survivors, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-4`, b071e98 |
+| Function against the reference model | every run passes | 12 of 12 runs pass | `signoff --only design,bench`, e69759e; CI dry run `ci-5`, 01800b7 |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI dry run `ci-5`, 01800b7 |
+| Line and branch coverage | 90% or more | passes, 3 of 3 items (98.6% of lines and branches) | `signoff --only coverage`, e69759e |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 3 of 3 items, 3 survivors, with `acr_delay_model` kept as written (fault of the check) | `mutants-5`, e69759e |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
-| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 177,030 cells, 170,705 logic (open) | `place-2`, 937ec1f |
+| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 178,958 cells in synthesis (open) | `place-6-gp`, 01800b7 |
 | Setup, ss, `func` (estimate) | 0 ns or better | -0.04 ns after the tree's repair, placement parasitics (open) | `cts-3`, 93b2a47 |
 | Setup, ss, `shift` | 0 ns or better | not run on the tree | |
 | Hold, ss, tt and ff (estimate) | 0 ns or better | -0.02 ns after the tree's repair, both corners of the flow (open) | `cts-3`, 93b2a47 |
@@ -95,7 +95,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
   (`runs/mutants-tool.rst`), retried with signoff 1.6d with the same result. The check leaves three
-  survivors (CI dry run `ci-4`), the lost resets of `q_valid`, `bank_rd_req` and `readback_req`. In `func`
+  survivors (`mutants-5`), the lost resets of `q_valid`, `bank_rd_req` and `readback_req`. In `func`
   the internal reset spans at least two clock edges, at which these flags load 0 from their own logic, so
   no port shows the mutation. The reset phases at the end of `reset_smp`, `reset_core` and `reset_h` catch
   the other three survivors of the earlier runs. The project run's two survivors are listed in that record.
