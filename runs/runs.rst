@@ -273,3 +273,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - passes, 3 survivors (lost resets of ``q_valid``, ``bank_rd_req``, ``readback_req``)
+   * - ``place-6``
+     - 01800b7
+     - placement repair of ``place-6-gp``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,928 repair buffers (12,226 in ``place-3``), ``pass-2.rst``
