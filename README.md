@@ -80,8 +80,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   `clk_core`'s skew misses 0.6 ns by 0.05 ns between a lane 2 interpolator register and lane 2's even SRAM
   (`cts-3`). About 4 mm of trunk to the far taps sets the insertion.
 - **Placement.** Seven `u_ingress` sample flops are legalized into a south channel between SRAMs
-  (floorplan check on `place-3`'s database). Placement repair took 89 minutes and 12,226 buffers, twice
-  `place-2`'s, for the long nets of `acr_regs`.
+  (floorplan check on `place-3`'s database). Placement repair took 89 minutes and 12,226 buffers there,
+  for the long nets of `acr_regs`, and 44 minutes and 5,928 buffers with revision B (`place-6`,
+  `runs/pass-2.rst`).
 - **Setup.** Repair after the tree closed the solver's product and the delay model's step by sizing
   (-0.04 ns left, placement parasitics). A pipelined version of both was written and passes the
   testbench, but is not committed, because no run of this pass asks for it.
