@@ -38,5 +38,21 @@ Placement repair (``place-6``)
    Run time               5,329 s      2,660 s
    =====================  ===========  ===========
 
-The rest of the pass (clock trees, routing, GDS and a whole sign-off run) had not run when this record was
-written.
+Clock trees and repair (``cts-4``)
+==================================
+
+.. code-block:: text
+
+   22033 clock sinks under 37 taps
+   Tap balance round 0: target 3.735 ns at ss, 58 delay buffers added
+   [INFO RSZ-0094] Found 104 endpoints with setup violations.
+   final setup repair: WNS -0.319 ns, worst endpoint hrdata[3]
+   [INFO RSZ-0032] Inserted 168 hold buffers.
+   worst slack max -0.43
+   worst slack min -0.01
+
+The ``hclk`` tree now reaches the lanes, so the trees have 37 taps instead of 29. The worst setup path is the
+shadow read from a lane to ``hrdata``, which specification 9.4 named as the tightest new path (estimated
+7.6 ns against 8.65 ns) and which misses by 0.43 ns with placement parasitics. The stage took 20 minutes.
+The clock and hold-cell reports, global and detailed routing, the GDS and a whole sign-off run had not run
+when this record was written.

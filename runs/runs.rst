@@ -283,3 +283,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 5,928 repair buffers (12,226 in ``place-3``), ``pass-2.rst``
+   * - ``cts-4``
+     - 01800b7
+     - clock trees, repair after the tree
+     - -0.43
+     - \-
+     - -0.01
+     - \-
+     - \-
+     - \-
+     - worst path a shadow read to ``hrdata``, ``pass-2.rst``

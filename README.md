@@ -76,6 +76,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   (`place-5-gp`). The stock global routing stage cannot carry overflow to detailed routing (its incremental
   route after power recovery stops with GRT-0116), so detailed routing, GDS, the hand-off views and a whole
   sign-off run wait for the full pass of revision B.
+- **Revision B's timing.** After the tree (`cts-4`), setup reads -0.43 ns and hold -0.01 ns with placement
+  parasitics. The worst path is the shadow read from a lane to `hrdata`, the path that specification 9.4
+  named as the tightest.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.39 to 0.63 ns, and
   `clk_core`'s skew misses 0.6 ns by 0.05 ns between a lane 2 interpolator register and lane 2's even SRAM
   (`cts-3`). About 4 mm of trunk to the far taps sets the insertion.
