@@ -94,6 +94,11 @@ transfers get a zero-wait OKAY response. The responses are listed below.
 An ERROR response takes two cycles, ``hresp`` high in both and ``hreadyout`` low in the first. The byte
 lanes of ``hwdata`` and ``hrdata`` are the little-endian word.
 
+Transfers may follow each other with no idle cycle, so that the address phase of one overlaps the data
+phase of the one before. A read whose address phase overlaps the data phase of a write to the same
+register returns the value written. When the write has wait states, the read's address phase is
+extended with them and the read still returns the value written.
+
 3.2 Reset of the port
 ---------------------
 
@@ -154,9 +159,10 @@ The order of a read and a drain access on port 0 is free. Before the first integ
 
 ``COMMIT[1]`` reads 1 from the fall of ``rst_core_n`` until a few ``hclk`` cycles after the core logic
 leaves reset, and ``COMMIT[0]`` then reads 1 until the core has acknowledged its initial load. Accesses
-that need the core get ERROR while ``COMMIT[1]`` reads 1. Shadow writes are accepted while the core is in reset. They
-are held with wait states from the release of ``rst_core_n`` until the initial load is acknowledged, then
-land and belong to the next commit.
+that need the core get ERROR while ``COMMIT[1]`` reads 1. Shadow writes are accepted with no wait state
+while ``COMMIT[1]`` reads 1, including the few cycles after the release of ``rst_core_n`` that the
+``hclk`` side needs to see it, and they are part of the initial load. Once ``COMMIT[1]`` reads 0 they are
+held with wait states until the initial load is acknowledged, then land and belong to the next commit.
 
 5 Each reset alone
 ==================
@@ -169,7 +175,7 @@ release the core loads every shadow register once and then accepts the next even
 restarts at 0, every tap older than that frame reads zero, the carrier loop restarts at phase 0 and no
 bank is ready. The settings are those of the shadow registers, so the block resumes with the settings it
 had if no shadow register was written meanwhile. An access in the first ``hclk`` cycle after the release
-gets ERROR if it needs the core, and wait states if it is a shadow write.
+gets ERROR if it needs the core. A shadow write there lands at once and is part of the initial load.
 
 5.2 Reset of the sample clock logic
 -----------------------------------

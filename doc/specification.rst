@@ -455,8 +455,10 @@ stays. The RTL has revision B, which has been reviewed (design review, section 3
    Shadow writes                A write bus from ``acr_regs`` in the ``hclk`` domain (strobe, antenna, register,
                                 32 data bits), taken in the cycle of today's write, so wait states and responses
                                 stay as they are
-   Shadow reads                 Each unit returns one 32-bit word selected by the held read address, and
-                                ``acr_regs`` selects the unit. Reads keep zero wait states
+   Shadow reads                 Each unit registers one 32-bit word at the end of the read's address phase,
+                                selected by the address on the bus, and ``acr_regs`` selects the unit in the
+                                data phase. A write in its data phase to the same register is forwarded
+                                into the word. Reads keep zero wait states
    Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
                                 broadcast as today. The acknowledge stays at the take
    Core readback                A core-side read index, held from the request to the acknowledge, selects one
@@ -477,8 +479,11 @@ About 610 nets then remain between ``acr_regs`` and the other units, against abo
 between the solver and the lanes, against about 880 (``trim_now`` stays as it is). The 1,312 shadow flops
 move, the lanes gain 624 flops for the weights and trims they receive, the solver drops the 240 that drove
 the trims, and about 12 word multiplexers are added. The ``hclk`` tree then spans the logic band and is
-built to the common insertion target. Its tightest new path is a shadow read from lane 3 to ``hrdata``,
-estimated at 7.6 ns against 8.65 ns.
+built to the common insertion target. A shadow read that selected its word in the data phase went from
+``acr_regs`` to lane 3 and back to ``hrdata`` in one cycle and missed by 0.43 ns after the tree (run
+``cts-4``). The word is therefore registered in the unit at the end of the address phase, so that the
+address runs east from the input ports in the address phase and only the unit's register lies before
+``hrdata`` in the data phase.
 
 10 Clocks, resets and modes
 ===========================

@@ -53,6 +53,9 @@ module acr_regs
   output logic [3:0]             shadow_antenna,
   output logic [1:0]             shadow_select,
   output logic [31:0]            shadow_data,
+  output logic                   read_take,
+  output logic [3:0]             read_antenna,
+  output logic [1:0]             read_select,
   input  logic [N_LANES*32-1:0]  lane_shadow_word,
   input  logic [31:0]            weight_shadow_word,
 
@@ -287,8 +290,24 @@ module acr_regs
   assign commit_take   = state == ST_COMMIT && !write_stall && hwdata[1:0] != 2'b00 && !core_down;
   assign readback_send = state == ST_CORE && !core_down && !readback_busy && bus_settled;
 
-  // The antenna and register of a shadow access are decoded here, so that
-  // they reach the units straight from flops in the data phase.
+  // Antenna and register of a shadow access
+  logic [3:0]    access_antenna;
+  logic [1:0]    access_select;
+
+  assign access_antenna = in_delay ? word[4:1] : word[3:0];
+
+  always_comb begin
+    if (in_weight) begin
+      access_select = SEL_WEIGHT;
+    end else if (word[0]) begin
+      access_select = SEL_RATE;
+    end else begin
+      access_select = SEL_DELAY;
+    end
+  end
+
+  // The antenna and register of a shadow write reach the units straight from
+  // flops in the data phase.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state          <= ST_IDLE;
@@ -302,14 +321,8 @@ module acr_regs
         if (transfer) begin
           data_word      <= word;
           data_write     <= hwrite;
-          shadow_antenna <= in_delay ? word[4:1] : word[3:0];
-          if (in_weight) begin
-            shadow_select <= SEL_WEIGHT;
-          end else if (word[0]) begin
-            shadow_select <= SEL_RATE;
-          end else begin
-            shadow_select <= SEL_DELAY;
-          end
+          shadow_antenna <= access_antenna;
+          shadow_select  <= access_select;
         end
       end else if (state == ST_ERROR) begin
         state <= ST_ERROR2;
@@ -471,6 +484,13 @@ module acr_regs
   logic               read_done;
 
   assign read_local = ready_now && transfer && !hwrite && !bad && !is_core;
+
+  // A shadow read is taken by its unit at the end of the address phase, and
+  // only the unit's own register lies before hrdata in the data phase. The
+  // units forward a write in its data phase to a read of the same register.
+  assign read_take    = read_local && (in_delay || in_weight);
+  assign read_antenna = access_antenna;
+  assign read_select  = access_select;
 
   always_comb begin
     low_hot = 16'd0;

@@ -39,6 +39,9 @@ module acr_solver
   input  logic [3:0]                shadow_antenna,
   input  logic [1:0]                shadow_select,
   input  logic [31:0]               shadow_data,
+  input  logic                      read_take,
+  input  logic [3:0]                read_antenna,
+  input  logic [1:0]                read_select,
   output logic [31:0]               shadow_word
 );
 
@@ -63,8 +66,19 @@ module acr_solver
     end
   end
 
-  assign shadow_read = sh_weight[shadow_antenna];
-  assign shadow_word = {4'd0, shadow_read[23:12], 4'd0, shadow_read[11:0]};
+  // Read word, with a write in its data phase forwarded
+  logic        read_hit;
+  logic        write_hit;
+
+  assign read_hit    = read_take && read_select == SEL_WEIGHT;
+  assign write_hit   = shadow_write && shadow_select == SEL_WEIGHT && shadow_antenna == read_antenna;
+  assign shadow_read = write_hit ? {shadow_data[27:16], shadow_data[11:0]} : sh_weight[read_antenna];
+
+  always_ff @(posedge hclk) begin
+    if (read_hit) begin
+      shadow_word <= {4'd0, shadow_read[23:12], 4'd0, shadow_read[11:0]};
+    end
+  end
 
   // ==========================================================================
   // Settings
