@@ -96,8 +96,8 @@ lanes of ``hwdata`` and ``hrdata`` are the little-endian word.
 
 Transfers may follow each other with no idle cycle, so that the address phase of one overlaps the data
 phase of the one before. A read whose address phase overlaps the data phase of a write to the same
-register returns the value written. When the write has wait states, the read's address phase is
-extended with them and the read still returns the value written.
+register returns what a later read would return once the write has completed. When the write has wait
+states, the read's address phase is extended with them, and the same holds.
 
 3.2 Reset of the port
 ---------------------

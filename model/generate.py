@@ -687,6 +687,93 @@ def fullscale():
 # ============================================================================
 
 
+def back_to_back_pair(sc, write_address, data, read_address, held=False):
+    """A write and, in its data phase, the address phase of a read.
+
+    The word the read returned before and the word the write leaves must differ, so
+    that a missing forward and a false one both change what the read returns.
+    """
+    _, before = sc.model.read(read_address)
+    with sc.back_to_back():
+        sc.write(write_address, data)
+        if held:
+            sc.waits(1)
+        sc.read(read_address)
+    _, landed = sc.model.read(write_address)
+    if landed == before:
+        raise AssertionError(f"{sc.name}: write {write_address:03x} and read {read_address:03x} "
+                             f"both give {landed:08x}")
+
+
+def back_to_back_phase(sc):
+    sc.phase("back-to-back transfers")
+
+    # shadow writes held while a commit is in flight, each read at once
+    held = [
+        (delay_address(6), 0x13572468, delay_address(6)),
+        (rate_address(13), 0x43FF0001, rate_address(13)),
+        (weight_address(12), 0xA987F654, weight_address(12)),
+        (weight_address(13), 0x0123F456, weight_address(12)),
+        (am.REG_INT_LEN, 0x00000ABC, am.REG_INT_LEN),
+    ]
+    for write_address, data, read_address in held:
+        sc.write(am.REG_COMMIT, 1)
+        back_to_back_pair(sc, write_address, data, read_address, held=True)
+        sc.poll(am.REG_COMMIT, 1, 0)
+
+    # the same register in lanes 0 and 3 and in the solver, RATE sign-extended from bit 25
+    back_to_back_pair(sc, delay_address(0), 0x12345678, delay_address(0))
+    back_to_back_pair(sc, delay_address(15), 0x0FEDCBA9, delay_address(15))
+    back_to_back_pair(sc, rate_address(15), 0x42123457, rate_address(15))
+    back_to_back_pair(sc, rate_address(9), 0xFC001234, rate_address(9))
+    back_to_back_pair(sc, weight_address(4), 0xF5A3C81E, weight_address(4))
+
+    # another register of the same lane, of the same antenna, or at the same place in another lane
+    back_to_back_pair(sc, delay_address(0), 0x2468ACE0, delay_address(1))
+    back_to_back_pair(sc, delay_address(8), 0x31415926, delay_address(9))
+    back_to_back_pair(sc, delay_address(1), 0x27182818, delay_address(3))
+    back_to_back_pair(sc, delay_address(5), 0x0AAAAAAA, rate_address(5))
+    back_to_back_pair(sc, rate_address(5), 0x02555555, delay_address(5))
+    back_to_back_pair(sc, weight_address(7), 0x0ABC0DEF, weight_address(8))
+    back_to_back_pair(sc, weight_address(10), 0x0321007B, delay_address(10))
+    back_to_back_pair(sc, delay_address(10), 0x16161616, weight_address(10))
+
+    # a refused write changes nothing that the read could see
+    _, before = sc.model.read(delay_address(5))
+    if before == 0x3C3C3C3C:
+        raise AssertionError(f"{sc.name}: the refused write carries the word DELAY[5] holds")
+    with sc.back_to_back():
+        sc.write(delay_address(5), 0x3C3C3C3C, size=1, response="ERROR")
+        sc.read(delay_address(5))
+
+    # a read, then a write of the same register in its data phase
+    with sc.back_to_back():
+        sc.read(delay_address(14))
+        sc.write(delay_address(14), 0x0BADCAFE)
+        sc.read(delay_address(14))
+
+    # CONTROL and LOOP_F0
+    back_to_back_pair(sc, am.REG_CONTROL, 0x00000005, am.REG_CONTROL)
+    back_to_back_pair(sc, am.REG_LOOP_F0, 0x89ABCDEF, am.REG_LOOP_F0)
+
+    # reads in turn across the four lanes, WEIGHT, ID and CONTROL
+    with sc.back_to_back():
+        for address in (delay_address(0), rate_address(15), delay_address(2), delay_address(4), weight_address(4),
+                        am.REG_ID, delay_address(15), am.REG_CONTROL, weight_address(12), rate_address(13)):
+            sc.read(address)
+
+    # writes and reads of one antenna's three registers in a row
+    with sc.back_to_back():
+        sc.write(delay_address(3), 0x1B2C3D4E)
+        sc.read(delay_address(3))
+        sc.write(rate_address(3), 0x02ABCDEF)
+        sc.read(rate_address(3))
+        sc.write(weight_address(3), 0x0C0100FE)
+        sc.read(weight_address(3))
+        sc.read(delay_address(3))
+        sc.read(rate_address(3))
+
+
 def ahb_errors():
     sc = Scenario("ahb_errors", seed=1010)
     arrival, delays = geometry(sc)
@@ -767,6 +854,8 @@ def ahb_errors():
     sc.pause()
     sc.read(am.REG_FRAME)
     sc.read_status()
+
+    back_to_back_phase(sc)
     return sc
 
 

@@ -103,10 +103,14 @@ module acr_tb;
   end
 
   int    line_number;
+  bit    in_script;
   string phase;
 
   task automatic fail(input string message);
-    if (phase != "") begin
+    if (phase != "" && in_script) begin
+      $display("%0.3f us: run %s, phase '%s', script line %0d: %s", $realtime / 1000.0, test_name, phase,
+               line_number, message);
+    end else if (phase != "") begin
       $display("%0.3f us: run %s, phase '%s': %s", $realtime / 1000.0, test_name, phase, message);
     end else begin
       $display("%0.3f us: run %s, script line %0d: %s", $realtime / 1000.0, test_name, line_number, message);
@@ -358,16 +362,29 @@ module acr_tb;
 
   // One process samples the slave's outputs and drives the bus at the falling
   // edge of hclk, and checks the response protocol on the way. The script
-  // hands it one transfer at a time.
+  // hands it a chain of transfers, which it issues back to back: the address
+  // phase of each goes out in the first data cycle of the one before and is
+  // held while hreadyout is low. A single transfer is a chain of one.
   typedef enum int {RELEASE_NONE, RELEASE_CORE, RELEASE_SMP, RELEASE_H} release_t;
   typedef enum int {BUS_IDLE, BUS_DATA, BUS_ERROR} bus_state_t;
 
+  localparam int MAX_CHAIN = 16;
+
+  bit          chain_write  [MAX_CHAIN];
+  logic [2:0]  chain_size   [MAX_CHAIN];
+  logic [11:0] chain_addr   [MAX_CHAIN];
+  logic [31:0] chain_wdata  [MAX_CHAIN];
+  logic [31:0] chain_rdata  [MAX_CHAIN];
+  bit          chain_error  [MAX_CHAIN];
+  int          chain_waits  [MAX_CHAIN];
+  int          chain_length;
+  int          next_issue;
+  int          address_slot;
+  int          data_slot;
+
   bit          request;
   bit          request_done;
-  bit          request_write;
-  logic [2:0]  request_size;
   logic [11:0] request_addr;
-  logic [31:0] request_wdata;
   release_t    request_release;
   logic [31:0] response_data;
   bit          response_error;
@@ -382,6 +399,10 @@ module acr_tb;
     request_release = RELEASE_NONE;
     release_only    = 1'b0;
     bus_state       = BUS_IDLE;
+    chain_length    = 0;
+    next_issue      = 0;
+    address_slot    = -1;
+    data_slot       = -1;
     hsel            = 1'b0;
     haddr           = '0;
     htrans          = 2'b00;
@@ -411,10 +432,25 @@ module acr_tb;
     hwdata = $urandom;
   endtask
 
+  task automatic complete_transfer(input logic [31:0] data, input bit error);
+    chain_rdata[data_slot] = data;
+    chain_error[data_slot] = error;
+    response_data          = data;
+    response_error         = error;
+    response_waits         = chain_waits[data_slot];
+    response_ns            = $realtime;
+    if (data_slot == chain_length - 1) begin
+      request_done = 1'b1;
+    end
+    data_slot = -1;
+    bus_state = BUS_IDLE;
+  endtask
+
   always @(negedge hclk) begin
     bit was_idle;
     was_idle = bus_state == BUS_IDLE;
 
+    // Data phase
     case (bus_state)
       BUS_IDLE: begin
         if (outputs_settled && !(hreadyout === 1'b1 && hresp === 1'b0)) begin
@@ -423,26 +459,21 @@ module acr_tb;
         end
       end
       BUS_DATA: begin
-        hsel   = 1'b0;
-        htrans = 2'b00;
-        if (request_write) begin
-          hwdata = request_wdata;
+        if (chain_write[data_slot]) begin
+          hwdata = chain_wdata[data_slot];
         end
         if (hresp === 1'b1 && hreadyout === 1'b0) begin
           bus_state = BUS_ERROR;
         end else if (hresp === 1'b1) begin
           fail("AHB: ERROR response without its first cycle");
-          bus_state = BUS_IDLE;
+          complete_transfer(32'h0, 1'b1);
         end else if (hreadyout === 1'b1) begin
-          response_data  = hrdata;
-          response_error = 1'b0;
-          response_ns    = $realtime;
-          request_done   = 1'b1;
-          bus_state      = BUS_IDLE;
+          complete_transfer(hrdata, 1'b0);
         end else if (hreadyout === 1'b0) begin
-          response_waits = response_waits + 1;
-          if (response_waits > WAIT_LIMIT) begin
-            fail($sformatf("AHB: %0d wait states at address %03h", response_waits, request_addr));
+          chain_waits[data_slot] = chain_waits[data_slot] + 1;
+          if (chain_waits[data_slot] > WAIT_LIMIT) begin
+            fail($sformatf("AHB: %0d wait states at address %03h", chain_waits[data_slot],
+                           chain_addr[data_slot]));
           end
         end else begin
           fail("AHB: hreadyout unknown");
@@ -452,36 +483,50 @@ module acr_tb;
         if (!(hresp === 1'b1 && hreadyout === 1'b1)) begin
           fail($sformatf("AHB: second ERROR cycle has hreadyout %b hresp %b", hreadyout, hresp));
         end
-        response_data  = 32'h0;
-        response_error = 1'b1;
-        request_done   = 1'b1;
-        bus_state      = BUS_IDLE;
+        complete_transfer(32'h0, 1'b1);
       end
       default: ;
     endcase
 
-    if (bus_state == BUS_IDLE && release_only) begin
-      release_pin(request_release);
-      request_release = RELEASE_NONE;
-      release_only    = 1'b0;
-      request_done    = 1'b1;
-    end else if (bus_state == BUS_IDLE && request && !request_done && !hresetn && request_release != RELEASE_H) begin
-      fail("AHB: transfer requested while hresetn is low");
-      request      = 1'b0;
-      request_done = 1'b1;
-    end else if (bus_state == BUS_IDLE && request && !request_done) begin
-      release_pin(request_release);
-      request_release = RELEASE_NONE;
-      request         = 1'b0;
-      response_waits  = 0;
-      hsel            = 1'b1;
-      htrans          = 2'b10;
-      haddr           = request_addr;
-      hwrite          = request_write;
-      hsize           = request_size;
-      bus_state       = BUS_DATA;
-    end else if (was_idle) begin
-      idle_bus();
+    // Address phase, held while one is on the bus
+    if (address_slot < 0) begin
+      if (bus_state == BUS_IDLE && release_only) begin
+        release_pin(request_release);
+        request_release = RELEASE_NONE;
+        release_only    = 1'b0;
+        request_done    = 1'b1;
+      end else if (request && next_issue == 0 && !hresetn && request_release != RELEASE_H) begin
+        fail("AHB: transfer requested while hresetn is low");
+        request      = 1'b0;
+        request_done = 1'b1;
+      end else if (request && next_issue < chain_length) begin
+        if (next_issue == 0) begin
+          release_pin(request_release);
+          request_release = RELEASE_NONE;
+        end
+        address_slot              = next_issue;
+        next_issue                = next_issue + 1;
+        request                   = next_issue < chain_length;
+        chain_waits[address_slot] = 0;
+        hsel                      = 1'b1;
+        htrans                    = 2'b10;
+        haddr                     = chain_addr[address_slot];
+        hwrite                    = chain_write[address_slot];
+        hsize                     = chain_size[address_slot];
+      end else if (was_idle) begin
+        idle_bus();
+      end else begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+      end
+    end
+
+    // The slave takes the address phase at the next rising edge if hready
+    // is high there, and it only changes at rising edges.
+    if (address_slot >= 0 && hreadyout === 1'b1) begin
+      data_slot    = address_slot;
+      address_slot = -1;
+      bus_state    = BUS_DATA;
     end
   end
 
@@ -492,14 +537,22 @@ module acr_tb;
     request_done = 1'b0;
   endtask
 
+  // The chain arrays hold the transfers from 0 to chain_length - 1.
+  task automatic ahb_run_chain();
+    request_addr = chain_addr[chain_length - 1];
+    next_issue   = 0;
+    request      = 1'b1;
+    ahb_wait_done();
+  endtask
+
   task automatic ahb_transfer(input bit write, input logic [2:0] size, input logic [11:0] addr,
                               input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
-    request_write = write;
-    request_size  = size;
-    request_addr  = addr;
-    request_wdata = wdata;
-    request       = 1'b1;
-    ahb_wait_done();
+    chain_length   = 1;
+    chain_write[0] = write;
+    chain_size[0]  = size;
+    chain_addr[0]  = addr;
+    chain_wdata[0] = wdata;
+    ahb_run_chain();
     rdata = response_data;
     error = response_error;
   endtask
@@ -542,10 +595,13 @@ module acr_tb;
   //   read Z A M D RESP   AHB read, data compared under mask M
   //   poll A M D LIMIT    read until the masked data match, LIMIT reads at most
   //   waits N             the last transfer had N wait states or more
+  //   pipeline N          the next N writes and reads go back to back, and a
+  //                       waits line among them is for the transfer above it
   //   latency             print the wait states of the last transfer
   //   outputs N           exactly N combined samples seen so far
   //   resync N MAX        go on from sample N after a reset lost MAX at most
   //   figure A B          core cycles per combined sample from sample A to B
+  //   phase TEXT          name the following lines in messages
   //   note TEXT, end
 
   int          script_file;
@@ -592,6 +648,15 @@ module acr_tb;
     end
   endtask
 
+  task automatic check_read(input logic [2:0] size, input logic [11:0] addr, input logic [31:0] mask,
+                            input logic [31:0] data, input string wanted, input logic [31:0] actual,
+                            input bit error);
+    check_response(error, wanted, $sformatf("read %03h size %0d", addr, size));
+    if (!error && !expect_error(wanted) && ((actual & mask) !== (data & mask))) begin
+      fail($sformatf("read %03h: expected %08h (mask %08h), actual %08h", addr, data, mask, actual));
+    end
+  endtask
+
   task automatic run_write(input logic [2:0] size, input logic [11:0] addr, input logic [31:0] data,
                            input string wanted);
     request_release = pending_release;
@@ -605,9 +670,60 @@ module acr_tb;
     request_release = pending_release;
     pending_release = RELEASE_NONE;
     ahb_transfer(1'b0, size, addr, 32'h0, read_data, read_error);
-    check_response(read_error, wanted, $sformatf("read %03h size %0d", addr, size));
-    if (!read_error && !expect_error(wanted) && ((read_data & mask) !== (data & mask))) begin
-      fail($sformatf("read %03h: expected %08h (mask %08h), actual %08h", addr, data, mask, read_data));
+    check_read(size, addr, mask, data, wanted, read_data, read_error);
+  endtask
+
+  // Transfers of a pipeline group, checked in order once the last has ended
+  int          pipeline_wanted;
+  logic [31:0] chain_mask     [MAX_CHAIN];
+  logic [31:0] chain_expect   [MAX_CHAIN];
+  string       chain_response [MAX_CHAIN];
+  int          chain_least    [MAX_CHAIN];
+  int          chain_line     [MAX_CHAIN];
+
+  initial pipeline_wanted = 0;
+
+  task automatic run_pipeline();
+    int last_line;
+    request_release = pending_release;
+    pending_release = RELEASE_NONE;
+    pipeline_wanted = 0;
+    ahb_run_chain();
+
+    last_line = line_number;
+    for (int i = 0; i < chain_length; i++) begin
+      line_number = chain_line[i];
+      if (chain_write[i]) begin
+        check_response(chain_error[i], chain_response[i],
+                       $sformatf("write %03h size %0d", chain_addr[i], chain_size[i]));
+      end else begin
+        check_read(chain_size[i], chain_addr[i], chain_mask[i], chain_expect[i], chain_response[i],
+                   chain_rdata[i], chain_error[i]);
+      end
+      if (chain_waits[i] < chain_least[i]) begin
+        fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected", chain_addr[i],
+                       chain_waits[i], chain_least[i]));
+      end
+    end
+    line_number = last_line;
+  endtask
+
+  task automatic add_to_pipeline(input bit write, input logic [2:0] size, input logic [11:0] addr,
+                                 input logic [31:0] mask, input logic [31:0] data, input string wanted);
+    int slot;
+    slot                 = chain_length;
+    chain_write[slot]    = write;
+    chain_size[slot]     = size;
+    chain_addr[slot]     = addr;
+    chain_wdata[slot]    = data;
+    chain_mask[slot]     = mask;
+    chain_expect[slot]   = data;
+    chain_response[slot] = wanted;
+    chain_least[slot]    = 0;
+    chain_line[slot]     = line_number;
+    chain_length         = slot + 1;
+    if (chain_length == pipeline_wanted) begin
+      run_pipeline();
     end
   endtask
 
@@ -1419,6 +1535,7 @@ module acr_tb;
       $finish;
     end
 
+    in_script = 1'b1;
     while (!finished) begin
       if ($feof(script_file) || $fgets(line, script_file) == 0) begin
         script_error("script ends without 'end'");
@@ -1431,6 +1548,11 @@ module acr_tb;
       void'($sscanf(line, "%s", command));
       if (command == "" || command.substr(0, 0) == "#") begin
         continue;
+      end
+
+      if (pipeline_wanted > 0 && command != "write" && command != "read" && command != "waits") begin
+        script_error($sformatf("pipeline of %0d transfers cut short by '%s'", pipeline_wanted, command));
+        pipeline_wanted = 0;
       end
 
       case (command)
@@ -1486,11 +1608,19 @@ module acr_tb;
         end
         "write": begin
           void'($sscanf(line, "%s %d %h %h %s", command, value_a, value_b, value_c, expect_text));
-          run_write(value_a[2:0], value_b[11:0], value_c, expect_text);
+          if (pipeline_wanted > 0) begin
+            add_to_pipeline(1'b1, value_a[2:0], value_b[11:0], 32'h0, value_c, expect_text);
+          end else begin
+            run_write(value_a[2:0], value_b[11:0], value_c, expect_text);
+          end
         end
         "read": begin
           void'($sscanf(line, "%s %d %h %h %h %s", command, value_a, value_b, value_c, value_d, expect_text));
-          run_read(value_a[2:0], value_b[11:0], value_c, value_d, expect_text);
+          if (pipeline_wanted > 0) begin
+            add_to_pipeline(1'b0, value_a[2:0], value_b[11:0], value_c, value_d, expect_text);
+          end else begin
+            run_read(value_a[2:0], value_b[11:0], value_c, value_d, expect_text);
+          end
         end
         "poll": begin
           void'($sscanf(line, "%s %h %h %h %d", command, value_a, value_b, value_c, value_d));
@@ -1498,10 +1628,26 @@ module acr_tb;
         end
         "waits": begin
           void'($sscanf(line, "%s %d", command, value_a));
-          if (response_waits < value_a) begin
+          if (pipeline_wanted > 0 && chain_length == 0) begin
+            script_error("waits before the first transfer of a pipeline");
+          end else if (pipeline_wanted > 0) begin
+            chain_least[chain_length - 1] = value_a;
+          end else if (response_waits < value_a) begin
             fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected",
                            request_addr, response_waits, value_a));
           end
+        end
+        "pipeline": begin
+          void'($sscanf(line, "%s %d", command, value_a));
+          if (value_a < 1 || value_a > MAX_CHAIN) begin
+            script_error($sformatf("pipeline of %0d transfers, 1 to %0d allowed", value_a, MAX_CHAIN));
+          end else begin
+            pipeline_wanted = value_a;
+            chain_length    = 0;
+          end
+        end
+        "phase": begin
+          start_phase(line.substr(6, line.len() - 2));
         end
         "latency": begin
           $display("%0.3f us: transfer at %03h had %0d wait states", $realtime / 1000.0, request_addr,
@@ -1522,12 +1668,15 @@ module acr_tb;
         end
         "end": begin
           finished = 1'b1;
+          phase    = "";
         end
         default: begin
           script_error({"unknown command ", command});
         end
       endcase
     end
+
+    in_script = 1'b0;
 
     run_phases();
     finish_run();
