@@ -68,8 +68,11 @@ cts: views
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock-report
 
+# The block's own global routing stage, then the stock detailed routing and
+# fill
 route: views
-	$(ORFS) route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, GDS and routed netlist
 finish: views

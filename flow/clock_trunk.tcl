@@ -137,7 +137,6 @@ foreach clock {clk_smp clk_core hclk} {
 
     # Trunk repeaters at the quarter point and at the pin
     lassign [drive $net $taps $quarter $y ${clock}_trunk_1] input output
-    lappend trunk_nets $output
     lassign [drive $net [concat [list $input] $gate_taps] $core_left $y ${clock}_trunk_0] input output
     lappend trunk_nets $output $net
 }
@@ -166,7 +165,10 @@ puts "$gates gated clock nets"
 # Trunk wires and tree settings
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the trunk, so its long runs keep their slew
+# Double width and spacing on the trunk, so its long runs keep their slew.
+# The nets into the stacked taps at the centre keep the default rule. With
+# the wide rule there, global routing counted a usage of 612 against a
+# capacity of 14 in one tile and did not recover in 30 iterations.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net

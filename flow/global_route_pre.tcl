@@ -6,8 +6,10 @@ source $::env(FLOW_DIR)/cell_padding.tcl
 
 # Lower layers keep room for pin access and the met1 rails, so detailed
 # routing finds what global routing promised. The placer never sees these
-# values, because they are set only here.
+# values, because they are set only here. met3 and met4 hold no pins, and
+# at 0.15 and 0.10 they left 75 of overflow around the combiner and the
+# carrier loop after 30 iterations, against 7 at 0.05.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05

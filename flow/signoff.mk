@@ -22,6 +22,8 @@ HANDOFF_MODES   := func shift
 signoff-build:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
+	$(ORFS) cts
+	$(MAKE) --no-print-directory route
 	$(ORFS) finish
 
 # Every step runs, whatever the steps before it gave, and only a clean sweep

@@ -54,5 +54,55 @@ Clock trees and repair (``cts-4``)
 The ``hclk`` tree now reaches the lanes, so the trees have 37 taps instead of 29. The worst setup path is the
 shadow read from a lane to ``hrdata``, which specification 9.4 named as the tightest new path (estimated
 7.6 ns against 8.65 ns) and which misses by 0.43 ns with placement parasitics. The stage took 20 minutes.
-The clock and hold-cell reports, global and detailed routing, the GDS and a whole sign-off run had not run
-when this record was written.
+The project's reports on ``4_cts.odb`` (placement parasitics) read:
+
+.. code-block:: text
+
+   clock     corner    sinks      min     mean      max     skew
+   clk_core  slow      20162    3.488    3.741    4.101    0.613
+   clk_smp   slow        319    3.722    3.850    3.976    0.254
+   hclk      slow       1552    3.721    3.834    4.069    0.348
+   clk_scan  slow      22033    3.488    3.750    4.101    0.613
+   clk_smp > clk_core   slow   324 captures   0.440
+   clk_core > clk_smp   slow    37 captures   0.335
+   CLOCK REPORT FAIL: 5 misses
+
+   cause         cells   area (um2)    share
+   crossing         13        130.1    0.01%
+   sram              0          0.0    0.00%
+   scan             58        580.6    0.03%
+   port             97       1531.5    0.09%
+   total           168       2242.2    0.13%
+   HOLD CELLS PASS
+
+Every clock still misses 3.5 ns at ss, by 0.48 to 0.60 ns, and ``clk_core`` and the scan clock miss the
+skew limit by 13 ps, between a lane 2 correlator register and lane 1's even SRAM. The fast and typical
+corners and both crossing figures pass. A stage-by-stage clock path to the latest solver register shows
+where the time goes: the pin repeater 0.42 ns, the centre repeater 0.57 ns, three balance buffers
+0.73 ns, the tap 0.45 ns and three tree levels 0.50, 0.65 and 0.47 ns. Each ``buf_16`` stage costs about
+half a nanosecond at ss, and the balance lifts every tap to the slowest one (3.735 ns), which is a tap at
+the west end whose wire runs back from the centre.
+
+Clock trunk trials (``cts-trial-4``, ``cts-trial-5``)
+=====================================================
+
+Two trials on the ``place-6`` database changed the trunk, each followed by the tree and the tap balance
+only. The first moved each tap to the middle of its region and fed each column from a column repeater,
+so that no tap wire runs back across the band. It added one repeater stage to every tap, and its centre
+repeater now drove four columns spread over 3.2 mm. The second kept the taps at the centre but dropped
+the centre repeater, so that the pin repeater drove every tap over 2.1 mm, and gave the north and south
+SRAMs of a column taps of their own. Both were slower than ``cts-4``:
+
+.. code-block:: text
+
+   tap                          sinks   cts-4 (ns)   trial 4 (ns)   trial 5 (ns)
+   clk_core_tap_row1_1           2180        3.519          4.536          3.408
+   clk_core_tap_row2_0            855        3.735          4.349          3.620
+   clk_core_tap_row0_0           1010        3.721          4.428          3.608
+   lane 3 gate tap               1200        3.483          4.315          4.035
+   balance target                            3.735          4.536          4.035
+
+In the second trial the register taps gained 0.1 ns, but the pin repeater's longer load slowed the gate
+taps behind it, and lane 3's clock gate set a target 0.3 ns higher. Each ``buf_16`` stage costs 0.30 ns
+at ss before its load (kit table, 0.3 ns input slew), so the six stages from the pin to a register cost
+at least 1.8 ns before any wire. The trunk of ``cts-4`` stays, and the insertion limit stays open.

@@ -1,0 +1,44 @@
+# ============================================================================
+# global_route.tcl : global routing stage of the block
+# ============================================================================
+
+# The stock stage ends with an incremental route for power recovery that
+# stops on any overflow (GRT-0116), even where global routing itself was
+# allowed to leave some. This stage routes, repairs antennas and writes the
+# database and guides, and leaves a small overflow to detailed routing when
+# GRT_ALLOW_CONGESTION is set.
+
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+
+set ::global_route_congestion_report $::env(REPORTS_DIR)/congestion.rpt
+set arguments [list -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                   -congestion_report_file $::global_route_congestion_report]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    lappend arguments -allow_congestion
+}
+global_route {*}$arguments
+
+# ----------------------------------------------------------------------------
+# Timing with global routing parasitics
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Antennas and results
+# ----------------------------------------------------------------------------
+
+source $::env(POST_GLOBAL_ROUTE_TCL)
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
