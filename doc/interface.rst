@@ -173,7 +173,8 @@ held with wait states until the initial load is acknowledged, then land and belo
 While ``rst_core_n`` is low the stream output is idle and beats are dropped with parity kept. After its
 release the core loads every shadow register once and then accepts the next even beat. The frame index
 restarts at 0, every tap older than that frame reads zero, the carrier loop restarts at phase 0 and no
-bank is ready. The settings are those of the shadow registers, so the block resumes with the settings it
+bank is ready. The first bank to become ready holds only frames that the core took after the release.
+The settings are those of the shadow registers, so the block resumes with the settings it
 had if no shadow register was written meanwhile. An access in the first ``hclk`` cycle after the release
 gets ERROR if it needs the core. A shadow write there lands at once and is part of the initial load.
 

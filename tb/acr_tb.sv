@@ -826,8 +826,9 @@ module acr_tb;
   // it. All
   // antennas carry the same sample in a frame, so a combined sample is 64
   // times the sample TAP_DELAY frames earlier, derotated at phase 0.
-  localparam int TAP_DELAY = 16;
-  localparam int INT_SHORT = 2;
+  localparam int TAP_DELAY      = 16;
+  localparam int INT_SHORT      = 2;
+  localparam int PIPELINE_LIMIT = 64;
 
   int next_line;
   int segment_start;
@@ -1142,12 +1143,13 @@ module acr_tb;
 
   // In test_mode the pulse falls and rises between two clk_core edges, so
   // no edge of any core register sees it.
-  task automatic core_pulse_after_stream(input int offset);
+  task automatic core_pulse_after_stream(input int frames, input int offset, output bit drained);
     int frozen;
-    queue_frames(24);
+    queue_frames(frames);
     stream_queued();
     @(posedge clk_core);
     repeat (offset) @(posedge clk_core);
+    drained = outputs_seen == output_total;
     #2;
     rst_core_n = 1'b0;
     #4;
@@ -1161,6 +1163,8 @@ module acr_tb;
 
   task automatic core_reset_phases();
     int frozen;
+    int pulse_cycle;
+    bit drained;
 
     start_phase("taps older than the core release read zero");
     start_streaming(1'b0);
@@ -1198,7 +1202,21 @@ module acr_tb;
 
     for (int offset = 0; offset < 4; offset++) begin
       start_phase($sformatf("test_mode: core reset pulse at frame cycle %0d", offset));
-      core_pulse_after_stream(offset);
+      core_pulse_after_stream(24, offset, drained);
+    end
+
+    // The source stops after the last frame of a short period, so that
+    // nothing follows that frame down the pipeline. The pulse moves one core
+    // cycle a trial until the frame's sample has left before it.
+    pulse_cycle = 0;
+    drained     = 1'b0;
+    while (!drained && pulse_cycle <= PIPELINE_LIMIT) begin
+      start_phase($sformatf("test_mode: core reset pulse %0d core cycles after a short period", pulse_cycle));
+      core_pulse_after_stream(256 - segment_frames % 256, pulse_cycle, drained);
+      pulse_cycle = pulse_cycle + 1;
+    end
+    if (!drained) begin
+      fail($sformatf("the last frame of a short period still in flight %0d core cycles after it", PIPELINE_LIMIT));
     end
     phase = "";
   endtask
