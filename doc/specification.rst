@@ -597,8 +597,8 @@ mean clock arrival at the registers.
 The nine SRAMs cover 2.47 mm2: eight 683.1 x 416.54 um delay macros and one 479.78 x 397.5 um accumulator
 macro. The plan put the logic at about 37,000 cells and 0.6 mm2. The first full-size synthesis gives
 177,000 cells, and after placement and its repair the standard cells cover 1.64 mm2 (run ``place-2``), and
-1.70 mm2 after the clock trees and hold repair (run ``cts-2``). The core is 4,200 x 2,100 um, where the
-placement reads 46.5%.
+1.70 mm2 after the clock trees and hold repair (run ``cts-2``). The first floorplans used a core of
+4,200 x 2,100 um, where the placement read 46.5%.
 
 The lane count stays 4. At 3 lanes the block would lie nearer the planned size, but two 512x32 SRAMs in
 each of 3 lanes hold 6,144 samples, against the 8,192 that 16 antennas of 512 samples need. Clock tree, hold repair and
@@ -609,8 +609,9 @@ full pass, at 46% within one point. For a core of width W = 2H, the outline foll
 
    W \cdot H = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.46}, \qquad H = \sqrt{\frac{W \cdot H}{2}}
 
-With the cell area after the clock trees, 1.70 mm2, this gives 9.05 mm2 and about 4,256 x 2,128 um. That
-figure is an estimate, because no routed area exists yet, and RTL freeze is not declared.
+With revision B's cell area after the clock trees, 1.712 mm2 (run ``cts-4``), and the macros' 2.467 mm2,
+this gives 9.086 mm2 and 4,263 x 2,131 um. The core is set to 4,264 x 2,132 um from then on, and the
+utilization of the routed design is checked against 46% within one point.
 
 12.2 Bands
 ----------

@@ -50,9 +50,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is fixed later from the routed cell area at 46% utilization.
-export CORE_WIDTH          ?= 4200
-export CORE_HEIGHT         ?= 2100
+# Outline of 46% utilization at 2:1 from the cell area after the tree
+# (specification 12.1); it is checked against the routed cell area.
+export CORE_WIDTH          ?= 4264
+export CORE_HEIGHT         ?= 2132
 export CORE_MARGIN          = 10
 export MACRO_HALO           = 6
 export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
