@@ -138,13 +138,16 @@ def reset_base(name, seed, control=0, frames=2400, **extra):
     phase = sc.rng.uniform(-180.0, 180.0, N_ANTENNAS)
     sc.start(settings(delays=delays, weights=[weight_value(-p) for p in phase], control=control,
                       int_len=2, requant=9, **extra))
-    samples = antenna_frames(frames, sc.rng, arrival, phase, carrier=extra.get("f0", 0) / 2**32, tone=1.0)
-    return sc, samples
+
+    def source(count):
+        return antenna_frames(count, sc.rng, arrival, phase, carrier=extra.get("f0", 0) / 2**32, tone=1.0)
+
+    return sc, source(frames), source
 
 
 def reset_core():
-    sc, samples = reset_base("reset_core", 202, control=SOLVER_EN | LOOP_EN, frames=4500, kp=13, ki=5,
-                             f0=int(round(3.0e-4 * 2**32)))
+    sc, samples, source = reset_base("reset_core", 202, control=SOLVER_EN | LOOP_EN, frames=4500, kp=13, ki=5,
+                                     f0=int(round(3.0e-4 * 2**32)))
     sc.frames(samples[:700])
     samples = samples[700:]
 
@@ -182,6 +185,8 @@ def reset_core():
         sc.emit("wait 64")
         sc.resync(before)
         samples = core_release(sc, samples)
+
+    release_writes(sc, source(800))
     return sc
 
 
@@ -207,8 +212,85 @@ def core_release(sc, samples):
     return samples
 
 
+def hold_core(sc, samples, frames):
+    """Stream ``frames`` frames, then hold the core in reset from the middle of the next frame."""
+    sc.frames(samples[:frames])
+    even, odd = split_frame(samples[frames])
+    sc.beat(True, even)
+    sc.sync()
+    sc.assert_reset("core")
+    before = len(sc.model.outputs)
+    sc.beat(True, odd)
+    sc.frames(samples[frames + 1:frames + 11])
+    sc.pause(flush=False)
+    sc.emit("wait 64")
+    sc.resync(before)
+    return samples[frames + 11:]
+
+
+def changed(sc, address, value):
+    if value == sc.model.shadow[address]:
+        raise AssertionError(f"{sc.name}: {address:03x} already holds {value:08x}")
+    return value
+
+
+def release_writes(sc, samples):
+    """Shadow writes before and after the hclk side sees the core leave reset."""
+
+    # a weight written in the first hclk cycle runs from the initial load, with no COMMIT
+    sc.phase("shadow write in the first hclk cycle after the core release")
+    samples = hold_core(sc, samples, 24)
+    weight = changed(sc, weight_address(5), am.weight_register(-700, 350))
+    sc.release_reset("core", first_access=True, seen=False)
+    sc.write(weight_address(5), weight)
+    sc.no_waits()
+    sc.core_seen()
+    sc.wait_core_load()
+    sc.read(am.REG_COMMIT, mask=0x3)
+    sc.read(am.REG_WEIGHT_NOW + 4 * 5)
+    samples = run_to_frame(sc, samples, 180)
+    sc.pause()
+    sc.read(am.REG_WEIGHT_NOW + 4 * 5)
+
+    # a delay written between two COMMIT reads that both show the core in reset
+    sc.phase("shadow write after the core release while COMMIT[1] reads 1")
+    samples = hold_core(sc, samples, 24)
+    delay = changed(sc, delay_address(10), sc.model.shadow[delay_address(10)] + am.delay_register(2.75))
+    sc.release_reset("core", seen=False)
+    with sc.back_to_back():
+        sc.read(am.REG_COMMIT, mask=0x2)
+        sc.write(delay_address(10), delay)
+        sc.no_waits()
+        sc.read(am.REG_COMMIT, mask=0x2)
+    sc.core_seen()
+    sc.wait_core_load()
+    sc.read(am.REG_COMMIT, mask=0x3)
+    sc.read(am.REG_DELAY_NOW + 4 * 10)
+    samples = run_to_frame(sc, samples, 180)
+    sc.pause()
+    sc.read(am.REG_DELAY_NOW + 4 * 10)
+
+    # F0 written once COMMIT reads 01 waits for the load and then for a COMMIT
+    sc.phase("shadow write held while the initial load is in flight")
+    samples = hold_core(sc, samples, 24)
+    f0 = changed(sc, am.REG_LOOP_F0, int(round(-2.0e-4 * 2**32)) & am.MASK32)
+    sc.release_reset("core")
+    sc.poll(am.REG_COMMIT, 0x3, 0x1)
+    sc.write(am.REG_LOOP_F0, f0)
+    sc.waits(1)
+    sc.read(am.REG_COMMIT, mask=0x3)
+    sc.read(am.REG_LOOP_F0)
+    sc.wait_core_load()
+    samples = run_to_frame(sc, samples, 150)
+    sc.pause()
+    sc.commit()
+    run_to_frame(sc, samples, 310)
+    sc.pause()
+    sc.read_status()
+
+
 def reset_smp():
-    sc, samples = reset_base("reset_smp", 303)
+    sc, samples, _ = reset_base("reset_smp", 303)
     sc.frames(samples[:600])
     samples = samples[600:]
 
@@ -239,7 +321,7 @@ def reset_smp():
 
 
 def reset_h():
-    sc, samples = reset_base("reset_h", 404, control=LOOP_EN, kp=13, ki=5, f0=int(round(4.0e-4 * 2**32)))
+    sc, samples, _ = reset_base("reset_h", 404, control=LOOP_EN, kp=13, ki=5, f0=int(round(4.0e-4 * 2**32)))
     sc.frames(samples[:500])
     samples = samples[500:]
     sc.sync()

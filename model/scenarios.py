@@ -207,6 +207,9 @@ class Scenario:
     def waits(self, minimum):
         self.emit(f"waits {minimum}")
 
+    def no_waits(self):
+        self.emit("nowait")
+
     @contextlib.contextmanager
     def back_to_back(self):
         """Issue the writes and reads inside the ``with`` statement with no idle cycle between them.
@@ -221,7 +224,7 @@ class Scenario:
         transfers = sum(step in ("write", "read") for step in steps)
         if not steps or steps[0] not in ("write", "read"):
             raise AssertionError(f"{self.name}: back-to-back group does not start with a transfer")
-        if any(step not in ("write", "read", "waits") for step in steps):
+        if any(step not in ("write", "read", "waits", "nowait") for step in steps):
             raise AssertionError(f"{self.name}: back-to-back group holds a step other than a transfer")
         if transfers > MAX_PIPELINE:
             raise AssertionError(f"{self.name}: {transfers} transfers back to back, the bench takes {MAX_PIPELINE}")
@@ -257,10 +260,20 @@ class Scenario:
         self.emit(f"assert {kind}")
         setattr(self.model, f"in_reset_{kind}", True)
 
-    def release_reset(self, kind, first_access=False):
-        """Release a reset, alone or together with the address phase of the next access."""
+    def release_reset(self, kind, first_access=False, seen=True):
+        """Release a reset, alone or together with the address phase of the next access.
+
+        With ``seen`` False the model keeps the core in reset until ``core_seen``, for the
+        accesses of the few hclk cycles in which ``COMMIT[1]`` still reads 1. Shadow writes
+        there join the initial load.
+        """
         self.emit(f"first {kind}" if first_access else f"release {kind}")
-        setattr(self.model, f"in_reset_{kind}", False)
+        if seen:
+            setattr(self.model, f"in_reset_{kind}", False)
+
+    def core_seen(self):
+        """The hclk side sees the core out of reset, and the core loads every shadow register."""
+        self.model.in_reset_core = False
 
     def resync(self, index, lost_limit=8):
         self.emit(f"resync {index} {lost_limit}")

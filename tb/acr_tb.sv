@@ -595,8 +595,10 @@ module acr_tb;
   //   read Z A M D RESP   AHB read, data compared under mask M
   //   poll A M D LIMIT    read until the masked data match, LIMIT reads at most
   //   waits N             the last transfer had N wait states or more
+  //   nowait              the last transfer had no wait state
   //   pipeline N          the next N writes and reads go back to back, and a
-  //                       waits line among them is for the transfer above it
+  //                       waits or nowait line among them is for the transfer
+  //                       above it
   //   latency             print the wait states of the last transfer
   //   outputs N           exactly N combined samples seen so far
   //   resync N MAX        go on from sample N after a reset lost MAX at most
@@ -679,6 +681,7 @@ module acr_tb;
   logic [31:0] chain_expect   [MAX_CHAIN];
   string       chain_response [MAX_CHAIN];
   int          chain_least    [MAX_CHAIN];
+  bit          chain_no_wait  [MAX_CHAIN];
   int          chain_line     [MAX_CHAIN];
 
   initial pipeline_wanted = 0;
@@ -704,6 +707,9 @@ module acr_tb;
         fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected", chain_addr[i],
                        chain_waits[i], chain_least[i]));
       end
+      if (chain_no_wait[i] && chain_waits[i] != 0) begin
+        fail($sformatf("transfer at %03h: %0d wait states, none expected", chain_addr[i], chain_waits[i]));
+      end
     end
     line_number = last_line;
   endtask
@@ -720,6 +726,7 @@ module acr_tb;
     chain_expect[slot]   = data;
     chain_response[slot] = wanted;
     chain_least[slot]    = 0;
+    chain_no_wait[slot]  = 1'b0;
     chain_line[slot]     = line_number;
     chain_length         = slot + 1;
     if (chain_length == pipeline_wanted) begin
@@ -1161,6 +1168,84 @@ module acr_tb;
     check_first_bank();
   endtask
 
+  // A transfer whose address phase goes out OFFSET hclk cycles after
+  // rst_core_n rises, at offset 0 with the falling edge that releases it
+  task automatic access_after_release(input int offset, input bit write, input logic [11:0] addr,
+                                      input logic [31:0] data);
+    assert_reset("core");
+    repeat (8) @(posedge hclk);
+    if (offset == 0) begin
+      request_release = RELEASE_CORE;
+    end else begin
+      release_reset("core");
+      repeat (offset - 1) @(posedge hclk);
+    end
+    ahb_transfer(write, 3'd2, addr, data, read_data, read_error);
+  endtask
+
+  // At each offset one release reads COMMIT and another writes WEIGHT[3]
+  // with a new value. Both data phases fall in the same hclk cycle after the
+  // release, and the write must have no wait state and join the initial load
+  // exactly when COMMIT[1] reads 1 there.
+  localparam int RELEASE_OFFSETS = 9;
+
+  task automatic core_release_writes();
+    bit          commit_down [RELEASE_OFFSETS];
+    logic [31:0] weight_before;
+    logic [31:0] weight;
+    int          waits;
+    bit          joined;
+    int          last_down;
+
+    start_phase("shadow writes against COMMIT[1] after a core release");
+    start_streaming(1'b0);
+    weight_before = 32'h00000400;
+    last_down     = -1;
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      access_after_release(offset, 1'b0, 12'h008, 32'h0);
+      check_response(read_error, "OKAY", $sformatf("COMMIT read %0d hclk cycles after the release", offset));
+      commit_down[offset] = read_data[1];
+      if (offset > 0 && commit_down[offset] && !commit_down[offset - 1]) begin
+        fail($sformatf("COMMIT[1] reads 1 again %0d hclk cycles after the release", offset));
+      end
+      if (commit_down[offset]) begin
+        last_down = offset;
+      end
+      wait_core_loaded();
+
+      weight = {4'h0, 12'(200 + 37 * offset), 4'h0, 12'(-300 - 21 * offset)};
+      access_after_release(offset, 1'b1, 12'h18c, weight);
+      check_response(read_error, "OKAY", $sformatf("WEIGHT write %0d hclk cycles after the release", offset));
+      waits = response_waits;
+      if (waits != 0) begin
+        run_read(3'd2, 12'h008, 32'h00000003, 32'h00000000, "OKAY");
+      end
+      wait_core_loaded();
+      run_read(3'd2, 12'h18c, 32'hffffffff, weight, "OKAY");
+      ahb_transfer(1'b0, 3'd2, 12'h24c, 32'h0, read_data, read_error);
+      check_response(read_error, "OKAY", "read 24c");
+      joined = read_data == weight;
+      if (!joined && read_data != weight_before) begin
+        fail($sformatf("WEIGHT_NOW[3] reads %08h after a write of %08h over %08h", read_data, weight,
+                       weight_before));
+      end
+      if ((waits == 0) != commit_down[offset]) begin
+        fail($sformatf("WEIGHT write %0d hclk cycles after the release: %0d wait states, COMMIT[1] reads %0d there",
+                       offset, waits, commit_down[offset]));
+      end
+      if (joined != commit_down[offset]) begin
+        fail($sformatf("WEIGHT write %0d hclk cycles after the release %s the initial load, COMMIT[1] reads %0d",
+                       offset, joined ? "joined" : "missed", commit_down[offset]));
+      end
+      weight_before = weight;
+    end
+
+    if (!commit_down[0] || commit_down[RELEASE_OFFSETS - 1]) begin
+      fail($sformatf("COMMIT[1] does not fall within the %0d hclk cycles tried after the release", RELEASE_OFFSETS));
+    end
+    $display("%0.3f us: COMMIT[1] reads 1 up to %0d hclk cycles after the release", $realtime / 1000.0, last_down);
+  endtask
+
   task automatic core_reset_phases();
     int frozen;
     int pulse_cycle;
@@ -1192,6 +1277,8 @@ module acr_tb;
     for (int delay = 1; delay <= 6; delay++) begin
       core_reset_in_read(12'h800, delay);
     end
+
+    core_release_writes();
 
     start_phase("test_mode: the core follows rst_core_n");
     start_streaming(1'b1);
@@ -1568,7 +1655,8 @@ module acr_tb;
         continue;
       end
 
-      if (pipeline_wanted > 0 && command != "write" && command != "read" && command != "waits") begin
+      if (pipeline_wanted > 0 && command != "write" && command != "read" && command != "waits" &&
+          command != "nowait") begin
         script_error($sformatf("pipeline of %0d transfers cut short by '%s'", pipeline_wanted, command));
         pipeline_wanted = 0;
       end
@@ -1653,6 +1741,15 @@ module acr_tb;
           end else if (response_waits < value_a) begin
             fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected",
                            request_addr, response_waits, value_a));
+          end
+        end
+        "nowait": begin
+          if (pipeline_wanted > 0 && chain_length == 0) begin
+            script_error("nowait before the first transfer of a pipeline");
+          end else if (pipeline_wanted > 0) begin
+            chain_no_wait[chain_length - 1] = 1'b1;
+          end else if (response_waits != 0) begin
+            fail($sformatf("transfer at %03h: %0d wait states, none expected", request_addr, response_waits));
           end
         end
         "pipeline": begin
