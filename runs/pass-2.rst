@@ -106,3 +106,68 @@ In the second trial the register taps gained 0.1 ns, but the pin repeater's long
 taps behind it, and lane 3's clock gate set a target 0.3 ns higher. Each ``buf_16`` stage costs 0.30 ns
 at ss before its load (kit table, 0.3 ns input slew), so the six stages from the pin to a register cost
 at least 1.8 ns before any wire. The trunk of ``cts-4`` stays, and the insertion limit stays open.
+
+Global routing (``route-3``) and probes
+=======================================
+
+The stock global routing stage on ``cts-4`` spent 20 minutes in pin access and then did not converge. Its
+congestion reports read:
+
+.. code-block:: text
+
+   iteration   tiles over   overflow
+   5                 1,114     10,577
+   10                  545      9,095
+   15                  406      8,682
+   20                  377      8,461
+
+The run was stopped at iteration 24. Of the 8,461, 6,757 lay in the tiles at the centre of the band where
+the 37 taps of the three clocks are stacked, with single tiles such as
+``capacity:14 usage:612 overflow:598`` on ``hclk_trunk_1_out``. Each centre repeater's net carried the
+trunk's double-width rule into the stacked taps. A global routing of ``cts-4`` alone with that rule taken
+off the three nets into the taps (``grt-probe-4``) read 89 after 10 iterations and 75 after 30, all in a
+patch of about 120 x 110 um around the combiner and the carrier loop above the south channel at the
+centre. With the met3 and met4 adjustments lowered from 0.15 and 0.10 to 0.05 (``grt-probe-5``), since
+those layers hold no pins, it read 7 after 30 iterations.
+
+The stock stage ends with an incremental route for power recovery that stops on any overflow, so the
+block now has its own global routing stage, ``flow/global_route.tcl``, which leaves a small overflow to
+detailed routing (commit 80e77fb). The clock trunk no longer puts the wide rule on the nets into the
+stacked taps. The trees were rebuilt with that trunk (``cts-5``), which moved the balance target from
+3.735 to 3.812 ns, since the placement estimate also counts the narrower wire:
+
+.. code-block:: text
+
+   Tap balance round 0: target 3.812 ns at ss
+   [INFO RSZ-0094] Found 104 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 272 hold buffers.
+   worst slack max -0.27
+   worst slack min -0.01
+
+Mutation check on the registered shadow reads (``mutants-6``)
+=============================================================
+
+The mutation check on e080930 passes with four survivors. Three are the lost resets of the earlier runs,
+and one is new: ``ready_now`` held at 1 in the address-phase read select of ``acr_regs``. The testbench
+then gained a ``reset_core`` phase that sweeps a ``test_mode`` core reset pulse, which reaches no
+``clk_core`` edge, over the 25 core cycles after the last frame of a short period. It catches the lost
+reset of ``u_combine.q_valid``, whose stale value drains a held frame into the first bank after the
+release:
+
+.. code-block:: text
+
+   run reset_core, phase 'test_mode: core reset pulse 17 core cycles after a short period':
+   read 800: expected 0000c423 (mask ffffffff), actual 00012913
+
+A check run on that testbench reports ``92,control,caught,test=reset_core``. The other three survivors
+are equivalent at the ports, by these arguments, each tried with directed resets in a scratch copy:
+
+- ``bank_rd_req`` without reset can start one stray read of the accumulator SRAM in the first cycle after
+  a core reset. Its acknowledge arrives five cycles later, while ``core_settled`` is still low, so the
+  readback word is never loaded from it, and the read does not write the SRAM.
+- ``readback_req`` without reset removes the toggle that ``hresetn`` itself makes. The core copies the
+  incoming toggle without acting while it sees the bus side in reset, which lasts six ``clk_core`` edges
+  after the release against four synchronizer stages, so its state after the reset is the same either way.
+- ``ready_now`` is low only while ``acr_regs`` holds the data phase with a wait state, and ``hready`` is
+  then low too, since AHB-Lite drives it from this slave's ``hreadyout``. So ``transfer`` is already low
+  whenever ``ready_now`` is, and the term changes nothing.

@@ -292,4 +292,84 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
-     - worst path a shadow read to ``hrdata``, ``pass-2.rst``
+     - worst path a shadow read to ``hrdata``; insertion 4.10 ns, 168 hold cells, ``pass-2.rst``
+   * - ``cts-trial-4``
+     - 01800b7 (trunk with column repeaters, not committed)
+     - clock trees and tap balance on ``place-6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - balance target 4.536 ns against 3.735, dropped, ``pass-2.rst``
+   * - ``cts-trial-5``
+     - 01800b7 (one trunk repeater, split SRAM taps, not committed)
+     - clock trees and tap balance on ``place-6``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - balance target 4.035 ns, dropped, ``pass-2.rst``
+   * - ``route-3``
+     - 01800b7
+     - stock global routing of ``cts-4``, stopped at iteration 24 of 30
+     - \-
+     - \-
+     - \-
+     - 8,461 at iteration 20
+     - \-
+     - \-
+     - 6,757 of it in one cluster of tiles at the stacked centre taps, on the wide-rule trunk nets, ``pass-2.rst``
+   * - ``grt-probe-4``
+     - 01800b7, wide rule off the nets into the centre taps
+     - global routing of ``cts-4`` alone, 10 and 30 iterations
+     - \-
+     - \-
+     - \-
+     - 89 and 75
+     - \-
+     - \-
+     - around the combiner and the carrier loop, ``pass-2.rst``
+   * - ``grt-probe-5``
+     - as ``grt-probe-4``, met3 and met4 adjustments 0.05
+     - global routing of ``cts-4`` alone, 30 iterations
+     - \-
+     - \-
+     - \-
+     - 7
+     - \-
+     - \-
+     - ``pass-2.rst``
+   * - ``mutants-6``
+     - e080930
+     - ``signoff --only mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passes, 4 survivors; ``q_valid`` then caught by a ``reset_core`` phase (1290887), the other three equivalent, ``pass-2.rst``
+   * - ``cts-5``
+     - 01800b7 (RTL), 80e77fb (flow)
+     - clock trees, repair after the tree, on ``place-6``
+     - -0.27
+     - \-
+     - -0.01
+     - \-
+     - \-
+     - \-
+     - 272 hold buffers, ``pass-2.rst``
+   * - ``place-7``
+     - e080930 (shadow read words registered in the units)
+     - synthesis, placement and repair at a core of 4,264 x 2,132 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 180,327 cells, 6,146 repair buffers in 2,303 s, floorplan check fails on one ingress flop in a channel, ``pass-3.rst``
