@@ -234,6 +234,18 @@ def changed(sc, address, value):
     return value
 
 
+def initial_load(sc, samples, readback):
+    """The hclk side sees the release, the core loads every shadow, and ``readback`` holds the write."""
+    sc.core_seen()
+    sc.wait_core_load()
+    sc.read(am.REG_COMMIT, mask=0x3)
+    sc.read(readback)
+    samples = run_to_frame(sc, samples, 180)
+    sc.pause()
+    sc.read(readback)
+    return samples
+
+
 def release_writes(sc, samples):
     """Shadow writes before and after the hclk side sees the core leave reset."""
 
@@ -244,13 +256,7 @@ def release_writes(sc, samples):
     sc.release_reset("core", first_access=True, seen=False)
     sc.write(weight_address(5), weight)
     sc.no_waits()
-    sc.core_seen()
-    sc.wait_core_load()
-    sc.read(am.REG_COMMIT, mask=0x3)
-    sc.read(am.REG_WEIGHT_NOW + 4 * 5)
-    samples = run_to_frame(sc, samples, 180)
-    sc.pause()
-    sc.read(am.REG_WEIGHT_NOW + 4 * 5)
+    samples = initial_load(sc, samples, am.REG_WEIGHT_NOW + 4 * 5)
 
     # a delay written between two COMMIT reads that both show the core in reset
     sc.phase("shadow write after the core release while COMMIT[1] reads 1")
@@ -262,13 +268,7 @@ def release_writes(sc, samples):
         sc.write(delay_address(10), delay)
         sc.no_waits()
         sc.read(am.REG_COMMIT, mask=0x2)
-    sc.core_seen()
-    sc.wait_core_load()
-    sc.read(am.REG_COMMIT, mask=0x3)
-    sc.read(am.REG_DELAY_NOW + 4 * 10)
-    samples = run_to_frame(sc, samples, 180)
-    sc.pause()
-    sc.read(am.REG_DELAY_NOW + 4 * 10)
+    samples = initial_load(sc, samples, am.REG_DELAY_NOW + 4 * 10)
 
     # F0 written once COMMIT reads 01 waits for the load and then for a COMMIT
     sc.phase("shadow write held while the initial load is in flight")
