@@ -136,83 +136,86 @@ workload = "test=workload"
 # make signoff-sources, and make signoff stops while it no longer matches.
 [power.sources]
 VDD = [
-  ["met5", 1.600, 59.840], ["met5", 4218.440, 59.840],
-  ["met5", 1.600, 114.240], ["met5", 4218.440, 114.240],
-  ["met5", 1.600, 168.640], ["met5", 4218.440, 168.640],
-  ["met5", 1.600, 223.040], ["met5", 4218.440, 223.040],
-  ["met5", 1.600, 277.440], ["met5", 4218.440, 277.440],
-  ["met5", 1.600, 331.840], ["met5", 4218.440, 331.840],
-  ["met5", 1.600, 386.240], ["met5", 4218.440, 386.240],
-  ["met5", 1.600, 440.640], ["met5", 4218.440, 440.640],
-  ["met5", 1.600, 495.040], ["met5", 4218.440, 495.040],
-  ["met5", 1.600, 549.440], ["met5", 4218.440, 549.440],
-  ["met5", 1.600, 603.840], ["met5", 4218.440, 603.840],
-  ["met5", 1.600, 658.240], ["met5", 4218.440, 658.240],
-  ["met5", 1.600, 712.640], ["met5", 4218.440, 712.640],
-  ["met5", 1.600, 767.040], ["met5", 4218.440, 767.040],
-  ["met5", 1.600, 821.440], ["met5", 4218.440, 821.440],
-  ["met5", 1.600, 875.840], ["met5", 4218.440, 875.840],
-  ["met5", 1.600, 930.240], ["met5", 4218.440, 930.240],
-  ["met5", 1.600, 984.640], ["met5", 4218.440, 984.640],
-  ["met5", 1.600, 1039.040], ["met5", 4218.440, 1039.040],
-  ["met5", 1.600, 1093.440], ["met5", 4218.440, 1093.440],
-  ["met5", 1.600, 1147.840], ["met5", 4218.440, 1147.840],
-  ["met5", 1.600, 1202.240], ["met5", 4218.440, 1202.240],
-  ["met5", 1.600, 1256.640], ["met5", 4218.440, 1256.640],
-  ["met5", 1.600, 1311.040], ["met5", 4218.440, 1311.040],
-  ["met5", 1.600, 1365.440], ["met5", 4218.440, 1365.440],
-  ["met5", 1.600, 1419.840], ["met5", 4218.440, 1419.840],
-  ["met5", 1.600, 1474.240], ["met5", 4218.440, 1474.240],
-  ["met5", 1.600, 1528.640], ["met5", 4218.440, 1528.640],
-  ["met5", 1.600, 1583.040], ["met5", 4218.440, 1583.040],
-  ["met5", 1.600, 1637.440], ["met5", 4218.440, 1637.440],
-  ["met5", 1.600, 1691.840], ["met5", 4218.440, 1691.840],
-  ["met5", 1.600, 1746.240], ["met5", 4218.440, 1746.240],
-  ["met5", 1.600, 1800.640], ["met5", 4218.440, 1800.640],
-  ["met5", 1.600, 1855.040], ["met5", 4218.440, 1855.040],
-  ["met5", 1.600, 1909.440], ["met5", 4218.440, 1909.440],
-  ["met5", 1.600, 1963.840], ["met5", 4218.440, 1963.840],
-  ["met5", 1.600, 2018.240], ["met5", 4218.440, 2018.240],
-  ["met5", 1.600, 2072.640], ["met5", 4218.440, 2072.640],
+  ["met5", 1.600, 59.840], ["met5", 4282.840, 59.840],
+  ["met5", 1.600, 114.240], ["met5", 4282.840, 114.240],
+  ["met5", 1.600, 168.640], ["met5", 4282.840, 168.640],
+  ["met5", 1.600, 223.040], ["met5", 4282.840, 223.040],
+  ["met5", 1.600, 277.440], ["met5", 4282.840, 277.440],
+  ["met5", 1.600, 331.840], ["met5", 4282.840, 331.840],
+  ["met5", 1.600, 386.240], ["met5", 4282.840, 386.240],
+  ["met5", 1.600, 440.640], ["met5", 4282.840, 440.640],
+  ["met5", 1.600, 495.040], ["met5", 4282.840, 495.040],
+  ["met5", 1.600, 549.440], ["met5", 4282.840, 549.440],
+  ["met5", 1.600, 603.840], ["met5", 4282.840, 603.840],
+  ["met5", 1.600, 658.240], ["met5", 4282.840, 658.240],
+  ["met5", 1.600, 712.640], ["met5", 4282.840, 712.640],
+  ["met5", 1.600, 767.040], ["met5", 4282.840, 767.040],
+  ["met5", 1.600, 821.440], ["met5", 4282.840, 821.440],
+  ["met5", 1.600, 875.840], ["met5", 4282.840, 875.840],
+  ["met5", 1.600, 930.240], ["met5", 4282.840, 930.240],
+  ["met5", 1.600, 984.640], ["met5", 4282.840, 984.640],
+  ["met5", 1.600, 1039.040], ["met5", 4282.840, 1039.040],
+  ["met5", 1.600, 1093.440], ["met5", 4282.840, 1093.440],
+  ["met5", 1.600, 1147.840], ["met5", 4282.840, 1147.840],
+  ["met5", 1.600, 1202.240], ["met5", 4282.840, 1202.240],
+  ["met5", 1.600, 1256.640], ["met5", 4282.840, 1256.640],
+  ["met5", 1.600, 1311.040], ["met5", 4282.840, 1311.040],
+  ["met5", 1.600, 1365.440], ["met5", 4282.840, 1365.440],
+  ["met5", 1.600, 1419.840], ["met5", 4282.840, 1419.840],
+  ["met5", 1.600, 1474.240], ["met5", 4282.840, 1474.240],
+  ["met5", 1.600, 1528.640], ["met5", 4282.840, 1528.640],
+  ["met5", 1.600, 1583.040], ["met5", 4282.840, 1583.040],
+  ["met5", 1.600, 1637.440], ["met5", 4282.840, 1637.440],
+  ["met5", 1.600, 1691.840], ["met5", 4282.840, 1691.840],
+  ["met5", 1.600, 1746.240], ["met5", 4282.840, 1746.240],
+  ["met5", 1.600, 1800.640], ["met5", 4282.840, 1800.640],
+  ["met5", 1.600, 1855.040], ["met5", 4282.840, 1855.040],
+  ["met5", 1.600, 1909.440], ["met5", 4282.840, 1909.440],
+  ["met5", 1.600, 1963.840], ["met5", 4282.840, 1963.840],
+  ["met5", 1.600, 2018.240], ["met5", 4282.840, 2018.240],
+  ["met5", 1.600, 2072.640], ["met5", 4282.840, 2072.640],
+  ["met5", 1.600, 2127.040], ["met5", 4282.840, 2127.040],
+  ["met5", 1.600, 2181.440], ["met5", 4282.840, 2181.440],
 ]
 VSS = [
-  ["met5", 1.600, 32.640], ["met5", 4218.440, 32.640],
-  ["met5", 1.600, 87.040], ["met5", 4218.440, 87.040],
-  ["met5", 1.600, 141.440], ["met5", 4218.440, 141.440],
-  ["met5", 1.600, 195.840], ["met5", 4218.440, 195.840],
-  ["met5", 1.600, 250.240], ["met5", 4218.440, 250.240],
-  ["met5", 1.600, 304.640], ["met5", 4218.440, 304.640],
-  ["met5", 1.600, 359.040], ["met5", 4218.440, 359.040],
-  ["met5", 1.600, 413.440], ["met5", 4218.440, 413.440],
-  ["met5", 1.600, 467.840], ["met5", 4218.440, 467.840],
-  ["met5", 1.600, 522.240], ["met5", 4218.440, 522.240],
-  ["met5", 1.600, 576.640], ["met5", 4218.440, 576.640],
-  ["met5", 1.600, 631.040], ["met5", 4218.440, 631.040],
-  ["met5", 1.600, 685.440], ["met5", 4218.440, 685.440],
-  ["met5", 1.600, 739.840], ["met5", 4218.440, 739.840],
-  ["met5", 1.600, 794.240], ["met5", 4218.440, 794.240],
-  ["met5", 1.600, 848.640], ["met5", 4218.440, 848.640],
-  ["met5", 1.600, 903.040], ["met5", 4218.440, 903.040],
-  ["met5", 1.600, 957.440], ["met5", 4218.440, 957.440],
-  ["met5", 1.600, 1011.840], ["met5", 4218.440, 1011.840],
-  ["met5", 1.600, 1066.240], ["met5", 4218.440, 1066.240],
-  ["met5", 1.600, 1120.640], ["met5", 4218.440, 1120.640],
-  ["met5", 1.600, 1175.040], ["met5", 4218.440, 1175.040],
-  ["met5", 1.600, 1229.440], ["met5", 4218.440, 1229.440],
-  ["met5", 1.600, 1283.840], ["met5", 4218.440, 1283.840],
-  ["met5", 1.600, 1338.240], ["met5", 4218.440, 1338.240],
-  ["met5", 1.600, 1392.640], ["met5", 4218.440, 1392.640],
-  ["met5", 1.600, 1447.040], ["met5", 4218.440, 1447.040],
-  ["met5", 1.600, 1501.440], ["met5", 4218.440, 1501.440],
-  ["met5", 1.600, 1555.840], ["met5", 4218.440, 1555.840],
-  ["met5", 1.600, 1610.240], ["met5", 4218.440, 1610.240],
-  ["met5", 1.600, 1664.640], ["met5", 4218.440, 1664.640],
-  ["met5", 1.600, 1719.040], ["met5", 4218.440, 1719.040],
-  ["met5", 1.600, 1773.440], ["met5", 4218.440, 1773.440],
-  ["met5", 1.600, 1827.840], ["met5", 4218.440, 1827.840],
-  ["met5", 1.600, 1882.240], ["met5", 4218.440, 1882.240],
-  ["met5", 1.600, 1936.640], ["met5", 4218.440, 1936.640],
-  ["met5", 1.600, 1991.040], ["met5", 4218.440, 1991.040],
-  ["met5", 1.600, 2045.440], ["met5", 4218.440, 2045.440],
-  ["met5", 1.600, 2099.840], ["met5", 4218.440, 2099.840],
+  ["met5", 1.600, 32.640], ["met5", 4282.840, 32.640],
+  ["met5", 1.600, 87.040], ["met5", 4282.840, 87.040],
+  ["met5", 1.600, 141.440], ["met5", 4282.840, 141.440],
+  ["met5", 1.600, 195.840], ["met5", 4282.840, 195.840],
+  ["met5", 1.600, 250.240], ["met5", 4282.840, 250.240],
+  ["met5", 1.600, 304.640], ["met5", 4282.840, 304.640],
+  ["met5", 1.600, 359.040], ["met5", 4282.840, 359.040],
+  ["met5", 1.600, 413.440], ["met5", 4282.840, 413.440],
+  ["met5", 1.600, 467.840], ["met5", 4282.840, 467.840],
+  ["met5", 1.600, 522.240], ["met5", 4282.840, 522.240],
+  ["met5", 1.600, 576.640], ["met5", 4282.840, 576.640],
+  ["met5", 1.600, 631.040], ["met5", 4282.840, 631.040],
+  ["met5", 1.600, 685.440], ["met5", 4282.840, 685.440],
+  ["met5", 1.600, 739.840], ["met5", 4282.840, 739.840],
+  ["met5", 1.600, 794.240], ["met5", 4282.840, 794.240],
+  ["met5", 1.600, 848.640], ["met5", 4282.840, 848.640],
+  ["met5", 1.600, 903.040], ["met5", 4282.840, 903.040],
+  ["met5", 1.600, 957.440], ["met5", 4282.840, 957.440],
+  ["met5", 1.600, 1011.840], ["met5", 4282.840, 1011.840],
+  ["met5", 1.600, 1066.240], ["met5", 4282.840, 1066.240],
+  ["met5", 1.600, 1120.640], ["met5", 4282.840, 1120.640],
+  ["met5", 1.600, 1175.040], ["met5", 4282.840, 1175.040],
+  ["met5", 1.600, 1229.440], ["met5", 4282.840, 1229.440],
+  ["met5", 1.600, 1283.840], ["met5", 4282.840, 1283.840],
+  ["met5", 1.600, 1338.240], ["met5", 4282.840, 1338.240],
+  ["met5", 1.600, 1392.640], ["met5", 4282.840, 1392.640],
+  ["met5", 1.600, 1447.040], ["met5", 4282.840, 1447.040],
+  ["met5", 1.600, 1501.440], ["met5", 4282.840, 1501.440],
+  ["met5", 1.600, 1555.840], ["met5", 4282.840, 1555.840],
+  ["met5", 1.600, 1610.240], ["met5", 4282.840, 1610.240],
+  ["met5", 1.600, 1664.640], ["met5", 4282.840, 1664.640],
+  ["met5", 1.600, 1719.040], ["met5", 4282.840, 1719.040],
+  ["met5", 1.600, 1773.440], ["met5", 4282.840, 1773.440],
+  ["met5", 1.600, 1827.840], ["met5", 4282.840, 1827.840],
+  ["met5", 1.600, 1882.240], ["met5", 4282.840, 1882.240],
+  ["met5", 1.600, 1936.640], ["met5", 4282.840, 1936.640],
+  ["met5", 1.600, 1991.040], ["met5", 4282.840, 1991.040],
+  ["met5", 1.600, 2045.440], ["met5", 4282.840, 2045.440],
+  ["met5", 1.600, 2099.840], ["met5", 4282.840, 2099.840],
+  ["met5", 1.600, 2154.240], ["met5", 4282.840, 2154.240],
 ]
