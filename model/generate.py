@@ -258,17 +258,22 @@ def release_writes(sc, samples):
     sc.no_waits()
     samples = initial_load(sc, samples, am.REG_WEIGHT_NOW + 4 * 5)
 
-    # a delay written between two COMMIT reads that both show the core in reset
-    sc.phase("shadow write after the core release while COMMIT[1] reads 1")
+    # a delay and the loop frequency, one in a lane and one in acr_regs, written
+    # between two COMMIT reads that both show the core in reset
+    sc.phase("shadow writes after the core release while COMMIT[1] reads 1")
     samples = hold_core(sc, samples, 24)
     delay = changed(sc, delay_address(10), sc.model.shadow[delay_address(10)] + am.delay_register(2.75))
+    f0 = changed(sc, am.REG_LOOP_F0, int(round(1.5e-4 * 2**32)) & am.MASK32)
     sc.release_reset("core", seen=False)
     with sc.back_to_back():
         sc.read(am.REG_COMMIT, mask=0x2)
         sc.write(delay_address(10), delay)
         sc.no_waits()
+        sc.write(am.REG_LOOP_F0, f0)
+        sc.no_waits()
         sc.read(am.REG_COMMIT, mask=0x2)
     samples = initial_load(sc, samples, am.REG_DELAY_NOW + 4 * 10)
+    sc.read(am.REG_LOOP_F0)
 
     # F0 written once COMMIT reads 01 waits for the load and then for a COMMIT
     sc.phase("shadow write held while the initial load is in flight")
