@@ -373,3 +373,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 180,327 cells, 6,146 repair buffers in 2,303 s, floorplan check fails on one ingress flop in a channel, ``pass-3.rst``
+   * - ``probe-release``
+     - 12b604e, faults made by hand in a scratch copy
+     - ``reset_core`` on four faults of the release window in ``acr_regs``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3 of 4 caught; the fourth caught after the ``LOOP_F0`` write of 222d807, ``pass-3.rst``
