@@ -159,3 +159,6 @@ without the ``[[mutants.keep]]`` entry (``--only mutants``). It stopped at the s
            expected 01540634 (I 1588 Q 340), actual 01510631 (I 1585 Q 337)
 
 The entry stays.
+
+A further retry on commit 222d807, again with signoff 1.6d and without the entry (run ``mutants-7``),
+stopped in 77 s with the same line at the same sample, so the entry stays.

@@ -383,3 +383,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 3 of 4 caught; the fourth caught after the ``LOOP_F0`` write of 222d807, ``pass-3.rst``
+   * - ``mutants-7``
+     - 222d807, without the ``[[mutants.keep]]`` entry
+     - ``signoff --only mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fails with no mutant on, as before, ``mutants-tool.rst``
+   * - ``ci-6``
+     - d7a0613
+     - CI dry run at 4 threads, empty ``HOME``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - coverage 98.64% of lines and branches; mutants 30 of 30, 17 of 20 in control, survivors 105, 107 and 109 (``pass-2.rst``)
