@@ -610,8 +610,10 @@ full pass, at 46% within one point. For a core of width W = 2H, the outline foll
    W \cdot H = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.46}, \qquad H = \sqrt{\frac{W \cdot H}{2}}
 
 With revision B's cell area after the clock trees, 1.712 mm2 (run ``cts-4``), and the macros' 2.467 mm2,
-this gives 9.086 mm2 and 4,263 x 2,131 um. The core is set to 4,264 x 2,132 um from then on, and the
-utilization of the routed design is checked against 46% within one point.
+this gives 9.086 mm2 and 4,263 x 2,131 um. The flow asks for a core of 4,264 x 2,132 um from then on. The
+floorplan keeps the SRAMs' top edges about 0.8 um above a multiple of 6.9 um, where the router reaches
+their pins, and the nearest row count that does so makes the core 4,264.2 x 2,162.4 um (9.221 mm2, aspect
+1.97). The utilization of the routed design is checked against 46% within one point on that core.
 
 12.2 Bands
 ----------
