@@ -54,3 +54,70 @@ reaches the combined stream, so the third fault is caught:
 
    run reset_core, phase 'shadow writes after the core release while COMMIT[1] reads 1', script line 640:
    sample 4614: expected fffdfffa (I -6 Q -3), actual fffdfff9 (I -7 Q -3)
+
+Placement on the committed outline (``place-8``)
+================================================
+
+The pass runs the flow of commit 4a39e81 from a clean checkout, at 10 threads to the clock tree and 14
+after it. Synthesis gives 180,327 cells again, and placement repair takes the same course as in
+``place-7``:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 3033 slew violations.
+   [INFO RSZ-0036] Found 1435 capacitance violations.
+   [INFO RSZ-0038] Inserted 6146 buffers in 3204 nets.
+   Took 2261 seconds: repair_design -verbose -match_cell_footprint
+
+The floorplan check on the placed database passes every rule but one. The same ``u_ingress`` flop stands
+in a south channel, so the rule that keeps logic out of the channels still fails after legalization:
+
+.. code-block:: text
+
+   PASS outline: core 4264.2 x 2162.4 um, aspect 1.97, long side south
+   NOTE utilization 45.0% (cells 1680139 um2, macros 2467020 um2); the 46% target is judged on the routed design
+   FAIL keep-out: logic cell u_ingress/even_data\[11\]$_DFFE_PP_ (sky130_fd_sc_hd__sedfxbp_1) stands in a channel between SRAMs
+   PASS scan: 8 chains of 2768 to 2769 flops
+
+Clock trees and repair after the tree (``cts-6``)
+=================================================
+
+The trunk balances its taps to 3.829 ns at ss. Before repair the worst path runs from the address phase
+in ``acr_regs`` at the west edge to lane 3's registered shadow word at the east end, at -6.38 ns. Revision
+C moved the read register into the units, so the address decode now crosses the band within the
+address phase. Repair after the tree closes it by sizing, cloning and buffering to -0.006 ns, and the hold
+repair and legalization that follow leave:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 283 hold buffers.
+   worst slack max -0.03
+   worst slack min 0.02
+
+The clock report reads:
+
+.. code-block:: text
+
+   clock     corner    sinks      min     mean      max     skew
+   clk_core  slow      20170    3.608    3.872    4.079    0.471
+   clk_smp   slow        320    3.864    3.999    4.246    0.382
+   hclk      slow       1704    3.779    3.931    4.193    0.414
+   clk_scan  slow      22194    3.608    3.879    4.246    0.638
+   clk_smp > clk_core   slow          325      581      0.365
+   clk_core > clk_smp   slow           37       71      0.234
+
+Insertion misses 3.5 ns on every clock, by 0.58 to 0.75 ns, and in ``shift`` the three trees together
+spread by 0.638 ns against 0.6. Skew within each domain and the crossings pass. The hold cells cover
+0.19% of the cell area, but 12 of them mend same-clock hold from lane 1's correlator holding registers to
+the accumulator's holding word, from the skew between their taps, which fits none of the four causes:
+
+.. code-block:: text
+
+   cause         cells   area (um2)    share
+   crossing         26        260.2    0.02%
+   sram              0          0.0    0.00%
+   scan            164       1641.6    0.09%
+   port             81       1266.2    0.07%
+   unclassified     12        120.1    0.01%
+   total           283       3288.2    0.19%
+   MISS 12 hold cells could not be classified

@@ -403,3 +403,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - coverage 98.64% of lines and branches; mutants 30 of 30, 17 of 20 in control, survivors 105, 107 and 109 (``pass-2.rst``)
+   * - ``place-8``
+     - 4a39e81 (RTL e080930)
+     - synthesis, placement and repair on the committed outline, clean checkout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,680,139 (cells)
+     - 180,327 cells, 6,146 repair buffers in 2,261 s, 45.0%, floorplan check fails on ``u_ingress/even_data[11]`` in a channel, ``pass-3.rst``
+   * - ``cts-6``
+     - 4a39e81
+     - clock trees, repair after the tree
+     - -0.03
+     - \-
+     - 0.02
+     - \-
+     - \-
+     - 1,733,539 (cells)
+     - insertion 4.08 to 4.25 ns at ss, 283 hold cells, 12 of them unclassified, ``pass-3.rst``
