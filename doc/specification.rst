@@ -615,6 +615,22 @@ floorplan keeps the SRAMs' top edges about 0.8 um above a multiple of 6.9 um, wh
 their pins, and the nearest row count that does so makes the core 4,264.2 x 2,162.4 um (9.221 mm2, aspect
 1.97). The utilization of the routed design is checked against 46% within one point on that core.
 
+The third full pass gives the routed cell area. Its database after global routing and antenna repair
+holds every standard cell of the routed design (detailed routing adds none, and fill is not counted), and
+reads 1.770 mm2 (run ``route-4``, an estimate, since its timing repair rests on the SRAMs' typical-only
+views):
+
+.. math::
+
+   W \cdot H = \frac{1.770 + 2.467}{0.46} = 9.211\ \mathrm{mm^2}, \qquad H = 2{,}146\ \mathrm{um}, \qquad W = 4{,}292\ \mathrm{um}
+
+The core built from the requested 4,264 x 2,132 um covers 9.221 mm2, within 0.1% of that area, and the
+routed design reads 45.95% on it. The outline is therefore fixed at a requested 4,264 x 2,132 um (core
+4,264.2 x 2,162.4 um) from RTL freeze on.
+
+The RTL is frozen at commit e080930, the RTL of the third full pass. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its commit names that reason.
+
 12.2 Bands
 ----------
 

@@ -121,3 +121,36 @@ the accumulator's holding word, from the skew between their taps, which fits non
    unclassified     12        120.1    0.01%
    total           283       3288.2    0.19%
    MISS 12 hold cells could not be classified
+
+A trial against the flop in the channel put a hard placement blockage over each south channel, above a
+40 um strip for the port buffers, ahead of detailed placement of ``place-8``'s repaired database. The
+legalizer's own check then failed (``[ERROR DPL-0033] detailed placement checks failed``), because the
+channel rows hold fixed tap cells under the blockage. The trial was not taken into the flow.
+
+Global routing (``route-4``)
+============================
+
+The block's own global routing stage ran on ``cts-6`` at 14 threads. Pin access took 10.5 minutes, and
+global routing converged within its 30 iterations, so no overflow is left to detailed routing:
+
+.. code-block:: text
+
+   iteration   tiles over   overflow
+   5                   244        463
+   10                   27         27
+   15                   33         33
+
+   [INFO GRT-0096] Final congestion report:
+   Total          4205340       1172144           27.87%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 11117597 um
+   worst slack max -2.80
+   worst slack min -0.05
+   tns max -188.20
+
+The overflow of the early iterations sat in the same patch of the combiner and the carrier loop as on
+revision B. Five rounds of antenna repair inserted 14,496 diodes and left 29 nets over the ratio for
+detailed routing to mend. Setup with global routing parasitics reads 2.77 ns worse than after the tree.
+A separate session that read the same database and routing guides with only the slow views found
+-0.23 ns, on a scan input of ``u_ingress``, and the shadow reads of lane 3 at +0.81 ns, so the path behind
+the -2.80 ns was not identified at this stage. Detailed routing was started on this result, and the
+routed database's extracted timing decides.

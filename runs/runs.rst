@@ -423,3 +423,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 1,733,539 (cells)
      - insertion 4.08 to 4.25 ns at ss, 283 hold cells, 12 of them unclassified, ``pass-3.rst``
+   * - ``route-4``
+     - 4a39e81
+     - global routing and antenna repair of ``cts-6``
+     - -2.80
+     - -188.2
+     - -0.05
+     - 0
+     - \-
+     - 1,769,814 (cells)
+     - 14,496 diodes, 29 nets left over the antenna ratio, utilization 45.95%, ``pass-3.rst``

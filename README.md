@@ -13,8 +13,10 @@ The design is not signed off. The third full pass (`runs/pass-3.rst`) builds rev
 read words are registered in their units (commit e080930), from a clean checkout of commit 4a39e81 on the
 core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification 12.1). After the clock trees and
 their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, with 283 hold cells.
-Routing of that database is in progress; the routed figures, the GDS and a whole sign-off run are not in
-this record yet, and RTL freeze is not declared.
+Global routing converged with no overflow. Every standard cell of the routed design then covers
+1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
+declared at commit e080930 (specification 12.1). Detailed routing was in progress when this record was
+written.
 
 ## Targets
 
@@ -39,8 +41,8 @@ is an estimate.
 | Hold cells | under 8% of cell area, by cause | 283 cells, 0.19%: crossing 26, SRAM pin 0, scan 164, port 81, and 12 of same-clock skew that fit no cause (open) | `cts-6`, 4a39e81 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 9417631 |
-| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.0% after placement (judged on the routed design) | `place-8`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | routing in progress | |
+| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
+| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing in progress | `route-4`, 4a39e81 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -83,8 +85,6 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
   synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
   so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
-- **RTL freeze** is not declared. The outline of specification 12.1 comes from revision B's cell area
-  after the tree, and is to be confirmed on the routed cell area of this pass.
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
