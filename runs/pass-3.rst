@@ -154,3 +154,20 @@ A separate session that read the same database and routing guides with only the 
 -0.23 ns, on a scan input of ``u_ingress``, and the shadow reads of lane 3 at +0.81 ns, so the path behind
 the -2.80 ns was not identified at this stage. Detailed routing was started on this result, and the
 routed database's extracted timing decides.
+
+Scan shift and four-state reset on the netlist after the tree
+=============================================================
+
+While detailed routing ran, the project's two netlist simulations ran on the netlist written from
+``cts-6``'s database. The routed netlist differs from it by diodes and fill only, and its own runs are part
+of the whole sign-off run.
+
+.. code-block:: text
+
+   PASS chain 0 scan_in[0] to scan_out[0]: 2768 flops, 1 lockups, 2838 bits match
+   ...
+   PASS chain 7 scan_in[7] to scan_out[7]: 2769 flops, 1 lockups, 2837 bits match
+   SCAN SHIFT PASS: 8 chains, 5606 shift cycles
+   Shifted in 2172 s
+
+   XPROP PASS: control outputs known from 211.000 ns to 830.000 ns
