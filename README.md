@@ -69,10 +69,15 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   was written. Global routing runs in the block's own stage (`flow/global_route.tcl`), which leaves a small
   overflow to detailed routing, since the stock stage's closing incremental route stops on any overflow
   (`runs/pass-2.rst`).
-- **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics. The worst path runs
-  from the address phase of `acr_regs` to lane 3's registered shadow word, across the band (-6.38 ns
-  before repair). The ECO stage (`flow/eco.tcl`, timing repair on the routed database with the sign-off
-  run's parasitics) is written and has not been run.
+- **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
+  global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
+  worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
+  `read_select`) to lane 3's registered shadow word at the east end, at -6.38 ns. Revision C registers the
+  read word in the units but decodes the address combinationally, so that path crosses the band inside
+  the address phase behind a 10 ns input delay. Registering the address in `acr_regs` and taking a unit's
+  read word one `hclk` cycle later, with one wait state, would start the broadcast from a register; that
+  change is not made. The ECO stage (`flow/eco.tcl`, timing repair on the routed database with the
+  sign-off run's parasitics) is written and has not been run.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
   trees together spread by 0.638 ns in `shift` (`cts-6`). Each `buf_16` stage costs about 0.30 ns at ss,
   and the path from the pin to a register has six of them before any wire. Two trunk trials were slower
