@@ -171,3 +171,31 @@ of the whole sign-off run.
    Shifted in 2172 s
 
    XPROP PASS: control outputs known from 211.000 ns to 830.000 ns
+
+Detailed routing (``route-4``)
+==============================
+
+Detailed routing of ``route-4``'s global routes started at 15:00 at 14 threads, with pin access taking
+another 10 minutes. Its violations fell slowly in the first three iterations, which took about 22 minutes
+each:
+
+.. table:: Detailed routing violations
+
+   =========  ==========
+   Iteration  Violations
+   =========  ==========
+   0          111,356
+   1          55,389
+   2          51,272
+   3          13,098
+   4          3,573
+   5          1,840
+   =========  ==========
+
+After iteration 5, 1,559 of the 1,840 lay in two 250 um tiles at x 2,000 to 2,250 um and y 500 to
+1,000 um, between nets of ``u_combine`` (1,488 sources) and ``u_carrier_loop`` (1,253), 1,320 of them on
+met1 and 506 on met2 (1,249 shorts, 587 spacing). That is the patch where global routing had its last
+overflow on revisions B and C. Global routing reports no overflow there, so its met1 and met2 capacity in
+that patch, which the adjustments of 0.45 and 0.35 leave, is more than detailed routing can use among
+the combiner's and the carrier loop's pins. The next placement must spread those two units, for example
+by padding their cells or by a wider central region.
