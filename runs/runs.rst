@@ -402,7 +402,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
-     - coverage 98.64% of lines and branches; mutants 30 of 30, 17 of 20 in control, survivors 105, 107 and 109 (``pass-2.rst``)
+     - 8 passed, 0 failed, 44 minutes; coverage 98.64% of lines and branches; mutants 30 of 30, 17 of 20 in control, survivors 105, 107 and 109 (``pass-2.rst``); floorplan check passes on the global placement of the new outline
    * - ``place-8``
      - 4a39e81 (RTL e080930)
      - synthesis, placement and repair on the committed outline, clean checkout
