@@ -15,8 +15,9 @@ core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification 12.1). Af
 their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, with 283 hold cells.
 Global routing converged with no overflow. Every standard cell of the routed design then covers
 1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
-declared at commit e080930 (specification 12.1). Detailed routing was in progress when this record was
-written.
+declared at commit e080930 (specification 12.1). Detailed routing had 1,840 violations left after its
+fifth iteration, 85% of them among the combiner's and the carrier loop's nets at the centre, and was still
+running when this record was written, so there is no routed database, GDS or whole sign-off run yet.
 
 ## Targets
 
@@ -42,7 +43,7 @@ is an estimate.
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 9417631 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing in progress | `route-4`, 4a39e81 |
+| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,840 violations after iteration 5 (open) | `route-4`, 4a39e81 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -65,10 +66,12 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Routing, GDS and the whole sign-off run.** The third pass's routing was in progress when this record
-  was written. Global routing runs in the block's own stage (`flow/global_route.tcl`), which leaves a small
-  overflow to detailed routing, since the stock stage's closing incremental route stops on any overflow
-  (`runs/pass-2.rst`).
+- **Routing, GDS and the whole sign-off run.** Global routing of the third pass converged with no
+  overflow, but detailed routing fell only to 1,840 violations in five iterations (two hours at 14
+  threads), 1,559 of them in a patch of about 250 x 500 um where `u_combine` and `u_carrier_loop` meet, on
+  met1 and met2 (`runs/pass-3.rst`). It was still running when this record was written. Those two units
+  must be spread at placement before the next pass. The GDS, the routed netlist, the hand-off views and a
+  whole sign-off run wait for a routed database.
 - **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
   global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
   worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
