@@ -177,7 +177,7 @@ Detailed routing (``route-4``)
 
 Detailed routing of ``route-4``'s global routes started at 15:00 at 14 threads, with pin access taking
 another 10 minutes. Its violations fell slowly in the first three iterations, which took about 22 minutes
-each:
+each. The later iterations took about 9 minutes each and gained about 10% apiece:
 
 .. table:: Detailed routing violations
 
@@ -190,6 +190,8 @@ each:
    3          13,098
    4          3,573
    5          1,840
+   6          1,645
+   7          1,505
    =========  ==========
 
 After iteration 5, 1,559 of the 1,840 lay in two 250 um tiles at x 2,000 to 2,250 um and y 500 to

@@ -433,3 +433,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 1,769,814 (cells)
      - 14,496 diodes, 29 nets left over the antenna ratio, utilization 45.95%, ``pass-3.rst``
+   * - ``ci-7``
+     - f655e60
+     - CI's model, vector and function steps alone, 2 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - model and vectors pass; design, bench, coverage and mutants pass, the same three survivors; the flow steps were not rerun, since no flow file changed after ``ci-6``
