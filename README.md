@@ -27,10 +27,10 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench`, 222d807; CI dry run `ci-6`, d7a0613 |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff --only lock,design,bench`, 222d807 |
-| Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613 |
+| Function against the reference model | every run passes | 12 of 12 runs pass | CI function steps `ci-7`, f655e60 |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
+| Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis (open) | `place-8`, 4a39e81 |
 | Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair, placement parasitics (open) | `cts-6`, 4a39e81 |
