@@ -443,3 +443,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - model and vectors pass; design, bench, coverage and mutants pass, the same three survivors; the flow steps were not rerun, since no flow file changed after ``ci-6``
+   * - ``sim-6``
+     - 4a39e81
+     - scan shift and four-state reset simulations on ``cts-6``'s netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8 of 8 chains in 2,172 s, no unknown control output, ``pass-3.rst``

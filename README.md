@@ -15,9 +15,10 @@ core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification 12.1). Af
 their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, with 283 hold cells.
 Global routing converged with no overflow. Every standard cell of the routed design then covers
 1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
-declared at commit e080930 (specification 12.1). Detailed routing had 1,840 violations left after its
-fifth iteration, 85% of them among the combiner's and the carrier loop's nets at the centre, and was still
-running when this record was written, so there is no routed database, GDS or whole sign-off run yet.
+declared at commit e080930 (specification 12.1). With global routing parasitics setup reads -2.80 ns.
+Detailed routing had 1,505 violations left after its seventh iteration, most of them among the
+combiner's and the carrier loop's nets at the centre, and was still running when this record was
+written, so there is no routed database, GDS or whole sign-off run yet.
 
 ## Targets
 
@@ -32,18 +33,18 @@ is an estimate.
 | Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
-| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis (open) | `place-8`, 4a39e81 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair, placement parasitics (open) | `cts-6`, 4a39e81 |
+| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis, 174,150 of them logic cells (open) | `place-8`, `signoff --only size`, 4a39e81 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair with placement parasitics, -2.80 ns with global routing parasitics (open) | `cts-6`, `route-4`, 4a39e81 |
 | Setup, ss, `shift` | 0 ns or better | not run on the tree | |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | +0.02 ns after the tree's repair, both corners of the flow | `cts-6`, 4a39e81 |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | +0.02 ns after the tree's repair, -0.05 ns with global routing parasitics, both corners of the flow (open) | `cts-6`, `route-4`, 4a39e81 |
 | Clock insertion at ss | 3.5 ns or less | 4.079 ns `clk_core`, 4.246 ns `clk_smp`, 4.193 ns `hclk` (open) | `cts-6`, 4a39e81 |
 | Skew within a domain | 0.6 ns or less | 0.471 ns `clk_core`, 0.382 ns `clk_smp`, 0.414 ns `hclk` at ss; 0.638 ns over the three trees in `shift` (open) | `cts-6`, 4a39e81 |
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.365 ns and 0.234 ns at ss | `cts-6`, 4a39e81 |
 | Hold cells | under 8% of cell area, by cause | 283 cells, 0.19%: crossing 26, SRAM pin 0, scan 164, port 81, and 12 of same-clock skew that fit no cause (open) | `cts-6`, 4a39e81 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on a stitched trial netlist; not run on a routed netlist | trial, 9417631 |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on the netlist after the tree; not run on a routed netlist | `sim-6`, 4a39e81 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,840 violations after iteration 5 (open) | `route-4`, 4a39e81 |
+| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,505 violations after iteration 7 (open) | `route-4`, 4a39e81 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -67,8 +68,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 - **Routing, GDS and the whole sign-off run.** Global routing of the third pass converged with no
-  overflow, but detailed routing fell only to 1,840 violations in five iterations (two hours at 14
-  threads), 1,559 of them in a patch of about 250 x 500 um where `u_combine` and `u_carrier_loop` meet, on
+  overflow, but detailed routing fell only to 1,505 violations in seven iterations (two and a half hours
+  at 14 threads). After iteration 5, 1,559 of its 1,840 lay in a patch of about 250 x 500 um where `u_combine` and `u_carrier_loop` meet, on
   met1 and met2 (`runs/pass-3.rst`). It was still running when this record was written. Those two units
   must be spread at placement before the next pass. The GDS, the routed netlist, the hand-off views and a
   whole sign-off run wait for a routed database.
