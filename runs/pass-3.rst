@@ -150,9 +150,11 @@ global routing converged within its 30 iterations, so no overflow is left to det
 The overflow of the early iterations sat in the same patch of the combiner and the carrier loop as on
 revision B. Five rounds of antenna repair inserted 14,496 diodes and left 29 nets over the ratio for
 detailed routing to mend. Setup with global routing parasitics reads 2.77 ns worse than after the tree.
-A separate session that read the same database and routing guides with only the slow views found
--0.23 ns, on a scan input of ``u_ingress``, and the shadow reads of lane 3 at +0.81 ns, so the path behind
-the -2.80 ns was not identified at this stage. Detailed routing was started on this result, and the
+Two separate sessions read the same database with the routing guides in place of the router's own
+routes. One with only the slow views found -0.23 ns, on a scan input of ``u_ingress``, and the shadow
+reads of lane 3 at +0.81 ns. One that loaded the design as the flow does, with both corners, found the
+same -0.23 ns of setup and -0.48 ns of hold on scan inputs of lane 2's correlator rings. So the path
+behind the -2.80 ns was not identified at this stage. Detailed routing was started on this result, and the
 routed database's extracted timing decides.
 
 Scan shift and four-state reset on the netlist after the tree
