@@ -69,10 +69,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 - **Routing, GDS and the whole sign-off run.** Global routing of the third pass converged with no
   overflow, but detailed routing fell only to 1,505 violations in seven iterations (two and a half hours
-  at 14 threads). After iteration 5, 1,559 of its 1,840 lay in a patch of about 250 x 500 um where `u_combine` and `u_carrier_loop` meet, on
-  met1 and met2 (`runs/pass-3.rst`). It was still running when this record was written. Those two units
-  must be spread at placement before the next pass. The GDS, the routed netlist, the hand-off views and a
-  whole sign-off run wait for a routed database.
+  at 14 threads). After iteration 5, 1,559 of its 1,840 lay in a patch of about 250 x 500 um where
+  `u_combine` and `u_carrier_loop` meet, on met1 and met2 (`runs/pass-3.rst`). It was still running when
+  this record was written. Those two units must be spread at placement before the next pass. The GDS,
+  the routed netlist, the hand-off views and a whole sign-off run wait for a routed database.
 - **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
   global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
   worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
