@@ -28,7 +28,7 @@ Release-window probe on the testbench
 For a few ``hclk`` cycles after ``rst_core_n`` rises the bus side still sees the core in reset
 (``COMMIT[1]`` reads 1), and a shadow write there takes no wait state and joins the initial load
 (interface 4.7 and 5.1). The ``reset_core`` run writes shadow registers in that window and sweeps the
-release offset from 0 to 8 ``hclk`` cycles. Each of the faults below was made by hand in a scratch copy of
+release offset from 0 to 8 ``hclk`` cycles. Each of the faults below was written into a scratch copy of
 ``acr_regs`` and run on ``reset_core`` alone, to learn whether the run sees it.
 
 .. table:: Faults in the release window
@@ -150,7 +150,7 @@ global routing converged within its 30 iterations, so no overflow is left to det
 The overflow of the early iterations sat in the same patch of the combiner and the carrier loop as on
 revision B. Five rounds of antenna repair inserted 14,496 diodes and left 29 nets over the ratio for
 detailed routing to mend. Setup with global routing parasitics reads 2.77 ns worse than after the tree.
-Two separate sessions read the same database with the routing guides in place of the router's own
+Two separate OpenROAD sessions read the same database with the routing guides in place of the router's own
 routes. One with only the slow views found -0.23 ns, on a scan input of ``u_ingress``, and the shadow
 reads of lane 3 at +0.81 ns. One that loaded the design as the flow does, with both corners, found the
 same -0.23 ns of setup and -0.48 ns of hold on scan inputs of lane 2's correlator rings. So the path

@@ -374,7 +374,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 180,327 cells, 6,146 repair buffers in 2,303 s, floorplan check fails on one ingress flop in a channel, ``pass-3.rst``
    * - ``probe-release``
-     - 12b604e, faults made by hand in a scratch copy
+     - 12b604e, faults written into a scratch copy
      - ``reset_core`` on four faults of the release window in ``acr_regs``
      - \-
      - \-
