@@ -194,6 +194,7 @@ each. The later iterations took about 9 minutes each and gained about 10% apiece
    5          1,840
    6          1,645
    7          1,505
+   8          1,133
    =========  ==========
 
 After iteration 5, 1,559 of the 1,840 lay in two 250 um tiles at x 2,000 to 2,250 um and y 500 to

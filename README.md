@@ -16,7 +16,7 @@ their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, 
 Global routing converged with no overflow. Every standard cell of the routed design then covers
 1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
 declared at commit e080930 (specification 12.1). With global routing parasitics setup reads -2.80 ns.
-Detailed routing had 1,505 violations left after its seventh iteration, most of them among the
+Detailed routing had 1,133 violations left after its eighth iteration, most of them among the
 combiner's and the carrier loop's nets at the centre, and was still running when this record was
 written, so there is no routed database, GDS or whole sign-off run yet.
 
@@ -44,7 +44,7 @@ is an estimate.
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on the netlist after the tree; not run on a routed netlist | `sim-6`, 4a39e81 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,505 violations after iteration 7 (open) | `route-4`, 4a39e81 |
+| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,133 violations after iteration 8 (open) | `route-4`, 4a39e81 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -68,7 +68,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 - **Routing, GDS and the whole sign-off run.** Global routing of the third pass converged with no
-  overflow, but detailed routing fell only to 1,505 violations in seven iterations (two and a half hours
+  overflow, but detailed routing fell only to 1,133 violations in eight iterations (about three hours
   at 14 threads). After iteration 5, 1,559 of its 1,840 lay in a patch of about 250 x 500 um where
   `u_combine` and `u_carrier_loop` meet, on met1 and met2 (`runs/pass-3.rst`). It was still running when
   this record was written. Those two units must be spread at placement before the next pass. The GDS,
