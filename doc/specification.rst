@@ -654,8 +654,10 @@ south edge, and the easternmost channel carries ``s_axis_smp_tvalid`` and the co
 Global placement works inside regions of the logic band, which are released before repair. Each lane
 has the column over its even SRAM. The solver, the combiner and the accumulator control share a central
 column as wide as the accumulator SRAM, which cuts into the inner edges of the lane 1 and lane 2 columns.
-``acr_regs`` has the column over the westernmost channel, and the other units the columns over the
-remaining channels.
+``acr_regs`` has the column over the westernmost channel, and the carrier loop and the egress the
+column over the first channel east of the centre. The ingress and the reset copies serve every lane, so
+their region is the whole band. The global placer keeps each region to one rectangle and spreads it by
+its own cells alone, so regions that hold many cells do not overlap.
 
 12.3 Power grid
 ---------------

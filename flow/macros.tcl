@@ -53,10 +53,10 @@ foreach inst $north {
 # ----------------------------------------------------------------------------
 
 # Each lane's logic is kept to the column of the logic band over its even
-# SRAM, and the shared units to the band's columns over the channels, by
-# regions found by hierarchy name. The solver, combiner and accumulator
-# control take the band under the accumulator SRAM, as wide as that SRAM, and
-# the registers the column at the west end, because in one region with the
+# SRAM, and the shared units to columns over the channels, by regions found
+# by hierarchy name. The solver, combiner and accumulator control take the
+# band under the accumulator SRAM, as wide as that SRAM, and the registers
+# the column at the west end, because in one region with the
 # rest they gathered in the central channel's column and filled it solid.
 # Only port buffers and tie cells are free to enter the channels between the
 # SRAMs, where logic would crowd the routes into the band. Placement blockages
@@ -81,6 +81,7 @@ proc fill_region {region name members} {
 set lanes   [dict create]
 set centre  {}
 set west    {}
+set loop    {}
 set shared  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed] || [string match *__conb_* [[$inst getMaster] getName]]} {
@@ -93,6 +94,8 @@ foreach inst [$block getInsts] {
         lappend centre $inst
     } elseif {[regexp {^u_regs/} [$inst getName]]} {
         lappend west $inst
+    } elseif {[regexp {^(u_carrier_loop|u_egress)/} [$inst getName]]} {
+        lappend loop $inst
     } else {
         lappend shared $inst
     }
@@ -124,8 +127,13 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region $centre_left [dbu $band_bottom] $centre_right [dbu $band_top]
 fill_region $region centre $centre
 
-# Channel columns: the westernmost for the registers, the others outside the
-# centre for the rest
+# Channel columns: the westernmost for the registers, and the first east of
+# the centre for the carrier loop and egress. The global placer confines a
+# region to the bounding box of its boxes and spreads each region by its own
+# cells alone, so regions must not overlap where they hold many cells. Three
+# channel columns in one region spanned the centre, and the carrier loop was
+# stacked on the combiner there at 0.72 density, which detailed routing could
+# not clear.
 set edges [list [dbu $core_left]]
 foreach inst [even_srams] {
     lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
@@ -133,14 +141,21 @@ foreach inst [even_srams] {
 lappend edges [dbu $core_right]
 set west_region [odb::dbRegion_create $block west]
 $west_region setRegionType INCLUSIVE
-set region [odb::dbRegion_create $block shared]
-$region setRegionType INCLUSIVE
+set loop_region [odb::dbRegion_create $block loop]
+$loop_region setRegionType INCLUSIVE
 foreach {left right} $edges {
     if {$left == [dbu $core_left]} {
         odb::dbBox_create $west_region $left [dbu $band_bottom] $right [dbu $band_top]
-    } elseif {$right <= $centre_left || $left >= $centre_right} {
-        odb::dbBox_create $region $left [dbu $band_bottom] $right [dbu $band_top]
+    } elseif {$left >= $centre_right && [llength [$loop_region getBoundaries]] == 0} {
+        odb::dbBox_create $loop_region $left [dbu $band_bottom] $right [dbu $band_top]
     }
 }
 fill_region $west_region west $west
+fill_region $loop_region loop $loop
+
+# The ingress and the reset copies serve every lane and are few, so they
+# take the whole band.
+set region [odb::dbRegion_create $block shared]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_left] [dbu $band_bottom] [dbu $core_right] [dbu $band_top]
 fill_region $region shared $shared
