@@ -65,6 +65,12 @@ foreach inst $north {
 # They steer global placement only and are released after it.
 lassign [logic_band] band_bottom band_top
 
+# Global placement does not honour the halos, and a cell that it left in a
+# halo at a channel's mouth was legalized down into the channel, so the
+# regions start one halo inside the band.
+set band_bottom [expr {$band_bottom + $::env(MACRO_HALO)}]
+set band_top    [expr {$band_top - $::env(MACRO_HALO)}]
+
 proc dbu {microns} {
     return [ord::microns_to_dbu $microns]
 }
