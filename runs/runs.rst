@@ -453,3 +453,73 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 8 of 8 chains in 2,172 s, no unknown control output, ``pass-3.rst``
+   * - ``route-4b``
+     - 4a39e81
+     - detailed routing of ``route-4``'s global routes again, 12 threads, stopped after iteration 9
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,126
+     - \-
+     - the same course as the first attempt, 14 minutes an iteration at the end, ``pass-4.rst``
+   * - ``place-9-gp``
+     - 139e741
+     - global placement with one rectangle a region, carrier loop and egress east of the centre
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,553,173 (cells)
+     - densest tile 0.58 (was 0.68), highest pin density 0.69 per um2 (was 0.89), CI's floorplan, chain and early checks pass, ``pass-4.rst``
+   * - ``place-9``
+     - 139e741
+     - placement repair and legalization of ``place-9-gp``, 3 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,238 buffers in 3,072 s, floorplan check fails on two ``u_ingress`` flops legalized out of a halo into a channel, ``pass-4.rst``
+   * - ``cts-7``
+     - 139e741
+     - clock trees and repair after the tree on ``place-9``, 3 threads
+     - -0.28
+     - \-
+     - 0.01
+     - \-
+     - \-
+     - \-
+     - insertion 4.03 to 4.08 ns at ss, ``shift`` spread 0.511 ns, 243 hold cells, 16 unclassified, ``pass-4.rst``
+   * - ``route-5``
+     - 139e741
+     - global routing and antenna repair of ``cts-7``, 3 threads
+     - -2.31
+     - -237.1
+     - -0.09
+     - 0
+     - \-
+     - \-
+     - 13,212 diodes, last overflow at the lanes' SRAM pin rows rather than the centre, ``pass-4.rst``
+   * - ``place-10``
+     - 1230f87
+     - synthesis to legalized placement with the regions one halo inside the band, 2 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,681,052 (cells)
+     - 6,229 buffers in 2,585 s, 45.0%, every floorplan rule passes, ``pass-4.rst``
+   * - ``signoff-cts``
+     - 28dade9
+     - ``signoff --only gatesim`` and ``--only logic`` on ``cts-6``'s database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - gatesim 24 of 24, structure, equiv and crossings pass, size fails, ``pass-4.rst``

@@ -16,9 +16,10 @@ their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, 
 Global routing converged with no overflow. Every standard cell of the routed design then covers
 1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
 declared at commit e080930 (specification 12.1). With global routing parasitics setup reads -2.80 ns.
-Detailed routing had 1,133 violations left after its eighth iteration, most of them among the
-combiner's and the carrier loop's nets at the centre, and was still running when this record was
-written, so there is no routed database, GDS or whole sign-off run yet.
+Detailed routing of that pass stalled at 1,126 violations after nine iterations (`route-4b`), so there is
+no routed database, GDS or whole sign-off run yet. The stall came from two placement regions that
+overlapped, which stacked the carrier loop on the combiner. The regions are corrected in the flow of
+commit 1230f87, and their placement passes every floorplan rule (`runs/pass-4.rst`).
 
 ## Targets
 
@@ -44,7 +45,7 @@ is an estimate.
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on the netlist after the tree; not run on a routed netlist | `sim-6`, 4a39e81 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,133 violations after iteration 8 (open) | `route-4`, 4a39e81 |
+| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,126 violations after iteration 9 (open) | `route-4`, `route-4b`, 4a39e81 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -67,30 +68,37 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Routing, GDS and the whole sign-off run.** Global routing of the third pass converged with no
-  overflow, but detailed routing fell only to 1,133 violations in eight iterations (about three hours
-  at 14 threads). After iteration 5, 1,559 of its 1,840 lay in a patch of about 250 x 500 um where
-  `u_combine` and `u_carrier_loop` meet, on met1 and met2 (`runs/pass-3.rst`). It was still running when
-  this record was written. Those two units must be spread at placement before the next pass. The GDS,
-  the routed netlist, the hand-off views and a whole sign-off run wait for a routed database.
+- **Routing, GDS and the whole sign-off run.** Detailed routing of the third pass fell to 1,133
+  violations in eight iterations and to 1,126 in the ninth, at about 14 minutes an iteration
+  (`route-4`, `route-4b`). Most of them lay where `u_combine` and `u_carrier_loop` meet. The global
+  placer keeps a region to the bounding box of its boxes, so the shared units' three channel columns
+  became one box over the centre, and the carrier loop was stacked on the combiner. With one rectangle
+  a region and the carrier loop east of the centre, the densest tile after global placement fell from
+  0.68 to 0.58 and the highest pin density from 0.89 to 0.69 pins per um2 (`place-9-gp`), and global
+  routing's last overflow moved to the SRAM pin rows (`route-5`). The GDS, the routed netlist, the
+  hand-off views and a whole sign-off run wait for a routed database of the fourth pass.
 - **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
   global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
   worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
-  `read_select`) to lane 3's registered shadow word at the east end, at -6.38 ns. Revision C registers the
+  `read_select`) to lane 3's registered shadow word at the east end, at -6.38 ns, and -6.03 ns on the
+  corrected regions (`cts-7`, which ends at -0.28 ns after repair). Revision C registers the
   read word in the units but decodes the address combinationally, so that path crosses the band inside
   the address phase behind a 10 ns input delay. Registering the address in `acr_regs` and taking a unit's
   read word one `hclk` cycle later, with one wait state, would start the broadcast from a register; that
   change is not made. The ECO stage (`flow/eco.tcl`, timing repair on the routed database with the
   sign-off run's parasitics) is written and has not been run.
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
-  trees together spread by 0.638 ns in `shift` (`cts-6`). Each `buf_16` stage costs about 0.30 ns at ss,
+  trees together spread by 0.638 ns in `shift` (`cts-6`). On the corrected regions insertion is 4.03 to
+  4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). Each `buf_16` stage costs about 0.30 ns at ss,
   and the path from the pin to a register has six of them before any wire. Two trunk trials were slower
   (`runs/pass-2.rst`).
 - **Hold cells.** 12 hold cells mend same-clock hold between lane 1's correlator and the accumulator's
   holding word, from the skew between their taps. They fit none of the four causes, so the report fails,
-  although the 283 cells cover 0.19% of the cell area.
-- **Placement.** One `u_ingress` sample flop is legalized into a south channel between SRAMs
-  (`place-8`). Placement repair takes 38 minutes and 6,146 buffers.
+  although the 283 cells cover 0.19% of the cell area. On the corrected regions 16 of 243 are of that
+  kind (`cts-7`).
+- **Placement.** Placement repair takes 38 to 51 minutes and about 6,200 buffers. The sample flops that
+  the legalizer moved into a south channel (`place-8`, `place-9`) stay in the band since the regions
+  start one halo inside it (`place-10`).
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
   synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
   so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
