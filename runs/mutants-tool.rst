@@ -162,3 +162,6 @@ The entry stays.
 
 A further retry on commit 222d807, again with signoff 1.6d and without the entry (run ``mutants-7``),
 stopped in 77 s with the same line at the same sample, so the entry stays.
+
+A retry on commit e6c8791 (run ``mutants-8``), with signoff 1.6d and without the entry, stopped in 85 s
+with the same line at the same sample. The entry stays.

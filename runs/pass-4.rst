@@ -130,6 +130,37 @@ insertion still misses on every clock:
    clk_smp > clk_core   slow          321      579      0.242
    clk_core > clk_smp   slow           37       71      0.155
 
+The clock path of the latest ``clk_core`` sink, ``u_accumulator/sol_index[2]``, shows where the insertion
+goes. As the capture clock of a setup check at ss it arrives at 3.83 ns: 0.04 ns to the pin, 1.06 ns
+through two trunk ``clkbuf_16``, 0.71 ns through three ``clkbuf_2`` delay cells that balance this tap to
+the farthest one, 0.43 ns through the tap's ``clkbuf_16``, and 1.59 ns through the three ``buf_16`` levels
+that the tree builder puts below the tap. The middle level drives 15 leaf buffers:
+
+.. code-block:: text
+
+   fanout   cap    slew   delay    time
+        4  0.209  0.331   0.448  16.026 ^ clkbuf_0_clk_core_tap_row2_1_out/X (sky130_fd_sc_hd__buf_16)
+       15  0.415  0.631   0.650  16.682 ^ clkbuf_2_2__f_clk_core_tap_row2_1_out/X (sky130_fd_sc_hd__buf_16)
+       31  0.133  0.225   0.470  17.161 ^ clkbuf_leaf_33_clk_core_tap_row2_1_out/X (sky130_fd_sc_hd__buf_16)
+
+With about 1,700 sinks under each of the 12 taps, the levels below the taps take 40% of the insertion.
+A trial on ``place-10`` (``cts-8``) cut the band into eight columns instead of four (CTS_TAP_COLUMNS on
+the command line, 32 taps for ``clk_core``). Every figure got worse, because every tap still hangs on
+the trunk's last repeater at the centre, and the balance target rose with it:
+
+.. code-block:: text
+
+   clock     corner    sinks      min     mean      max     skew
+   clk_core  slow      20170    3.881    4.183    4.588    0.707
+   clk_smp   slow        318    4.161    4.254    4.455    0.294
+   hclk      slow       1704    4.042    4.278    4.614    0.572
+   clk_scan  slow      22192    3.881    4.191    4.614    0.733
+   worst slack max -0.52
+   worst slack min -0.07
+
+The setting was not taken. Taps fed along the trunk, so that no repeater drives more than a few of
+them, are the next change to try.
+
 The hold-cell report still fails on cells of the same kind as ``cts-6``'s: 16 of the 243 mend
 same-clock hold from lane 1's correlator holding registers to ``u_accumulator/hold_word``:
 
@@ -163,7 +194,16 @@ Antenna repair inserted 13,212 diodes (14,496 in ``route-4``).
 Detailed routing of ``route-5``
 ===============================
 
-DETAILED_ROUTING_RESULT
+Detailed routing of ``route-5`` ran at 12 threads with the settings of the committed flow, while the
+third pass's attempt was stopped. Its first iterations, against ``route-4``'s:
+
+.. table:: Detailed routing violations, ``route-4`` and ``route-5``
+
+   =========  ===========  ===========
+   Iteration  ``route-4``  ``route-5``
+   =========  ===========  ===========
+   0          111,356      107,234
+   =========  ===========  ===========
 
 Sign-off checks on the netlist after the tree
 =============================================
@@ -184,7 +224,27 @@ ones) in 1,846 s at 2 jobs. In the logic group ``structure``, ``equiv`` and ``cr
            note: compared only with scan_en = 0, test_mode = 0
    PASS  crossings    8 of 8 items passed, 180 s
 
-RTL_CHECK_RESULT
+The ``rtl`` check, which compares the final netlist with the RTL register by register, failed after
+2,348 s:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2348 s
+           fail registers: 80 of 22203 registers' next states differ from the RTL: u_solver.weight_store[1][0],
+           u_solver.weight_store[1][10], u_solver.weight_store[1][11], u_solver.weight_store[1][12],
+           u_solver.weight_store[1][13] and 75 more
+           note: 35 registers of the RTL have no partner: u_carrier_loop.partial_sum[1], ...
+           note: 24 registers of the final netlist have no partner: u_solver.weight_store[0][24], ...
+
+Its list of points holds 24 registers that differ, all of them ``u_solver.weight_store[1][0]`` to
+``[23]`` (antenna 1's stored weight), 24 netlist registers with no RTL partner,
+``u_solver.weight_store[0][24]`` to ``[47]``, 24 unmatched bits of ``u_solver.weight_mirror``, 32 of
+``u_carrier_loop.out_i`` and ``out_q``, and 507 registers left undecided. ``weight_store`` is 16 words
+of 24 bits in the RTL, and the synthesized netlist names its 384 flops ``weight_store[0][0]`` to
+``[0][191]`` and ``weight_store[1][0]`` to ``[1][191]``, so the pairs that the check made for antenna 1
+may join bits of different antennas. That reading is not proved, and the failure is open. The bench compares the
+weights with the model every integration and passes on the same netlist (``gatesim`` above), and
+``equiv`` proves the netlist equal to the synthesized one.
 
 What was not run
 ================

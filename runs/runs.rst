@@ -523,3 +523,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - gatesim 24 of 24, structure, equiv and crossings pass, size fails, ``pass-4.rst``
+   * - ``cts-8``
+     - 1230f87, CTS_TAP_COLUMNS 8 on the command line
+     - clock trees and repair after the tree on ``place-10`` with eight tap columns, 3 threads
+     - -0.52
+     - \-
+     - -0.07
+     - \-
+     - \-
+     - \-
+     - insertion 4.46 to 4.61 ns, ``clk_core`` skew 0.707 ns, ``shift`` spread 0.733 ns, worse on every figure, not taken, ``pass-4.rst``
+   * - ``mutants-8``
+     - e6c8791
+     - ``signoff --only mutants`` without the keep entry, signoff 1.6d
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - fails with no mutant on, as before, ``mutants-tool.rst``

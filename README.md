@@ -87,6 +87,11 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   read word one `hclk` cycle later, with one wait state, would start the broadcast from a register; that
   change is not made. The ECO stage (`flow/eco.tcl`, timing repair on the routed database with the
   sign-off run's parasitics) is written and has not been run.
+- **Netlist against RTL.** On the netlist after the tree, `signoff --only logic` passes `structure`,
+  `equiv` and `crossings`, and `rtl` reports 80 registers different from the RTL, all around
+  `u_solver.weight_store`, whose 16 words the synthesized netlist names as two runs of 192 flops, with
+  507 registers undecided. The bench passes on the same netlist (`gatesim`, 24 of 24). Whether the name
+  pairs or the netlist is at fault is not settled (`signoff-cts`, `runs/pass-4.rst`).
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
   trees together spread by 0.638 ns in `shift` (`cts-6`). On the corrected regions insertion is 4.03 to
   4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). Each `buf_16` stage costs about 0.30 ns at ss,
@@ -105,7 +110,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`, retried without the entry in `mutants-7` with the same result). The check
+  (`runs/mutants-tool.rst`, retried without the entry in `mutants-7` and `mutants-8` with the same result). The check
   leaves three survivors in control, the lost resets of `bank_rd_req` and `readback_req` and a redundant
   `ready_now` term in the read select of `acr_regs`. Each is equivalent at the ports, by the arguments in
   `runs/pass-2.rst`. The project run's two survivors are listed in `runs/mutants-tool.rst`.
