@@ -64,7 +64,7 @@ Fix (commits 139e741 and 1230f87)
 =================================
 
 ``flow/macros.tcl`` now makes every region one rectangle. The carrier loop and the egress take the
-channel column east of the centre (x 2,978 to 3,284 um), where the architecture puts them. The ingress
+channel column east of the centre (x 2,978 to 3,284 um), as specification 12.2 places them. The ingress
 and the reset copies (1,086 cells) serve every lane, so their region is the whole band. The regions
 that hold many cells no longer overlap. Global placement of the same netlist (``place-9-gp``), judged
 by the same tile count:
@@ -72,7 +72,7 @@ by the same tile count:
 .. table:: Densest 125 um tiles after global placement
 
    ================================  ==============  ==============
-   Figure                            ``place-8``     ``place-9-gp``
+   Figure                            ``place-8-gp``  ``place-9-gp``
    ================================  ==============  ==============
    Highest cell density              0.68            0.58
    Highest pin density (per um2)     0.89            0.69
@@ -109,8 +109,8 @@ Clock trees and global routing of ``place-9``
 
 The tree and its repair (``cts-7``) ran at 3 threads on ``place-9``. Before repair the worst path was
 again the address phase into the shadow words at the east end (``u_lane[3].u_shadow/shadow_word[30]``,
--6.03 ns). Repair left -0.07 ns of setup, and the hold repair that followed, 243 buffers mostly on
-``m_axis_cmb_tdata``, took it to -0.28 ns:
+-6.03 ns). Repair left -0.07 ns of setup, and the hold repair that followed (243 buffers, 132 of them on scan
+paths and 88 at ports) took it to -0.28 ns:
 
 .. code-block:: text
 
@@ -177,12 +177,21 @@ same-clock hold from lane 1's correlator holding registers to ``u_accumulator/ho
 Global routing (``route-5``) converged with no overflow, as ``route-4`` did. Its last overflowing tiles
 moved away from the centre. At iteration 10 both runs had 27 tiles over capacity. Those of ``route-4``
 were led by nets of ``u_carrier_loop`` and ``u_combine``, and those of ``route-5`` by nets of the lanes'
-delay buffers at the south SRAMs' pin rows:
+delay buffers at the south SRAMs' pin rows. The table counts the nets named in each run's congestion
+report of iteration 10.
+
+.. table:: Overflowing tiles at iteration 10 of global routing
+
+   ===========  =====  ===============  ==================================================
+   Run          Tiles  y (um)           Most named sources
+   ===========  =====  ===============  ==================================================
+   ``route-4``  27     435 to 745       ``u_carrier_loop`` 17, ``u_lane[1].u_delay`` 16
+   ``route-5``  27     435 to 1,166     ``u_lane[0].u_delay`` 22, ``u_lane[3].u_delay`` 10
+   ===========  =====  ===============  ==================================================
+
+The stage ended with:
 
 .. code-block:: text
-
-   route-4, iteration 10: 27 tiles, y 435 to 745 um, sources u_carrier_loop 17, u_lane[1].u_delay 16, ...
-   route-5, iteration 10: 27 tiles, y 435 to 1,166 um, sources u_lane[0].u_delay 22, u_lane[3].u_delay 10, ...
 
    [INFO GRT-0018] Total wirelength: 11120598 um
    worst slack max -2.31

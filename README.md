@@ -94,9 +94,11 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   pairs or the netlist is at fault is not settled (`signoff-cts`, `runs/pass-4.rst`).
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
   trees together spread by 0.638 ns in `shift` (`cts-6`). On the corrected regions insertion is 4.03 to
-  4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). Each `buf_16` stage costs about 0.30 ns at ss,
-  and the path from the pin to a register has six of them before any wire. Two trunk trials were slower
-  (`runs/pass-2.rst`).
+  4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). On the latest sink's path the three tree
+  levels below a tap take 1.59 ns of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns.
+  Two trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns, which
+  hangs 32 taps on the trunk's last repeater (`cts-8`, 4.46 to 4.61 ns). Taps fed along the trunk are
+  the next change to try.
 - **Hold cells.** 12 hold cells mend same-clock hold between lane 1's correlator and the accumulator's
   holding word, from the skew between their taps. They fit none of the four causes, so the report fails,
   although the 283 cells cover 0.19% of the cell area. On the corrected regions 16 of 243 are of that
