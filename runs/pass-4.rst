@@ -200,6 +200,47 @@ The stage ended with:
 
 Antenna repair inserted 13,212 diodes (14,496 in ``route-4``).
 
+Clock trees of the committed flow (``cts-9``)
+============================================
+
+The tree and its repair ran on ``place-10`` with the committed settings, at 3 threads. Hold repair
+added 178 buffers, and the flow's last figures were:
+
+.. code-block:: text
+
+   worst slack max -0.37
+   worst slack min -0.04
+
+The clock report fails on insertion and on the spread in ``shift``. Skew within each domain and the
+crossings pass:
+
+.. code-block:: text
+
+   clock     corner    sinks      min     mean      max     skew
+   clk_core  slow      20170    3.550    3.794    4.136    0.587
+   clk_smp   slow        318    3.795    3.910    4.124    0.329
+   hclk      slow       1704    3.696    3.903    4.199    0.502
+   clk_scan  slow      22192    3.550    3.804    4.199    0.649
+   clk_smp > clk_core   slow          322      579      0.427
+   clk_core > clk_smp   slow           37       71      0.414
+
+The hold-cell report passes, with no cell left unclassified:
+
+.. code-block:: text
+
+   cause         cells   area (um2)    share
+   crossing          5         50.0    0.00%
+   sram              1         10.0    0.00%
+   scan             81        810.8    0.05%
+   port             91       1436.4    0.08%
+   unclassified      0          0.0    0.00%
+   total           178       2307.2    0.13%
+   HOLD CELLS PASS
+
+The same settings gave a spread of 0.511 ns and 16 unclassified hold cells on ``place-9``, so both
+figures move with small changes of placement, and neither is settled until a routed pass confirms it.
+Global routing of ``cts-9`` was started and had not ended when this record was written.
+
 Detailed routing of ``route-5``
 ===============================
 

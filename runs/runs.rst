@@ -543,3 +543,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - fails with no mutant on, as before, ``mutants-tool.rst``
+   * - ``cts-9``
+     - 1230f87
+     - clock trees and repair after the tree on ``place-10``, committed settings, 3 threads
+     - -0.37
+     - \-
+     - -0.04
+     - \-
+     - \-
+     - \-
+     - insertion 4.12 to 4.20 ns, ``shift`` spread 0.649 ns, skew and crossings pass, hold cells pass (178, 0.13%, none unclassified), ``pass-4.rst``

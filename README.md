@@ -35,13 +35,13 @@ is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis, 174,150 of them logic cells (open) | `place-8`, `signoff --only size`, 4a39e81 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair with placement parasitics, -2.80 ns with global routing parasitics (open) | `cts-6`, `route-4`, 4a39e81 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair with placement parasitics, -2.80 ns with global routing parasitics (open); -0.37 ns after the tree on the committed flow | `cts-6`, `route-4`, 4a39e81; `cts-9`, 1230f87 |
 | Setup, ss, `shift` | 0 ns or better | not run on the tree | |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | +0.02 ns after the tree's repair, -0.05 ns with global routing parasitics, both corners of the flow (open) | `cts-6`, `route-4`, 4a39e81 |
-| Clock insertion at ss | 3.5 ns or less | 4.079 ns `clk_core`, 4.246 ns `clk_smp`, 4.193 ns `hclk` (open) | `cts-6`, 4a39e81 |
-| Skew within a domain | 0.6 ns or less | 0.471 ns `clk_core`, 0.382 ns `clk_smp`, 0.414 ns `hclk` at ss; 0.638 ns over the three trees in `shift` (open) | `cts-6`, 4a39e81 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.365 ns and 0.234 ns at ss | `cts-6`, 4a39e81 |
-| Hold cells | under 8% of cell area, by cause | 283 cells, 0.19%: crossing 26, SRAM pin 0, scan 164, port 81, and 12 of same-clock skew that fit no cause (open) | `cts-6`, 4a39e81 |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | +0.02 ns after the tree's repair, -0.05 ns with global routing parasitics, both corners of the flow (open); -0.04 ns after the tree on the committed flow | `cts-6`, `route-4`, 4a39e81; `cts-9`, 1230f87 |
+| Clock insertion at ss | 3.5 ns or less | 4.136 ns `clk_core`, 4.124 ns `clk_smp`, 4.199 ns `hclk` (open) | `cts-9`, 1230f87 |
+| Skew within a domain | 0.6 ns or less | 0.587 ns `clk_core`, 0.329 ns `clk_smp`, 0.502 ns `hclk` at ss; 0.649 ns over the three trees in `shift` (open) | `cts-9`, 1230f87 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.427 ns and 0.414 ns at ss | `cts-9`, 1230f87 |
+| Hold cells | under 8% of cell area, by cause | 178 cells, 0.13%: crossing 5, SRAM pin 1, scan 81, port 91; after the tree, not yet on a routed design | `cts-9`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on the netlist after the tree; not run on a routed netlist | `sim-6`, 4a39e81 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
@@ -99,10 +99,11 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   Two trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns, which
   hangs 32 taps on the trunk's last repeater (`cts-8`, 4.46 to 4.61 ns). Taps fed along the trunk are
   the next change to try.
-- **Hold cells.** 12 hold cells mend same-clock hold between lane 1's correlator and the accumulator's
-  holding word, from the skew between their taps. They fit none of the four causes, so the report fails,
-  although the 283 cells cover 0.19% of the cell area. On the corrected regions 16 of 243 are of that
-  kind (`cts-7`).
+- **Hold cells.** On the third pass 12 hold cells mended same-clock hold between lane 1's correlator and
+  the accumulator's holding word, from the skew between their taps, and fit none of the four causes
+  (`cts-6`), and 16 did on `place-9` (`cts-7`). On the committed flow every hold cell has a cause and the
+  report passes (`cts-9`), so the figure moves with small changes of placement and waits for a routed
+  pass.
 - **Placement.** Placement repair takes 38 to 51 minutes and about 6,200 buffers. The sample flops that
   the legalizer moved into a south channel (`place-8`, `place-9`) stay in the band since the regions
   start one halo inside it (`place-10`).
