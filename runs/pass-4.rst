@@ -201,7 +201,7 @@ The stage ended with:
 Antenna repair inserted 13,212 diodes (14,496 in ``route-4``).
 
 Clock trees of the committed flow (``cts-9``)
-============================================
+=============================================
 
 The tree and its repair ran on ``place-10`` with the committed settings, at 3 threads. Hold repair
 added 178 buffers, and the flow's last figures were:
@@ -239,7 +239,7 @@ The hold-cell report passes, with no cell left unclassified:
 
 The same settings gave a spread of 0.511 ns and 16 unclassified hold cells on ``place-9``, so both
 figures move with small changes of placement, and neither is settled until a routed pass confirms it.
-Global routing of ``cts-9`` was started and had not ended when this record was written.
+Global routing of ``cts-9`` was started and ended with the session, before it was recorded.
 
 Detailed routing of ``route-5``
 ===============================
@@ -247,13 +247,23 @@ Detailed routing of ``route-5``
 Detailed routing of ``route-5`` ran at 12 threads with the settings of the committed flow, while the
 third pass's attempt was stopped. Its first iterations, against ``route-4``'s:
 
-.. table:: Detailed routing violations, ``route-4`` and ``route-5``
+.. table:: Detailed routing violations, ``route-4`` and ``route-5`` (times of ``route-5``)
 
-   =========  ===========  ===========
-   Iteration  ``route-4``  ``route-5``
-   =========  ===========  ===========
-   0          111,356      107,234
-   =========  ===========  ===========
+   =========  ===========  ===========  ==============
+   Iteration  ``route-4``  ``route-5``  Time (minutes)
+   =========  ===========  ===========  ==============
+   0          111,356      107,234      24
+   1          55,389       51,700       21
+   2          51,272       49,315       24
+   3          13,098       11,081       29
+   4          3,573        2,474        9
+   5          1,840        1,152        7
+   =========  ===========  ===========  ==============
+
+From iteration 3 on, ``route-5`` has 15% to 37% fewer violations than ``route-4``, and its iterations
+after the third take 7 to 9 minutes against 10 to 15. The run was still in iteration 6 (1,013 violations
+at 70%) when this record was written, and it ended with the session. Where its violations lie, and
+whether it converges, is not known.
 
 Sign-off checks on the netlist after the tree
 =============================================
@@ -299,5 +309,7 @@ weights with the model every integration and passes on the same netlist (``gates
 What was not run
 ================
 
-No routed database, GDS, hand-off view or whole sign-off run came out of this work. The tree and global
-routing of ``place-10``, the placement of the committed flow, were started but not recorded.
+No routed database, GDS, hand-off view or whole sign-off run came out of this work. Global routing of
+``cts-9`` and detailed routing of ``route-5`` ended with the session before they finished. The
+address-phase path was not changed, because the change adds a wait state to shadow reads and so needs
+the interface document, the testbench and a review first.

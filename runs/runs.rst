@@ -553,3 +553,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - insertion 4.12 to 4.20 ns, ``shift`` spread 0.649 ns, skew and crossings pass, hold cells pass (178, 0.13%, none unclassified), ``pass-4.rst``
+   * - ``route-5-drt``
+     - 139e741
+     - detailed routing of ``route-5``, 12 threads, ended with the session in iteration 6
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,152 (iteration 5)
+     - \-
+     - 11,081, 2,474 and 1,152 after iterations 3 to 5 against ``route-4``'s 13,098, 3,573 and 1,840, ``pass-4.rst``

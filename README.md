@@ -75,8 +75,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   became one box over the centre, and the carrier loop was stacked on the combiner. With one rectangle
   a region and the carrier loop east of the centre, the densest tile after global placement fell from
   0.68 to 0.58 and the highest pin density from 0.89 to 0.69 pins per um2 (`place-9-gp`), and global
-  routing's last overflow moved to the SRAM pin rows (`route-5`). The GDS, the routed netlist, the
-  hand-off views and a whole sign-off run wait for a routed database of the fourth pass.
+  routing's last overflow moved to the SRAM pin rows (`route-5`). Its detailed routing had 1,152
+  violations after iteration 5 against `route-4`'s 1,840, and ended with the session in iteration 6.
+  The GDS, the routed netlist, the hand-off views and a whole sign-off run wait for a routed database of
+  the fourth pass.
 - **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
   global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
   worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
