@@ -79,10 +79,17 @@ finish: views
 	$(ORFS) finish
 
 # Timing repair on the routed database, with the parasitics of the last
-# sign-off run
+# sign-off run. The repaired database is finished as the flow variant eco,
+# so the database before the ECO stays as it was.
+ECO_RESULTS := $(BUILD)/results/sky130hd/acr/eco
+
 eco: views
+	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/6_final.odb \
-	    ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_OUT=$(RESULTS)/6_eco.odb
+	    ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -41,6 +41,12 @@ export FAST_LIB_FILES   = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADD
 
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
+
+# Register arrays stay registers under their own names. Inferred as memories,
+# their ports were merged into wide words (the solver's weight store became
+# two words of 192 bits), and the comparison of the netlist with the RTL then
+# paired registers of different words.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
 export ABC_AREA               = 1
 export ADDER_MAP_FILE        :=
 export SYNTH_ARGS             = -noabc

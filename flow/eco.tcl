@@ -35,28 +35,42 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-# Cells that were placed before the ECO stay where they are, so only the new
-# and resized cells move in legalization.
+# Cells that were placed before the ECO and keep their size stay where they
+# are, so only new and resized cells move in legalization. They are locked
+# only around legalization, because the resizer leaves locked cells alone.
 set block [ord::get_db_block]
 set before [dict create]
 foreach net [$block getNets] {
     dict set before [$net getName] [net_signature $net]
 }
-set fixed {}
+remove_fillers
+set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
+        dict set placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 
-remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance first, since global routing's wires were longer than
+# placement estimated and no repair ran at global routing.
+repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set locked {}
+dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [expr {[dict size $placed] - [llength $locked]}] cells resized or removed"
 source $::env(FLOW_DIR)/cell_padding.tcl
 detailed_placement
-foreach inst $fixed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
@@ -75,6 +89,12 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+
+# Rerouted long nets can break the antenna rule again.
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

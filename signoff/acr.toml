@@ -10,10 +10,15 @@ patience = 4
 # SDC times every path between them both ways.
 related_clocks = [["clk_core", "clk_smp"]]
 
+# The routed database before the ECO is the flow variant base, and after it
+# eco (signoff run ... -D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/sky130hd/acr/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/acr/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/acr/base/6_final.gds"
+odb   = "build/flow/results/sky130hd/acr/$variant/6_final.odb"
+gds   = "build/flow/results/sky130hd/acr/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
