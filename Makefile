@@ -78,15 +78,15 @@ route: views
 finish: views
 	$(ORFS) finish
 
-# Timing repair on the routed database, with the parasitics of the last
-# sign-off run. The repaired database is finished as the flow variant eco,
-# so the database before the ECO stays as it was.
+# Timing repair on the routed database with extracted parasitics. The
+# repaired database is finished as the flow variant eco, so the database
+# before the ECO stays as it was.
 ECO_RESULTS := $(BUILD)/results/sky130hd/acr/eco
 
 eco: views
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/6_final.odb \
-	    ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/5_route.odb \
+	    ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -135,7 +135,7 @@ check-place-fault:
 # Netlist simulations
 # ----------------------------------------------------------------------------
 
-SIM_NETLIST ?= $(RESULTS)/6_final.v
+SIM_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(BUILD)/reports/sky130hd/acr/base/scan_chains.txt
 SCANSIM     ?= $(CURDIR)/build/scansim
 
@@ -167,11 +167,19 @@ xprop-fault:
 	grep -q "^FAIL .*: m_axis_cmb_tvalid is x" $(SCANSIM)/fault/xprop.out
 	@echo "xprop fails on the tied reset, as it must"
 
+# After the tree with placement parasitics, or on a routed database with the
+# SPEF files of a sign-off run (REPORT_ODB, REPORT_SPEF as "slow FILE fast
+# FILE typical FILE")
+REPORT_ODB  ?= $(RESULTS)/4_cts.odb
+REPORT_SPEF ?=
+
 clock-report:
-	CLOCK_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log
+	CLOCK_ODB=$(REPORT_ODB) $(if $(REPORT_SPEF),CLOCK_SPEF="$(REPORT_SPEF)") VIEWS=$(BUILD)/views \
+	    $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log
 
 hold-cells:
-	HOLD_ODB=$(RESULTS)/4_cts.odb VIEWS=$(BUILD)/views $(OPENROAD) scripts/hold_cells.tcl -log $(BUILD)/logs/hold_cells.log
+	HOLD_ODB=$(REPORT_ODB) $(if $(REPORT_SPEF),HOLD_SPEF="$(REPORT_SPEF)") VIEWS=$(BUILD)/views \
+	    $(OPENROAD) scripts/hold_cells.tcl -log $(BUILD)/logs/hold_cells.log
 
 # The clock report must fail on a tree with one SRAM clock pin delayed.
 clock-report-fault:

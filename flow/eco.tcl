@@ -2,8 +2,8 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-# The routed database and the sign-off run's parasitics come in by ECO_ODB
-# and ECO_SPEF_DIR, the repaired database goes out by ECO_OUT.
+# The routed database comes in by ECO_ODB and the repaired one goes out by
+# ECO_OUT.
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -15,8 +15,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE_FLOW)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+
+# Parasitics of the routed wires, with the kit's extraction rules for maximum
+# RC at the slow corner and minimum RC at the fast one
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+}
 
 report_worst_slack -max
 report_worst_slack -min

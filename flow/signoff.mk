@@ -2,7 +2,10 @@
 # signoff.mk : whole sign-off run, project checks and hand-off views
 # ============================================================================
 
-FINAL_ODB       ?= $(RESULTS)/6_final.odb
+# The design is signed off after the ECO stage, as the flow variant eco.
+VARIANT         ?= eco
+FINAL_RESULTS   := $(BUILD)/results/sky130hd/acr/$(VARIANT)
+FINAL_ODB       ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_OUT     ?= $(CURDIR)/build/signoff/acr
 SIGNOFF_LOGS    ?= $(CURDIR)/build/signoff-logs
 HANDOFF         ?= $(CURDIR)/build/handoff
@@ -24,18 +27,23 @@ signoff-build:
 	$(MAKE) --no-print-directory views
 	$(ORFS) cts
 	$(MAKE) --no-print-directory route
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 
 # Every step runs, whatever the steps before it gave, and only a clean sweep
 # passes. A failing step with a row in signoff/pending is marked as such.
 SIGNOFF_STEPS = signoff-run scan-shift xprop clock-report hold-cells utilization scan-balance
+
+# The clock and hold-cell reports read the final database with the sign-off
+# run's parasitics.
+ROUTED_REPORTS = REPORT_ODB=$(FINAL_ODB) \
+                 REPORT_SPEF="slow $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef typical $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef"
 
 signoff: signoff-build
 	mkdir -p $(SIGNOFF_LOGS)
 	@summary=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step $(ROUTED_REPORTS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	        result=PASS; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending; then \
 	        result=OPEN; \
@@ -60,7 +68,7 @@ signoff: signoff-build
 # Only SIGNOFF PASS counts here. OPEN also exits 0, but leaves pending rows.
 signoff-run: signoff-sources-check
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/acr.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
+	signoff run signoff/acr.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
 	    status=$$?; \
 	    cat $(SIGNOFF_OUT).txt; \
 	    [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).txt | grep -q '^SIGNOFF PASS'
@@ -189,7 +197,7 @@ SRAM_LIBS = $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib)
 
 handoff: | $(BUILD) $(HANDOFF)
 	@test -f $(SIGNOFF_OUT)/layout/final.odb || { echo "handoff: no sign-off run in $(SIGNOFF_OUT); run make signoff-run first"; exit 1; }
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/acr.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/acr.gds
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF)/acr.v
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/acr_$$corner.spef || exit 1; \
