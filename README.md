@@ -54,8 +54,8 @@ is an estimate.
 | Command | What it does |
 |---|---|
 | `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages; each saves its database under `build/flow/` |
-| `make signoff` | Rebuilds from a clean tree to GDS, runs `signoff run signoff/acr.toml` whole and the project's checks (scan shift, four-state reset, clock report, hold cells, utilization, chain balance), and prints a summary. It takes hours and runs outside CI |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
+| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage, runs `signoff run signoff/acr.toml -D variant=eco` whole and the project's checks (scan shift, four-state reset, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist, SPEF and both mode SDCs into `build/handoff/`, from the last sign-off run |
 | `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input |
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
@@ -87,13 +87,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   read word in the units but decodes the address combinationally, so that path crosses the band inside
   the address phase behind a 10 ns input delay. Registering the address in `acr_regs` and taking a unit's
   read word one `hclk` cycle later, with one wait state, would start the broadcast from a register; that
-  change is not made. The ECO stage (`flow/eco.tcl`, timing repair on the routed database with the
-  sign-off run's parasitics) is written and has not been run.
+  change is not made. The ECO stage (`make eco`, `flow/eco.tcl`) extracts the routed database at the
+  slow and fast corners, repairs slew, capacitance, setup and hold, routes the changed nets again and
+  finishes the result as the flow variant `eco`, which `make signoff` signs off.
 - **Netlist against RTL.** On the netlist after the tree, `signoff --only logic` passes `structure`,
-  `equiv` and `crossings`, and `rtl` reports 80 registers different from the RTL, all around
-  `u_solver.weight_store`, whose 16 words the synthesized netlist names as two runs of 192 flops, with
-  507 registers undecided. The bench passes on the same netlist (`gatesim`, 24 of 24). Whether the name
-  pairs or the netlist is at fault is not settled (`signoff-cts`, `runs/pass-4.rst`).
+  `equiv` and `crossings`, and `rtl` reports 80 registers different from the RTL, with 507 undecided. The
+  bench passes on the same netlist (`gatesim`, 24 of 24). The differing registers named in its points
+  file are all `u_solver.weight_store[1][*]`. Synthesis inferred the solver's register arrays as
+  memories and merged their ports into two words of 192 bits, so flop names no longer follow the RTL's
+  entries, and the check paired flops of different entries. From commit f43cf24 on, synthesis keeps
+  register arrays as registers (`--no-implicit-memories`); no full pass has checked it yet
+  (`signoff-cts`, `runs/pass-4.rst`).
 - **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
   trees together spread by 0.638 ns in `shift` (`cts-6`). On the corrected regions insertion is 4.03 to
   4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). On the latest sink's path the three tree
