@@ -113,6 +113,10 @@ proc scan_sinks {nets} {
                 lappend sinks [list lockup $inst]
             } elseif {[is_repeater $master]} {
                 lappend nets {*}[output_nets $inst]
+            } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+                # The stitch holds each scan_out low outside shift by an AND
+                # gate with scan_en, whose A input is the chain's end.
+                lappend nets {*}[output_nets $inst]
             }
         }
     }
