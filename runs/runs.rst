@@ -563,3 +563,23 @@ estimate. A dash marks a figure that the stage does not give.
      - 1,152 (iteration 5)
      - \-
      - 11,081, 2,474 and 1,152 after iterations 3 to 5 against ``route-4``'s 13,098, 3,573 and 1,840, ``pass-4.rst``
+   * - ``route-6``
+     - 1230f87
+     - global routing of ``cts-9``, 12 threads
+     - -3.69
+     - -219.47
+     - -0.16
+     - 0
+     - \-
+     - \-
+     - 10 minutes, 13,190 diodes and 763 jumpers, ``route-6.rst``
+   * - ``route-6-drt``
+     - 1230f87
+     - detailed routing of ``route-6`` and two antenna rounds, 12 threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - no violation after 17 iterations (1 h 57 min), 1,029 and 447 diodes in the antenna rounds, 3 h 9 min in all, ``route-6.rst``
