@@ -60,3 +60,105 @@ antenna round then inserted 1,029 diodes for 198 violations and routed the chang
 
 The regions that start one halo inside the logic band (commit 1230f87) are the only change of the
 placement from ``route-5``, and from iteration 4 on ``route-6`` has 20% to 42% fewer violations.
+
+Project checks on the routed database (``checks-1``)
+====================================================
+
+The project's own checks ran on ``route-6``'s final database and netlist beside the sign-off run:
+
+.. table:: Project checks on the routed design
+
+   ==============  ======  ==============================================================================
+   Check           Result  Figure
+   ==============  ======  ==============================================================================
+   scan shift      PASS    8 chains of 2,768 to 2,769 flops with 1 or 2 lockup latches, 5,606 shift cycles,
+                           2,103 s in Icarus
+   four-state      PASS    control outputs known from 211 ns after the start of reset
+   utilization     PASS    45.95%: cells 1,769,877 um2 and macros 2,467,020 um2 on a core of 9,220,906 um2
+   chain balance   PASS    2,768 to 2,769 flops, 0.0% apart
+   ==============  ======  ==============================================================================
+
+The chain balance failed at first. Its trace through the database stopped at the AND gate that holds
+``scan_out[0]`` low outside shift, which the stitch has added since commit 1da73fc, and reported that
+chain 0 reached no scan input after its last flop. The script now follows that gate (commit 035ad08),
+and the figure above is from the corrected script. Until this run the check had only read the
+stitch's chain table.
+
+ECO stage on the routed database (``eco-1``)
+============================================
+
+``make eco`` (commit 102a59d) ran on ``route-6``'s routed database at 4 threads beside the sign-off
+run. It extracts the layout with the kit's maximum and minimum RC rules for the slow and fast corners,
+and times it with the flow's constraints, in which ``scan_en`` is free, so shift paths are repaired too.
+Before any repair the extracted layout read:
+
+.. code-block:: text
+
+   worst slack max -3.82
+   worst slack min -0.32
+
+``repair_design`` resized 396 cells and inserted 79 buffers for 425 slew, 94 capacitance and 12 fanout
+violations, which left setup at -2.60 ns. Setup repair then resized 803 cells, cloned 114 and split 4
+loads, and stopped with 88 endpoints short:
+
+.. code-block:: text
+
+      Iter   |  Area    |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+          0* |  +0.0%   |   -2.599 |     -105.1 |     -369.8 |    538 | u_regs/readback_data[9]
+       final |  +0.1%   |   -0.996 |      -24.8 |      -34.8 |     88 | u_lane[3].u_shadow/shadow_word[...]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Hold repair inserted 335 buffers and closed every hold path at the fast corner with its 0.05 ns margin.
+The worst hold path before it ended at the accumulator SRAM's ``din0[27]`` (-0.318 ns). 3,186 nets
+whose pins moved or changed lost their wires for routing again. While detailed routing read the
+database, it reported 67 wires as non-orthogonal (DRT-1010) on nets of the accumulator and the solver.
+The stage was stopped in that step to free memory for the sign-off run (below), so it has no routed
+result, and its slack figures come from its own extraction before rerouting.
+
+The path that repair could not close is the one that ``cts-7`` already showed before the tree's repair:
+``haddr`` arrives 10 ns into the ``hclk`` cycle, is decoded in ``acr_regs`` at the west end and selects
+the antenna and register in lane 3's shadow unit at the east end, whose read word is registered at the
+end of the address phase. On ``route-5`` the same kind of path, from ``haddr`` to the solver's shadow
+word, was four gates of decode followed by a chain of repeaters. Registering the decoded address and taking the read word one cycle later, with one wait state
+on shadow reads, removes it from the address phase. That RTL change is asked for by this report and is
+not made yet.
+
+Whole sign-off run (``signoff-1``)
+==================================
+
+The first whole run, ``signoff run signoff/acr.toml -D variant=base -j 9 --record``, started on
+``route-6``'s final database beside the ECO stage and the scan simulation. After 56 minutes the kernel
+ran out of memory and killed the signoff process itself, which held 16.3 GB, while the ECO stage held
+12 GB and the DRC and LVS decks another 10 GB:
+
+.. code-block:: text
+
+   Out of memory: Killed process 20923 (python3) total-vm:20829928kB, anon-rss:16309592kB
+
+By then these checks had ended, and their verdicts stand as the run printed them:
+
+.. table:: Checks that ended before the first attempt was killed
+
+   ==========  ======  ==============================================================================
+   Check       Result  Figure or cause
+   ==========  ======  ==============================================================================
+   design      PASS    14 of 14
+   bench       PASS    17 of 17
+   size        OPEN    174,150 logic cells against 111,000 (pending row ``acr:size:cells``)
+   coverage    PASS    3 of 3
+   structure   PASS    7 of 7, 12 listed latches, 1 listed unread input
+   equiv       PASS    6 of 6, with ``scan_en`` and ``test_mode`` at 0
+   mutants     PASS    3 of 3, the three known survivors in control
+   grid        PASS    7 of 7
+   gatesim     PASS    24 of 24 on the synthesized and the final netlist
+   antenna     FAIL    33 nets, all at SRAM data inputs on met4 (ratio up to 15,698 against 9,407)
+   placement   PASS    4 of 4
+   power       PASS    5 of 5 (activity without cell delays, SRAM power from Liberty, an estimate)
+   crossings   PASS    8 of 8
+   macros      PASS    11 of 11
+   ==========  ======  ==============================================================================
+
+``lock`` was N/A, because the scratch checkout that the run used has no lock folder beside it. The
+ECO stage, whose rerouting had reported 67 non-orthogonal wires (DRT-1010) and not yet started its
+first iteration, and the orphaned decks were stopped, and the whole run was started again alone at
+12 jobs.

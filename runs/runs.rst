@@ -583,3 +583,33 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - no violation after 17 iterations (1 h 57 min), 1,029 and 447 diodes in the antenna rounds, 3 h 9 min in all, ``route-6.rst``
+   * - ``checks-1``
+     - 1230f87, scripts of 035ad08
+     - the project's checks on ``route-6``'s final database and netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,769,877 (cells)
+     - scan shift 8 of 8, four-state pass, utilization 45.95%, chains 2,768 to 2,769, ``route-6.rst``
+   * - ``eco-1``
+     - 102a59d
+     - ECO stage on ``route-6``: extraction and repair, stopped while detailed routing read the database
+     - -0.996
+     - -34.8
+     - +0.050
+     - \-
+     - \-
+     - \-
+     - from -3.82 and -0.32 ns with its own extraction, 335 hold buffers, 88 setup endpoints left at the address phase into lane 3's shadow word, ``route-6.rst``
+   * - ``signoff-1``
+     - 1230f87, configuration of 1e42a58
+     - whole sign-off run on ``route-6``, killed by the kernel for memory after 56 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 checks pass, size open, antenna fails (33 nets), ``route-6.rst``

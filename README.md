@@ -9,17 +9,15 @@ hierarchy is needed.
 
 ![Layout](runs/layout.png)
 
-The design is not signed off. The third full pass (`runs/pass-3.rst`) builds revision C, whose shadow
-read words are registered in their units (commit e080930), from a clean checkout of commit 4a39e81 on the
-core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification 12.1). After the clock trees and
-their repair, setup reads -0.03 ns and hold +0.02 ns with placement parasitics, with 283 hold cells.
-Global routing converged with no overflow. Every standard cell of the routed design then covers
-1.770 mm2, which with the macros reads 45.95% on the core, so the outline stands, and RTL freeze is
-declared at commit e080930 (specification 12.1). With global routing parasitics setup reads -2.80 ns.
-Detailed routing of that pass stalled at 1,126 violations after nine iterations (`route-4b`), so there is
-no routed database, GDS or whole sign-off run yet. The stall came from two placement regions that
-overlapped, which stacked the carrier loop on the combiner. The regions are corrected in the flow of
-commit 1230f87, and their placement passes every floorplan rule (`runs/pass-4.rst`).
+The design is not signed off. The fourth full pass routes revision C (RTL frozen at commit e080930) with
+the flow of commit 1230f87 on the core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification
+12.1). Global routing converged with no overflow, and detailed routing ended with no violation after 17
+iterations and two antenna rounds (`route-6`, `runs/route-6.rst`). The first whole sign-off run on that
+database (`signoff-1`) was killed by the kernel for memory after 56 minutes, when 12 checks had passed,
+`size` was open and `antenna` had failed, and a second attempt runs alone (`signoff-2`). Every standard cell of the routed design covers 1.770 mm2, which with
+the macros reads 45.95% on the core, so the outline of RTL freeze stands. The ECO stage on the same
+database (`eco-1`) brought setup from -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns with
+its own extraction, and the worst path left is the address phase into lane 3's shadow read word.
 
 ## Targets
 
@@ -29,7 +27,7 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass | CI function steps `ci-7`, f655e60 |
+| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL; 24 of 24 on the synthesized and the routed netlist | CI function steps `ci-7`, f655e60; `signoff-1` gatesim, 1230f87 |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
 | Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
@@ -42,10 +40,10 @@ is an estimate.
 | Skew within a domain | 0.6 ns or less | 0.587 ns `clk_core`, 0.329 ns `clk_smp`, 0.502 ns `hclk` at ss; 0.649 ns over the three trees in `shift` (open) | `cts-9`, 1230f87 |
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.427 ns and 0.414 ns at ss | `cts-9`, 1230f87 |
 | Hold cells | under 8% of cell area, by cause | 178 cells, 0.13%: crossing 5, SRAM pin 1, scan 81, port 91; after the tree, not yet on a routed design | `cts-9`, 1230f87 |
-| Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops | `place-8`, 4a39e81 |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains and no unknown output on the netlist after the tree; not run on a routed netlist | `sim-6`, 4a39e81 |
-| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `route-4`, 4a39e81 |
-| Routing layers | met1 to met4 for signals | global routing on met1 to met4 with no overflow; detailed routing 1,126 violations after iteration 9 (open) | `route-4`, `route-4b`, 4a39e81 |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops in the routed database | `checks-1` on `route-6`, 1230f87 |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
+| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
+| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-1`, 1230f87 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -68,28 +66,27 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Routing, GDS and the whole sign-off run.** Detailed routing of the third pass fell to 1,133
-  violations in eight iterations and to 1,126 in the ninth, at about 14 minutes an iteration
-  (`route-4`, `route-4b`). Most of them lay where `u_combine` and `u_carrier_loop` meet. The global
-  placer keeps a region to the bounding box of its boxes, so the shared units' three channel columns
-  became one box over the centre, and the carrier loop was stacked on the combiner. With one rectangle
-  a region and the carrier loop east of the centre, the densest tile after global placement fell from
-  0.68 to 0.58 and the highest pin density from 0.89 to 0.69 pins per um2 (`place-9-gp`), and global
-  routing's last overflow moved to the SRAM pin rows (`route-5`). Its detailed routing had 1,152
-  violations after iteration 5 against `route-4`'s 1,840, and ended with the session in iteration 6.
-  The GDS, the routed netlist, the hand-off views and a whole sign-off run wait for a routed database of
-  the fourth pass.
-- **Timing.** After the tree (`cts-6`) setup reads -0.03 ns with placement parasitics, and -2.80 ns with
-  global routing parasitics (`route-4`), where the path was not identified. Before the tree's repair the
-  worst path ran from `haddr` through the address decode of `acr_regs` (`read_take`, `read_antenna`,
-  `read_select`) to lane 3's registered shadow word at the east end, at -6.38 ns, and -6.03 ns on the
-  corrected regions (`cts-7`, which ends at -0.28 ns after repair). Revision C registers the
-  read word in the units but decodes the address combinationally, so that path crosses the band inside
-  the address phase behind a 10 ns input delay. Registering the address in `acr_regs` and taking a unit's
-  read word one `hclk` cycle later, with one wait state, would start the broadcast from a register; that
-  change is not made. The ECO stage (`make eco`, `flow/eco.tcl`) extracts the routed database at the
-  slow and fast corners, repairs slew, capacitance, setup and hold, routes the changed nets again and
-  finishes the result as the flow variant `eco`, which `make signoff` signs off.
+- **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
+  (`route-6`). The regions that start one halo inside the band cut the violations after iteration 5 from
+  1,152 on `route-5` to 665, and the run converged in 17 iterations. 33 nets still break the antenna
+  rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`). The ECO stage
+  has a third antenna round, which was not reached.
+- **Whole sign-off run.** The first attempt (`signoff-1`) ran beside the ECO stage and was killed by the
+  kernel for memory after 56 minutes, when 12 checks had passed, `size` was open and `antenna` had
+  failed. The second attempt (`signoff-2`) runs alone at 12 jobs.
+- **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
+  -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst is the
+  path that every pass has shown before the tree's repair (-6.03 ns on `cts-7`): `haddr` is decoded in
+  `acr_regs` at the west end and selects the antenna and register of lane 3's shadow unit at the east
+  end inside the address phase, behind a 10 ns input delay. Registering the decoded address and taking
+  the read word one `hclk` cycle later, with one wait state on shadow reads, would start that broadcast
+  from a register. The change touches the interface (3.1) and the testbench and is not made. The
+  readback select also crosses the band and returns in one `clk_core` cycle. It was the worst endpoint
+  when `eco-1`'s setup repair began (-2.60 ns), and no longer the worst when it ended. The ECO stage (`make eco`, `flow/eco.tcl`) extracts
+  the routed database at the slow and fast corners, repairs slew, capacitance, setup and hold, routes the
+  changed nets again and finishes the result as the flow variant `eco`, which `make signoff` signs off.
+  Its rerouting in `eco-1` reported 67 non-orthogonal wires (DRT-1010) and was stopped before its first
+  iteration, so no repaired database exists yet.
 - **Netlist against RTL.** On the netlist after the tree, `signoff --only logic` passes `structure`,
   `equiv` and `crossings`, and `rtl` reports 80 registers different from the RTL, with 507 undecided. The
   bench passes on the same netlist (`gatesim`, 24 of 24). The differing registers named in its points
