@@ -27,17 +27,18 @@ tree, setup is further from closure than on ``route-5``:
    tns max -219.47
 
 The worst paths of ``route-5`` at this stage, timed again from its database with global routing
-parasitics, fall into three groups. The readback select leaves ``acr_regs`` at the west end, crosses the
+parasitics, fall into two groups. The readback select leaves ``acr_regs`` at the west end, crosses the
 band to lane 3's ``acr_delay_model`` and comes back to ``readback_data`` in one ``clk_core`` cycle
-(-2.83 ns). Inside the lanes, gates left at one drive strength carry nets of 0.05 to 0.12 pF with 1 to
-3 ns slews (``u_weight``'s products, ``u_model``'s step delay, -1.2 to -2.1 ns). No repair runs at
+(-2.83 ns). Inside the lanes, gates of the smallest drive carry nets of 0.05 to 0.12 pF with slews
+above 1 ns (``u_weight``'s products, ``u_model``'s step delay, -1.2 to -2.1 ns). No repair runs at
 global routing (``SKIP_INCREMENTAL_REPAIR``), so both wait for the ECO stage.
 
 Detailed routing
 ================
 
-Detailed routing reached no violations in 17 iterations and took 1 hour 57 minutes. The second
-antenna round then inserted 1,029 diodes for 198 violations and routed the changed nets again.
+Detailed routing reached no violations in 17 iterations and took 1 hour 57 minutes. Two antenna rounds
+followed. The first inserted 1,029 diodes for 198 violations and the second 447 for 50, and each routed
+the changed nets again to no violation, in 13 and 9 iterations. The stage took 3 hours 9 minutes.
 
 .. table:: Detailed routing violations of ``route-6``, against ``route-5``
 
@@ -162,3 +163,45 @@ By then these checks had ended, and their verdicts stand as the run printed them
 ECO stage, whose rerouting had reported 67 non-orthogonal wires (DRT-1010) and not yet started its
 first iteration, and the orphaned decks were stopped, and the whole run was started again alone at
 12 jobs.
+
+The second attempt (``signoff-2``, the same command at 12 jobs with nothing beside it) had passed
+design, bench, coverage, structure, mutants, equiv, crossings and gatesim, kept ``size`` open and failed
+``antenna`` with the same 33 nets when this record was written. It had not ended, so no whole run is
+recorded in ``runs/signoff.csv`` yet. Partial runs of the timing and deck groups were started beside it
+(``--only timing``, ``--only decks``) and had not ended either.
+
+Clock trees on the routed database
+==================================
+
+The project's clock report ran on the final database with the parasitics that the partial timing run
+extracted at the three corners. At ss every clock misses the insertion limit by more than on ``cts-9``,
+and skew within ``clk_core`` and ``hclk`` now misses as well. The crossings pass:
+
+.. code-block:: text
+
+   clock     corner    sinks      min     mean      max     skew
+   clk_core  slow      20170    3.436    3.983    4.581    1.145
+   clk_smp   slow        318    3.723    3.954    4.354    0.631
+   hclk      slow       1704    3.852    4.290    4.732    0.880
+   clk_scan  slow      22192    3.436    4.006    4.732    1.296
+   clk_smp > clk_core   slow          322      579      0.582
+   clk_core > clk_smp   slow           37       71      0.268
+   CLOCK REPORT FAIL: 9 misses
+
+Reading the SPEF files, OpenSTA did not find 1,001 nets (STA-1650), whose names in the files repeat
+their module's prefix, such as ``u_solver/u_solver/hclk_tap_row0_26751_delay_0_26818``. They include
+delay buffers of the tap balance, so part of each tree was timed without its wires, and the figures
+above are not final. The placement estimate on ``cts-9`` gave 4.12 to 4.20 ns and 0.33 to 0.59 ns of
+skew. The estimate takes every clock wire as met3, and the layers that the router gave the clock nets
+were not examined.
+
+The hold-cell report on the same database and parasitics passes: 178 cells, 0.13% of the standard-cell
+area (crossing 5, SRAM pin 1, scan 81, port 91, none unclassified), as on ``cts-9``, since routing adds
+no hold cell.
+
+What was not run
+================
+
+The whole sign-off run did not complete in this session, so ``slack``, ``clocks``, ``electrical``,
+``routing``, ``ir``, ``drc`` and ``lvs`` have no verdict on this database, and ``runs/signoff.csv`` is
+still empty. The ECO stage has no routed result. The hand-off views were not built.

@@ -584,7 +584,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - no violation after 17 iterations (1 h 57 min), 1,029 and 447 diodes in the antenna rounds, 3 h 9 min in all, ``route-6.rst``
    * - ``checks-1``
-     - 1230f87, scripts of 035ad08
+     - 1230f87, scripts of 102a59d, chain balance of 035ad08
      - the project's checks on ``route-6``'s final database and netlist
      - \-
      - \-
@@ -604,7 +604,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - from -3.82 and -0.32 ns with its own extraction, 335 hold buffers, 88 setup endpoints left at the address phase into lane 3's shadow word, ``route-6.rst``
    * - ``signoff-1``
-     - 1230f87, configuration of 1e42a58
+     - 1230f87, configuration of 102a59d
      - whole sign-off run on ``route-6``, killed by the kernel for memory after 56 minutes
      - \-
      - \-
@@ -613,3 +613,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 12 checks pass, size open, antenna fails (33 nets), ``route-6.rst``
+   * - ``signoff-2``
+     - 1230f87, configuration of 102a59d
+     - whole sign-off run on ``route-6`` alone at 12 jobs, with partial timing and deck runs beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not ended when recorded: 8 checks pass, size open, antenna fails; clock report on its extraction fails (insertion 4.35 to 4.73 ns), hold cells pass, ``route-6.rst``

@@ -14,8 +14,9 @@ the flow of commit 1230f87 on the core of 4,264.2 x 2,162.4 um that 46% utilizat
 12.1). Global routing converged with no overflow, and detailed routing ended with no violation after 17
 iterations and two antenna rounds (`route-6`, `runs/route-6.rst`). The first whole sign-off run on that
 database (`signoff-1`) was killed by the kernel for memory after 56 minutes, when 12 checks had passed,
-`size` was open and `antenna` had failed, and a second attempt runs alone (`signoff-2`). Every standard cell of the routed design covers 1.770 mm2, which with
-the macros reads 45.95% on the core, so the outline of RTL freeze stands. The ECO stage on the same
+`size` was open and `antenna` had failed. A second attempt (`signoff-2`) had not ended when this
+revision was written, so no whole run is recorded yet. Every standard cell of the routed design covers
+1.770 mm2, which with the macros reads 45.95% on the core, so the outline of RTL freeze stands. The ECO stage on the same
 database (`eco-1`) brought setup from -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns with
 its own extraction, and the worst path left is the address phase into lane 3's shadow read word.
 
@@ -33,19 +34,19 @@ is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis, 174,150 of them logic cells (open) | `place-8`, `signoff --only size`, 4a39e81 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -0.03 ns after the tree's repair with placement parasitics, -2.80 ns with global routing parasitics (open); -0.37 ns after the tree on the committed flow | `cts-6`, `route-4`, 4a39e81; `cts-9`, 1230f87 |
-| Setup, ss, `shift` | 0 ns or better | not run on the tree | |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | +0.02 ns after the tree's repair, -0.05 ns with global routing parasitics, both corners of the flow (open); -0.04 ns after the tree on the committed flow | `cts-6`, `route-4`, 4a39e81; `cts-9`, 1230f87 |
-| Clock insertion at ss | 3.5 ns or less | 4.136 ns `clk_core`, 4.124 ns `clk_smp`, 4.199 ns `hclk` (open) | `cts-9`, 1230f87 |
-| Skew within a domain | 0.6 ns or less | 0.587 ns `clk_core`, 0.329 ns `clk_smp`, 0.502 ns `hclk` at ss; 0.649 ns over the three trees in `shift` (open) | `cts-9`, 1230f87 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.427 ns and 0.414 ns at ss | `cts-9`, 1230f87 |
-| Hold cells | under 8% of cell area, by cause | 178 cells, 0.13%: crossing 5, SRAM pin 1, scan 81, port 91; after the tree, not yet on a routed design | `cts-9`, 1230f87 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -3.69 ns with global routing parasitics; on the routed database with the ECO stage's extraction -3.82 ns before and -0.996 ns after its repair, 88 endpoints left (open); no sign-off verdict yet | `route-6`, 1230f87; `eco-1`, 102a59d |
+| Setup, ss, `shift` | 0 ns or better | not timed by sign-off yet | |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.16 ns with global routing parasitics; -0.32 ns before and +0.05 ns after the ECO stage's repair, with its extraction (open) | `route-6`, 1230f87; `eco-1`, 102a59d |
+| Clock insertion at ss | 3.5 ns or less | 4.581 ns `clk_core`, 4.354 ns `clk_smp`, 4.732 ns `hclk` on the routed database, 1,001 nets of the SPEF files unread (open) | `checks-1` on `route-6`, 1230f87 |
+| Skew within a domain | 0.6 ns or less | 1.145 ns `clk_core`, 0.631 ns `clk_smp`, 0.880 ns `hclk` at ss; 1.296 ns over the three trees in `shift` (open) | `checks-1` on `route-6`, 1230f87 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.582 ns and 0.268 ns at ss | `checks-1` on `route-6`, 1230f87 |
+| Hold cells | under 8% of cell area, by cause | 178 cells, 0.13%: crossing 5, SRAM pin 1, scan 81, port 91, on the routed database | `checks-1` on `route-6`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops in the routed database | `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
 | Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-1`, 1230f87 |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Static IR drop | 3% per rail | no sign-off verdict yet (the whole run did not end) | |
+| DRC, LVS | clean | no sign-off verdict yet (the whole run did not end) | |
 
 ## Using the repository
 
@@ -73,7 +74,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   has a third antenna round, which was not reached.
 - **Whole sign-off run.** The first attempt (`signoff-1`) ran beside the ECO stage and was killed by the
   kernel for memory after 56 minutes, when 12 checks had passed, `size` was open and `antenna` had
-  failed. The second attempt (`signoff-2`) runs alone at 12 jobs.
+  failed. The second attempt (`signoff-2`), alone at 12 jobs, had passed the same checks and failed
+  `antenna` again when this revision was written, and had not ended. `runs/signoff.csv` stays empty.
 - **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
   -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst is the
   path that every pass has shown before the tree's repair (-6.03 ns on `cts-7`): `haddr` is decoded in
@@ -95,18 +97,15 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   entries, and the check paired flops of different entries. From commit f43cf24 on, synthesis keeps
   register arrays as registers (`--no-implicit-memories`); no full pass has checked it yet
   (`signoff-cts`, `runs/pass-4.rst`).
-- **Clock trees.** Every clock misses the 3.5 ns insertion limit at ss, by 0.58 to 0.75 ns, and the three
-  trees together spread by 0.638 ns in `shift` (`cts-6`). On the corrected regions insertion is 4.03 to
-  4.08 ns and the spread 0.511 ns, within its limit (`cts-7`). On the latest sink's path the three tree
-  levels below a tap take 1.59 ns of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns.
-  Two trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns, which
-  hangs 32 taps on the trunk's last repeater (`cts-8`, 4.46 to 4.61 ns). Taps fed along the trunk are
-  the next change to try.
-- **Hold cells.** On the third pass 12 hold cells mended same-clock hold between lane 1's correlator and
-  the accumulator's holding word, from the skew between their taps, and fit none of the four causes
-  (`cts-6`), and 16 did on `place-9` (`cts-7`). On the committed flow every hold cell has a cause and the
-  report passes (`cts-9`), so the figure moves with small changes of placement and waits for a routed
-  pass.
+- **Clock trees.** On the routed database the trees arrive later than the placement estimate gave:
+  4.35 to 4.73 ns at ss against 3.5 ns, with skew of 1.145 ns in `clk_core` and 0.880 ns in `hclk`
+  against 0.6 ns, and 1.296 ns over the three trees in `shift` (`checks-1`). 1,001 nets of the SPEF
+  files were not found by name, so these figures are not final. After the tree the estimate was 4.12 to
+  4.20 ns (`cts-9`). On the latest sink's path of `cts-7` the three tree levels below a tap took 1.59 ns
+  of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two trunk trials were slower
+  (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
+- **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
+  database (`checks-1`). The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
 - **Placement.** Placement repair takes 38 to 51 minutes and about 6,200 buffers. The sample flops that
   the legalizer moved into a south channel (`place-8`, `place-9`) stay in the band since the regions
   start one halo inside it (`place-10`).
