@@ -84,7 +84,45 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Wires with a segment that is neither horizontal nor vertical, which the
+# detailed router refuses (DRT-1010)
+proc non_orthogonal_nets {block} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set last {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set last {}
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                if {$opcode == $odb::dbWireDecoder_POINT} {
+                    set point [lrange [$decoder getPoint] 0 1]
+                } else {
+                    set point [lrange [$decoder getPoint_ext] 0 1]
+                }
+                if {$last ne "" && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
+                    lappend found $net
+                    break
+                }
+                set last $point
+            }
+        }
+    }
+    return $found
+}
+
 # Nets whose pins changed or moved lose their wires and are routed again.
+set skewed [non_orthogonal_nets $block]
+puts "eco: [llength $skewed] nets with non-orthogonal wires after legalization"
+foreach net [lrange $skewed 0 19] {
+    set name [$net getName]
+    puts "eco: non-orthogonal [$net getName] known [dict exists $before $name] same [expr {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]}]"
+}
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -97,7 +135,13 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets to route again"
+foreach net [non_orthogonal_nets $block] {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+}
+puts "eco: $touched nets to route again, with the non-orthogonal ones"
 global_route -end_incremental
+puts "eco: [llength [non_orthogonal_nets $block]] nets with non-orthogonal wires after global routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
 
 # Rerouted long nets can break the antenna rule again.
