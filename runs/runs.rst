@@ -623,3 +623,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - not ended when recorded: 8 checks pass, size open, antenna fails; clock report on its extraction fails (insertion 4.35 to 4.73 ns), hold cells pass, ``route-6.rst``
+   * - ``eco-2``
+     - de29890 (run from its uncommitted form)
+     - ECO stage on ``route-6`` at 3 threads with the scan for non-orthogonal wires
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lost when the machine was shut down; no figure read
+   * - ``signoff-3``
+     - 1230f87, configuration of 82c82e7
+     - whole sign-off run on ``route-6``, alone at 12 jobs, with ``--record``
+     - -3.824
+     - -443.1
+     - -0.320
+     - \-
+     - \-
+     - 1,659,240 (cells)
+     - ended and wrote ``runs/signoff.csv``; 16 checks pass, size, antenna, rtl and slack open, electrical fails; drc, routing, ir, clocks, sdc, constrained, exceptions, goals and the last line not read, ``signoff-3.rst``

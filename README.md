@@ -12,13 +12,13 @@ hierarchy is needed.
 The design is not signed off. The fourth full pass routes revision C (RTL frozen at commit e080930) with
 the flow of commit 1230f87 on the core of 4,264.2 x 2,162.4 um that 46% utilization gives (specification
 12.1). Global routing converged with no overflow, and detailed routing ended with no violation after 17
-iterations and two antenna rounds (`route-6`, `runs/route-6.rst`). The first whole sign-off run on that
-database (`signoff-1`) was killed by the kernel for memory after 56 minutes, when 12 checks had passed,
-`size` was open and `antenna` had failed. A second attempt (`signoff-2`) had not ended when this
-revision was written, so no whole run is recorded yet. Every standard cell of the routed design covers
-1.770 mm2, which with the macros reads 45.95% on the core, so the outline of RTL freeze stands. The ECO stage on the same
-database (`eco-1`) brought setup from -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns with
-its own extraction, and the worst path left is the address phase into lane 3's shadow read word.
+iterations and two antenna rounds (`route-6`, `runs/route-6.rst`). Every standard cell of the routed
+design covers 1.770 mm2, which with the macros reads 45.95% on the core, so the outline of RTL freeze
+stands. The first whole sign-off run to reach its end (`signoff-3`, `runs/signoff-3.rst`) timed that
+database with no repair after routing, wrote `runs/signoff.csv`, and failed `electrical`, with `size`,
+`antenna`, `rtl` and `slack` open. Its later verdicts were lost with the machine it ran on. The ECO
+stage on the same database (`eco-1`) brought setup from -3.82 ns to -0.996 ns and hold from -0.32 ns to
++0.05 ns with its own extraction, and has no routed result yet.
 
 ## Targets
 
@@ -28,15 +28,15 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL; 24 of 24 on the synthesized and the routed netlist | CI function steps `ci-7`, f655e60; `signoff-1` gatesim, 1230f87 |
+| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL; 24 of 24 on the synthesized and the routed netlist | CI function steps `ci-7`, f655e60; `signoff-3` gatesim, 1230f87 |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
 | Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis, 174,150 of them logic cells (open) | `place-8`, `signoff --only size`, 4a39e81 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -3.69 ns with global routing parasitics; on the routed database with the ECO stage's extraction -3.82 ns before and -0.996 ns after its repair, 88 endpoints left (open); no sign-off verdict yet | `route-6`, 1230f87; `eco-1`, 102a59d |
-| Setup, ss, `shift` | 0 ns or better | not timed by sign-off yet | |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.16 ns with global routing parasitics; -0.32 ns before and +0.05 ns after the ECO stage's repair, with its extraction (open) | `route-6`, 1230f87; `eco-1`, 102a59d |
+| Setup, ss, `func` (estimate) | 0 ns or better | -3.824 ns on the routed database with no repair after routing, 609 endpoints (open); -0.996 ns after the ECO stage's repair with its own extraction, 88 endpoints left | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
+| Setup, ss, `shift` | 0 ns or better | timed in `signoff-3`, whose shift setup figure was not read | `signoff-3`, 1230f87 |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff in both modes on the routed database (open); +0.05 ns after the ECO stage's repair with its own extraction | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
 | Clock insertion at ss | 3.5 ns or less | 4.581 ns `clk_core`, 4.354 ns `clk_smp`, 4.732 ns `hclk` on the routed database, 1,001 nets of the SPEF files unread (open) | `checks-1` on `route-6`, 1230f87 |
 | Skew within a domain | 0.6 ns or less | 1.145 ns `clk_core`, 0.631 ns `clk_smp`, 0.880 ns `hclk` at ss; 1.296 ns over the three trees in `shift` (open) | `checks-1` on `route-6`, 1230f87 |
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.582 ns and 0.268 ns at ss | `checks-1` on `route-6`, 1230f87 |
@@ -44,9 +44,10 @@ is an estimate.
 | Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops in the routed database | `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
-| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-1`, 1230f87 |
-| Static IR drop | 3% per rail | no sign-off verdict yet (the whole run did not end) | |
-| DRC, LVS | clean | no sign-off verdict yet (the whole run did not end) | |
+| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-3`, 1230f87 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 3,213 pins over the slew limit and 431 over capacitance at ss, no buffer on `scan_out` (fail) | `signoff-3`, 1230f87 |
+| Static IR drop | 3% per rail | run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
+| DRC, LVS | clean | LVS 11 of 11 pass; DRC run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
 
 ## Using the repository
 
@@ -70,12 +71,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
   (`route-6`). The regions that start one halo inside the band cut the violations after iteration 5 from
   1,152 on `route-5` to 665, and the run converged in 17 iterations. 33 nets still break the antenna
-  rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`). The ECO stage
+  rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`, `signoff-3`). The ECO stage
   has a third antenna round, which was not reached.
-- **Whole sign-off run.** The first attempt (`signoff-1`) ran beside the ECO stage and was killed by the
-  kernel for memory after 56 minutes, when 12 checks had passed, `size` was open and `antenna` had
-  failed. The second attempt (`signoff-2`), alone at 12 jobs, had passed the same checks and failed
-  `antenna` again when this revision was written, and had not ended. `runs/signoff.csv` stays empty.
+- **Whole sign-off run.** `signoff-3`, alone at 12 jobs, ended and wrote `runs/signoff.csv`. Sixteen
+  checks passed, among them `lvs`, `gatesim`, `power` and `parasitics`. `size`, `antenna`, `rtl` and
+  `slack` are open, and `electrical` failed, because nothing repairs slew and capacitance after routing
+  and the scan stitch's `scan_out` gates drive their ports without a buffer. The machine was shut down
+  before the later verdicts (`drc`, `routing`, `ir`, `clocks`, `sdc`, `constrained`, `exceptions`,
+  `goals`) and the last line were read, so those have no recorded verdict. The two earlier attempts
+  did not end (`signoff-1` was killed for memory).
+- **Electrical.** 3,213 pins over the slew limit and 431 over their capacitance limit at ss on the
+  routed database. The ECO stage's `repair_design` is the fix, and its result has not been routed yet.
 - **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
   -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst is the
   path that every pass has shown before the tree's repair (-6.03 ns on `cts-7`): `haddr` is decoded in
