@@ -19,6 +19,10 @@ set port_buffer sky130_fd_sc_hd__buf_2
 set output_gate sky130_fd_sc_hd__and2_2
 set report_dir  $::env(REPORTS_DIR)
 
+# The scan_out ports take the buffer that buffer_ports gives the other
+# outputs, so that every output port has the same driver.
+set output_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+
 proc master {name} {
     set found [[ord::get_db] findMaster $name]
     if {$found eq "NULL"} {
@@ -231,7 +235,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # Scan output port, freed of the RTL's tie and gated by the scan enable,
     # so that in functional mode it stays low rather than following a data
-    # register that has no reset
+    # register that has no reset. A port buffer after the gate drives the
+    # pin, as on every other output.
     set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
     foreach iterm [$port_net getITerms] {
         set tie [$iterm getInst]
@@ -246,7 +251,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_at $gate [expr {[[$block getCoreArea] xMin] + 2000}] [$pin_box yMin]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_en
-    [$gate findITerm X] connect $port_net
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $gated
+
+    set buffer [odb::dbInst_create $block [master $output_buffer] scan_out_buffer_$chain]
+    place_at $buffer [expr {[[$block getCoreArea] xMin] + 2000}] [$pin_box yMin]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $port_net
 
     puts $chain_file [format "%-7d  %-11s  %-12s  %-5d  %d" $chain scan_in\[$chain\] scan_out\[$chain\] \
                           [llength $order] $chain_lockups]
@@ -255,6 +266,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_file
 close $order_file
 puts "scan stitch: $chains chains of $count registers, $lockups lockup latches"
+puts "scan stitch: scan_out ports driven by $chains gates and $output_buffer port buffers"
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

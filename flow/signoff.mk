@@ -159,12 +159,18 @@ utilization-fault:
 	grep -q "FAIL utilization: cannot read" $(BUILD)/faults/utilization_unread.log
 	@echo "utilization.tcl fails on the database without SRAMs and on a file that is no database, as it must"
 
-# The chain check must fail on a table with one chain 11% longer.
+# The chain check must fail on a table with one chain 11% longer, and on a
+# stitched database whose chain 3 stops short of scan_out[3].
+SCAN_FAULT_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
 scan-balance-fault:
 	mkdir -p $(BUILD)/faults
 	! SCAN_INPUT=tests/faults/unbalanced_chains.txt $(OPENROAD) scripts/scan_balance.tcl > $(BUILD)/faults/scan_balance.log 2>&1
 	grep -q "FAIL scan balance: .*11.1% above the shortest" $(BUILD)/faults/scan_balance.log
-	@echo "scan_balance.tcl fails on the unbalanced chain table, as it must"
+	SCAN_ODB=$(SCAN_FAULT_ODB) BROKEN_ODB=$(BUILD)/faults/open_scan_out.odb $(OPENROAD) tests/faults/open_scan_out.tcl
+	! SCAN_INPUT=$(BUILD)/faults/open_scan_out.odb $(OPENROAD) scripts/scan_balance.tcl > $(BUILD)/faults/scan_balance_open.log 2>&1
+	grep -q "FAIL scan balance: chain 3 reaches 0 scan inputs or ports after" $(BUILD)/faults/scan_balance_open.log
+	@echo "scan_balance.tcl fails on the unbalanced chain table and the open chain, as it must"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

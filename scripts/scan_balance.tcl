@@ -115,7 +115,9 @@ proc scan_sinks {nets} {
                 lappend nets {*}[output_nets $inst]
             } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
                 # The stitch holds each scan_out low outside shift by an AND
-                # gate with scan_en, whose A input is the chain's end.
+                # gate with scan_en, whose A input is the chain's end. The
+                # gate drives the port buffer scan_out_buffer_N, which is
+                # followed as a repeater, and only that buffer reaches the pin.
                 lappend nets {*}[output_nets $inst]
             }
         }
