@@ -95,6 +95,10 @@ buffered the ports, and that gate drives the port.
 - The ECO stage finds wires with non-orthogonal segments after legalization and routes them again
   (commit de29890). Its second run (``eco-2``) was under way when the machine was shut down and left
   no result.
-- The scan stitch gets a port buffer after each ``scan_out`` gate.
+- The scan stitch puts a port buffer (``sky130_fd_sc_hd__clkdlybuf4s15_1``, the master that
+  ``buffer_ports`` gives the other outputs) after each ``scan_out`` gate (commit 5fa4095). Through global
+  placement the stitch reports the eight buffers, and the chain balance traces every chain through gate and
+  buffer to its port (2,766 to 2,767 flops) and fails on a chain cut from its port. No sign-off run has
+  checked the ports since.
 - The electrical misses, the slack and the antenna nets stand in ``signoff/pending`` with the figures
   above. They wait for the ECO stage's repair and a new whole run on its result.

@@ -82,6 +82,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   did not end (`signoff-1` was killed for memory).
 - **Electrical.** 3,213 pins over the slew limit and 431 over their capacitance limit at ss on the
   routed database. The ECO stage's `repair_design` is the fix, and its result has not been routed yet.
+  The scan stitch buffers the `scan_out` ports from commit 5fa4095 on, which the next pass will show.
 - **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
   -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst is the
   path that every pass has shown before the tree's repair (-6.03 ns on `cts-7`): `haddr` is decoded in
