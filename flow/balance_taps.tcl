@@ -91,9 +91,14 @@ for {set round 0} {$round < 10} {incr round} {
         }
         set tap [[ord::get_db_block] findInst $name]
         lassign [$tap getLocation] x y
+        # Name the buffer and its net by the tap's local name, since
+        # insert_buffer adds the module path itself. A full name comes out
+        # with the path twice, and read_spef then misses the net.
+        set local_name [lindex [split $name /] end]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_delay_${round}_$index
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${local_name}_delay_${round}_$index -net_name ${local_name}_delay_${round}_${index}_net
             incr added
         }
     }
@@ -126,7 +131,8 @@ dict for {name pins} $taps {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay_$index
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_delay_${delayed}_$index -net_name clock_delay_${delayed}_${index}_net
         }
         incr delayed
     }
