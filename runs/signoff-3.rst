@@ -100,5 +100,9 @@ buffered the ports, and that gate drives the port.
   placement the stitch reports the eight buffers, and the chain balance traces every chain through gate and
   buffer to its port (2,766 to 2,767 flops) and fails on a chain cut from its port. No sign-off run has
   checked the ports since.
+- The tap balance names its delay buffers and their nets by the tap's local name (commit 5492b90),
+  since ``insert_buffer`` adds the module path itself and the full names left 1,001 clock nets out of
+  the SPEF files' reading in ``checks-1``. A two-level test design routed, extracted and read back with no
+  missing net. No clock tree of this design has been built with it yet.
 - The electrical misses, the slack and the antenna nets stand in ``signoff/pending`` with the figures
   above. They wait for the ECO stage's repair and a new whole run on its result.

@@ -107,7 +107,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Clock trees.** On the routed database the trees arrive later than the placement estimate gave:
   4.35 to 4.73 ns at ss against 3.5 ns, with skew of 1.145 ns in `clk_core` and 0.880 ns in `hclk`
   against 0.6 ns, and 1.296 ns over the three trees in `shift` (`checks-1`). 1,001 nets of the SPEF
-  files were not found by name, so these figures are not final. After the tree the estimate was 4.12 to
+  files were not found by name, so these figures are not final. They are the tap balance's delay
+  buffers, whose full hierarchical names got the module path twice. From commit 5492b90 on they are named
+  by the tap's local name, which a small two-level test routed and read back with no missing net. The
+  next clock tree will show it on this design. After the tree the estimate was 4.12 to
   4.20 ns (`cts-9`). On the latest sink's path of `cts-7` the three tree levels below a tap took 1.59 ns
   of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two trunk trials were slower
   (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
