@@ -199,6 +199,34 @@ if {$$::env(HANDOFF_KIND) eq "sdc"} {
 }
 endef
 
+# South-edge pin order, west to east, with each pin's centre and layer
+define HANDOFF_PINS_TCL
+read_db $$::env(PINS_ODB)
+set block [ord::get_db_block]
+set south [[$$block getDieArea] yMin]
+set pins {}
+foreach bterm [$$block getBTerms] {
+    foreach bpin [$$bterm getBPins] {
+        foreach box [$$bpin getBoxes] {
+            if {[$$box yMin] == $$south} {
+                lappend pins [list [expr {([$$box xMin] + [$$box xMax]) / 2}] [$$bterm getName] [[$$box getTechLayer] getName]]
+            }
+        }
+    }
+}
+if {[llength $$pins] == 0} {
+    error "no pin on the south edge of $$::env(PINS_ODB)"
+}
+set table [open $$::env(PINS_FILE) w]
+puts $$table "# acr south-edge pins, west to east: name, x of the pin centre (um), layer"
+foreach pin [lsort -integer -index 0 $$pins] {
+    lassign $$pin x name layer
+    puts $$table [format "%-24s %10.3f  %s" $$name [ord::dbu_to_microns $$x] $$layer]
+}
+close $$table
+puts "[llength $$pins] south-edge pins written to $$::env(PINS_FILE)"
+endef
+
 SRAM_LIBS = $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib)
 
 handoff: | $(BUILD) $(HANDOFF)
@@ -208,6 +236,8 @@ handoff: | $(BUILD) $(HANDOFF)
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/acr_$$corner.spef || exit 1; \
 	done
+	$(file >$(BUILD)/handoff_pins.tcl,$(HANDOFF_PINS_TCL))
+	PINS_ODB=$(SIGNOFF_OUT)/layout/final.odb PINS_FILE=$(HANDOFF)/acr_pins.txt $(OPENROAD) $(BUILD)/handoff_pins.tcl
 	echo "read_db $(SIGNOFF_OUT)/layout/final.odb; write_abstract_lef -bloat_occupied_layers $(HANDOFF)/acr.lef" > $(BUILD)/handoff_abstract.tcl
 	$(OPENROAD) $(BUILD)/handoff_abstract.tcl
 	$(file >$(BUILD)/handoff_session.tcl,$(HANDOFF_SESSION_TCL))
