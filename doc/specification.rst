@@ -113,9 +113,10 @@ A frame is delivered to the core when an odd beat is accepted and the even beat 
 too. The frame is then handed to the lanes, lane ``L`` taking slots ``2L`` and ``2L + 1`` of both beats.
 At full rate a frame arrives every two ``clk_smp`` cycles, which is every four core cycles.
 
-The integration notes require the fabric to restart its rotation with ``rst_smp_n``: after ``rst_smp_n``
-rises, the fabric holds ``tvalid`` low for at least eight ``clk_smp`` cycles and then starts with an even
-beat. This covers the case where the fabric's and the block's synchronizers release one cycle apart.
+The Chard-ACR Integration Notes (section 4) require the fabric to restart its rotation with ``rst_smp_n``:
+after ``rst_smp_n`` rises, the fabric holds ``tvalid`` low for at least eight ``clk_smp`` cycles and then
+starts with an even beat. This covers the case where the fabric's and the block's synchronizers release one
+cycle apart.
 
 4 Coarse delay and tap window
 =============================
@@ -665,9 +666,9 @@ its own cells alone, so regions that hold many cells do not overlap.
 Signals route on met1 to met4. Rails are on met1, and VDD and VSS straps run north and south on met4 over
 the logic. The SRAMs' met4 ring stripes are walled in by met4 obstructions and can only be reached from
 met5, so the block carries the chip grid's horizontal met5 straps across its area, at the pitch and width
-in the integration notes. The met4 straps meet them, the SRAM rings are strapped from them, and they are
-the block's supply pins. Static IR drop is judged with sources at both ends of each met5 strap, with each
-SRAM taken as 6 mW, against 3% per rail.
+given in the Chard-ACR Integration Notes, section 2. The met4 straps meet them, the SRAM rings are strapped
+from them, and they are the block's supply pins. Static IR drop is judged with sources at both ends of each
+met5 strap, with each SRAM taken as 6 mW, against 3% per rail.
 
 13 Budgets
 ==========

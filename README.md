@@ -144,6 +144,7 @@ Every open item with a figure stands in `signoff/pending`.
 
 - `doc/specification.rst`: the specification, with the floorplan and clocking.
 - `doc/interface.rst`: behaviour at the ports and registers.
+- `doc/integration.rst`: the integration notes, with the outline, pins, power grid, clocks and hand-off views.
 - `doc/design_review.rst`: the design review table.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/pending`: every open sign-off item with its figure.
