@@ -224,11 +224,10 @@ last sign-off run, and stops when no sign-off run exists.
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and the modes ``func`` and
 ``shift``. The timing models cover ``func`` only. They are written from the functional constraints
 without the driving cell and with the clock source latency at zero, so their arcs include the clock
-insertion delay of the block. The present hand-off target does not yet write ``acr_pins.txt``, which is
-to be written from the final database by the same target.
+insertion delay of the block. ``acr_pins.txt`` also gives the metal layer of each pin.
 
-The SRAM macros have timing views at the typical corner only, and the hand-off models read those views
-at all three corners. The timing figures of all views are therefore estimates. The design is not signed off,
+The SRAM macros have timing views at the typical corner only, and the hand-off models read the flow's
+copies of those views (section 8) at all three corners. The timing figures of all views are therefore estimates. The design is not signed off,
 and its open items are kept in the Targets table of the repository overview.
 
 8 SRAM macros

@@ -227,9 +227,10 @@ close $$table
 puts "[llength $$pins] south-edge pins written to $$::env(PINS_FILE)"
 endef
 
-SRAM_LIBS = $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib)
+# The flow's copies of the SRAM views, as the layout was timed with them
+SRAM_LIBS = $(foreach m,$(SRAMS),$(BUILD)/views/$(m)_TT_1p8V_25C.lib)
 
-handoff: | $(BUILD) $(HANDOFF)
+handoff: views | $(BUILD) $(HANDOFF)
 	@test -f $(SIGNOFF_OUT)/layout/final.odb || { echo "handoff: no sign-off run in $(SIGNOFF_OUT); run make signoff-run first"; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/acr.gds
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF)/acr.v
