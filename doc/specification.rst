@@ -643,12 +643,12 @@ The core has three horizontal bands.
    Band              Height (um)  Contents
    ================  ===========  ====================================================================================
    North macro row   about 420    Lane 0 and 1 odd SRAMs, accumulator SRAM, lane 2 and 3 odd SRAMs, west to east, R0
-   Logic band        about 1,250  Lane logic under each lane's SRAMs, combiner, accumulators and solver at the centre,
+   Logic band        about 1,330  Lane logic under each lane's SRAMs, combiner, accumulators and solver at the centre,
                                   carrier loop and egress east of it, ``acr_regs`` at the west end
    South macro row   about 420    Lane even SRAMs, MX, pins facing north
    ================  ===========  ====================================================================================
 
-Five vertical channels separate the south SRAMs (about 290 um each on the 4,200 um core). Lane ``L``'s 32 sample pins sit at the
+Five vertical channels separate the south SRAMs (about 306 um each on the 4,264 um core). Lane ``L``'s 32 sample pins sit at the
 mouth of the channel west of its even SRAM, so each lane's write path stays above its own part of the
 south edge, and the easternmost channel carries ``s_axis_smp_tvalid`` and the combined stream.
 
