@@ -166,8 +166,6 @@ module acr
   logic [1:0]                    shadow_select;
   logic [31:0]                   shadow_data;
   logic                          read_take;
-  logic [3:0]                    read_antenna;
-  logic [1:0]                    read_select;
   logic [N_LANES*32-1:0]         lane_shadow_word;
   logic [31:0]                   weight_shadow_word;
 
@@ -310,8 +308,6 @@ module acr
       .shadow_select  (shadow_select),
       .shadow_data    (shadow_data),
       .read_take      (read_take),
-      .read_antenna   (read_antenna),
-      .read_select    (read_select),
       .shadow_word    (lane_shadow_word[32*L +: 32]),
       .sh_delay       (lane_delay),
       .sh_rate        (lane_rate)
@@ -570,8 +566,6 @@ module acr
     .shadow_select    (shadow_select),
     .shadow_data      (shadow_data),
     .read_take        (read_take),
-    .read_antenna     (read_antenna),
-    .read_select      (read_select),
     .shadow_word      (weight_shadow_word)
   );
 
@@ -657,8 +651,6 @@ module acr
     .shadow_select        (shadow_select),
     .shadow_data          (shadow_data),
     .read_take            (read_take),
-    .read_antenna         (read_antenna),
-    .read_select          (read_select),
     .lane_shadow_word     (lane_shadow_word),
     .weight_shadow_word   (weight_shadow_word),
     .cfg_commit           (cfg_commit),

@@ -13,8 +13,6 @@ module acr_lane_shadow #(
   input  logic [1:0]      shadow_select,
   input  logic [31:0]     shadow_data,
   input  logic            read_take,
-  input  logic [3:0]      read_antenna,
-  input  logic [1:0]      read_select,
   output logic [31:0]     shadow_word,
 
   output logic [4*32-1:0] sh_delay,
@@ -58,30 +56,26 @@ module acr_lane_shadow #(
   // Read word
   // ==========================================================================
 
-  // RATE reads back sign-extended
+  // A read is taken one cycle after its address phase, from the registered
+  // antenna and register of the write bus. No write can be in its data phase
+  // then, so the stored word is always the current one.
   logic        read_hit;
-  logic        write_hit;
-  logic [1:0]  read_k;
   logic [31:0] stored_word;
-  logic [31:0] written_word;
 
-  assign read_hit  = read_take && read_antenna[2:1] == 2'(LANE);
-  assign write_hit = shadow_write && shadow_antenna == read_antenna && shadow_select == read_select;
-  assign read_k    = {read_antenna[3], read_antenna[0]};
+  assign read_hit = read_take && lane_hit;
 
+  // RATE reads back sign-extended
   always_comb begin
-    if (read_select == SEL_RATE) begin
-      stored_word  = {{6{sh_rate[26*read_k + 25]}}, sh_rate[26*read_k +: 26]};
-      written_word = {{6{shadow_data[25]}}, shadow_data[25:0]};
+    if (shadow_select == SEL_RATE) begin
+      stored_word = {{6{sh_rate[26*local_k + 25]}}, sh_rate[26*local_k +: 26]};
     end else begin
-      stored_word  = sh_delay[32*read_k +: 32];
-      written_word = shadow_data;
+      stored_word = sh_delay[32*local_k +: 32];
     end
   end
 
   always_ff @(posedge hclk) begin
     if (read_hit) begin
-      shadow_word <= write_hit ? written_word : stored_word;
+      shadow_word <= stored_word;
     end
   end
 

@@ -54,8 +54,6 @@ module acr_regs
   output logic [1:0]             shadow_select,
   output logic [31:0]            shadow_data,
   output logic                   read_take,
-  output logic [3:0]             read_antenna,
-  output logic [1:0]             read_select,
   input  logic [N_LANES*32-1:0]  lane_shadow_word,
   input  logic [31:0]            weight_shadow_word,
 
@@ -184,7 +182,8 @@ module acr_regs
     ST_CORE   = 3'd3,
     ST_DONE   = 3'd4,
     ST_ERROR  = 3'd5,
-    ST_ERROR2 = 3'd6
+    ST_ERROR2 = 3'd6,
+    ST_READ   = 3'd7
   } state_t;
 
   state_t        state;
@@ -233,6 +232,8 @@ module acr_regs
       state_next = ST_CORE;
     end else if (hwrite) begin
       state_next = ST_WRITE;
+    end else if (in_delay || in_weight) begin
+      state_next = ST_READ;
     end else begin
       state_next = ST_IDLE;
     end
@@ -279,6 +280,7 @@ module acr_regs
       ST_WRITE,
       ST_COMMIT: ready_now = !write_stall;
       ST_CORE,
+      ST_READ,
       ST_ERROR:  ready_now = 1'b0;
       default:   ready_now = 1'b1;
     endcase
@@ -306,7 +308,7 @@ module acr_regs
     end
   end
 
-  // The antenna and register of a shadow write reach the units straight from
+  // The antenna and register of a shadow access reach the units straight from
   // flops in the data phase.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -326,6 +328,8 @@ module acr_regs
         end
       end else if (state == ST_ERROR) begin
         state <= ST_ERROR2;
+      end else if (state == ST_READ) begin
+        state <= ST_IDLE;
       end else if (state == ST_CORE && core_down) begin
         state <= ST_ERROR;
       end else if (state == ST_CORE && readback_acked) begin
@@ -474,8 +478,9 @@ module acr_regs
   // Read data
   // ==========================================================================
 
-  // The register is picked in the address phase and held as one-hot selects,
-  // so that the data phase has only an AND-OR in front of hrdata.
+  // A local register is picked in the address phase and a shadow word in the
+  // wait state. Both are held as one-hot selects, so that the ready cycle has
+  // only an AND-OR in front of hrdata.
   logic               read_local;
   logic [15:0]        low_hot;
   logic [15:0]        read_low;
@@ -485,12 +490,10 @@ module acr_regs
 
   assign read_local = ready_now && transfer && !hwrite && !bad && !is_core;
 
-  // A shadow read is taken by its unit at the end of the address phase, and
-  // only the unit's own register lies before hrdata in the data phase. The
-  // units forward a write in its data phase to a read of the same register.
-  assign read_take    = read_local && (in_delay || in_weight);
-  assign read_antenna = access_antenna;
-  assign read_select  = access_select;
+  // A shadow read is taken by its unit one cycle after its address phase,
+  // from the registered antenna and register, to keep the haddr decode out of
+  // the path across the die. The read has one wait state for it.
+  assign read_take = state == ST_READ;
 
   always_comb begin
     low_hot = 16'd0;
@@ -505,9 +508,9 @@ module acr_regs
       read_weight <= 1'b0;
     end else begin
       read_low    <= {16{read_local && in_low}} & low_hot;
-      read_weight <= read_local && in_weight;
+      read_weight <= read_take && shadow_select == SEL_WEIGHT;
       for (int L = 0; L < N_LANES; L++) begin
-        read_lane[L] <= read_local && in_delay && word[3:2] == 2'(L);
+        read_lane[L] <= read_take && shadow_select != SEL_WEIGHT && shadow_antenna[2:1] == 2'(L);
       end
     end
   end

@@ -40,8 +40,6 @@ module acr_solver
   input  logic [1:0]                shadow_select,
   input  logic [31:0]               shadow_data,
   input  logic                      read_take,
-  input  logic [3:0]                read_antenna,
-  input  logic [1:0]                read_select,
   output logic [31:0]               shadow_word
 );
 
@@ -66,13 +64,12 @@ module acr_solver
     end
   end
 
-  // Read word, with a write in its data phase forwarded
+  // Read word. A read is taken one cycle after its address phase, from the
+  // antenna on the write bus, when no write can be in its data phase.
   logic        read_hit;
-  logic        write_hit;
 
-  assign read_hit    = read_take && read_select == SEL_WEIGHT;
-  assign write_hit   = shadow_write && shadow_select == SEL_WEIGHT && shadow_antenna == read_antenna;
-  assign shadow_read = write_hit ? {shadow_data[27:16], shadow_data[11:0]} : sh_weight[read_antenna];
+  assign read_hit    = read_take && shadow_select == SEL_WEIGHT;
+  assign shadow_read = sh_weight[shadow_antenna];
 
   always_ff @(posedge hclk) begin
     if (read_hit) begin
