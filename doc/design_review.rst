@@ -104,7 +104,7 @@ weight loads and the initial load to the lanes over a shared bus and acknowledge
 those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
 commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
 ``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below pass on the
-revised RTL.
+revised RTL. Row B7 was found later in the timing of the routed design.
 
 .. list-table:: Findings on revision B
    :header-rows: 1
@@ -157,3 +157,12 @@ revised RTL.
        the status and bank inputs and ``trim_now``.
      - Counts corrected to about 610 and 300 (specification 9.4).
      - Global routing of the next pass
+   * - B7
+     - High
+     - The shadow read path from ``haddr`` through the decode to lane 3's shadow word takes the address
+       phase across the die. It misses by 6.03 ns at ss before repair and by 0.996 ns after repair on the
+       routed design.
+     - One wait state on ``DELAY``, ``RATE`` and ``WEIGHT`` reads. The units take the read from the
+       registered address (specification 9.4).
+     - Bench runs with shadow reads (``ahb_errors``, ``delay_load``, ``reset_h``) check one wait state and
+       read-after-write; the next full pass's timing

@@ -84,7 +84,8 @@ transfers get a zero-wait OKAY response. The responses are listed below.
    Write to a read-only register                                    ERROR, no effect
    Access to a "core" register, or a ``COMMIT`` or ``BEAT`` write,  ERROR, no effect
    while ``COMMIT[1]`` (core in reset) reads 1
-   Read of a shadow register, ``ID`` or ``COMMIT``                  OKAY, no wait state
+   Read of ``DELAY``, ``RATE`` or ``WEIGHT``                        OKAY after one wait state
+   Read of another shadow register, ``ID`` or ``COMMIT``            OKAY, no wait state
    Shadow write with no commit in flight                            OKAY, no wait state
    Shadow write or ``COMMIT`` write with a commit in flight         OKAY after wait states, written once the
                                                                     commit is acknowledged
@@ -96,8 +97,10 @@ lanes of ``hwdata`` and ``hrdata`` are the little-endian word.
 
 Transfers may follow each other with no idle cycle, so that the address phase of one overlaps the data
 phase of the one before. A read whose address phase overlaps the data phase of a write to the same
-register returns what a later read would return once the write has completed. When the write has wait
-states, the read's address phase is extended with them, and the same holds.
+register returns the value written. When the write has wait states, the read's address phase is extended
+with them, and the same holds. A ``DELAY``, ``RATE`` or ``WEIGHT`` read is taken in its wait state, when
+the write before it has completed. A write that follows the read starts its data phase after the read has
+returned its word.
 
 3.2 Reset of the port
 ---------------------

@@ -382,7 +382,8 @@ The port accepts 32-bit word transfers (``hsize`` = 2) at word addresses. A tran
 ``hsel``, ``hready`` and ``htrans[1]`` are high. An ERROR response (two cycles) is given for an unmapped
 address, another ``hsize``, a write to a read-only register, and an access that needs the core while the
 core logic is in reset. Wait states (``hreadyout`` low) stretch a read that needs the core and a shadow
-write while a commit is in flight.
+write while a commit is in flight. A read of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and
+reads of the other shadow registers have none.
 
 9.2 Register map
 ----------------
@@ -442,8 +443,9 @@ west of the centre, because the SRAM rows close the band above and below and lea
 3,600 horizontal tracks on met1 and met3, while ``acr_regs`` at the west end sends about 1,450 setting
 bits to the lanes and the solver and takes about 1,230 readback bits back, and the solver broadcasts 624
 bits of weights and trims to the lanes. Revision B moves storage into the units that use it. It changes no
-port, register, commit rule, reset rule or latency seen at the ports, and the crossing scheme of 10.1
-stays. The RTL has revision B, which has been reviewed (design review, section 3).
+port, register, commit rule or reset rule, and the only latency seen at the ports that it changes is the
+wait state of a ``DELAY``, ``RATE`` or ``WEIGHT`` read. The crossing scheme of 10.1 stays. The RTL has
+revision B, which has been reviewed (design review, section 3).
 
 .. table:: Revision B
 
@@ -456,10 +458,11 @@ stays. The RTL has revision B, which has been reviewed (design review, section 3
    Shadow writes                A write bus from ``acr_regs`` in the ``hclk`` domain (strobe, antenna, register,
                                 32 data bits), taken in the cycle of today's write, so wait states and responses
                                 stay as they are
-   Shadow reads                 Each unit registers one 32-bit word at the end of the read's address phase,
-                                selected by the address on the bus, and ``acr_regs`` selects the unit in the
-                                data phase. A write in its data phase to the same register is forwarded
-                                into the word. Reads keep zero wait states
+   Shadow reads                 Each unit registers one 32-bit word in the cycle after the read's address
+                                phase, selected by the antenna and register that ``acr_regs`` has registered
+                                for the write bus. ``acr_regs`` selects the unit in the next cycle, so the read
+                                has one wait state. No write is in its data phase when the word is taken, and
+                                nothing is forwarded into it
    Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
                                 broadcast as today. The acknowledge stays at the take
    Core readback                A core-side read index, held from the request to the acknowledge, selects one
@@ -482,9 +485,13 @@ move, the lanes gain 624 flops for the weights and trims they receive, the solve
 the trims, and about 12 word multiplexers are added. The ``hclk`` tree then spans the logic band and is
 built to the common insertion target. A shadow read that selected its word in the data phase went from
 ``acr_regs`` to lane 3 and back to ``hrdata`` in one cycle and missed by 0.43 ns after the tree (run
-``cts-4``). The word is therefore registered in the unit at the end of the address phase, so that the
-address runs east from the input ports in the address phase and only the unit's register lies before
-``hrdata`` in the data phase.
+``cts-4``). Registering the word at the end of the address phase instead left the ``haddr`` decode and the
+path east to lane 3 in the second half of the address phase, since ``haddr`` arrives 10 ns into the
+``hclk`` cycle. On the routed design that path missed by 6.03 ns at ss before repair (run ``cts-7``) and
+by 0.996 ns after every repair (run ``eco-1``). The unit therefore takes the read one cycle after its
+address phase, from the antenna and register that ``acr_regs`` registers for the write bus, and the read
+has one wait state. The decode of ``haddr`` ends in flops of ``acr_regs``, and the word goes east and
+comes back in cycles of its own.
 
 10 Clocks, resets and modes
 ===========================
