@@ -785,7 +785,7 @@ def back_to_back_pair(sc, write_address, data, read_address, held=False):
         sc.write(write_address, data)
         if held:
             sc.waits(1)
-        sc.read(read_address)
+        sc.read_timed(read_address)
     _, landed = sc.model.read(write_address)
     if landed == before:
         raise AssertionError(f"{sc.name}: write {write_address:03x} and read {read_address:03x} "
@@ -831,34 +831,53 @@ def back_to_back_phase(sc):
         raise AssertionError(f"{sc.name}: the refused write carries the word DELAY[5] holds")
     with sc.back_to_back():
         sc.write(delay_address(5), 0x3C3C3C3C, size=1, response="ERROR")
-        sc.read(delay_address(5))
+        sc.read_timed(delay_address(5))
 
     # a read, then a write of the same register in its data phase
     with sc.back_to_back():
-        sc.read(delay_address(14))
+        sc.read_timed(delay_address(14))
         sc.write(delay_address(14), 0x0BADCAFE)
-        sc.read(delay_address(14))
+        sc.read_timed(delay_address(14))
+
+    # two writes of one register, each read at once, free and with a commit in flight
+    for held in (False, True):
+        for address, first, second in ((delay_address(11), 0x0E1D2C3B, 0x71625344),
+                                       (rate_address(11), 0x02C0FFEE, 0x013579BD),
+                                       (weight_address(11), 0x0ABC0123, 0x05550AAA)):
+            changed(sc, address, first)
+            if held:
+                sc.write(am.REG_COMMIT, 1)
+            with sc.back_to_back():
+                sc.write(address, first)
+                if held:
+                    sc.waits(1)
+                sc.read_timed(address)
+                sc.write(address, second)
+                sc.read_timed(address)
+            if held:
+                sc.poll(am.REG_COMMIT, 1, 0)
 
     # CONTROL and LOOP_F0
     back_to_back_pair(sc, am.REG_CONTROL, 0x00000005, am.REG_CONTROL)
     back_to_back_pair(sc, am.REG_LOOP_F0, 0x89ABCDEF, am.REG_LOOP_F0)
 
-    # reads in turn across the four lanes, WEIGHT, ID and CONTROL
+    # reads in turn across the four lanes, WEIGHT, ID, CONTROL and COMMIT
     with sc.back_to_back():
         for address in (delay_address(0), rate_address(15), delay_address(2), delay_address(4), weight_address(4),
-                        am.REG_ID, delay_address(15), am.REG_CONTROL, weight_address(12), rate_address(13)):
-            sc.read(address)
+                        am.REG_ID, delay_address(15), am.REG_CONTROL, weight_address(12), am.REG_COMMIT,
+                        am.REG_LOOP_F0, rate_address(13)):
+            sc.read_timed(address)
 
     # writes and reads of one antenna's three registers in a row
     with sc.back_to_back():
         sc.write(delay_address(3), 0x1B2C3D4E)
-        sc.read(delay_address(3))
+        sc.read_timed(delay_address(3))
         sc.write(rate_address(3), 0x02ABCDEF)
-        sc.read(rate_address(3))
+        sc.read_timed(rate_address(3))
         sc.write(weight_address(3), 0x0C0100FE)
-        sc.read(weight_address(3))
-        sc.read(delay_address(3))
-        sc.read(rate_address(3))
+        sc.read_timed(weight_address(3))
+        sc.read_timed(delay_address(3))
+        sc.read_timed(rate_address(3))
 
 
 def ahb_errors():

@@ -95,6 +95,18 @@ def reset_value(address):
     return 0
 
 
+def read_waits(address):
+    """Wait states of an OKAY read: one in the lanes and the solver, none in the register block.
+
+    ``None`` for a read through the core, whose wait states vary.
+    """
+    if am.REG_DELAY <= address < am.REG_WEIGHT + 4 * N_ANTENNAS:
+        return 1
+    if address in (am.REG_ID, am.REG_COMMIT) or address in am.SHADOW_FIELDS:
+        return 0
+    return None
+
+
 class Scenario:
     """One testbench run: the beats, the script and the expected combined samples.
 
@@ -201,11 +213,24 @@ class Scenario:
         """A read whose outcome the specification fixes where the model's atomic view cannot."""
         self.emit(f"read {size} {address:03x} {mask:08x} {data:08x} {response}")
 
+    def read_timed(self, address, mask=am.MASK32):
+        """A read, and the exact wait states that its register gives."""
+        data = self.read(address, mask)
+        count = read_waits(address)
+        if count is None:
+            raise AssertionError(f"{self.name}: read {address:03x} has no fixed wait states")
+        if count == 0:
+            self.no_waits()
+        else:
+            self.waits(count, exact=True)
+        return data
+
     def poll(self, address, mask, data, limit=200):
         self.emit(f"poll {address:03x} {mask:08x} {data:08x} {limit}")
 
-    def waits(self, minimum):
-        self.emit(f"waits {minimum}")
+    def waits(self, count, exact=False):
+        """The transfer above had ``count`` wait states, or more unless ``exact``."""
+        self.emit(f"waits {count} exactly" if exact else f"waits {count}")
 
     def no_waits(self):
         self.emit("nowait")

@@ -377,6 +377,7 @@ module acr_tb;
   logic [31:0] chain_rdata  [MAX_CHAIN];
   bit          chain_error  [MAX_CHAIN];
   int          chain_waits  [MAX_CHAIN];
+  bit          chain_reset  [MAX_CHAIN];
   int          chain_length;
   int          next_issue;
   int          address_slot;
@@ -432,7 +433,36 @@ module acr_tb;
     hwdata = $urandom;
   endtask
 
+  // Wait states that the register map fixes for an OKAY read: one for the
+  // shadow registers held in the lanes and the solver, none for those of the
+  // register block, and -1 where a read goes through the core.
+  function automatic int fixed_read_waits(input logic [11:0] addr);
+    if (addr >= 12'h100 && addr < 12'h1c0) begin
+      return 1;
+    end
+    if (addr <= 12'h02c && addr != 12'h00c) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
+  // A read whose phases saw hresetn low is left out, as the reset ends it.
+  task automatic check_read_waits();
+    int wanted;
+    if (chain_write[data_slot] || chain_reset[data_slot]) begin
+      return;
+    end
+    wanted = fixed_read_waits(chain_addr[data_slot]);
+    if (wanted >= 0 && chain_waits[data_slot] != wanted) begin
+      fail($sformatf("AHB: read %03h had %0d wait states, exactly %0d expected", chain_addr[data_slot],
+                     chain_waits[data_slot], wanted));
+    end
+  endtask
+
   task automatic complete_transfer(input logic [31:0] data, input bit error);
+    if (!error) begin
+      check_read_waits();
+    end
     chain_rdata[data_slot] = data;
     chain_error[data_slot] = error;
     response_data          = data;
@@ -449,6 +479,16 @@ module acr_tb;
   always @(negedge hclk) begin
     bit was_idle;
     was_idle = bus_state == BUS_IDLE;
+
+    // Transfers on the bus while hresetn is low
+    if (!hresetn) begin
+      if (address_slot >= 0) begin
+        chain_reset[address_slot] = 1'b1;
+      end
+      if (data_slot >= 0) begin
+        chain_reset[data_slot] = 1'b1;
+      end
+    end
 
     // Data phase
     case (bus_state)
@@ -508,6 +548,7 @@ module acr_tb;
         next_issue                = next_issue + 1;
         request                   = next_issue < chain_length;
         chain_waits[address_slot] = 0;
+        chain_reset[address_slot] = !hresetn;
         hsel                      = 1'b1;
         htrans                    = 2'b10;
         haddr                     = chain_addr[address_slot];
@@ -595,6 +636,7 @@ module acr_tb;
   //   read Z A M D RESP   AHB read, data compared under mask M
   //   poll A M D LIMIT    read until the masked data match, LIMIT reads at most
   //   waits N             the last transfer had N wait states or more
+  //   waits N exactly     the last transfer had N wait states
   //   nowait              the last transfer had no wait state
   //   pipeline N          the next N writes and reads go back to back, and a
   //                       waits or nowait line among them is for the transfer
@@ -681,6 +723,7 @@ module acr_tb;
   logic [31:0] chain_expect   [MAX_CHAIN];
   string       chain_response [MAX_CHAIN];
   int          chain_least    [MAX_CHAIN];
+  bit          chain_exact    [MAX_CHAIN];
   bit          chain_no_wait  [MAX_CHAIN];
   int          chain_line     [MAX_CHAIN];
 
@@ -703,7 +746,10 @@ module acr_tb;
         check_read(chain_size[i], chain_addr[i], chain_mask[i], chain_expect[i], chain_response[i],
                    chain_rdata[i], chain_error[i]);
       end
-      if (chain_waits[i] < chain_least[i]) begin
+      if (chain_exact[i] && chain_waits[i] != chain_least[i]) begin
+        fail($sformatf("transfer at %03h: %0d wait states, exactly %0d expected", chain_addr[i],
+                       chain_waits[i], chain_least[i]));
+      end else if (chain_waits[i] < chain_least[i]) begin
         fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected", chain_addr[i],
                        chain_waits[i], chain_least[i]));
       end
@@ -726,6 +772,7 @@ module acr_tb;
     chain_expect[slot]   = data;
     chain_response[slot] = wanted;
     chain_least[slot]    = 0;
+    chain_exact[slot]    = 1'b0;
     chain_no_wait[slot]  = 1'b0;
     chain_line[slot]     = line_number;
     chain_length         = slot + 1;
@@ -941,13 +988,15 @@ module acr_tb;
     run_read(3'd2, 12'h030, 32'hffff0001, {16'(count), 15'h0, 1'(count)}, "OKAY");
   endtask
 
-  // A shadow read has no wait state whatever reset came before it, and the
-  // core reports no frame of the segment that it has not seen.
+  // ID and DELAY[0] reads keep their wait states whatever reset came before
+  // them, and the core reports no frame of the segment that it has not seen.
+  // No phase writes DELAY[0], so it holds its reset value of 16.0 samples.
   task automatic check_bus_quiet();
     run_read(3'd2, 12'h000, 32'hffffffff, 32'h41435231, "OKAY");
     if (response_waits != 0) begin
       fail($sformatf("ID read after a reset had %0d wait states", response_waits));
     end
+    run_read(3'd2, 12'h100, 32'hffffffff, 32'h08000000, "OKAY");
     run_read(3'd2, 12'h034, 32'h0000ffff, 32'(segment_frames), "OKAY");
   endtask
 
@@ -1733,11 +1782,17 @@ module acr_tb;
           run_poll(value_a[11:0], value_b, value_c, value_d);
         end
         "waits": begin
-          void'($sscanf(line, "%s %d", command, value_a));
-          if (pipeline_wanted > 0 && chain_length == 0) begin
+          void'($sscanf(line, "%s %d %s", command, value_a, word));
+          if (word != "" && word != "exactly") begin
+            script_error({"waits ends in ", word});
+          end else if (pipeline_wanted > 0 && chain_length == 0) begin
             script_error("waits before the first transfer of a pipeline");
           end else if (pipeline_wanted > 0) begin
             chain_least[chain_length - 1] = value_a;
+            chain_exact[chain_length - 1] = word == "exactly";
+          end else if (word == "exactly" && response_waits != value_a) begin
+            fail($sformatf("transfer at %03h: %0d wait states, exactly %0d expected",
+                           request_addr, response_waits, value_a));
           end else if (response_waits < value_a) begin
             fail($sformatf("transfer at %03h: %0d wait states, at least %0d expected",
                            request_addr, response_waits, value_a));
