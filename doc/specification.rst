@@ -487,8 +487,8 @@ built to the common insertion target. A shadow read that selected its word in th
 ``acr_regs`` to lane 3 and back to ``hrdata`` in one cycle and missed by 0.43 ns after the tree (run
 ``cts-4``). Registering the word at the end of the address phase instead left the ``haddr`` decode and the
 path east to lane 3 in the second half of the address phase, since ``haddr`` arrives 10 ns into the
-``hclk`` cycle. On the routed design that path missed by 6.03 ns at ss before repair (run ``cts-7``) and
-by 0.996 ns after every repair (run ``eco-1``). The unit therefore takes the read one cycle after its
+``hclk`` cycle. That path missed by 6.03 ns at ss after the tree and before its repair (run ``cts-7``),
+and by 0.996 ns on the routed design after every repair (run ``eco-1``). The unit therefore takes the read one cycle after its
 address phase, from the antenna and register that ``acr_regs`` registers for the write bus, and the read
 has one wait state. The decode of ``haddr`` ends in flops of ``acr_regs``, and the word goes east and
 comes back in cycles of its own.
@@ -637,7 +637,11 @@ routed design reads 45.95% on it. The outline is therefore fixed at a requested 
 4,264.2 x 2,162.4 um) from RTL freeze on.
 
 The RTL is frozen at commit e080930, the RTL of the third full pass. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, and its commit names that reason.
+reason from a report, a review or a failing test, and its commit names that reason. One change has been
+made since the freeze, at commit 55a96b4: the shadow read of ``DELAY``, ``RATE`` and ``WEIGHT`` takes one
+wait state (9.4), because the routed timing at ss failed on the path from ``haddr`` to lane 3's shadow
+word (run ``eco-1``). It adds one state to ``acr_regs`` and removes logic from the units, so the outline
+stands.
 
 12.2 Bands
 ----------
