@@ -34,6 +34,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Latest arrival of each clock at its sinks, which the tree's estimate gave
+# with met3 wires alone
+source $::env(FLOW_DIR)/clock_latency.tcl
+foreach clock {clk_core clk_smp hclk} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin lib_pin_name] eq "clk1" || [string match *dlclkp* [get_property $cell ref_name]]} {
+            continue
+        }
+        set time [latency $pin $clock slow max]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no sink of $clock is timed"
+    }
+    puts [format "clock %-8s %6d sinks  earliest %.3f  latest %.3f ns at ss" $clock [llength $times] \
+              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # ----------------------------------------------------------------------------
 # Antennas and results
 # ----------------------------------------------------------------------------

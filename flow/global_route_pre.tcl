@@ -13,3 +13,10 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Clock nets on the thick layers. The tree is built with met3's resistance,
+# a fifth of met1's, and clock wires on met1 and met2 arrive later than the
+# tree's estimate.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
