@@ -643,3 +643,93 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 1,659,240 (cells)
      - ended and wrote ``runs/signoff.csv``; 16 checks pass, size, antenna, rtl and slack open, electrical fails; drc, routing, ir, clocks, sdc, constrained, exceptions, goals and the last line not read, ``signoff-3.rst``
+   * - ``place-11``
+     - 72fedd0 (RTL e080930)
+     - synthesis (181,681 cells) and placement from a clean checkout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,180 repair buffers in 28 min; ``signoff --only size`` 175,340 logic cells; floorplan check passes, ``pass-5.rst``
+   * - ``cts-10``
+     - 72fedd0 (RTL e080930)
+     - clock trees and repair after the tree
+     - -0.09
+     - \-
+     - 0.01
+     - \-
+     - \-
+     - \-
+     - insertion 4.073 to 4.180 ns at ss (miss), skew and crossings pass; hold cells fail, 25 of 289 unclassified, ``pass-5.rst``
+   * - ``route-7``
+     - 72fedd0 (RTL e080930)
+     - global routing; detailed routing stopped at its start when the RTL changed
+     - -1.83
+     - -202.11
+     - -0.15
+     - 0
+     - \-
+     - \-
+     - 31 antenna violations left, ``pass-5.rst``
+   * - ``checks-place-11``
+     - 72fedd0 (RTL e080930)
+     - ``structure``, ``equiv``, ``crossings``, ``rtl`` on ``place-11``'s netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - three pass; ``rtl`` fails on random simulation only (lane 1 ``b_power``), registers now paired, ``pass-5.rst``
+   * - ``grt-ctl``, ``grt-clk34``
+     - d01a55b on ``cts-10``
+     - global routing with the clocks' arrival, without and with ``set_routing_layers -clock met3-met4``
+     - -1.83
+     - -202.11
+     - -0.15
+     - 0
+     - \-
+     - \-
+     - identical routes; latest arrival 4.85 to 5.02 ns against 4.07 to 4.18 after the tree, ``pass-5.rst``
+   * - ``bench-6``, ``mutants-9``
+     - 0cf032c
+     - ``signoff --only lock,design,bench,coverage`` and ``--only mutants`` on the RTL with the shadow-read wait state
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass; 30 of 30 and 18 of 20 mutants, ``pass-5.rst``
+   * - ``place-12``
+     - d01a55b (RTL 55a96b4)
+     - synthesis (181,706 cells) and placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,149 repair buffers in 24 min; floorplan check passes; ``gatesim`` 24 of 24 on its netlist, ``pass-5.rst``
+   * - ``cts-11``
+     - d01a55b (RTL 55a96b4)
+     - clock trees and repair after the tree
+     - -0.08
+     - \-
+     - -0.02
+     - \-
+     - \-
+     - \-
+     - insertion 4.130 to 4.204 ns at ss (miss); no ``haddr`` path among the worst ``hclk`` endpoints, ``pass-5.rst``
+   * - ``route-8``
+     - d01a55b (RTL 55a96b4)
+     - global routing, then detailed routing
+     - -2.93
+     - -179.43
+     - -0.07
+     - 74
+     - \-
+     - \-
+     - detailed routing under way when recorded, ``pass-5.rst``

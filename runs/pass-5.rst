@@ -1,0 +1,168 @@
+.. ============================================================================
+.. pass-5.rst : fifth and sixth passes to global routing
+.. ============================================================================
+
+=========================================
+Fifth and sixth passes to global routing
+=========================================
+
+The build folder was empty at the start, so both passes ran from a clean checkout. The fifth pass built
+the frozen RTL (e080930) with the flow of commit 72fedd0, which holds every change since ``route-6``:
+register arrays kept as registers in synthesis, a port buffer behind each ``scan_out`` gate, and tap
+delay buffers named by the tap's local name. While it ran, the shadow read with one wait state was made
+in the RTL (commit 55a96b4, specification 9.4), so the fifth pass was stopped at the start of detailed
+routing, and the sixth pass built the new RTL with the flow of commit d01a55b. Stages ran at 12 threads
+in the fifth pass, and at 6 threads through the tree and 12 from global routing on in the sixth. Every
+timing figure rests on the SRAMs' typical-only views and is an estimate.
+
+1 Synthesis and placement
+=========================
+
+.. table:: Synthesis and placement
+
+   ==================================  ==================  ==================
+   Figure                              ``place-11``        ``place-12``
+   ==================================  ==================  ==================
+   RTL, flow                           e080930, 72fedd0    55a96b4, d01a55b
+   Cells after synthesis               181,681             181,706
+   Synthesis time                      2 min 42 s          2 min 56 s
+   Placement time                      28 min 13 s         24 min 28 s
+   Repair buffers, resized cells       6,180, 3,066        6,149, 3,100
+   Scan chains                         2,766 to 2,767      2,766 to 2,767
+   Floorplan check                     PASS                PASS
+   ==================================  ==================  ==================
+
+Keeping the register arrays as registers added 1,354 cells to synthesis. ``signoff --only size`` on
+``place-11``'s synthesis reads 175,340 logic cells against 111,000. Placement took 24 to 28 minutes
+against 38 to 51 in earlier passes, at the same settings and four times the threads of ``place-8``.
+
+2 Clock trees
+=============
+
+The trees and their repair took 8.5 minutes in both passes (``cts-10``, ``cts-11``). With placement
+parasitics the flow ended with:
+
+.. code-block:: text
+
+   cts-10   worst slack max -0.09   worst slack min  0.01
+   cts-11   worst slack max -0.08   worst slack min -0.02
+
+The clock report gives, at ss:
+
+.. table:: Clock report after the tree
+
+   ==========================  =================  =================
+   Figure                      ``cts-10``         ``cts-11``
+   ==========================  =================  =================
+   Insertion ``clk_core``      4.073 ns           4.130 ns
+   Insertion ``clk_smp``       4.180 ns           4.153 ns
+   Insertion ``hclk``          4.113 ns           4.204 ns
+   Skew, three domains         0.435, 0.377,      0.510, 0.299,
+                               0.396 ns           0.407 ns
+   Spread in ``shift``         0.542 ns           0.584 ns
+   Crossings                   0.296, 0.110 ns    0.371, 0.163 ns
+   ==========================  =================  =================
+
+Insertion misses 3.5 ns on every clock, as in every earlier pass, and skew, the spread in ``shift``
+and the crossings pass. The hold-cell report on ``cts-10`` counts 289 cells (0.20% of the cell area)
+and fails, because 25 of them mend same-clock hold from lane 1's correlator holding registers to
+``u_accumulator/hold_word`` and have no cause of the four:
+
+.. code-block:: text
+
+   cause         cells   area (um2)    share
+   crossing          1         10.0    0.00%
+   scan            168       1681.6    0.10%
+   port             95       1458.9    0.08%
+   unclassified     25        250.2    0.01%
+   HOLD CELLS FAIL: 1 misses
+
+``cts-9`` had 178 cells and none unclassified, so the count moves with placement. The report was not
+run on ``cts-11``.
+
+With the wait state, the units take a shadow read from the registered address. Timed after the tree
+with placement parasitics, ``cts-11``'s ten worst ``hclk`` endpoints are all ``hrdata`` outputs, the
+worst at +1.88 ns (``hrdata[12]``), and no path from ``haddr`` is among them. Before the change the
+path from ``haddr`` to lane 3's shadow word missed by 6.03 ns before repair (``cts-7``).
+
+3 Global routing and the clock arrival
+======================================
+
+Global routing now also reports each clock's latest arrival at ss with global routing parasitics
+(commit d01a55b). For ``route-7`` the arrival comes from a second global routing of ``cts-10`` with that
+commit (``grt-ctl``), which gave the same routes, wire length and slack as the first.
+
+.. table:: Global routing
+
+   ==================================  =================  =================
+   Figure                              ``route-7``        ``route-8``
+   ==================================  =================  =================
+   Tree                                ``cts-10``         ``cts-11``
+   Overflow                            0                  74 (45 on met3,
+                                                          29 on met4)
+   Wire length                         11,205,372 um      11,130,279 um
+   Worst setup, hold                   -1.83, -0.15 ns    -2.93, -0.07 ns
+   TNS                                 -202.11 ns         -179.43 ns
+   Latest ``clk_core``                 4.932 ns           4.903 ns
+   Latest ``clk_smp``                  5.017 ns           4.807 ns
+   Latest ``hclk``                     4.848 ns           5.019 ns
+   Antenna violations left             31                 \-
+   ==================================  =================  =================
+
+With the wires of global routing every clock arrives 0.7 to 0.9 ns later than the tree's estimate,
+which builds and times clock nets with met3's resistance (0.157 ohm/um against 0.893 on met1 and met2).
+The routed database of ``route-6`` showed the same rise (4.35 to 4.73 ns). The database already
+carries met3 and met4 as the clock layers (``dbBlock`` minimum and maximum layer for clock, 4 and 5).
+A trial that set them again with ``set_routing_layers -clock met3-met4`` (``grt-clk34``) gave global
+routes identical to the control run from the same tree: the same wire length to the micron, the same
+slack and the same arrival. The guides of the 1,222 clock nets cover 344 mm on met1, 205 mm on met2,
+107 mm on met3 and 61 mm on met4, but guides are tile boxes and include each sink's pin access, so they
+do not show which layer the long clock wires take. Where the 0.8 ns comes from is not found yet.
+
+Antenna repair on ``route-7``'s global routes inserted 13,350 diodes and 738 jumpers in five rounds and
+left 31 violations. ``route-8``'s detailed routing ran from its global routes (section 5).
+
+4 Sign-off checks on the placed netlists
+=========================================
+
+The checks that read only netlists ran through a scratch copy of the configuration whose
+``[files] odb`` named the placed database.
+
+.. table:: Checks on the placed netlists
+
+   ==============  ============  =======================================================================
+   Check           Database      Result
+   ==============  ============  =======================================================================
+   structure       ``place-11``  PASS, 7 of 7
+   equiv           ``place-11``  PASS, 6 of 6
+   crossings       ``place-11``  PASS, 8 of 8
+   rtl             ``place-11``  FAIL, 6 of 7 items, 1,964 s
+   gatesim         ``place-12``  PASS, 24 of 24, 807 s
+   ==============  ============  =======================================================================
+
+With register arrays kept as registers, the comparison with the RTL now pairs every register. 22,026 of
+22,228 registers' next states are proved equal, and 202 are left to random simulation, which reports
+45 differences:
+
+.. code-block:: text
+
+   registers pass 22026 of 22228 registers' next states proved equal to the RTL
+   random    fail 45 differences from the RTL in 64 random runs of 20000 cycles:
+             u_lane[1].u_correlator.b_power[0] in cycle 27, u_lane[1].u_correlator.b_power[11] in
+             cycle 27, ...
+
+All the differing registers are ``b_power`` of lane 1's correlator, the registered power of the
+prompt sample, whose next state the proof left undecided in every lane. The bench on ``place-12``'s
+netlist passes 24 of 24 runs (``gatesim``), so the bench sees no fault there. Whether the netlist or
+the check's simulation is wrong has not been found. The same check on ``place-12`` was still running
+when this record was written.
+
+On commit 0cf032c, ``signoff --only lock,design,bench,coverage`` passes (17 of 17 bench items, 4.0
+cycles per output) and ``--only mutants`` passes with 30 of 30 and 18 of 20 in control. The survivors
+are the lost resets of ``bank_rd_req`` and ``readback_req``. The redundant term in the read select of
+``acr_regs``, a survivor until now, went with the change.
+
+5 Detailed routing of the sixth pass
+====================================
+
+Detailed routing of ``route-8`` started at 12 threads from global routes with 74 overflow.

@@ -20,6 +20,12 @@ database with no repair after routing, wrote `runs/signoff.csv`, and failed `ele
 stage on the same database (`eco-1`) brought setup from -3.82 ns to -0.996 ns and hold from -0.32 ns to
 +0.05 ns with its own extraction, and has no routed result yet.
 
+Since then the RTL has one change, made for the worst path of that ECO stage: reads of `DELAY`, `RATE`
+and `WEIGHT` take one wait state, so the shadow units take the read from a registered address (commit
+55a96b4, specification 9.4 and 12.1). The sixth pass builds it with the flow of commit d01a55b through
+the clock trees and global routing (`place-12`, `cts-11`, `route-8`, `runs/pass-5.rst`). Its routed
+database does not exist yet, so the routed figures below still come from `route-6` and `signoff-3`.
+
 ## Targets
 
 The table gives each target against the latest figure, with the run that made it (runs are listed in
@@ -28,20 +34,20 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL; 24 of 24 on the synthesized and the routed netlist | CI function steps `ci-7`, f655e60; `signoff-3` gatesim, 1230f87 |
+| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items); 24 of 24 on the synthesized and the placed netlist of the current RTL | `bench-6`, 0cf032c; `signoff --only gatesim` on `place-12`, d01a55b |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
 | Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20, with `acr_delay_model` kept as written (fault of the check) | CI dry run `ci-6`, d7a0613; the same in `ci-7`, f655e60 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20, with `acr_delay_model` kept as written (fault of the check) | `mutants-9`, 0cf032c |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
-| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 180,327 cells in synthesis, 174,150 of them logic cells (open) | `place-8`, `signoff --only size`, 4a39e81 |
+| Size | about 37,000 cells; sign-off holds synthesis to 111,000 logic cells | 181,706 cells in synthesis, 175,270 of them logic cells (open) | `place-12`, `signoff --only size`, d01a55b |
 | Setup, ss, `func` (estimate) | 0 ns or better | -3.824 ns on the routed database with no repair after routing, 609 endpoints (open); -0.996 ns after the ECO stage's repair with its own extraction, 88 endpoints left | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
 | Setup, ss, `shift` | 0 ns or better | timed in `signoff-3`, whose shift setup figure was not read | `signoff-3`, 1230f87 |
 | Hold, ss, tt and ff (estimate) | 0 ns or better | -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff in both modes on the routed database (open); +0.05 ns after the ECO stage's repair with its own extraction | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
-| Clock insertion at ss | 3.5 ns or less | 4.581 ns `clk_core`, 4.354 ns `clk_smp`, 4.732 ns `hclk` on the routed database, 1,001 nets of the SPEF files unread (open) | `checks-1` on `route-6`, 1230f87 |
-| Skew within a domain | 0.6 ns or less | 1.145 ns `clk_core`, 0.631 ns `clk_smp`, 0.880 ns `hclk` at ss; 1.296 ns over the three trees in `shift` (open) | `checks-1` on `route-6`, 1230f87 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.582 ns and 0.268 ns at ss | `checks-1` on `route-6`, 1230f87 |
-| Hold cells | under 8% of cell area, by cause | 178 cells, 0.13%: crossing 5, SRAM pin 1, scan 81, port 91, on the routed database | `checks-1` on `route-6`, 1230f87 |
-| Scan chains | eight, lengths within 10% | 8 chains of 2,768 to 2,769 flops in the routed database | `checks-1` on `route-6`, 1230f87 |
+| Clock insertion at ss | 3.5 ns or less | 4.130 ns `clk_core`, 4.153 ns `clk_smp`, 4.204 ns `hclk` after the tree; 4.81 to 5.02 ns with global routing parasitics; 4.354 to 4.732 ns on the routed database of `route-6`, 1,001 nets of its SPEF files unread (open) | `cts-11`, `route-8`, d01a55b; `checks-1` on `route-6`, 1230f87 |
+| Skew within a domain | 0.6 ns or less | 0.510 ns `clk_core`, 0.299 ns `clk_smp`, 0.407 ns `hclk` at ss, 0.584 ns over the three trees in `shift` after the tree; 1.145, 0.631 and 0.880 ns, and 1.296 ns in `shift`, on the routed database of `route-6` (open) | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.371 ns and 0.163 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
+| Hold cells | under 8% of cell area, by cause | 289 cells, 0.20% after the tree, 25 of them with no cause of the four (fail); 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-10`, 72fedd0; `checks-1` on `route-6`, 1230f87 |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,766 to 2,767 flops after placement; 2,768 to 2,769 in the routed database of `route-6` | `place-12`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
 | Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-3`, 1230f87 |
@@ -84,41 +90,43 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   routed database. The ECO stage's `repair_design` is the fix, and its result has not been routed yet.
   The scan stitch buffers the `scan_out` ports from commit 5fa4095 on, which the next pass will show.
 - **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
-  -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst is the
-  path that every pass has shown before the tree's repair (-6.03 ns on `cts-7`): `haddr` is decoded in
-  `acr_regs` at the west end and selects the antenna and register of lane 3's shadow unit at the east
-  end inside the address phase, behind a 10 ns input delay. Registering the decoded address and taking
-  the read word one `hclk` cycle later, with one wait state on shadow reads, would start that broadcast
-  from a register. The change touches the interface (3.1) and the testbench and is not made. The
-  readback select also crosses the band and returns in one `clk_core` cycle. It was the worst endpoint
-  when `eco-1`'s setup repair began (-2.60 ns), and no longer the worst when it ended. The ECO stage (`make eco`, `flow/eco.tcl`) extracts
-  the routed database at the slow and fast corners, repairs slew, capacitance, setup and hold, routes the
+  -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst was
+  the path from `haddr`, decoded in `acr_regs` at the west end, to lane 3's shadow word at the east end
+  inside the address phase, behind a 10 ns input delay (-6.03 ns before repair on `cts-7`). From commit
+  55a96b4 on, reads of `DELAY`, `RATE` and `WEIGHT` take one wait state and the units take the read from
+  the registered address (interface 3.1, specification 9.4, design review B7), and after the tree of
+  `cts-11` no path from `haddr` is among the ten worst `hclk` endpoints (worst +1.88 ns at `hrdata[12]`).
+  With global routing parasitics `route-8` reads -2.93 ns, and no repair runs at global routing. The
+  readback select also crosses the band and returns in one `clk_core` cycle; it was the worst endpoint
+  when `eco-1`'s setup repair began (-2.60 ns). The ECO stage (`make eco`, `flow/eco.tcl`) extracts the
+  routed database at the slow and fast corners, repairs slew, capacitance, setup and hold, routes the
   changed nets again and finishes the result as the flow variant `eco`, which `make signoff` signs off.
   Its rerouting in `eco-1` reported 67 non-orthogonal wires (DRT-1010) and was stopped before its first
-  iteration, so no repaired database exists yet.
-- **Netlist against RTL.** On the netlist after the tree, `signoff --only logic` passes `structure`,
-  `equiv` and `crossings`, and `rtl` reports 80 registers different from the RTL, with 507 undecided. The
-  bench passes on the same netlist (`gatesim`, 24 of 24). The differing registers named in its points
-  file are all `u_solver.weight_store[1][*]`. Synthesis inferred the solver's register arrays as
-  memories and merged their ports into two words of 192 bits, so flop names no longer follow the RTL's
-  entries, and the check paired flops of different entries. From commit f43cf24 on, synthesis keeps
-  register arrays as registers (`--no-implicit-memories`); no full pass has checked it yet
-  (`signoff-cts`, `runs/pass-4.rst`).
-- **Clock trees.** On the routed database the trees arrive later than the placement estimate gave:
-  4.35 to 4.73 ns at ss against 3.5 ns, with skew of 1.145 ns in `clk_core` and 0.880 ns in `hclk`
-  against 0.6 ns, and 1.296 ns over the three trees in `shift` (`checks-1`). 1,001 nets of the SPEF
-  files were not found by name, so these figures are not final. They are the tap balance's delay
-  buffers, whose full hierarchical names got the module path twice. From commit 5492b90 on they are named
-  by the tap's local name, which a small two-level test routed and read back with no missing net. The
-  next clock tree will show it on this design. After the tree the estimate was 4.12 to
-  4.20 ns (`cts-9`). On the latest sink's path of `cts-7` the three tree levels below a tap took 1.59 ns
-  of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two trunk trials were slower
-  (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
+  iteration. The stage now routes such wires again (commit de29890), which no routed run has used yet.
+- **Netlist against RTL.** Synthesis keeps register arrays as registers from commit f43cf24 on, and
+  on the placed netlist of `place-11` the `rtl` check now pairs every register: 22,026 of 22,228 are
+  proved equal to the RTL and none differs by proof. Random simulation of the 202 undecided ones reports
+  45 differences, all in `b_power` of lane 1's correlator from cycle 27, so the check fails. The bench
+  passes 24 of 24 runs on the placed netlist of `place-12` (`gatesim`). Whether the netlist or the
+  check's simulation is wrong is not found (`runs/pass-5.rst`). `structure`, `equiv` and `crossings`
+  pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
+  paired across entries and reported different (`signoff-3`).
+- **Clock trees.** After the tree the trees arrive at 4.13 to 4.20 ns at ss against 3.5 ns, with skew,
+  the spread in `shift` and the crossings within their limits (`cts-11`). With the wires of global
+  routing they arrive 0.7 to 0.9 ns later, 4.81 to 5.02 ns (`route-8`), and on the routed database of
+  `route-6` they read 4.35 to 4.73 ns with 1,001 clock nets missing from the SPEF files, whose names the
+  tap balance doubled (fixed in commit 5492b90, not yet read on a routed database of this design). The
+  tree is built and timed with met3's resistance, and the database already holds met3 and met4 as the
+  clock layers. Setting them again for global routing changed nothing (`grt-clk34`), so the cause of
+  the rise is not found (`runs/pass-5.rst`). On the latest sink's path of `cts-7` the three tree levels
+  below a tap took 1.59 ns of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two
+  trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
 - **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
-  database (`checks-1`). The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
-- **Placement.** Placement repair takes 38 to 51 minutes and about 6,200 buffers. The sample flops that
-  the legalizer moved into a south channel (`place-8`, `place-9`) stay in the band since the regions
-  start one halo inside it (`place-10`).
+  database (`checks-1`). After the tree of `cts-10` the report fails: 25 of 289 cells mend same-clock
+  hold from lane 1's correlator holding registers to `u_accumulator/hold_word` and have no cause of the
+  four. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
+- **Placement.** Placement takes 24 to 28 minutes at 6 and 12 threads and about 6,150 buffers
+  (`place-11`, `place-12`). The sample flops stay in the band since the regions start one halo inside it.
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
   synthesis to 111,000 logic cells. 3 lanes cannot hold 16 antennas of 512 samples in six 512x32 SRAMs,
   so `N_LANES` stays 4 (`runs/synthesis-first.rst`).
@@ -126,9 +134,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
   (`runs/mutants-tool.rst`, retried without the entry in `mutants-7` and `mutants-8` with the same result). The check
-  leaves three survivors in control, the lost resets of `bank_rd_req` and `readback_req` and a redundant
-  `ready_now` term in the read select of `acr_regs`. Each is equivalent at the ports, by the arguments in
-  `runs/pass-2.rst`. The project run's two survivors are listed in `runs/mutants-tool.rst`.
+  leaves two survivors in control, the lost resets of `bank_rd_req` and `readback_req` (`mutants-9`).
+  Each is equivalent at the ports, by the arguments in `runs/pass-2.rst`. The project run's two survivors are listed in `runs/mutants-tool.rst`.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
   the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
   settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge.
