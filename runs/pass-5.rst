@@ -77,8 +77,19 @@ and fails, because 25 of them mend same-clock hold from lane 1's correlator hold
    unclassified     25        250.2    0.01%
    HOLD CELLS FAIL: 1 misses
 
-``cts-9`` had 178 cells and none unclassified, so the count moves with placement. The report was not
-run on ``cts-11``.
+On ``cts-11`` the report passes with 282 cells (0.19%), each with its cause:
+
+.. code-block:: text
+
+   cause         cells   area (um2)    share
+   crossing         22        220.2    0.01%
+   sram              0          0.0    0.00%
+   scan            163       1631.6    0.09%
+   port             97       1448.9    0.08%
+   unclassified      0          0.0    0.00%
+   HOLD CELLS PASS
+
+``cts-9`` also had none unclassified, so the same-clock cells come and go with placement.
 
 With the wait state, the units take a shadow read from the registered address. Timed after the tree
 with placement parasitics, ``cts-11``'s ten worst ``hclk`` endpoints are all ``hrdata`` outputs, the

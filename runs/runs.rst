@@ -722,7 +722,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
-     - insertion 4.130 to 4.204 ns at ss (miss); no ``haddr`` path among the worst ``hclk`` endpoints, ``pass-5.rst``
+     - insertion 4.130 to 4.204 ns at ss (miss); hold cells pass, 282, 0.19%; no ``haddr`` path among the worst ``hclk`` endpoints, ``pass-5.rst``
    * - ``route-8``
      - d01a55b (RTL 55a96b4)
      - global routing, then detailed routing

@@ -46,7 +46,7 @@ is an estimate.
 | Clock insertion at ss | 3.5 ns or less | 4.130 ns `clk_core`, 4.153 ns `clk_smp`, 4.204 ns `hclk` after the tree; 4.81 to 5.02 ns with global routing parasitics; 4.354 to 4.732 ns on the routed database of `route-6`, 1,001 nets of its SPEF files unread (open) | `cts-11`, `route-8`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Skew within a domain | 0.6 ns or less | 0.510 ns `clk_core`, 0.299 ns `clk_smp`, 0.407 ns `hclk` at ss, 0.584 ns over the three trees in `shift` after the tree; 1.145, 0.631 and 0.880 ns, and 1.296 ns in `shift`, on the routed database of `route-6` (open) | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.371 ns and 0.163 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
-| Hold cells | under 8% of cell area, by cause | 289 cells, 0.20% after the tree, 25 of them with no cause of the four (fail); 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-10`, 72fedd0; `checks-1` on `route-6`, 1230f87 |
+| Hold cells | under 8% of cell area, by cause | 282 cells, 0.19% after the tree: crossing 22, SRAM pin 0, scan 163, port 97; 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,766 to 2,767 flops after placement; 2,768 to 2,769 in the routed database of `route-6` | `place-12`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
@@ -122,9 +122,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   below a tap took 1.59 ns of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two
   trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
 - **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
-  database (`checks-1`). After the tree of `cts-10` the report fails: 25 of 289 cells mend same-clock
-  hold from lane 1's correlator holding registers to `u_accumulator/hold_word` and have no cause of the
-  four. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
+  database (`checks-1`), and 282 cells, 0.19%, each with its cause, after the tree of `cts-11`. After
+  the tree of `cts-10` the report failed, because 25 of 289 cells mended same-clock hold from lane 1's
+  correlator holding registers to `u_accumulator/hold_word` and had no cause of the four, so the count
+  moves with placement. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
 - **Placement.** Placement takes 24 to 28 minutes at 6 and 12 threads and about 6,150 buffers
   (`place-11`, `place-12`). The sample flops stay in the band since the regions start one halo inside it.
 - **Size.** The first full-size synthesis gives 177,000 cells against the planned 37,000, and sign-off holds
