@@ -96,6 +96,26 @@ with placement parasitics, ``cts-11``'s ten worst ``hclk`` endpoints are all ``h
 worst at +1.88 ns (``hrdata[12]``), and no path from ``haddr`` is among them. Before the change the
 path from ``haddr`` to lane 3's shadow word missed by 6.03 ns before repair (``cts-7``).
 
+A trial on ``place-12`` (``cts-12``) fed the taps of the two end columns along the trunk. The west
+column's taps sat at the quarter point on the first trunk repeater's net, and the east column's at the
+three-quarter point behind a new repeater at the centre, while the middle columns kept their taps at
+the centre. It was run from a scratch copy of the trunk script through the tap balance and stopped
+there. The west taps came out 1.2 ns earlier, but the east taps came out 0.1 to 0.2 ns later, because
+the extra repeater stage cost more than the long tap wire it replaced, and they set a higher balance
+target:
+
+.. code-block:: text
+
+   tap (clk_core)          sinks   cts-11 (ns)   cts-12 (ns)
+   row0, column 0           1,002        3.863         2.673
+   row1, column 0           1,659        3.777         2.585
+   row0, column 3           1,539        3.800         4.004
+   row1, column 3           1,093        3.681         3.890
+   balance target                        3.863         4.004
+
+The trunk script was not changed. With the east columns at the centre, feeding only the west column
+along the trunk would lower the target to the east column's 3.80 ns, a gain of about 0.06 ns.
+
 3 Global routing and the clock arrival
 ======================================
 
@@ -128,7 +148,28 @@ A trial that set them again with ``set_routing_layers -clock met3-met4`` (``grt-
 routes identical to the control run from the same tree: the same wire length to the micron, the same
 slack and the same arrival. The guides of the 1,222 clock nets cover 344 mm on met1, 205 mm on met2,
 107 mm on met3 and 61 mm on met4, but guides are tile boxes and include each sink's pin access, so they
-do not show which layer the long clock wires take. Where the 0.8 ns comes from is not found yet.
+do not show which layer the long clock wires take.
+
+The clock path of one late sink (``u_accumulator/sol_index[0]``) was timed on ``cts-10`` with placement
+parasitics and again after a global routing of the same database (``clkdiag``, a diagnostic session that
+reads ``cts-10`` and runs the flow's global routing settings). The two trunk repeaters see the largest
+change. Their loads grow by 45% with the wires of global routing, and so do their slews:
+
+.. code-block:: text
+
+                                  placement              global routing
+                                  cap    slew   delay    cap    slew   delay
+   clk_core_trunk_0 (clkbuf_16)   0.203  0.320  0.426    0.299  0.459  0.540
+   clk_core_trunk_1 (clkbuf_16)   0.239  0.355  0.602    0.345  0.530  0.773
+   arrival at the sink                          4.153                  4.354
+
+The tree's estimate takes each wire at met3's capacitance per micron over its placed length, while
+the global routes of the trunk, which carries double width and spacing, load its repeaters 45% more.
+Whether the width or the route length adds the load was not separated. The trunk
+adds 0.29 ns on this path, and the balancing cells, the tap and the three levels below it each come out
+0.02 to 0.03 ns faster, so the sink arrives 0.20 ns later. On this path the three balancing cells take
+0.86 ns and the three tree levels below the tap 1.76 ns. Where the rest of the 0.8 ns at the latest sinks comes from was not
+traced.
 
 Antenna repair on ``route-7``'s global routes inserted 13,350 diodes and 738 jumpers in five rounds and
 left 31 violations. ``route-8``'s detailed routing ran from its global routes (section 5).

@@ -733,3 +733,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - detailed routing under way when recorded, ``pass-5.rst``
+   * - ``cts-12``
+     - d01a55b with a scratch trunk script, on ``place-12``
+     - trial: taps of the end columns fed along the trunk, stopped after the tap balance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - balance target 4.004 ns against 3.863 on ``cts-11``, not taken, ``pass-5.rst``
