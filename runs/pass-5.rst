@@ -172,7 +172,20 @@ adds 0.29 ns on this path, and the balancing cells, the tap and the three levels
 traced.
 
 Antenna repair on ``route-7``'s global routes inserted 13,350 diodes and 738 jumpers in five rounds and
-left 31 violations. ``route-8``'s detailed routing ran from its global routes (section 5).
+left 31 violations. ``route-8`` left 74 overflow, all in tiles at the west end (x 240 to 330 um, y 1,140
+to 1,280 um), where the nets of ``acr_regs``, the ingress and the AHB pins meet. Global routing is
+allowed to leave overflow to detailed routing, but the antenna repair's own rerouting was not, and after
+551 jumpers and 7,543 diodes in its first round it stopped the stage:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 63 GRT-0232
+
+The stage had run 54 minutes. From commit 692d7b4 the antenna repair reroutes with congestion allowed
+whenever global routing is (``GRT_ALLOW_CONGESTION``), and the stage was started again from ``cts-11``
+(``route-8b``, section 5).
 
 4 Sign-off checks on the placed netlists
 =========================================
@@ -217,4 +230,5 @@ are the lost resets of ``bank_rd_req`` and ``readback_req``. The redundant term 
 5 Detailed routing of the sixth pass
 ====================================
 
-Detailed routing of ``route-8`` started at 12 threads from global routes with 74 overflow.
+``route-8b`` runs the committed stage of commit 692d7b4 on ``cts-11`` at 12 threads, global routing and
+then detailed routing.

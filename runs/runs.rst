@@ -725,14 +725,14 @@ estimate. A dash marks a figure that the stage does not give.
      - insertion 4.130 to 4.204 ns at ss (miss); hold cells pass, 282, 0.19%; no ``haddr`` path among the worst ``hclk`` endpoints, ``pass-5.rst``
    * - ``route-8``
      - d01a55b (RTL 55a96b4)
-     - global routing, then detailed routing
+     - global routing
      - -2.93
      - -179.43
      - -0.07
      - 74
      - \-
      - \-
-     - detailed routing under way when recorded, ``pass-5.rst``
+     - stopped in the antenna repair's rerouting on the overflow (GRT-0232) after 54 minutes, ``pass-5.rst``
    * - ``cts-12``
      - d01a55b with a scratch trunk script, on ``place-12``
      - trial: taps of the end columns fed along the trunk, stopped after the tap balance
@@ -743,3 +743,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - balance target 4.004 ns against 3.863 on ``cts-11``, not taken, ``pass-5.rst``
+   * - ``route-8b``
+     - 692d7b4 (RTL 55a96b4)
+     - global routing and detailed routing of ``cts-11``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - under way when recorded, ``pass-5.rst``
