@@ -217,10 +217,27 @@ With register arrays kept as registers, the comparison with the RTL now pairs ev
              cycle 27, ...
 
 All the differing registers are ``b_power`` of lane 1's correlator, the registered power of the
-prompt sample, whose next state the proof left undecided in every lane. The bench on ``place-12``'s
-netlist passes 24 of 24 runs (``gatesim``), so the bench sees no fault there. Whether the netlist or
-the check's simulation is wrong has not been found. The same check on ``place-12`` was still running
-when this record was written.
+prompt sample, whose next state the proof left undecided in every lane. The same check on
+``place-12``'s netlist gave 22,016 of 22,225 registers proved and 43 differences, again all in lane 1's
+``b_power``, from cycle 28. The bench passes 24 of 24 runs on that netlist (``gatesim``).
+
+The netlist was then checked outside the sign-off command (``bpower-1``). The combinational cone into
+the 16 ``b_power`` flops reads exactly the 16 flops of ``a_y_i[1]`` and ``a_y_q[1]`` in every lane.
+For each lane of both netlists, synthesized and placed, that cone equals ``square(a_y_i[1]) +
+square(a_y_q[1])`` by a Yosys SAT proof and by simulation of all 65,536 input pairs with the kit's
+Liberty functions, and again with the kit's Verilog models for lane 1. A copy with one partial product
+flipped fails both. Lane 1's synthesized correlator, run beside the RTL module for 100,000 cycles from
+each of six seeds with -128 operands forced in, gave no difference in ``b_power`` or in the words it
+feeds. -128 does reach ``a_y`` (the interpolator saturates to it), and 128 squared twice fits in 16 bits.
+
+The netlist is therefore right, and the check's random simulation is not. Its proof listed only
+``b_power[8]`` to ``[12]`` of lane 1 as undecided, yet the simulation reports ``b_power[0]`` (the
+exclusive OR of the two operands' low bits), ``[1]``, ``[3]`` and ``[13]`` as different, which can
+happen only when the operands differ between the two sides. The RTL reader makes ``a_y_i``, ``a_y_q``
+and ``y_store`` memory words, whose bit names do not match the netlist's registers, so the simulation
+probably cannot pair them and lets the two sides' operands drift apart. That cause was inferred from
+the names and not shown. The item stands in ``signoff/pending`` with a ``tool:`` reason, and the
+project's own ``make power-cone`` proves the cone of every lane on the final netlist in its place.
 
 On commit 0cf032c, ``signoff --only lock,design,bench,coverage`` passes (17 of 17 bench items, 4.0
 cycles per output) and ``--only mutants`` passes with 30 of 30 and 18 of 20 in control. The survivors
@@ -230,5 +247,7 @@ are the lost resets of ``bank_rd_req`` and ``readback_req``. The redundant term 
 5 Detailed routing of the sixth pass
 ====================================
 
-``route-8b`` runs the committed stage of commit 692d7b4 on ``cts-11`` at 12 threads, global routing and
-then detailed routing.
+``route-8b`` runs the committed stage of commit 692d7b4 on ``cts-11`` at 12 threads. Global routing gave
+the same routes as ``route-8`` (74 overflow, the same slack and clock arrival), and the antenna repair
+then ran its five rounds on them, with 13,132 diodes and 692 jumpers, and left 18 nets over the ratio.
+The stage took 21 minutes. Detailed routing started from these routes.

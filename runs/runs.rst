@@ -746,10 +746,20 @@ estimate. A dash marks a figure that the stage does not give.
    * - ``route-8b``
      - 692d7b4 (RTL 55a96b4)
      - global routing and detailed routing of ``cts-11``
+     - -2.93
+     - -179.43
+     - -0.07
+     - 74
+     - \-
+     - \-
+     - 18 antenna nets left after global routing; detailed routing under way when recorded, ``pass-5.rst``
+   * - ``bpower-1``
+     - d01a55b, netlists of ``place-11`` and ``place-12``
+     - ``b_power`` cones of every lane against the RTL, by SAT proof, exhaustive and side-by-side simulation
      - \-
      - \-
      - \-
      - \-
      - \-
      - \-
-     - under way when recorded, ``pass-5.rst``
+     - every cone equal to the RTL; the ``rtl`` check's random differences are the check's fault, ``pass-5.rst``
