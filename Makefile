@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault power-cone power-cone-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault
 
 all: place
@@ -166,6 +166,21 @@ xprop-fault:
 	! bash scripts/xprop.sh $(SCANSIM)/fault/reset_tied.v $(SCANSIM)/fault > $(SCANSIM)/fault/xprop.out 2>&1
 	grep -q "^FAIL .*: m_axis_cmb_tvalid is x" $(SCANSIM)/fault/xprop.out
 	@echo "xprop fails on the tied reset, as it must"
+
+# Correlator power cones against the RTL
+POWER_CONE ?= $(CURDIR)/build/power-cone
+
+power-cone:
+	POWER_NETLIST=$(SIM_NETLIST) yosys -q -c scripts/power_cone.tcl
+
+# The cone check must fail on a netlist with two power bits of lane 2 swapped.
+power-cone-fault:
+	mkdir -p $(POWER_CONE)
+	awk -v lane=2 -v first=4 -v second=5 -f tests/faults/swapped_power_bits.awk $(SIM_NETLIST) $(SIM_NETLIST) \
+	    > $(POWER_CONE)/swapped_power_bits.v
+	! POWER_NETLIST=$(POWER_CONE)/swapped_power_bits.v yosys -q -c scripts/power_cone.tcl > $(POWER_CONE)/fault.out 2>&1
+	grep "^POWER CONE FAIL: lane 2 " $(POWER_CONE)/fault.out
+	@echo "power_cone fails on the swapped power bits, as it must"
 
 # After the tree with placement parasitics, or on a routed database with the
 # SPEF files of a sign-off run (REPORT_ODB, REPORT_SPEF as "slow FILE fast

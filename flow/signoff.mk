@@ -31,7 +31,7 @@ signoff-build:
 
 # Every step runs, whatever the steps before it gave, and only a clean sweep
 # passes. A failing step with a row in signoff/pending is marked as such.
-SIGNOFF_STEPS = signoff-run scan-shift xprop clock-report hold-cells utilization scan-balance
+SIGNOFF_STEPS = signoff-run scan-shift xprop power-cone clock-report hold-cells utilization scan-balance
 
 # The clock and hold-cell reports read the final database with the sign-off
 # run's parasitics.
