@@ -237,7 +237,23 @@ happen only when the operands differ between the two sides. The RTL reader makes
 and ``y_store`` memory words, whose bit names do not match the netlist's registers, so the simulation
 probably cannot pair them and lets the two sides' operands drift apart. That cause was inferred from
 the names and not shown. The item stands in ``signoff/pending`` with a ``tool:`` reason, and the
-project's own ``make power-cone`` proves the cone of every lane on the final netlist in its place.
+project's own ``make power-cone`` proves the cone of every lane on the final netlist in its place
+(commit 0086d0b). It builds the reference from ``rtl/acr_correlator.sv`` itself and, on ``place-12``'s
+netlist, gave:
+
+.. code-block:: text
+
+   lane 0  power cone equals the RTL  2262 cells  13.1 s
+   lane 1  power cone equals the RTL  2279 cells  16.0 s
+   lane 2  power cone equals the RTL  2279 cells  12.0 s
+   lane 3  power cone equals the RTL  2119 cells  13.8 s
+   POWER CONE PASS
+
+With two power bits of lane 2 swapped in a copy of the netlist (``make power-cone-fault``) it fails:
+
+.. code-block:: text
+
+   POWER CONE FAIL: lane 2 cone differs from the RTL, sat found a counterexample
 
 On commit 0cf032c, ``signoff --only lock,design,bench,coverage`` passes (17 of 17 bench items, 4.0
 cycles per output) and ``--only mutants`` passes with 30 of 30 and 18 of 20 in control. The survivors

@@ -61,9 +61,9 @@ is an estimate.
 |---|---|
 | `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
-| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage, runs `signoff run signoff/acr.toml -D variant=eco` whole and the project's checks (scan shift, four-state reset, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. It takes hours and runs outside CI |
+| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage, runs `signoff run signoff/acr.toml -D variant=eco` whole and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist, SPEF, both mode SDCs and the south-edge pin order into `build/handoff/`, from the last sign-off run |
-| `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input |
+| `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `power-cone`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input. `power-cone` stands in for the sign-off `rtl` check on the correlators' power registers (see below) |
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
 | `make mutants` | The project's own mutation run (`scripts/mutants.py`), which covers `acr_delay_model` (see below) |
 | `make picture PLACED=...` | The layout picture `runs/layout.png` from a database |
@@ -104,12 +104,16 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   Its rerouting in `eco-1` reported 67 non-orthogonal wires (DRT-1010) and was stopped before its first
   iteration. The stage now routes such wires again (commit de29890), which no routed run has used yet.
 - **Netlist against RTL.** Synthesis keeps register arrays as registers from commit f43cf24 on, and
-  on the placed netlist of `place-11` the `rtl` check now pairs every register: 22,026 of 22,228 are
-  proved equal to the RTL and none differs by proof. Random simulation of the 202 undecided ones reports
-  45 differences, all in `b_power` of lane 1's correlator from cycle 27, so the check fails. The bench
-  passes 24 of 24 runs on the placed netlist of `place-12` (`gatesim`). Whether the netlist or the
-  check's simulation is wrong is not found (`runs/pass-5.rst`). `structure`, `equiv` and `crossings`
-  pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
+  on the placed netlists of `place-11` and `place-12` the `rtl` check now pairs every register: 22,016
+  of 22,225 are proved equal to the RTL on `place-12` and none differs by proof. Its random simulation
+  of the rest reports 43 differences, all in `b_power` of lane 1's correlator, so the check fails. The
+  netlist is right there: in every lane the cone into `b_power` equals the RTL's sum of squares by SAT
+  proof and by simulation of all 65,536 operand pairs (`bpower-1`), and the bench passes 24 of 24 runs
+  on the netlist (`gatesim`). The fault lies in the check's simulation, whose operands drift apart,
+  probably because the RTL reader makes the operand arrays memory words. The item stands as a `tool:`
+  row in `signoff/pending`, and the project's own `make power-cone` (`scripts/power_cone.tcl`) proves
+  each lane's cone on the final netlist in its place; on `place-12` it passes all four lanes and fails
+  on a netlist with two power bits swapped. `structure`, `equiv` and `crossings` pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
   paired across entries and reported different (`signoff-3`).
 - **Clock trees.** After the tree the trees arrive at 4.13 to 4.20 ns at ss against 3.5 ns, with skew,
   the spread in `shift` and the crossings within their limits (`cts-11`). With the wires of global
