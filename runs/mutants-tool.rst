@@ -165,3 +165,6 @@ stopped in 77 s with the same line at the same sample, so the entry stays.
 
 A retry on commit e6c8791 (run ``mutants-8``), with signoff 1.6d and without the entry, stopped in 85 s
 with the same line at the same sample. The entry stays.
+
+A retry on commit 55cdd6d (run ``mutants-10``), the RTL with the shadow-read wait state, with signoff 1.6d
+and without the entry, stopped in 45 s with the same line at the same sample. The entry stays.

@@ -763,3 +763,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - every cone equal to the RTL; the ``rtl`` check's random differences are the check's fault, ``pass-5.rst``
+   * - ``mutants-10``
+     - 55cdd6d
+     - ``signoff --only mutants`` without the keep entry
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - same failure at the same sample, the entry stays, ``mutants-tool.rst``

@@ -138,7 +138,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Mutants.** The sign-off check's netlist of `acr_delay_model` renders the slice write of `trim_now` as a
   part-select with a negative base, which Verilator evaluates wrongly, so the unmutated testbench fails.
   The module is kept as written under `[[mutants.keep]]`, and `scripts/mutants.py` mutates it instead
-  (`runs/mutants-tool.rst`, retried without the entry in `mutants-7` and `mutants-8` with the same result). The check
+  (`runs/mutants-tool.rst`, retried without the entry in `mutants-7`, `mutants-8` and `mutants-10` with the same result). The check
   leaves two survivors in control, the lost resets of `bank_rd_req` and `readback_req` (`mutants-9`).
   Each is equivalent at the ports, by the arguments in `runs/pass-2.rst`. The project run's two survivors are listed in `runs/mutants-tool.rst`.
 - **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
