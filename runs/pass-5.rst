@@ -171,6 +171,20 @@ adds 0.29 ns on this path, and the balancing cells, the tap and the three levels
 0.86 ns and the three tree levels below the tap 1.76 ns. Where the rest of the 0.8 ns at the latest sinks comes from was not
 traced.
 
+A trial (``grt-ndrs``) built the trees of ``place-12`` again with the trunk's rule at double spacing and
+the default width, from a scratch copy of the trunk script, and routed them globally. The arrival did
+not move beyond 0.06 ns either way, so the trunk's width is not what adds the delay:
+
+.. code-block:: text
+
+                   cts-11, route-8    trunk at default width
+   latest clk_core       4.903             4.909 ns
+   latest clk_smp        4.807             4.748 ns
+   latest hclk           5.019             4.997 ns
+
+Its global routing ended with no overflow, setup -3.42 ns and hold -0.15 ns. The trunk script was not
+changed.
+
 Antenna repair on ``route-7``'s global routes inserted 13,350 diodes and 738 jumpers in five rounds and
 left 31 violations. ``route-8`` left 74 overflow, all in tiles at the west end (x 240 to 330 um, y 1,140
 to 1,280 um), where the nets of ``acr_regs``, the ingress and the AHB pins meet. Global routing is
@@ -266,4 +280,20 @@ are the lost resets of ``bank_rd_req`` and ``readback_req``. The redundant term 
 ``route-8b`` runs the committed stage of commit 692d7b4 on ``cts-11`` at 12 threads. Global routing gave
 the same routes as ``route-8`` (74 overflow, the same slack and clock arrival), and the antenna repair
 then ran its five rounds on them, with 13,132 diodes and 692 jumpers, and left 18 nets over the ratio.
-The stage took 21 minutes. Detailed routing started from these routes.
+The stage took 21 minutes. Detailed routing started from these routes, and its violations ran as
+below against ``route-6``:
+
+.. table:: Detailed routing violations of ``route-8b``
+
+   =========  ===========  ============  ===================
+   Iteration  ``route-6``  ``route-8b``  ``route-8b`` minutes
+   =========  ===========  ============  ===================
+   0          108,514      104,188       11
+   1          51,977       50,138        12
+   2          49,323       47,068        15
+   3          11,017       12,741        14
+   4          1,987        4,516         7
+   =========  ===========  ============  ===================
+
+The iterations take about 70% of ``route-6``'s time. From iteration 3 on more violations are left than
+in ``route-6``, which fits the 74 overflow that global routing left at the west end.

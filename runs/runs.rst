@@ -773,3 +773,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - same failure at the same sample, the entry stays, ``mutants-tool.rst``
+   * - ``grt-ndrs``
+     - 692d7b4 with a scratch trunk script, on ``place-12``
+     - trial: trunk rule at double spacing and default width, tree and global routing
+     - -3.42
+     - -206.17
+     - -0.15
+     - 0
+     - \-
+     - \-
+     - latest arrival 4.75 to 5.00 ns, within 0.06 ns of ``route-8``, not taken, ``pass-5.rst``
