@@ -293,7 +293,18 @@ below against ``route-6``:
    2          49,323       47,068        15
    3          11,017       12,741        14
    4          1,987        4,516         7
+   5          665          3,206         6
+   6          307          2,852         5
+   7          161          2,724         6
+   8          103          2,492         11
    =========  ===========  ============  ===================
 
-The iterations take about 70% of ``route-6``'s time. From iteration 3 on more violations are left than
-in ``route-6``, which fits the 74 overflow that global routing left at the west end.
+From iteration 3 on far more violations were left than in ``route-6``, and from iteration 5 they fell
+by less than 12% an iteration, so the run was stopped in iteration 9. It had been started against the
+flow's own rule that detailed routing begins only with no overflow: global routing had left 74 overflow
+at the west end, in ``acr_regs``' column, where the AHB pins, the ingress and the register block meet,
+and ``route-6``, with none, had converged in 17 iterations. The trial of the same
+tree stage with another trunk rule (``grt-ndrs``) ended global routing with no overflow, so the overflow
+moves with small changes of the tree. The next pass needs global routing with no overflow there before
+detailed routing, from more room for ``acr_regs``' column or a lower density in it. Where the
+violations of ``route-8b`` lay was not read.

@@ -752,7 +752,7 @@ estimate. A dash marks a figure that the stage does not give.
      - 74
      - \-
      - \-
-     - 18 antenna nets left after global routing; detailed routing under way when recorded, ``pass-5.rst``
+     - 18 antenna nets left after global routing; detailed routing stopped in iteration 9, not converging (2,492 violations after iteration 8), ``pass-5.rst``
    * - ``bpower-1``
      - d01a55b, netlists of ``place-11`` and ``place-12``
      - ``b_power`` cones of every lane against the RTL, by SAT proof, exhaustive and side-by-side simulation

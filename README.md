@@ -23,8 +23,10 @@ stage on the same database (`eco-1`) brought setup from -3.82 ns to -0.996 ns an
 Since then the RTL has one change, made for the worst path of that ECO stage: reads of `DELAY`, `RATE`
 and `WEIGHT` take one wait state, so the shadow units take the read from a registered address (commit
 55a96b4, specification 9.4 and 12.1). The sixth pass builds it with the flow of commit d01a55b through
-the clock trees and global routing (`place-12`, `cts-11`, `route-8`, `runs/pass-5.rst`). Its routed
-database does not exist yet, so the routed figures below still come from `route-6` and `signoff-3`.
+the clock trees and global routing (`place-12`, `cts-11`, `route-8b`, `runs/pass-5.rst`). Global
+routing left 74 overflow at the west end, and detailed routing from it did not converge (2,492
+violations after iteration 8) and was stopped, so no routed database of the current RTL exists. The
+routed figures below still come from `route-6` and `signoff-3`.
 
 ## Targets
 
@@ -75,7 +77,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 - **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
-  (`route-6`). The regions that start one halo inside the band cut the violations after iteration 5 from
+  (`route-6`). The sixth pass's global routing left 74 overflow in the column of `acr_regs` at the west
+  end, and its detailed routing stalled at about 2,500 violations (`route-8b`), so the next pass needs
+  no overflow there before detailed routing. The regions that start one halo inside the band cut the violations after iteration 5 from
   1,152 on `route-5` to 665, and the run converged in 17 iterations. 33 nets still break the antenna
   rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`, `signoff-3`). The ECO stage
   has a third antenna round, which was not reached.
