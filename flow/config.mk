@@ -123,9 +123,9 @@ export MAX_ROUTING_LAYER      = met4
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 
-# Global routing leaves a few overflowing tiles around the combiner and the
-# carrier loop (7 in 30 iterations on revision B's tree), which detailed
-# routing is left to clear. flow/global_route.tcl replaces the stock stage.
+# Global routing may end with a few overflowing tiles, which detailed routing
+# is left to clear, although a pass is routed in detail only from none.
+# flow/global_route.tcl replaces the stock stage.
 export GRT_ALLOW_CONGESTION  ?= 1
 
 # Electrical and timing repair at global routing takes about an hour at this

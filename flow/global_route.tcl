@@ -16,8 +16,11 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 
+# The sixth pass's tree left 74 overflow at the west end after 30 iterations,
+# and detailed routing from there stalled. It needs about 40 iterations to
+# reach none, so the bound is well above that.
 set ::global_route_congestion_report $::env(REPORTS_DIR)/congestion.rpt
-set arguments [list -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+set arguments [list -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
                    -congestion_report_file $::global_route_congestion_report]
 if {$::env(GRT_ALLOW_CONGESTION)} {
     lappend arguments -allow_congestion
