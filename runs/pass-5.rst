@@ -305,6 +305,10 @@ flow's own rule that detailed routing begins only with no overflow: global routi
 at the west end, in ``acr_regs``' column, where the AHB pins, the ingress and the register block meet,
 and ``route-6``, with none, had converged in 17 iterations. The trial of the same
 tree stage with another trunk rule (``grt-ndrs``) ended global routing with no overflow, so the overflow
-moves with small changes of the tree. The next pass needs global routing with no overflow there before
-detailed routing, from more room for ``acr_regs``' column or a lower density in it. Where the
-violations of ``route-8b`` lay was not read.
+moves with small changes of the tree. Where the violations of ``route-8b`` lay was not read.
+
+Global routing of ``cts-11`` again with up to 100 congestion iterations in place of 30 (``grt-it100``,
+a scratch copy of the stage that stops before the antenna repair, at 14 threads) reached no overflow in
+about 41 extra iterations and 7 min 53 s, with setup -2.97 ns, hold -0.10 ns and TNS -182.66 ns. The
+stage takes 100 as its bound from now on (commit 7f7f200), so the next pass can start detailed
+routing from no overflow.

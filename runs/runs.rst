@@ -783,3 +783,13 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - latest arrival 4.75 to 5.00 ns, within 0.06 ns of ``route-8``, not taken, ``pass-5.rst``
+   * - ``grt-it100``
+     - 6469601 with 100 congestion iterations, on ``cts-11``; taken in 7f7f200
+     - trial: global routing only
+     - -2.97
+     - -182.66
+     - -0.10
+     - 0
+     - \-
+     - \-
+     - no overflow after about 41 extra iterations, taken into the stage, ``pass-5.rst``

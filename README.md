@@ -78,8 +78,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 - **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
   (`route-6`). The sixth pass's global routing left 74 overflow in the column of `acr_regs` at the west
-  end, and its detailed routing stalled at about 2,500 violations (`route-8b`), so the next pass needs
-  no overflow there before detailed routing. The regions that start one halo inside the band cut the violations after iteration 5 from
+  end, and its detailed routing stalled at about 2,500 violations (`route-8b`). With up to 100
+  congestion iterations the same tree reaches no overflow (`grt-it100`), which the stage allows from
+  commit 7f7f200 on. The regions that start one halo inside the band cut the violations after iteration 5 from
   1,152 on `route-5` to 665, and the run converged in 17 iterations. 33 nets still break the antenna
   rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`, `signoff-3`). The ECO stage
   has a third antenna round, which was not reached.
