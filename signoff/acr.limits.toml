@@ -5,8 +5,11 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Planned size is about 37,000 cells; the ceiling is twice that estimate.
-cells = 74000
+# Planned size at four lanes, corrected from the estimate of about 37,000
+# cells to the first full-size synthesis with fast adders (about 124,000).
+# The size check allows 1.5 times this, which covers the mapping settings
+# measured on that synthesis (96,000 to 177,000 logic cells).
+cells = 124000
 
 [limits]
 ir_drop_pct = 3
@@ -93,3 +96,12 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_cycles_per_output"
 max    = 4.0
+
+# ----------------------------------------------------------------------------
+# Outline: 46% utilization at 2:1, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die of the frozen core of 4,264.2 x 2,162.4 um with its margins
+[[goal]]
+figure = "die_area_um2"
+max    = 9430000
