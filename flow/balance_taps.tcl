@@ -55,8 +55,13 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "$sinks clock sinks under [dict size $taps] taps"
 
-# The target is the latest tap's mean arrival at ss before any buffer is
-# added, so that an overshoot in one round does not raise it for the next.
+# The target is the mean arrival at ss of the latest tap that has no delay
+# buffer, taken again in every round. Delay buffers ahead of the other taps
+# lighten the trunk's load, so every tap comes out earlier after a round, and
+# a target kept from the first round put delay buffers ahead of the latest
+# tap as well (run cts-13). A tap that overshoots with its own buffers does
+# not raise the target, or the target creeps up round by round (run cts-15).
+set delayed_taps {}
 for {set round 0} {$round < 10} {incr round} {
     # The worst-slack report also brings the arrivals up to date.
     report_worst_slack -max
@@ -74,8 +79,14 @@ for {set round 0} {$round < 10} {incr round} {
             dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         }
     }
+    set free {}
+    dict for {name mean} $means {
+        if {$name ni $delayed_taps} {
+            lappend free $mean
+        }
+    }
+    set target [tcl::mathfunc::max {*}$free]
     if {$round == 0} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
         dict for {name mean} $means {
             puts [format "  %-50s %6d sinks %7.3f ns" $name [llength [dict get $taps $name]] $mean]
         }
@@ -95,6 +106,9 @@ for {set round 0} {$round < 10} {incr round} {
         # insert_buffer adds the module path itself. A full name comes out
         # with the path twice, and read_spef then misses the net.
         set local_name [lindex [split $name /] end]
+        if {$count > 0 && $name ni $delayed_taps} {
+            lappend delayed_taps $name
+        }
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
