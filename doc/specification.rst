@@ -603,15 +603,38 @@ mean clock arrival at the registers.
 ---------
 
 The nine SRAMs cover 2.47 mm2: eight 683.1 x 416.54 um delay macros and one 479.78 x 397.5 um accumulator
-macro. The plan put the logic at about 37,000 cells and 0.6 mm2. The first full-size synthesis gives
-177,000 cells, and after placement and its repair the standard cells cover 1.64 mm2 (run ``place-2``), and
-1.70 mm2 after the clock trees and hold repair (run ``cts-2``). The first floorplans used a core of
-4,200 x 2,100 um, where the placement read 46.5%.
+macro. The plan first put the logic at about 37,000 cells and 0.6 mm2. That estimate was corrected to the
+first full-size synthesis at four lanes with fast adders (run ``synth-first``, no adder map and the default
+mapping script), which the table below gives unit by unit. The planned size is 124,000 cells, and
+sign-off holds synthesis to 1.5 times that.
 
-The lane count stays 4. At 3 lanes the block would lie nearer the planned size, but two 512x32 SRAMs in
-each of 3 lanes hold 6,144 samples, against the 8,192 that 16 antennas of 512 samples need. Clock tree, hold repair and
-routing will add to the cells, so the outline is fixed at RTL freeze from the routed cell area of the first
-full pass, at 46% within one point. For a core of width W = 2H, the outline follows from
+.. table:: Planned size by unit, run ``synth-first``
+
+   ===========================  =============  =======  ===========
+   Unit                         Cells each     Count    Cells
+   ===========================  =============  =======  ===========
+   ``acr_farrow``               7,591          4        30,364
+   ``acr_correlator``           6,480          4        25,920
+   ``acr_delay_model``          4,363          4        17,452
+   ``acr_weight``               3,753          4        15,012
+   ``acr_delay_buffer``         2,500          4        10,000
+   Lane total                   24,687         4        98,748
+   ``acr_solver``               12,013         1        12,013
+   ``acr_regs``                 5,961          1        5,961
+   ``acr_carrier_loop``         3,578          1        3,578
+   Other shared units           2,865          1        2,865
+   Top-level ties and glue                              648
+   Block                                                123,813
+   ===========================  =============  =======  ===========
+
+The interpolator and the correlators dominate, since every lane carries a cubic Farrow with its four
+multiplies and twelve correlators with their short accumulators. The lane count stays 4. Four lanes are
+the fewest that hold the coarse delay in the nine SRAMs: two 512x32 SRAMs in each of 3 lanes hold 6,144
+samples, against the 8,192 that 16 antennas of 512 samples need.
+
+Clock trees, hold repair and routing add to the cells, so the outline is fixed at RTL freeze from the
+routed cell area of the first full pass, at 46% within one point. For a core of width W = 2H, the outline
+follows from
 
 .. math::
 

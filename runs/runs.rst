@@ -22,10 +22,12 @@ estimate. A dash marks a figure that the stage does not give.
      - Overflow
      - DRC
      - Area (um2)
+     - Wall time
      - Record
    * - ``bench-1``
      - d950872
      - testbench, twelve runs
+     - \-
      - \-
      - \-
      - \-
@@ -42,10 +44,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 3,733,496 (with SRAMs, setting 1)
+     - \-
      - ``synthesis-first.rst``
    * - ``mutants-1``
      - 6c386d5
      - ``signoff --only mutants``
+     - \-
      - \-
      - \-
      - \-
@@ -62,10 +66,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - 12 of 12 over all modules, 12 of 14 in control, ``mutants-tool.rst``
    * - ``bench-2``
      - e46c1f5
      - testbench, twelve runs, coverage
+     - \-
      - \-
      - \-
      - \-
@@ -82,6 +88,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - ``cts-trial.rst``
    * - ``place-rtl-1``
      - 6c386d5 (RTL), c5aa11a (flow)
@@ -92,10 +99,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,788,737 (cells)
+     - 1 h 10 min repair
      - ``place-rtl-1.rst``
    * - ``mutants-3``
      - 937ec1f
      - ``signoff --only mutants`` without the keep entry
+     - \-
      - \-
      - \-
      - \-
@@ -112,6 +121,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,635,636 (cells)
+     - \-
      - ``place-2.rst``
    * - ``cts-2``
      - 8742e09 (flow)
@@ -122,6 +132,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,697,808 (cells)
+     - \-
      - ``cts-2.rst``
    * - ``cts-trial-2``
      - c801894 (flow)
@@ -129,6 +140,7 @@ estimate. A dash marks a figure that the stage does not give.
      - -5.95
      - -1,022
      - +0.02
+     - \-
      - \-
      - \-
      - \-
@@ -142,6 +154,7 @@ estimate. A dash marks a figure that the stage does not give.
      - not converged
      - \-
      - \-
+     - \-
      - ``route-1.rst``
    * - ``route-1b``
      - 8742e09 (flow), lighter layer adjustments
@@ -150,6 +163,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - not converged
+     - \-
      - \-
      - \-
      - ``route-1.rst``
@@ -162,10 +176,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,512,895 (cells)
+     - \-
      - highest tile 75% (was 105%), ``route-1.rst``
    * - ``mutants-4``
      - 93b2a47
      - ``signoff --only mutants`` without the keep entry, signoff 1.6d
+     - \-
      - \-
      - \-
      - \-
@@ -182,6 +198,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,754,988 (cells)
+     - 89 min placement repair
      - 12,226 repair buffers, floorplan check 7 flops in a channel, ``pass-1.rst``
    * - ``cts-3``
      - 93b2a47 (flow)
@@ -192,6 +209,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,799,054 (cells)
+     - \-
      - 249 hold cells, insertion 4.13 ns, ``pass-1.rst``
    * - ``route-2``
      - 93b2a47 (flow)
@@ -200,6 +218,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 88,277
+     - \-
      - \-
      - \-
      - ``pass-1.rst``
@@ -212,6 +231,7 @@ estimate. A dash marks a figure that the stage does not give.
      - 166,840
      - \-
      - \-
+     - \-
      - ``pass-1.rst``
    * - ``place-4-gp``
      - 93b2a47 with the registers beside the centre (not committed)
@@ -222,10 +242,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 107,518 (95,516 for ``place-3-gp``)
      - \-
      - \-
+     - \-
      - ``pass-1.rst``
    * - ``ci-4``
      - b071e98
      - CI dry run in a clean clone, empty HOME, 4 threads
+     - \-
      - \-
      - \-
      - \-
@@ -242,6 +264,7 @@ estimate. A dash marks a figure that the stage does not give.
      - 108 (95,516 for ``place-3-gp``)
      - \-
      - \-
+     - \-
      - wire length 10.1 m against 15.9 m, ``pass-1.rst``
    * - ``place-6-gp``
      - 01800b7 (register distribution revision B, both steps)
@@ -252,10 +275,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 191
      - \-
      - \-
+     - \-
      - wire length 9.85 m, floorplan check passes, ``pass-1.rst``
    * - ``ci-5``
      - 01800b7
      - CI dry run in a clean clone, empty HOME, 4 threads
+     - \-
      - \-
      - \-
      - \-
@@ -272,6 +297,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - passes, 3 survivors (lost resets of ``q_valid``, ``bank_rd_req``, ``readback_req``)
    * - ``place-6``
      - 01800b7
@@ -282,6 +308,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - 44 min placement repair
      - 5,928 repair buffers (12,226 in ``place-3``), ``pass-2.rst``
    * - ``cts-4``
      - 01800b7
@@ -292,10 +319,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - worst path a shadow read to ``hrdata``; insertion 4.10 ns, 168 hold cells, ``pass-2.rst``
    * - ``cts-trial-4``
      - 01800b7 (trunk with column repeaters, not committed)
      - clock trees and tap balance on ``place-6``
+     - \-
      - \-
      - \-
      - \-
@@ -312,6 +341,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - balance target 4.035 ns, dropped, ``pass-2.rst``
    * - ``route-3``
      - 01800b7
@@ -320,6 +350,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 8,461 at iteration 20
+     - \-
      - \-
      - \-
      - 6,757 of it in one cluster of tiles at the stacked centre taps, on the wide-rule trunk nets, ``pass-2.rst``
@@ -332,6 +363,7 @@ estimate. A dash marks a figure that the stage does not give.
      - 89 and 75
      - \-
      - \-
+     - \-
      - around the combiner and the carrier loop, ``pass-2.rst``
    * - ``grt-probe-5``
      - as ``grt-probe-4``, met3 and met4 adjustments 0.05
@@ -342,10 +374,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 7
      - \-
      - \-
+     - \-
      - ``pass-2.rst``
    * - ``mutants-6``
      - e080930
      - ``signoff --only mutants``
+     - \-
      - \-
      - \-
      - \-
@@ -362,10 +396,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - 272 hold buffers, ``pass-2.rst``
    * - ``place-7``
      - e080930 (shadow read words registered in the units)
      - synthesis, placement and repair at a core of 4,264 x 2,132 um
+     - \-
      - \-
      - \-
      - \-
@@ -382,10 +418,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - 3 of 4 caught; the fourth caught after the ``LOOP_F0`` write of 222d807, ``pass-3.rst``
    * - ``mutants-7``
      - 222d807, without the ``[[mutants.keep]]`` entry
      - ``signoff --only mutants``
+     - \-
      - \-
      - \-
      - \-
@@ -402,6 +440,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - 8 passed, 0 failed, 44 minutes; coverage 98.64% of lines and branches; mutants 30 of 30, 17 of 20 in control, survivors 105, 107 and 109 (``pass-2.rst``); floorplan check passes on the global placement of the new outline
    * - ``place-8``
      - 4a39e81 (RTL e080930)
@@ -412,6 +451,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,680,139 (cells)
+     - 38 min placement
      - 180,327 cells, 6,146 repair buffers in 2,261 s, 45.0%, floorplan check fails on ``u_ingress/even_data[11]`` in a channel, ``pass-3.rst``
    * - ``cts-6``
      - 4a39e81
@@ -422,6 +462,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,733,539 (cells)
+     - \-
      - insertion 4.08 to 4.25 ns at ss, 283 hold cells, 12 of them unclassified, ``pass-3.rst``
    * - ``route-4``
      - 4a39e81
@@ -432,10 +473,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - 1,769,814 (cells)
+     - \-
      - 14,496 diodes, 29 nets left over the antenna ratio, utilization 45.95%, ``pass-3.rst``
    * - ``ci-7``
      - f655e60
      - CI's model, vector and function steps alone, 2 threads
+     - \-
      - \-
      - \-
      - \-
@@ -452,6 +495,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - 8 of 8 chains in 2,172 s, no unknown control output, ``pass-3.rst``
    * - ``route-4b``
      - 4a39e81
@@ -461,6 +505,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - 1,126
+     - \-
      - \-
      - the same course as the first attempt, 14 minutes an iteration at the end, ``pass-4.rst``
    * - ``place-9-gp``
@@ -472,10 +517,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,553,173 (cells)
+     - \-
      - densest tile 0.58 (was 0.68), highest pin density 0.69 per um2 (was 0.89), CI's floorplan, chain and early checks pass, ``pass-4.rst``
    * - ``place-9``
      - 139e741
      - placement repair and legalization of ``place-9-gp``, 3 threads
+     - \-
      - \-
      - \-
      - \-
@@ -492,6 +539,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - insertion 4.03 to 4.08 ns at ss, ``shift`` spread 0.511 ns, 243 hold cells, 16 unclassified, ``pass-4.rst``
    * - ``route-5``
      - 139e741
@@ -500,6 +548,7 @@ estimate. A dash marks a figure that the stage does not give.
      - -237.1
      - -0.09
      - 0
+     - \-
      - \-
      - \-
      - 13,212 diodes, last overflow at the lanes' SRAM pin rows rather than the centre, ``pass-4.rst``
@@ -512,10 +561,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,681,052 (cells)
+     - \-
      - 6,229 buffers in 2,585 s, 45.0%, every floorplan rule passes, ``pass-4.rst``
    * - ``signoff-cts``
      - 28dade9
      - ``signoff --only gatesim`` and ``--only logic`` on ``cts-6``'s database
+     - \-
      - \-
      - \-
      - \-
@@ -532,10 +583,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - insertion 4.46 to 4.61 ns, ``clk_core`` skew 0.707 ns, ``shift`` spread 0.733 ns, worse on every figure, not taken, ``pass-4.rst``
    * - ``mutants-8``
      - e6c8791
      - ``signoff --only mutants`` without the keep entry, signoff 1.6d
+     - \-
      - \-
      - \-
      - \-
@@ -552,6 +605,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - insertion 4.12 to 4.20 ns, ``shift`` spread 0.649 ns, skew and crossings pass, hold cells pass (178, 0.13%, none unclassified), ``pass-4.rst``
    * - ``route-5-drt``
      - 139e741
@@ -561,6 +615,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - 1,152 (iteration 5)
+     - \-
      - \-
      - 11,081, 2,474 and 1,152 after iterations 3 to 5 against ``route-4``'s 13,098, 3,573 and 1,840, ``pass-4.rst``
    * - ``route-6``
@@ -572,6 +627,7 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+     - 3 h 9 min stage, 1 h 57 min detailed routing
      - 10 minutes, 13,190 diodes and 763 jumpers, ``route-6.rst``
    * - ``route-6-drt``
      - 1230f87
@@ -581,6 +637,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 0
      - 0
+     - \-
      - \-
      - no violation after 17 iterations (1 h 57 min), 1,029 and 447 diodes in the antenna rounds, 3 h 9 min in all, ``route-6.rst``
    * - ``checks-1``
@@ -592,6 +649,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,769,877 (cells)
+     - \-
      - scan shift 8 of 8, four-state pass, utilization 45.95%, chains 2,768 to 2,769, ``route-6.rst``
    * - ``eco-1``
      - 102a59d
@@ -602,10 +660,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - from -3.82 and -0.32 ns with its own extraction, 335 hold buffers, 88 setup endpoints left at the address phase into lane 3's shadow word, ``route-6.rst``
    * - ``signoff-1``
      - 1230f87, configuration of 102a59d
      - whole sign-off run on ``route-6``, killed by the kernel for memory after 56 minutes
+     - \-
      - \-
      - \-
      - \-
@@ -622,10 +682,12 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - not ended when recorded: 8 checks pass, size open, antenna fails; clock report on its extraction fails (insertion 4.35 to 4.73 ns), hold cells pass, ``route-6.rst``
    * - ``eco-2``
      - de29890 (run from its uncommitted form)
      - ECO stage on ``route-6`` at 3 threads with the scan for non-orthogonal wires
+     - \-
      - \-
      - \-
      - \-
@@ -642,6 +704,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 1,659,240 (cells)
+     - \-
      - ended and wrote ``runs/signoff.csv``; 16 checks pass, size, antenna, rtl and slack open, electrical fails; drc, routing, ir, clocks, sdc, constrained, exceptions, goals and the last line not read, ``signoff-3.rst``
    * - ``place-11``
      - 72fedd0 (RTL e080930)
@@ -652,6 +715,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - 28 min placement
      - 6,180 repair buffers in 28 min; ``signoff --only size`` 175,340 logic cells; floorplan check passes, ``pass-5.rst``
    * - ``cts-10``
      - 72fedd0 (RTL e080930)
@@ -659,6 +723,7 @@ estimate. A dash marks a figure that the stage does not give.
      - -0.09
      - \-
      - 0.01
+     - \-
      - \-
      - \-
      - \-
@@ -672,10 +737,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+     - \-
      - 31 antenna violations left, ``pass-5.rst``
    * - ``checks-place-11``
      - 72fedd0 (RTL e080930)
      - ``structure``, ``equiv``, ``crossings``, ``rtl`` on ``place-11``'s netlist
+     - \-
      - \-
      - \-
      - \-
@@ -692,10 +759,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+     - \-
      - identical routes; latest arrival 4.85 to 5.02 ns against 4.07 to 4.18 after the tree, ``pass-5.rst``
    * - ``bench-6``, ``mutants-9``
      - 0cf032c
      - ``signoff --only lock,design,bench,coverage`` and ``--only mutants`` on the RTL with the shadow-read wait state
+     - \-
      - \-
      - \-
      - \-
@@ -712,6 +781,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - 24 min placement
      - 6,149 repair buffers in 24 min; floorplan check passes; ``gatesim`` 24 of 24 on its netlist, ``pass-5.rst``
    * - ``cts-11``
      - d01a55b (RTL 55a96b4)
@@ -719,6 +789,7 @@ estimate. A dash marks a figure that the stage does not give.
      - -0.08
      - \-
      - -0.02
+     - \-
      - \-
      - \-
      - \-
@@ -732,10 +803,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 74
      - \-
      - \-
+     - 54 min to its stop
      - stopped in the antenna repair's rerouting on the overflow (GRT-0232) after 54 minutes, ``pass-5.rst``
    * - ``cts-12``
      - d01a55b with a scratch trunk script, on ``place-12``
      - trial: taps of the end columns fed along the trunk, stopped after the tap balance
+     - \-
      - \-
      - \-
      - \-
@@ -752,10 +825,12 @@ estimate. A dash marks a figure that the stage does not give.
      - 74
      - \-
      - \-
+     - \-
      - 18 antenna nets left after global routing; detailed routing stopped in iteration 9, not converging (2,492 violations after iteration 8), ``pass-5.rst``
    * - ``bpower-1``
      - d01a55b, netlists of ``place-11`` and ``place-12``
      - ``b_power`` cones of every lane against the RTL, by SAT proof, exhaustive and side-by-side simulation
+     - \-
      - \-
      - \-
      - \-
@@ -772,6 +847,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+     - \-
      - same failure at the same sample, the entry stays, ``mutants-tool.rst``
    * - ``grt-ndrs``
      - 692d7b4 with a scratch trunk script, on ``place-12``
@@ -780,6 +856,7 @@ estimate. A dash marks a figure that the stage does not give.
      - -206.17
      - -0.15
      - 0
+     - \-
      - \-
      - \-
      - latest arrival 4.75 to 5.00 ns, within 0.06 ns of ``route-8``, not taken, ``pass-5.rst``
@@ -792,4 +869,5 @@ estimate. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+     - 7 min 53 s global routing
      - no overflow after about 41 extra iterations, taken into the stage, ``pass-5.rst``
