@@ -87,6 +87,7 @@ module acr_tb;
   string case_dir;
   int    max_errors;
   int    error_count;
+  bit    sync_jitter;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -100,6 +101,7 @@ module acr_tb;
     end
     case_dir    = {case_root, "/", test_name};
     error_count = 0;
+    sync_jitter = $test$plusargs("sync_jitter");
   end
 
   int    line_number;
@@ -318,17 +320,33 @@ module acr_tb;
   // The output register runs on clk_smp, so a sample launched just before the
   // core reset falls stays on the bus for the rest of its cycle. The core
   // reset is therefore judged at the edge that launched the sample.
-  bit core_down_at_launch;
+  // A pin that falls in the same instant as the edge that judges it may act
+  // before or after that edge, so it counts from the next one.
+  bit  core_down_at_launch;
+  real core_fall_ns;
+  real smp_fall_ns;
 
-  initial core_down_at_launch = 1'b0;
+  initial begin
+    core_down_at_launch = 1'b0;
+    core_fall_ns        = -1.0;
+    smp_fall_ns         = -1.0;
+  end
+
+  always @(negedge rst_core_n) begin
+    core_fall_ns = $realtime;
+  end
+
+  always @(negedge rst_smp_n) begin
+    smp_fall_ns = $realtime;
+  end
 
   always @(posedge clk_smp) begin
-    core_down_at_launch <= !rst_core_n;
+    core_down_at_launch <= !rst_core_n && core_fall_ns != $realtime;
   end
 
   always @(negedge clk_smp) begin
     if (outputs_settled && m_axis_cmb_tvalid === 1'b1) begin
-      if (!rst_smp_n || smp_age < smp_first_edge) begin
+      if ((!rst_smp_n && smp_fall_ns != $realtime) || smp_age < smp_first_edge) begin
         fail("m_axis_cmb_tvalid high while the clk_smp logic is in reset");
       end
       if (core_down_at_launch) begin
@@ -1172,6 +1190,143 @@ module acr_tb;
     check_outputs_done();
     check_bus_quiet();
     phase = "";
+
+    edge_phases("smp");
+  endtask
+
+  // ==========================================================================
+  // One domain's reset at every phase of a frame
+  // ==========================================================================
+
+  // A frame has four clk_core edges: edge 0 and edge 2 take its even and its
+  // odd beat on clk_smp, and edges 1 and 3 fall between them. The pin falls
+  // EDGE_SKIRT_NS before one of them, with it, or as long after it.
+  localparam int  FRAME_EDGES   = 4;
+  localparam real EDGE_SKIRT_NS = 1.0;
+  localparam int  LEAD_FRAMES   = 20;
+  localparam int  TAIL_QUEUED   = 4;
+  localparam int  AFTER_FRAMES  = 24;
+
+  int beats_at_smp_release;
+
+  function automatic string edge_name(input int edge_index, input int side);
+    case (side)
+      -1:      return $sformatf("1 ns before clk_core edge %0d of a frame", edge_index);
+      0:       return $sformatf("with clk_core edge %0d of a frame", edge_index);
+      default: return $sformatf("1 ns after clk_core edge %0d of a frame", edge_index);
+    endcase
+  endfunction
+
+  // Streams LEAD_FRAMES frames and TAIL_QUEUED more, and drops the pin of
+  // WHICH next to edge EDGE_INDEX of the frame after the lead. DELIVERED
+  // counts the frames whose odd beat was taken before the fall, and
+  // UNCERTAIN is set when the pin fell with that frame's odd beat edge.
+  task automatic fall_at_edge(input string which, input int edge_index, input int side, output int delivered,
+                              output bit uncertain);
+    int  first_line;
+    real fall_ns;
+
+    first_line = next_line;
+    queue_frames(LEAD_FRAMES + TAIL_QUEUED);
+    beat_limit = next_line;
+
+    // At this falling edge of clk_smp the even beat of the frame goes out,
+    // and clk_core edge 0 of the frame is one core period later.
+    wait_beats(first_line + 2 * LEAD_FRAMES);
+    fall_ns = $realtime + core_period_ns * real'(edge_index + 1) + EDGE_SKIRT_NS * real'(side);
+    #(fall_ns - $realtime);
+    case (which)
+      "core":  rst_core_n = 1'b0;
+      default: rst_smp_n  = 1'b0;
+    endcase
+
+    delivered = LEAD_FRAMES + ((edge_index == 3 || (edge_index == 2 && side > 0)) ? 1 : 0);
+    uncertain = edge_index == 2 && side == 0;
+  endtask
+
+  // The fabric stops with rst_smp_n. The core runs on and must take the
+  // frames that were complete before the fall, every lane at the same write
+  // position, so that the stream after the release continues the model.
+  task automatic smp_fall_case(input int edge_index, input int side);
+    int frames_before;
+    int outputs_before;
+    int delivered;
+    bit uncertain;
+
+    start_phase({"rst_smp_n falls ", edge_name(edge_index, side)});
+    frames_before  = segment_frames;
+    outputs_before = output_total;
+    fall_at_edge("smp", edge_index, side, delivered, uncertain);
+    beat_limit = beats_sampled;
+    repeat (2) @(negedge clk_smp);
+    next_line  = beats_sampled;
+    beat_limit = next_line;
+    beat_total = next_line;
+
+    // Every sample of a taken frame leaves the core while the pin is low.
+    repeat (PIPELINE_LIMIT) @(posedge clk_core);
+    if (uncertain) begin
+      ahb_transfer(1'b0, 3'd2, 12'h034, 32'h0, read_data, read_error);
+      check_response(read_error, "OKAY", "FRAME read after rst_smp_n fell with an odd beat");
+      if (read_data[15:0] == 16'(frames_before + delivered + 1)) begin
+        delivered = delivered + 1;
+      end
+    end
+    segment_frames = frames_before + delivered;
+    output_total   = outputs_before + delivered;
+    resync(output_total, MAX_LOST);
+
+    queue_lines(8, 1'b0);
+    queue_frames(AFTER_FRAMES);
+    release_smp_streaming();
+    wait_beats(next_line);
+    check_outputs_done();
+    check_beat_count(2 * AFTER_FRAMES);
+    check_bus_quiet();
+  endtask
+
+  // The fabric streams on through rst_core_n, whose beats are dropped with
+  // the parity advancing. After the release the first frame starts with the
+  // next even beat, and BEAT counts every valid beat since rst_smp_n.
+  task automatic core_fall_case(input int edge_index, input int side);
+    int outputs_before;
+    int delivered;
+    bit uncertain;
+    int frozen;
+
+    start_phase({"rst_core_n falls ", edge_name(edge_index, side)});
+    outputs_before = output_total;
+    fall_at_edge("core", edge_index, side, delivered, uncertain);
+    wait_beats(next_line);
+    repeat (2) @(negedge clk_smp);
+    frozen       = outputs_seen;
+    output_total = outputs_before + delivered + (uncertain ? 1 : 0);
+    repeat (16) @(posedge clk_core);
+    release_reset("core");
+    check_stream_frozen(frozen);
+    check_beat_count(beats_sampled - beats_at_smp_release);
+
+    queue_frames(AFTER_FRAMES);
+    stream_queued();
+    check_outputs_done();
+    check_bus_quiet();
+    check_beat_count(beats_sampled - beats_at_smp_release);
+  endtask
+
+  task automatic edge_phases(input string which);
+    start_phase({"reset of ", which, " alone at every phase of a frame: start"});
+    start_streaming(1'b0);
+    beats_at_smp_release = beats_sampled;
+    for (int edge_index = 0; edge_index < FRAME_EDGES; edge_index++) begin
+      for (int side = -1; side <= 1; side++) begin
+        if (which == "core") begin
+          core_fall_case(edge_index, side);
+        end else begin
+          smp_fall_case(edge_index, side);
+        end
+      end
+    end
+    phase = "";
   endtask
 
   // ==========================================================================
@@ -1278,13 +1433,16 @@ module acr_tb;
         fail($sformatf("WEIGHT_NOW[3] reads %08h after a write of %08h over %08h", read_data, weight,
                        weight_before));
       end
-      if ((waits == 0) != commit_down[offset]) begin
+      if (joined != (waits == 0)) begin
+        fail($sformatf("WEIGHT write %0d hclk cycles after the release %s the initial load with %0d wait states",
+                       offset, joined ? "joined" : "missed", waits));
+      end
+
+      // With random synchronizer latency each release takes its own number
+      // of cycles, so the COMMIT read of another release says nothing here.
+      if (!sync_jitter && (waits == 0) != commit_down[offset]) begin
         fail($sformatf("WEIGHT write %0d hclk cycles after the release: %0d wait states, COMMIT[1] reads %0d there",
                        offset, waits, commit_down[offset]));
-      end
-      if (joined != commit_down[offset]) begin
-        fail($sformatf("WEIGHT write %0d hclk cycles after the release %s the initial load, COMMIT[1] reads %0d",
-                       offset, joined ? "joined" : "missed", commit_down[offset]));
       end
       weight_before = weight;
     end
@@ -1355,6 +1513,8 @@ module acr_tb;
       fail($sformatf("the last frame of a short period still in flight %0d core cycles after it", PIPELINE_LIMIT));
     end
     phase = "";
+
+    edge_phases("core");
   endtask
 
   // ==========================================================================
