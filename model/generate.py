@@ -698,9 +698,59 @@ def load_during_int():
     for _ in range(3):
         samples = run_to_frame(sc, samples, sc.integration_end + 16)
         integration_readback(sc)
+    stale_trim_case(sc, delays, arrival, phase)
     sc.pause()
     sc.read_status()
     return sc
+
+
+def stale_trim_case(sc, delays, arrival, phase, antenna=3):
+    """A trim measured in bank n against a load halfway through integration n + 1.
+
+    Antenna 3 is moved 0.3 sample off in integration n - 1, so that bank n measures the
+    error alone and its trim is not zero. Halfway through integration n + 1 the antenna is
+    loaded back onto its true delay. The trim of bank n, due at the start of integration
+    n + 2, and that of bank n + 1 are discarded, so the delay in both integrations is the
+    loaded one exactly.
+    """
+    sc.phase("trim of bank n against a load halfway through integration n + 1")
+    length = sc.model.int_len * am.SHORT_FRAMES
+    samples = antenna_frames(6 * length, sc.rng, arrival, phase, amplitude=18.0, noise=4.0, bandwidth=1.0)
+    mask = 1 << antenna
+
+    # integration n - 1: the antenna moves off by 0.3 sample
+    samples = run_to_frame(sc, samples, sc.integration_end + length // 2)
+    sc.sync()
+    moved = list(delays)
+    moved[antenna] = delays[antenna] + 0.3
+    load_delays(sc, moved, [0] * N_ANTENNAS, mask, sc.model.frame_index + 64)
+    sc.commit()
+    sc.write(am.REG_LOAD_MASK, 0)
+    sc.deadline(40)
+    bank_n = sc.integration_end
+
+    # integration n + 1: back onto the true delay
+    samples = run_to_frame(sc, samples, bank_n + length + length // 2)
+    sc.sync()
+    load_delays(sc, delays, [0] * N_ANTENNAS, mask, sc.model.frame_index + 64)
+    sc.commit()
+    sc.write(am.REG_LOAD_MASK, 0)
+    sc.deadline(40)
+    stale = [log for log in sc.model.solver_log if log["start"] == bank_n]
+    if len(stale) != 1 or stale[0]["results"][antenna].t == 0:
+        raise AssertionError("load_during_int: bank n leaves no trim to discard")
+    sc.note(f"bank n of antenna {antenna} measured a trim of {stale[0]['results'][antenna].t / 2**14:+.4f} sample")
+
+    # integrations n + 2 and n + 3 run at the loaded delay
+    loaded = am.delay_register(delays[antenna])
+    for _ in range(2):
+        samples = run_to_frame(sc, samples, sc.integration_end + 16)
+        sc.sync()
+        if sc.read(am.REG_DELAY_NOW + 4 * antenna) != loaded:
+            raise AssertionError(f"load_during_int: antenna {antenna} does not run at its loaded delay")
+        if sc.read(am.REG_TRIM_NOW + 4 * antenna) != 0:
+            raise AssertionError(f"load_during_int: antenna {antenna} took a trim")
+        sc.deadline(sc.integration_end - sc.model.frame_index - 48)
 
 
 # ============================================================================
