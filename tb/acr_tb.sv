@@ -1542,7 +1542,43 @@ module acr_tb;
     stream_queued();
     check_outputs_done();
     check_bus_quiet();
+
+    for (int length = 1; length <= 2; length++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        bus_pulse_case(length, delay, 1'b0);
+        bus_pulse_case(length, delay, 1'b1);
+      end
+    end
     phase = "";
+  endtask
+
+  // hresetn for LENGTH hclk cycles from DELAY cycles after the address phase
+  // of a core read or a COMMIT write. Neither may leave a toggle behind: the
+  // next core read must return its own word, and the load after the release
+  // must end.
+  task automatic bus_pulse_case(input int length, input int delay, input bit commit);
+    string access;
+    access = commit ? "a commit" : "a core read";
+    start_phase($sformatf("hresetn for %0d hclk cycles, %0d cycles into %s", length, delay, access));
+    fork
+      if (commit) begin
+        run_write(3'd2, 12'h008, 32'h00000001, "OKAY");
+      end else begin
+        ahb_transfer(1'b0, 3'd2, 12'h034, 32'h0, read_data, read_error);
+      end
+      begin
+        @(negedge hclk);
+        repeat (delay) @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        repeat (length) @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+      end
+    join
+    wait_core_loaded();
+    run_read(3'd2, 12'h240, 32'hffffffff, 32'h00000400, "OKAY");
+    check_bus_quiet();
   endtask
 
   // ==========================================================================
