@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault power-cone power-cone-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
-        check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault
+        check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault sync-jitter sync-jitter-fault
 
 all: place
 
@@ -214,6 +214,36 @@ hold-cells-fault:
 	    > $(BUILD)/faults/hold_cells.log 2>&1
 	grep -q "^UNCLASSIFIED .*hold900001" $(BUILD)/faults/hold_cells.log
 	@echo "hold_cells fails on the unclassified hold cell, as it must"
+
+# ----------------------------------------------------------------------------
+# Random synchronizer latency
+# ----------------------------------------------------------------------------
+
+# The reset runs with the models of tb/jitter in place of acr_sync and
+# acr_reset_sync, once a seed. Each model may take a change one destination
+# cycle late, so a toggle and a reset indication can resolve in different
+# cycles.
+JITTER       ?= $(CURDIR)/build/jitter
+JITTER_RUNS  ?= reset_h reset_core
+JITTER_SEEDS ?= 1 2 3 4 5 6 7 8
+JITTER_JOBS  ?= 3
+
+sync-jitter:
+	bash scripts/sync_jitter.sh $(JITTER) rtl "$(JITTER_RUNS)" "$(JITTER_SEEDS)" $(JITTER_JOBS)
+
+# The sweep must fail on an RTL copy whose reset indications are not held
+# after the release.
+sync-jitter-fault:
+	rm -rf $(JITTER)/fault
+	mkdir -p $(JITTER)/fault
+	cp -r rtl $(JITTER)/fault/rtl
+	sed -i -e 's/assign core_down = !core_up_hold\[3\];/assign core_down = !core_up_hold[0];/' \
+	    -e 's/assign bus_down = !bus_up_hold\[3\];/assign bus_down = !bus_up_hold[0];/' $(JITTER)/fault/rtl/acr_regs.sv
+	! cmp -s rtl/acr_regs.sv $(JITTER)/fault/rtl/acr_regs.sv
+	! bash scripts/sync_jitter.sh $(JITTER)/fault/out $(JITTER)/fault/rtl reset_core "1 2" $(JITTER_JOBS) \
+	    > $(JITTER)/fault/sweep.out 2>&1
+	grep -q "^FAIL reset_core seed " $(JITTER)/fault/sweep.out
+	@echo "sync jitter fails on the indications without their hold, as it must"
 
 # ----------------------------------------------------------------------------
 # Project targets

@@ -50,6 +50,10 @@ run_step model    python3 model/test_model.py
 run_step vectors  bash -c "rm -rf $LOG_DIR/cases && python3 model/generate.py --out $LOG_DIR/cases && diff -r $LOG_DIR/cases tests/cases"
 run_step function signoff_step "$LOG_DIR/signoff-function" --only lock,design,bench,mutants,coverage
 
+# Two seeds of the reset runs with random synchronizer latency; make
+# sync-jitter runs eight
+run_step sync_jitter make sync-jitter JITTER="$PWD/$LOG_DIR/jitter" JITTER_SEEDS="1 2"
+
 # ----------------------------------------------------------------------------
 # Flow through global placement
 # ----------------------------------------------------------------------------
