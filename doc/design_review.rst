@@ -12,7 +12,9 @@ Chard-ACR Design Review
 The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
 through it by reading and arithmetic, and reported only faults that they could show with a failing case.
 A second reading of the plan added three cases (rows 11 to 13). Each fault was checked against the plan,
-and the plan was fixed. The testbench runs named below are the ``+test=`` runs of ``tb/acr_tb.sv``.
+and the plan was fixed. Rows 14 and 15 are cases simulated on the frozen RTL, where the runs named showed
+no fault, so the RTL was left as it is. The testbench runs named below are the ``+test=`` runs of
+``tb/acr_tb.sv``.
 
 2 Findings
 ==========
@@ -92,7 +94,17 @@ that covers it.
      - High
      - After ``hresetn`` alone the cleared toggle can reach the core a cycle before the reset indication, which is taken as a commit of cleared settings; the readback pair can return a false acknowledge the same way.
      - Each toggle takes two destination cycles longer than the reset indication, and the indication is held four cycles after the release.
-     - ``reset_h`` and ``reset_core`` runs at several release phases
+     - ``reset_h`` and ``reset_core`` runs at several release phases, ``reset_h`` with ``hresetn`` pulses of one and two cycles in a core read and after a commit; both runs with every synchronizer able to take a change one destination cycle late, eight seeds each (``make sync-jitter``, run ``jitter-1``)
+   * - 14
+     - Medium
+     - ``rst_smp_n`` alone clears at once the beat parity and count, which the core reads with no synchronizer, and the registers behind the frame toggle. ``rst_core_n`` alone clears ``core_ready``, the slip request and the output toggle, which ``clk_smp`` samples. A fall next to a ``clk_core`` edge might leave the lanes at different write positions or take a frame twice.
+     - None in the RTL. The frame is handed over by one toggle that the core reset alone clears, and the lanes take it from one register, so every lane takes the same frames whichever side of an edge the fall lands. The metastability that a fall inside a setup window can cause is not simulated.
+     - ``reset_smp`` and ``reset_core`` runs, each pin falling 1 ns before, with and 1 ns after each of the four ``clk_core`` edges of a frame under a running stream, with the stream, ``FRAME`` and ``BEAT`` checked after the release (run ``bench-7``)
+   * - 15
+     - High
+     - A trim measured in bank n is added to a delay that software loaded halfway through integration n + 1, so the loaded delay is wrong in integration n + 2.
+     - None. The discard rule (specification 7.3) covers every switch from the first frame of the bank's integration up to the boundary where its trim would apply, which includes integration n + 1.
+     - ``load_during_int`` run, antenna 3: bank n measures +0.0998 sample, and ``DELAY_NOW`` reads the loaded delay and ``TRIM_NOW`` zero at the start of integrations n + 2 and n + 3 (run ``bench-7``)
 
 3 Register distribution, revision B
 ===================================

@@ -871,3 +871,23 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 7 min 53 s global routing
      - no overflow after about 41 extra iterations, taken into the stage, ``pass-5.rst``
+   * - ``bench-7``
+     - 31f9a2e
+     - ``signoff --only lock,design,bench`` with resets at every phase of a frame, short ``hresetn`` pulses and the stale-trim case
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 of 12 runs pass (17 of 17 bench items), 6.4 s of simulation, ``resets-1.rst``
+   * - ``jitter-1``
+     - 31f9a2e
+     - ``make sync-jitter``, ``reset_h`` and ``reset_core`` with random synchronizer latency, seeds 1 to 8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16 of 16 runs pass, ``resets-1.rst``

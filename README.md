@@ -36,7 +36,7 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items); 24 of 24 on the synthesized and the placed netlist of the current RTL | `bench-6`, 0cf032c; `signoff --only gatesim` on `place-12`, d01a55b |
+| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items), and 16 of 16 reset runs with random synchronizer latency; 24 of 24 on the synthesized and the placed netlist of the RTL, with the bench before `bench-7` | `bench-7`, `jitter-1`, 31f9a2e; `signoff --only gatesim` on `place-12`, d01a55b |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
 | Line and branch coverage | 90% or more | 98.64% of lines, 98.64% of branches | CI dry run `ci-6`, d7a0613; passes again in `ci-7`, f655e60 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20, with `acr_delay_model` kept as written (fault of the check) | `mutants-9`, 0cf032c |
@@ -61,13 +61,14 @@ is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
+| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, two seeds of `make sync-jitter`, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
 | `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage, runs `signoff run signoff/acr.toml -D variant=eco` whole and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist, SPEF, both mode SDCs and the south-edge pin order into `build/handoff/`, from the last sign-off run |
 | `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `power-cone`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input. `power-cone` stands in for the sign-off `rtl` check on the correlators' power registers (see below) |
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
 | `make mutants` | The project's own mutation run (`scripts/mutants.py`), which covers `acr_delay_model` (see below) |
+| `make sync-jitter`, `sync-jitter-fault` | `reset_h` and `reset_core` with random synchronizer latency, eight seeds (`scripts/sync_jitter.sh`), and the case that shows it failing on reset indications without their hold |
 | `make picture PLACED=...` | The layout picture `runs/layout.png` from a database |
 
 Tools that the project needs: the `signoff` command (the project's sign-off), OpenROAD and
@@ -148,9 +149,12 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   (`runs/mutants-tool.rst`, retried without the entry in `mutants-7`, `mutants-8` and `mutants-10` with the same result). The check
   leaves two survivors in control, the lost resets of `bank_rd_req` and `readback_req` (`mutants-9`).
   Each is equivalent at the ports, by the arguments in `runs/pass-2.rst`. The project run's two survivors are listed in `runs/mutants-tool.rst`.
-- **Verification gaps.** The simulations give every synchronizer a fixed delay, so a reset of `hclk` or of
-  the core at a random synchronizer delay is not simulated. With a signal filling the band the delay trim
-  settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge.
+- **Verification gaps.** The bench gives every synchronizer a fixed delay. `make sync-jitter` runs
+  `reset_h` and `reset_core` with synchronizer models that may take a change one destination cycle late,
+  and all 16 runs of eight seeds pass (`jitter-1`); CI runs two seeds. No simulation shows
+  metastability, so a reset pin that falls inside the setup window of a register that the other domain
+  samples is judged by argument alone (design review, row 14). With a signal filling the band the delay
+  trim settles about 0.04 sample off zero, from the cubic interpolator's bias near the band edge.
 - **Reset in `test_mode` (not simulated).** An `hresetn` pulse with no `clk_core` edge inside it may let
   the toggle that the reset leaves reach the core after the bus reset indication has ended, which would
   make a spurious readback. Outside `shift`, `test_mode` is not a specified mode.
