@@ -321,7 +321,8 @@ module acr_tb;
   // core reset falls stays on the bus for the rest of its cycle. The core
   // reset is therefore judged at the edge that launched the sample.
   // A pin that falls in the same instant as the edge that judges it may act
-  // before or after that edge, so it counts from the next one.
+  // before or after that edge, so it counts from the next one. The time is
+  // set before the pin falls, so that no order of processes can hide it.
   bit  core_down_at_launch;
   real core_fall_ns;
   real smp_fall_ns;
@@ -332,21 +333,13 @@ module acr_tb;
     smp_fall_ns         = -1.0;
   end
 
-  always @(negedge rst_core_n) begin
-    core_fall_ns = $realtime;
-  end
-
-  always @(negedge rst_smp_n) begin
-    smp_fall_ns = $realtime;
-  end
-
   always @(posedge clk_smp) begin
     core_down_at_launch <= !rst_core_n && core_fall_ns != $realtime;
   end
 
   always @(negedge clk_smp) begin
     if (outputs_settled && m_axis_cmb_tvalid === 1'b1) begin
-      if ((!rst_smp_n && smp_fall_ns != $realtime) || smp_age < smp_first_edge) begin
+      if (smp_fall_ns != $realtime && (!rst_smp_n || smp_age < smp_first_edge)) begin
         fail("m_axis_cmb_tvalid high while the clk_smp logic is in reset");
       end
       if (core_down_at_launch) begin
@@ -1236,8 +1229,14 @@ module acr_tb;
     fall_ns = $realtime + core_period_ns * real'(edge_index + 1) + EDGE_SKIRT_NS * real'(side);
     #(fall_ns - $realtime);
     case (which)
-      "core":  rst_core_n = 1'b0;
-      default: rst_smp_n  = 1'b0;
+      "core": begin
+        core_fall_ns = $realtime;
+        rst_core_n   = 1'b0;
+      end
+      default: begin
+        smp_fall_ns = $realtime;
+        rst_smp_n   = 1'b0;
+      end
     endcase
 
     delivered = LEAD_FRAMES + ((edge_index == 3 || (edge_index == 2 && side > 0)) ? 1 : 0);
