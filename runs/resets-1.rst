@@ -14,8 +14,9 @@ latency varies. The bench and the vectors gained the runs below, and the sweep i
 1 Runs
 ======
 
-The runs are those of ``signoff --only lock,design,bench`` (run ``bench-7``) and of the sweep with eight
-seeds (run ``jitter-1``), both on commit 31f9a2e.
+The runs are those of ``signoff --only lock,design,bench`` and ``--only coverage`` (run ``bench-7``) and
+of the sweep with eight seeds (run ``jitter-1``), all on commit c599c8f. Coverage reads 98.75% of lines
+and 98.76% of branches.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -51,7 +52,8 @@ integrations n + 2 and n + 3.
 
 A pin that fell in the same instant as the ``clk_smp`` edge was judged by the monitor before the edge,
 while the design took it after, so ``m_axis_cmb_tvalid`` was reported high in reset. Such a fall now
-counts from the next edge, as either order is legal.
+counts from the next edge, as either order is legal. The coverage build ran the processes of that
+instant in another order and failed the same way until the fall time was set ahead of the pin.
 
 With random latency, ``reset_core`` failed in 4 of 6 seeds, because it compared the wait states of a
 ``WEIGHT`` write with a ``COMMIT`` read made in another release. Each release then takes its own number

@@ -872,17 +872,17 @@ estimate. A dash marks a figure that the stage does not give.
      - 7 min 53 s global routing
      - no overflow after about 41 extra iterations, taken into the stage, ``pass-5.rst``
    * - ``bench-7``
-     - 31f9a2e
-     - ``signoff --only lock,design,bench`` with resets at every phase of a frame, short ``hresetn`` pulses and the stale-trim case
+     - c599c8f
+     - ``signoff --only lock,design,bench`` and ``--only coverage`` with resets at every phase of a frame, short ``hresetn`` pulses and the stale-trim case
      - \-
      - \-
      - \-
      - \-
      - \-
      - \-
-     - 12 of 12 runs pass (17 of 17 bench items), 6.4 s of simulation, ``resets-1.rst``
+     - 12 of 12 runs pass (17 of 17 bench items), 6.4 s of simulation; 98.75% of lines and 98.76% of branches, ``resets-1.rst``
    * - ``jitter-1``
-     - 31f9a2e
+     - c599c8f
      - ``make sync-jitter``, ``reset_h`` and ``reset_core`` with random synchronizer latency, seeds 1 to 8
      - \-
      - \-
