@@ -14,9 +14,10 @@ latency varies. The bench and the vectors gained the runs below, and the sweep i
 1 Runs
 ======
 
-The runs are those of ``signoff --only lock,design,bench`` and ``--only coverage`` (run ``bench-7``) and
-of the sweep with eight seeds (run ``jitter-1``), all on commit c599c8f. Coverage reads 98.75% of lines
-and 98.76% of branches.
+The runs are those of ``signoff --only lock,design,bench``, ``--only coverage`` and ``--only mutants``
+(run ``bench-7``) and of the sweep with eight seeds (run ``jitter-1``), all on commit c599c8f. Coverage
+reads 98.75% of lines and 98.76% of branches, and the mutants 30 of 30 and 18 of 20 in control, with the
+two survivors of ``mutants-9``.
 
 .. list-table:: Runs
    :header-rows: 1
