@@ -15,7 +15,7 @@ latency varies. The bench and the vectors gained the runs below, and the sweep i
 ======
 
 The runs are those of ``signoff --only lock,design,bench``, ``--only coverage`` and ``--only mutants``
-(run ``bench-7``) and of the sweep with eight seeds (run ``jitter-1``), all on commit c599c8f. Coverage
+(run ``bench-7``) and of the sweep with eight seeds (run ``jitter-1``), all on commit b77a3a8. Coverage
 reads 98.75% of lines and 98.76% of branches, and the mutants 30 of 30 and 18 of 20 in control, with the
 two survivors of ``mutants-9``.
 

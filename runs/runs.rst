@@ -872,8 +872,9 @@ estimate. A dash marks a figure that the stage does not give.
      - 7 min 53 s global routing
      - no overflow after about 41 extra iterations, taken into the stage, ``pass-5.rst``
    * - ``bench-7``
-     - c599c8f
+     - b77a3a8
      - ``signoff --only lock,design,bench``, ``--only coverage`` and ``--only mutants`` with resets at every phase of a frame, short ``hresetn`` pulses and the stale-trim case
+     - \-
      - \-
      - \-
      - \-
@@ -882,8 +883,9 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 12 of 12 runs pass (17 of 17 bench items), 6.4 s of simulation; 98.75% of lines and 98.76% of branches; 30 of 30 and 18 of 20 mutants, the same two survivors as ``mutants-9``, ``resets-1.rst``
    * - ``jitter-1``
-     - c599c8f
+     - b77a3a8
      - ``make sync-jitter``, ``reset_h`` and ``reset_core`` with random synchronizer latency, seeds 1 to 8
+     - \-
      - \-
      - \-
      - \-

@@ -36,9 +36,9 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items), and 16 of 16 reset runs with random synchronizer latency; 24 of 24 on the synthesized and the placed netlist of the RTL, with the bench before `bench-7` | `bench-7`, `jitter-1`, c599c8f; `signoff --only gatesim` on `place-12`, d01a55b |
+| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items), and 16 of 16 reset runs with random synchronizer latency; 24 of 24 on the synthesized and the placed netlist of the RTL, with the bench before `bench-7` | `bench-7`, `jitter-1`, b77a3a8; `signoff --only gatesim` on `place-12`, d01a55b |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
-| Line and branch coverage | 90% or more | 98.75% of lines, 98.76% of branches | `signoff --only coverage` in `bench-7`, c599c8f |
+| Line and branch coverage | 90% or more | 98.75% of lines, 98.76% of branches | `signoff --only coverage` in `bench-7`, b77a3a8 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20, with `acr_delay_model` kept as written (fault of the check) | `mutants-9`, 0cf032c |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | planned 124,000 cells, synthesis within 1.5 times that | 181,706 cells in synthesis (pass) | `place-12`, `signoff --only size` on f838927 |
