@@ -21,13 +21,22 @@ HANDOFF_MODES   := func shift
 # ----------------------------------------------------------------------------
 
 # A sign-off run rebuilds the layout from nothing, since ORFS does not see
-# edits to the project's hook scripts.
+# edits to the project's hook scripts. Each stage runs at a fixed thread
+# count, so that a rebuild repeats exactly. Detailed routing scales with its
+# threads and needs about 8 GB at this size, so it takes every core.
+PLACE_THREADS ?= 12
+CTS_THREADS   ?= 12
+ROUTE_THREADS ?= 15
+ECO_THREADS   ?= 15
+SIGNOFF_JOBS  ?= 12
+
 signoff-build:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory views
-	$(ORFS) cts
-	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory eco
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) place
+	$(ORFS) NUM_CORES=$(CTS_THREADS) cts
+	$(MAKE) --no-print-directory route NUM_CORES=$(ROUTE_THREADS)
+	$(MAKE) --no-print-directory eco NUM_CORES=$(ECO_THREADS)
 
 # Every step runs, whatever the steps before it gave, and only a clean sweep
 # passes. A failing step with a row in signoff/pending is marked as such.
@@ -68,7 +77,7 @@ signoff: signoff-build
 # Only SIGNOFF PASS counts here. OPEN also exits 0, but leaves pending rows.
 signoff-run: signoff-sources-check
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/acr.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
+	signoff run signoff/acr.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
 	    status=$$?; \
 	    cat $(SIGNOFF_OUT).txt; \
 	    [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).txt | grep -q '^SIGNOFF PASS'
