@@ -36,6 +36,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded
 
 # Latest arrival of each clock at its sinks, which the tree's estimate gave
 # with met3 wires alone
