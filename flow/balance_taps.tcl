@@ -120,6 +120,13 @@ for {set round 0} {$round < 10} {incr round} {
     if {$added == 0} {
         break
     }
+
+    # New buffers sit on top of their tap until they are legalized, which
+    # spread them around the crowded centre and delayed the small taps by up
+    # to 0.3 ns after this balance had ended (run cts-17), so every round is
+    # timed on a legal placement.
+    source $::env(FLOW_DIR)/cell_padding.tcl
+    detailed_placement
     estimate_parasitics -placement
 }
 
@@ -130,8 +137,11 @@ for {set round 0} {$round < 10} {incr round} {
 # The tree builder leaves a few registers on a branch net of its tree, one
 # level above the other sinks, and they come out early. Each register that
 # is still more than the early limit ahead of the target gets delay buffers
-# ahead of its own clock pin.
-set early_limit 0.30
+# ahead of its own clock pin. The limit, the tolerance above and the spread
+# of the latest tap's own sinks must stay within the 0.6 ns that shift
+# allows over the three trees, which read 0.603 ns with a limit of 0.30
+# (run cts-17).
+set early_limit 0.25
 report_worst_slack -max
 set delayed 0
 dict for {name pins} $taps {
