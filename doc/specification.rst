@@ -704,6 +704,80 @@ given in the Chard-ACR Integration Notes, section 2. The met4 straps meet them, 
 from them, and they are the block's supply pins. Static IR drop is judged with sources at both ends of each
 met5 strap, with each SRAM taken as 6 mW, against 3% per rail.
 
+12.4 Clock trees
+----------------
+
+Each clock enters at the middle of the west edge. A ``clkbuf_16`` at the pin drives the trunk to a second
+one at the quarter point, which drives a tap for each region of the logic band at the core's centre. A
+region is one of four columns and three rows of registers, or one column's SRAM clock pins. Each tap
+drives its own wire to its region, and the tree builder builds up to three levels of ``buf_16`` below
+it, with leaves of 30 sinks within 100 um. Clock gates get taps of their own one repeater earlier,
+because a gate delays its registers by about one repeater. After the tree, delay buffers ahead of the
+early taps bring every tap's mean arrival at ss to that of the latest tap that has no delay buffer, over
+all three clocks, so that the trees share one insertion and ``shift`` sees little difference between
+them.
+
+The latency at ss is budgeted stage by stage below. A stage's delay follows from its cell's table in the
+ss library and the capacitance of its wire at the flow's layer values (met3: 0.215 fF/um, 0.157 ohm/um).
+The wire's own RC delay is under 20 ps for 1 mm of met3, so the driver and its load set each stage. A
+``clkbuf_16`` takes 0.33 ns into 0.10 pF and 0.44 ns into 0.20 pF at an input slew of 0.1 ns, and
+0.08 ns more at 0.5 ns. The budget adds up to 3.1 ns after the tree and leaves 0.4 ns for the growth of
+the routed wires. The measured column gives the stages of the two latest large taps of run ``cts-17``
+(early delays, with placement parasitics) and the clock report's latest sinks, all estimates.
+
+.. list-table:: Insertion delay budget at ss
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Budget (ns)
+     - cts-17 (ns)
+   * - Clock port
+     - Input wire to the first repeater
+     - 0.05
+     - 0.05
+   * - Trunk at the pin
+     - ``clkbuf_16``, 1,066 um to the quarter point, 0.20 pF
+     - 0.45
+     - 0.39
+   * - Trunk at the quarter point
+     - ``clkbuf_16``, 1,066 um to the taps, 0.24 pF
+     - 0.55
+     - 0.55
+   * - Tap
+     - ``clkbuf_16``, up to 1,900 um to its region, 0.43 pF
+     - 0.60
+     - 0.50 to 0.90
+   * - Levels below the tap
+     - Two levels of ``buf_16``
+     - 0.80
+     - 1.17 to 1.23
+   * - Leaf
+     - ``buf_16``, 30 sinks within 100 um, 0.10 pF
+     - 0.40
+     - 0.43 to 0.47
+   * - Spread of the latest tap
+     - Latest sink above the tap's mean
+     - 0.25
+     - 0.25
+   * - After the tree
+     - \-
+     - 3.10
+     - 3.86 to 4.01
+   * - Growth with routed wires
+     - \-
+     - 0.40
+     - 0.7 to 0.9
+   * - Insertion
+     - \-
+     - 3.50
+     - \-
+
+The levels below the taps take most of the excess. The tree builder's lowest branch of a large region
+drives 15 or 16 leaves, whose ``buf_16`` inputs alone load it with 0.2 pF, so that level takes about
+0.65 ns with a slow output slew, and the tap that drives 1,900 um to the west column takes 0.90 ns. The growth with routed wires was 0.7 to 0.9 ns on the sixth pass
+(run ``route-8``), against the 0.4 ns allowed. Both stand open (section 13).
+
 13 Budgets
 ==========
 
