@@ -37,7 +37,18 @@ proc tap_of {iterm tap_pattern} {
     return ""
 }
 
+# The trunk, its taps and the delay buffers come from insert_buffer as signal
+# nets, which estimate_parasitics takes with the signal wire model (met1's
+# resistance and capacitance) instead of the clock one. Global routing marks
+# them as clock nets, so they are marked here too, before each estimate.
+proc mark_clock_nets {} {
+    foreach net [sta::find_all_clk_nets] {
+        $net setSigType CLOCK
+    }
+}
+
 set_propagated_clock [all_clocks]
+mark_clock_nets
 estimate_parasitics -placement
 
 # Port 1 of every SRAM is deselected, so only port 0's clock pin counts.
@@ -127,6 +138,7 @@ for {set round 0} {$round < 10} {incr round} {
     # timed on a legal placement.
     source $::env(FLOW_DIR)/cell_padding.tcl
     detailed_placement
+    mark_clock_nets
     estimate_parasitics -placement
 }
 
@@ -162,4 +174,5 @@ dict for {name pins} $taps {
     }
 }
 puts "$delayed early registers delayed"
+mark_clock_nets
 estimate_parasitics -placement
