@@ -25,6 +25,12 @@ set arguments [list -congestion_iterations 100 -congestion_report_iter_step 10 -
 if {$::env(GRT_ALLOW_CONGESTION)} {
     lappend arguments -allow_congestion
 }
+
+# Resistance awareness keeps long nets, the clock trunks and taps among them,
+# on met3 and met4. Without it parts of the trunks and taps went to met1 and
+# met2 and around congested tiles, and the clocks arrived up to 0.46 ns later
+# than with those nets routed on their own.
+lappend arguments -resistance_aware
 global_route {*}$arguments
 
 # ----------------------------------------------------------------------------
@@ -39,11 +45,14 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded
 
-# Latest arrival of each clock at its sinks, which the tree's estimate gave
-# with met3 wires alone
+# Latest arrival of each clock at its sinks. The late latency carries the
+# constraints' 5% late derate, while the clock report's insertion is the
+# midpoint of early and late, so both are printed and only the midpoint
+# compares with the clock report.
 source $::env(FLOW_DIR)/clock_latency.tcl
 foreach clock {clk_core clk_smp hclk} {
     set times {}
+    set midpoints {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $pin lib_pin_name] eq "clk1" || [string match *dlclkp* [get_property $cell ref_name]]} {
@@ -52,13 +61,15 @@ foreach clock {clk_core clk_smp hclk} {
         set time [latency $pin $clock slow max]
         if {$time ne ""} {
             lappend times $time
+            lappend midpoints [arrival $pin $clock slow]
         }
     }
     if {[llength $times] == 0} {
         error "no sink of $clock is timed"
     }
-    puts [format "clock %-8s %6d sinks  earliest %.3f  latest %.3f ns at ss" $clock [llength $times] \
-              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    puts [format "clock %-8s %6d sinks  earliest %.3f  latest %.3f ns at ss, midpoint latest %.3f ns" $clock \
+              [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+              [tcl::mathfunc::max {*}$midpoints]]
 }
 
 # ----------------------------------------------------------------------------
