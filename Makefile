@@ -24,7 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault power-cone power-cone-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
-        check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault sync-jitter sync-jitter-fault
+        check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault sync-jitter sync-jitter-fault \
+        clock-nets
 
 all: place
 
@@ -191,6 +192,17 @@ REPORT_SPEF ?=
 clock-report:
 	CLOCK_ODB=$(REPORT_ODB) $(if $(REPORT_SPEF),CLOCK_SPEF="$(REPORT_SPEF)") VIEWS=$(BUILD)/views \
 	    $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report.log
+
+# Clock nets under placement and global routing parasitics, from the routed
+# database and the global routes written with it
+CLOCK_NETS_ODB      ?= $(RESULTS)/5_1_grt.odb
+CLOCK_NETS_SEGMENTS ?= $(RESULTS)/5_1_grt.segments
+CLOCK_NETS_OUT      ?= $(BUILD)/clock_nets
+
+clock-nets:
+	CLOCK_NETS_ODB=$(CLOCK_NETS_ODB) CLOCK_NETS_SEGMENTS=$(CLOCK_NETS_SEGMENTS) CLOCK_NETS_OUT=$(CLOCK_NETS_OUT) \
+	    VIEWS=$(BUILD)/views $(OPENROAD) scripts/clock_nets.tcl -log $(BUILD)/logs/clock_nets.log
+	$(PYTHON) scripts/clock_nets.py $(CLOCK_NETS_OUT) $(CLOCK_NETS_SEGMENTS)
 
 hold-cells:
 	HOLD_ODB=$(REPORT_ODB) $(if $(REPORT_SPEF),HOLD_SPEF="$(REPORT_SPEF)") VIEWS=$(BUILD)/views \

@@ -53,11 +53,7 @@ source $::env(FLOW_DIR)/clock_latency.tcl
 foreach clock {clk_core clk_smp hclk} {
     set times {}
     set midpoints {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $pin lib_pin_name] eq "clk1" || [string match *dlclkp* [get_property $cell ref_name]]} {
-            continue
-        }
+    foreach pin [clock_sinks $clock] {
         set time [latency $pin $clock slow max]
         if {$time ne ""} {
             lappend times $time
@@ -78,5 +74,6 @@ foreach clock {clk_core clk_smp hclk} {
 
 source $::env(POST_GLOBAL_ROUTE_TCL)
 write_guides $::env(RESULTS_DIR)/route.guide
+write_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segments
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

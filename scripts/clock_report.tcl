@@ -29,21 +29,6 @@ source flow/clock_latency.tcl
 # Sinks
 # ----------------------------------------------------------------------------
 
-# Registers' clock pins and the SRAMs' port 0 clock pins. Port 1 is
-# deselected, so its clock pin launches and captures nothing, and a clock
-# gate is a node of the tree rather than a sink.
-proc clock_sinks {clock} {
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $pin lib_pin_name] eq "clk1" || [string match *dlclkp* [get_property $cell ref_name]]} {
-            continue
-        }
-        lappend sinks $pin
-    }
-    return $sinks
-}
-
 set clocks {clk_core clk_smp hclk}
 set sinks [dict create]
 foreach clock $clocks {
