@@ -893,3 +893,58 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 16 of 16 runs pass, ``resets-1.rst``
+   * - ``clkdiag-2``
+     - f838927, diagnostic session on ``cts-11``
+     - diagnostic: every clock net under placement and global routing parasitics
+     - -2.97
+     - -182.66
+     - -0.10
+     - 0
+     - \-
+     - \-
+     - \-
+     - clocks 0.45 to 0.67 ns later than the tree (late), three causes, ``clock-model.rst``
+   * - ``grt-clkfree``
+     - f838927, ``clkdiag-2``'s routes with the non-leaf clock nets routed alone
+     - trial: bound for routes of the clock nets without detours
+     - -2.74
+     - -171.28
+     - -0.04
+     - not counted
+     - \-
+     - \-
+     - \-
+     - clocks 0.01 to 0.18 ns later than the tree with every clock net marked, ``clock-model.rst``
+   * - ``grt-ra``
+     - f838927 with ``-resistance_aware``, on ``cts-11``
+     - trial: global routing only
+     - -1.44
+     - -106.31
+     - -0.06
+     - 0
+     - \-
+     - \-
+     - \-
+     - clock trunks and taps on met3 and met4, taken in 78d5279, ``clock-model.rst``
+   * - ``cts-21``
+     - 2e5cc0a, on ``place-12``
+     - clock trees and repair
+     - -0.21
+     - -0.46
+     - -0.05
+     - \-
+     - \-
+     - \-
+     - \-
+     - insertion 4.08 to 4.24 ns, skew within 0.6 ns, ``clock-model.rst``
+   * - ``grt-ra-21``
+     - 78d5279, on ``cts-21``
+     - global routing and antenna repair
+     - -1.22
+     - -106.18
+     - -0.10
+     - 0
+     - \-
+     - \-
+     - \-
+     - clocks 0.11 to 0.19 ns later than the tree (midpoint), ``clock-model.rst``

@@ -121,16 +121,19 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   each lane's cone on the final netlist in its place; on `place-12` it passes all four lanes and fails
   on a netlist with two power bits swapped. `structure`, `equiv` and `crossings` pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
   paired across entries and reported different (`signoff-3`).
-- **Clock trees.** After the tree the trees arrive at 4.13 to 4.20 ns at ss against 3.5 ns, with skew,
-  the spread in `shift` and the crossings within their limits (`cts-11`). With the wires of global
-  routing they arrive 0.7 to 0.9 ns later, 4.81 to 5.02 ns (`route-8`), and on the routed database of
-  `route-6` they read 4.35 to 4.73 ns with 1,001 clock nets missing from the SPEF files, whose names the
-  tap balance doubled (fixed in commit 5492b90, not yet read on a routed database of this design). The
-  tree is built and timed with met3's resistance, and the database already holds met3 and met4 as the
-  clock layers. Setting them again for global routing changed nothing (`grt-clk34`), so the cause of
-  the rise is not found (`runs/pass-5.rst`). On the latest sink's path of `cts-7` the three tree levels
-  below a tap took 1.59 ns of 3.83 ns, the trunk 1.06 ns and the balancing delay cells 0.71 ns. Two
-  trunk trials were slower (`runs/pass-2.rst`), and so was a trial with eight tap columns (`cts-8`).
+- **Clock trees.** After the tree of `cts-21` the trees arrive at 4.08 to 4.24 ns at ss against 3.5 ns,
+  with skew, the spread in `shift` and the crossings within their limits. Global routing of the same
+  tree puts the latest sink 0.11 to 0.19 ns later (midpoint of early and late, `grt-ra-21`). Before,
+  global routing printed 4.81 to 5.02 ns against the clock report's 4.13 to 4.20 ns (`cts-11`,
+  `route-8`): 0.21 ns of that was the late derate in the printed figure, 0.11 to 0.15 ns the signal
+  wire model on the trunk and delay nets during the tree, and up to 0.46 ns clock nets routed around
+  congestion and on met1 and met2. The tap balance now marks every tree net as a clock net, and global
+  routing is resistance-aware (`runs/clock-model.rst`). On the routed database of `route-6` the trees
+  read 4.35 to 4.73 ns with 1,001 clock nets missing from the SPEF files, whose names the tap balance
+  doubled (fixed in commit 5492b90, not yet read on a routed database of this design). On the latest
+  sink's path of `cts-7` the three tree levels below a tap took 1.59 ns of 3.83 ns, the trunk 1.06 ns
+  and the balancing delay cells 0.71 ns. Two trunk trials were slower (`runs/pass-2.rst`), and so was
+  a trial with eight tap columns (`cts-8`).
 - **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
   database (`checks-1`), and 282 cells, 0.19%, each with its cause, after the tree of `cts-11`. After
   the tree of `cts-10` the report failed, because 25 of 289 cells mended same-clock hold from lane 1's
