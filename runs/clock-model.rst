@@ -29,7 +29,7 @@ stage's settings, and writes the routing parasitics and global routes. Its route
    ``grt-clkfree``     ``clkdiag-2``'s routes with the 395 non-leaf clock nets routed alone
    ``grt-ra``          ``cts-11``, the stage's global routing with ``-resistance_aware``
    ``cts-21``          ``place-12``'s placement, the tree of commit 2e5cc0a (every clock net marked)
-   ``grt-ra-21``       ``cts-21``, the global routing stage of commit 78d5279 (resistance-aware)
+   ``grt-ra-21``       ``cts-21``, the global routing stage of commit 7334edb (resistance-aware)
    ==================  ===============================================================================
 
 2 What the two figures measure
@@ -172,7 +172,7 @@ Two changes of the flow remove the first two causes:
   latest arrival fell to 4.634, 4.725 and 4.674 ns (late), and the data paths gained too: worst setup
   -1.44 ns and TNS -106.31 ns against -2.97 and -182.66 ns, with no overflow and 11,132,280 um of wire.
 
-The stage also prints the midpoint arrival. From commit 2b52e7b it writes its global routes
+The stage also prints the midpoint arrival. From commit 8b6c1cc it writes its global routes
 (``5_1_grt.segments``), and ``make clock-nets`` reads them with the routed database to list every clock
 net under both parasitics, as in section 3. On ``clkdiag-2``'s database and routes it gives the same
 routing figures as the diagnostic session, and with a missing routes file it stops:
@@ -264,6 +264,6 @@ its skew and crossings pass, though skew grew in two domains:
   on ``cts-21``. The skew of ``clk_core`` (0.563 ns) and ``hclk`` (0.535 ns) is closer to the 0.6 ns
   limit than in ``cts-11`` (0.510 and 0.407 ns).
 * The figures after the fix come from the stage's summary lines only, because ``grt-ra-21`` ran the
-  stage of commit 78d5279, before it wrote its routes. The stage of commit 2b52e7b, which also writes
+  stage of commit 7334edb, before it wrote its routes. The stage of commit 8b6c1cc, which also writes
   the routes and takes the sink list from ``flow/clock_latency.tcl``, was not run. The clock report with
   that sink list gave the same lines on ``cts-21`` as before.

@@ -925,7 +925,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
-     - clock trunks and taps on met3 and met4, taken in 78d5279, ``clock-model.rst``
+     - clock trunks and taps on met3 and met4, taken in 7334edb, ``clock-model.rst``
    * - ``cts-21``
      - 2e5cc0a, on ``place-12``
      - clock trees and repair
@@ -938,7 +938,7 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - insertion 4.08 to 4.24 ns, skew within 0.6 ns, ``clock-model.rst``
    * - ``grt-ra-21``
-     - 78d5279, on ``cts-21``
+     - 7334edb, on ``cts-21``
      - global routing and antenna repair
      - -1.22
      - -106.18
