@@ -948,3 +948,124 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - clocks 0.11 to 0.19 ns later than the tree (midpoint), ``clock-model.rst``
+   * - ``route-9``
+     - f8a46d1, on ``cts-11``
+     - global routing with 100 congestion iterations and antenna repair; detailed routing stopped by hand in iteration 1, then restarted as ``route-9b``
+     - -2.97
+     - -182.66
+     - -0.10
+     - 0
+     - 88,078 after iteration 0
+     - \-
+     - 36 min global routing, 17 min 10 s detailed iteration 0 at 8 threads
+     - 13,011 diodes on 1,876 nets, ``closure-1.rst``
+   * - ``cts-13``
+     - f8a46d1 with no repair, on ``place-12``
+     - trial: tree and tap balance as in ``cts-11``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 min 18 s at 3 threads
+     - latest sink 4.19 ns (one-corner read), delay buffers on the latest tap, ``closure-1.rst``
+   * - ``cts-14``
+     - as ``cts-13``
+     - trial: eight tap columns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 min 5 s
+     - target 3.977 ns, not taken, ``closure-1.rst``
+   * - ``cts-15``
+     - as ``cts-13``
+     - trial: balance target taken again each round from every tap
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - target creeps to 4.101 ns, not taken, ``closure-1.rst``
+   * - ``cts-16``
+     - as ``cts-13``
+     - trial: balance target from the latest tap with no delay buffer
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 min 57 s
+     - insertion 3.782, 3.719, 3.789 ns, taken in 6a0e421, ``closure-1.rst``
+   * - ``map-1``
+     - f8a46d1 with ``ABC_AREA = 0``
+     - synthesis to global routing with the default mapping script; stopped in antenna repair
+     - -4.08
+     - -495.32
+     - -0.29
+     - 146
+     - \-
+     - 1,624,178 (cells after placement)
+     - synthesis 5 min, placement 38 min, tree 16 min, global routing 18 min, all at 4 threads shared
+     - 124,724 cells, slower arithmetic, not taken, ``closure-1.rst``
+   * - ``cts-17``
+     - f8a46d1 with the balance of ``cts-16`` and scratch antenna buffers, on ``place-12``
+     - tree stage with repair
+     - -0.20
+     - \-
+     - 0.02
+     - \-
+     - \-
+     - 1,786,706 (standard cells)
+     - 10 min 31 s at 4 threads
+     - insertion 3.909, 3.860, 4.012 ns, shift spread 0.603 ns, 288 hold cells (0.19%, all classified), ``closure-1.rst``
+   * - ``grt-17``
+     - as ``cts-17``
+     - global routing and antenna repair of ``cts-17``; stopped in antenna repair
+     - -10.73
+     - -244.02
+     - -0.50
+     - 158
+     - \-
+     - \-
+     - 34 min global routing at 4 threads
+     - 2,736 diodes in the first round against 7,527, overflow at the west end, antenna buffers not taken, ``closure-1.rst``
+   * - ``cts-18``
+     - as ``cts-16``, early registers beyond 0.25 ns
+     - trial: tree and tap balance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7 min 36 s
+     - shift spread 0.368 ns, ``closure-1.rst``
+   * - ``cts-19``
+     - as ``cts-18``, delay buffers legalized every round
+     - trial: tree and tap balance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 min 30 s
+     - insertion 3.820, 3.702, 3.727 ns, spread 0.377 ns, taken in 98c3e6b, ``closure-1.rst``
+   * - ``cts-20``
+     - as ``cts-16``, three static tree levels
+     - trial: tree and tap balance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7 min 50 s
+     - round-0 target 3.888 ns, not taken, ``closure-1.rst``
