@@ -205,30 +205,51 @@ inputs, and its path into the core is bounded to one core period after the lates
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the database and parasitics of the
-last sign-off run, and stops when no sign-off run exists.
+last sign-off run, and stops when no sign-off run exists. The sign-off run reads the layout flat, so the
+netlists, the SPEF and the constraints share its names.
 
 .. table:: Hand-off views
 
-   =====================  ===================================================  ===============================
-   File                   Content                                              Source
-   =====================  ===================================================  ===============================
-   ``acr.gds``            Layout                                               Flow variant ``eco``
-   ``acr.v``              Routed netlist                                       Sign-off run
-   ``acr_<corner>.spef``  Parasitics, one file per corner                      Sign-off run
-   ``acr.lef``            Abstract, occupied layers covered by obstructions    Sign-off run
-   ``acr_<corner>.lib``   Timing model of cell ``acr``, one file per corner    Sign-off run and its SPEF
-   ``acr_<mode>.sdc``     Constraints, one file per mode, written back at tt   Mode constraints
-   ``acr_pins.txt``       South-edge pin order and the x position of each pin  Final database
-   =====================  ===================================================  ===============================
+   ===========================  ========================================================  ===========================
+   File                         Content                                                   Source
+   ===========================  ========================================================  ===========================
+   ``acr.gds``                  Layout                                                    Flow variant ``eco``
+   ``acr.v``                    Routed netlist without supplies, taps and fill            Sign-off database
+   ``acr.pg.v``                 Routed netlist with supply pins and every cell            Sign-off database
+   ``acr_<corner>.spef``        Parasitics, one file per corner                           Sign-off run
+   ``acr.lef``                  Abstract with pins, obstructions and supply pins          Sign-off database
+   ``acr_<corner>.lib``         Timing model of cell ``acr`` in ``func``, one per corner  Sign-off database and SPEF
+   ``acr_<mode>_<corner>.sdc``  Stand-alone constraints, one file per mode and corner     Mode constraints
+   ``acr_pins.txt``             South-edge pin order, with the x position and layer       Sign-off database
+   ===========================  ========================================================  ===========================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and the modes ``func`` and
-``shift``. The timing models cover ``func`` only. They are written from the functional constraints
-without the driving cell and with the clock source latency at zero, so their arcs include the clock
-insertion delay of the block. ``acr_pins.txt`` also gives the metal layer of each pin.
+``shift``.
+
+The LEF abstract gives the die size, each signal pin on its layer, and ``VDD`` and ``VSS`` as ``USE
+POWER`` and ``USE GROUND`` pins made of their met5 straps (section 2). met1 to met4 are obstructed over
+the whole block. met5 is obstructed only between the straps, so the chip grid can join the straps while no
+chip signal crosses the block on met5. The abstract has no antenna values.
+
+Each SDC stands alone and sources no tool helper. The port budgets of section 6 count from the mean clock
+arrival at the registers, and in the hand-off SDC each port delay is a plain number against the clock
+pin: the budget plus that arrival for an input, and the budget less it for an output. The arrival differs
+between corners, so each file holds at its own corner only.
+
+Each timing model is written in a session that loads its corner alone. With several corners loaded, the
+fast model would take the slow corner's clock to output. The models are written from the functional
+constraints without the driving cell and the output load, and with the clock source latency at zero. A
+driving cell at the clock pin would be counted into every arc, and the output load would be counted twice
+in the clock to output, once in the arrival and again through the load axis of the model's tables. The
+arcs include the clock insertion delay of the block. The model carries no timing derate, so the chip must
+derate the ``acr`` instance as it derates its own cells, which also covers the 5% of the block's own
+constraints. The 10% that those constraints give the SRAMs is not in the model. ``VDD`` and ``VSS`` are
+supply pins of the model.
 
 The SRAM macros have timing views at the typical corner only, and the hand-off models read the flow's
-copies of those views (section 8) at all three corners. The timing figures of all views are therefore estimates. The design is not signed off,
-and its open items are kept in the Targets table of the repository overview.
+copies of those views (section 8) at all three corners. The timing figures of all views are therefore
+estimates. The design is not signed off, and its open items are kept in the Targets table of the
+repository overview.
 
 8 SRAM macros
 =============

@@ -9,7 +9,6 @@ FINAL_ODB       ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_OUT     ?= $(CURDIR)/build/signoff/acr
 SIGNOFF_LOGS    ?= $(CURDIR)/build/signoff-logs
 HANDOFF         ?= $(CURDIR)/build/handoff
-CELL_LIB_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 
@@ -138,7 +137,7 @@ signoff-sources-check: $(BUILD)/power_sources.toml
 	    { echo "signoff/acr.toml: power.sources does not follow $(FINAL_ODB); run make signoff-sources"; exit 1; }
 	@echo "power.sources follows $(FINAL_ODB)"
 
-$(BUILD) $(HANDOFF):
+$(BUILD):
 	mkdir -p $@
 
 FORCE:
@@ -185,81 +184,37 @@ scan-balance-fault:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are written from the database and parasitics of the last sign-off
-# run, which flattened the layout, so names match its SPEF.
-define HANDOFF_SESSION_TCL
-foreach lib $$::env(HANDOFF_LIBS) {
-    read_liberty $$lib
-}
-read_db $(SIGNOFF_OUT)/layout/final.odb
-set spef $(SIGNOFF_OUT)/parasitics/$$::env(HANDOFF_CORNER).spef
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $$spef] 1]
-read_spef $$spef
-sta::set_path_divider /
-set ::clock_tree_built 1
-read_sdc $$::env(HANDOFF_SDC)
+# The views come from the database and parasitics of the last sign-off run,
+# which flattened the layout, so names match its SPEF. An empty HANDOFF_SPEF
+# estimates the parasitics from placement and writes no SPEF, for views of a
+# database before routing.
+HANDOFF_ODB  ?= $(SIGNOFF_OUT)/layout/final.odb
+HANDOFF_GDS  ?= $(FINAL_RESULTS)/6_final.gds
+HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_RUN   = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_VIEWS=$(BUILD)/views HANDOFF=$(HANDOFF)
 
-if {$$::env(HANDOFF_KIND) eq "sdc"} {
-    write_sdc -no_timestamp $$::env(HANDOFF_FILE)
-} else {
-    # The source latency would otherwise go into every arc of the model.
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name acr_$$::env(HANDOFF_CORNER) -cell_name acr $$::env(HANDOFF_FILE)
-}
-endef
+# The timing model is written without the SDC's driving cell and output
+# load. write_timing_model would count the clock port's driver into every
+# arc, and the output load into the clock to output on top of the load of
+# its own tables.
+$(BUILD)/handoff_model.sdc: constraints/acr_func.sdc | $(BUILD)
+	sed '/set_driving_cell/d; /^set_load/d' $< > $@
 
-# South-edge pin order, west to east, with each pin's centre and layer
-define HANDOFF_PINS_TCL
-read_db $$::env(PINS_ODB)
-set block [ord::get_db_block]
-set south [[$$block getDieArea] yMin]
-set pins {}
-foreach bterm [$$block getBTerms] {
-    foreach bpin [$$bterm getBPins] {
-        foreach box [$$bpin getBoxes] {
-            if {[$$box yMin] == $$south} {
-                lappend pins [list [expr {([$$box xMin] + [$$box xMax]) / 2}] [$$bterm getName] [[$$box getTechLayer] getName]]
-            }
-        }
-    }
-}
-if {[llength $$pins] == 0} {
-    error "no pin on the south edge of $$::env(PINS_ODB)"
-}
-set table [open $$::env(PINS_FILE) w]
-puts $$table "# acr south-edge pins, west to east: name, x of the pin centre (um), layer"
-foreach pin [lsort -integer -index 0 $$pins] {
-    lassign $$pin x name layer
-    puts $$table [format "%-24s %10.3f  %s" $$name [ord::dbu_to_microns $$x] $$layer]
-}
-close $$table
-puts "[llength $$pins] south-edge pins written to $$::env(PINS_FILE)"
-endef
-
-# The flow's copies of the SRAM views, as the layout was timed with them
-SRAM_LIBS = $(foreach m,$(SRAMS),$(BUILD)/views/$(m)_TT_1p8V_25C.lib)
-
-handoff: views | $(BUILD) $(HANDOFF)
-	@test -f $(SIGNOFF_OUT)/layout/final.odb || { echo "handoff: no sign-off run in $(SIGNOFF_OUT); run make signoff-run first"; exit 1; }
-	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/acr.gds
-	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF)/acr.v
+handoff: views $(BUILD)/handoff_model.sdc
+	@test -f $(HANDOFF_ODB) || { echo "handoff: no database $(HANDOFF_ODB); run make signoff-run first"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_GDS) $(HANDOFF)/acr.gds
+	$(HANDOFF_RUN) $(OPENROAD) flow/handoff_layout.tcl
+	@$(if $(HANDOFF_SPEF),,echo "NOTE handoff: no SPEF given, parasitics estimated from placement and no SPEF written")
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/acr_$$corner.spef || exit 1; \
-	done
-	$(file >$(BUILD)/handoff_pins.tcl,$(HANDOFF_PINS_TCL))
-	PINS_ODB=$(SIGNOFF_OUT)/layout/final.odb PINS_FILE=$(HANDOFF)/acr_pins.txt $(OPENROAD) $(BUILD)/handoff_pins.tcl
-	echo "read_db $(SIGNOFF_OUT)/layout/final.odb; write_abstract_lef -bloat_occupied_layers $(HANDOFF)/acr.lef" > $(BUILD)/handoff_abstract.tcl
-	$(OPENROAD) $(BUILD)/handoff_abstract.tcl
-	$(file >$(BUILD)/handoff_session.tcl,$(HANDOFF_SESSION_TCL))
-	for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_KIND=sdc HANDOFF_CORNER=tt_025C_1v80 HANDOFF_SDC=constraints/acr_$$mode.sdc HANDOFF_FILE=$(HANDOFF)/acr_$$mode.sdc \
-	    HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
-	        $(OPENROAD) $(BUILD)/handoff_session.tcl || exit 1; \
-	done
-	sed '/set_driving_cell/d' constraints/acr_func.sdc > $(BUILD)/handoff_model.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_KIND=lib HANDOFF_CORNER=$$corner HANDOFF_SDC=$(BUILD)/handoff_model.sdc HANDOFF_FILE=$(HANDOFF)/acr_$$corner.lib \
-	    HANDOFF_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	        $(OPENROAD) $(BUILD)/handoff_session.tcl || exit 1; \
+	    spef=$(if $(HANDOFF_SPEF),$(HANDOFF)/acr_$$corner.spef); \
+	    if [ -n "$$spef" ]; then cp $(HANDOFF_SPEF)/$$corner.spef $$spef || exit 1; fi; \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(HANDOFF_RUN) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_KIND=sdc HANDOFF_SDC=constraints/acr_$$mode.sdc \
+	            HANDOFF_FILE=$(HANDOFF)/acr_$${mode}_$$corner.sdc $(OPENROAD) flow/handoff_timing.tcl || exit 1; \
+	    done; \
+	    $(HANDOFF_RUN) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_KIND=lib HANDOFF_SDC=$(BUILD)/handoff_model.sdc \
+	        HANDOFF_FILE=$(HANDOFF)/acr_$$corner.lib $(OPENROAD) flow/handoff_timing.tcl || exit 1; \
 	done
 	ls -l $(HANDOFF)
