@@ -251,6 +251,28 @@ copies of those views (section 8) at all three corners. The timing figures of al
 estimates. The design is not signed off, and its open items are kept in the Targets table of the
 repository overview.
 
+7.1 Checks of the views
+-----------------------
+
+Three checks read the views in ``build/handoff/`` and the database they came from, as listed below.
+``make handoff-check`` runs all three, and each has a ``-fault`` target that shows it failing on a broken
+copy of its view.
+
+.. table:: Checks of the hand-off views
+
+   ======================  ===============================================================================
+   Target                  Rule
+   ======================  ===============================================================================
+   ``handoff-abstract``    The LEF size equals the GDS boundary, and every pin shape of the LEF equals a
+                           pin shape of the GDS on the same layer and with the same label, and the
+                           reverse. ``VDD`` and ``VSS`` are met5 supply pins.
+   ``handoff-liberty``     At each corner, the setup and hold of each input, the clock to output of each
+                           output at its SDC load, and the insertion delay of each clock agree with the
+                           block's own timing of the database without derates, within 10 ps or 2%. Every
+                           arc of the model must have a path in the database, and the reverse.
+   ``handoff-pins``        The south-edge pins follow the fabric's order of section 1, all on met2.
+   ======================  ===============================================================================
+
 8 SRAM macros
 =============
 

@@ -13,7 +13,8 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 
 .PHONY: signoff signoff-build signoff-run signoff-sources signoff-sources-check utilization scan-balance \
-        utilization-fault scan-balance-fault handoff
+        utilization-fault scan-balance-fault handoff handoff-check handoff-abstract handoff-liberty handoff-pins \
+        handoff-abstract-fault handoff-liberty-fault handoff-pins-fault
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -218,3 +219,70 @@ handoff: views $(BUILD)/handoff_model.sdc
 	        HANDOFF_FILE=$(HANDOFF)/acr_$$corner.lib $(OPENROAD) flow/handoff_timing.tcl || exit 1; \
 	done
 	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CHECKS = handoff-abstract handoff-liberty handoff-pins
+
+# Every check runs, whatever the others gave.
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make handoff-check: FAIL:$$failed"; exit 1; fi; \
+	echo "make handoff-check: PASS"
+
+handoff-abstract:
+	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/acr.lef $(HANDOFF)/acr.gds
+
+# The func timing model of each corner against the database it came from,
+# with the hand-off SPEF of the corner, or estimated parasitics without one
+LIBERTY_CORNERS ?= $(HANDOFF_CORNERS)
+LIBERTY_MODELS  ?= $(HANDOFF)
+
+handoff-liberty: views
+	@mkdir -p $(BUILD)/logs; \
+	failed=""; \
+	for corner in $(LIBERTY_CORNERS); do \
+	    LIBERTY_CORNER=$$corner LIBERTY_MODEL=$(LIBERTY_MODELS)/acr_$$corner.lib LIBERTY_ODB=$(HANDOFF_ODB) \
+	    LIBERTY_SDC=$(HANDOFF)/acr_func_$$corner.sdc LIBERTY_SPEF=$(if $(HANDOFF_SPEF),$(HANDOFF)/acr_$$corner.spef) \
+	    VIEWS=$(BUILD)/views $(OPENROAD) scripts/check_liberty.tcl -log $(BUILD)/logs/check_liberty_$$corner.log \
+	        > /dev/null 2>&1 || failed="$$failed $$corner"; \
+	    grep -E '^(PASS|FAIL) ' $(BUILD)/logs/check_liberty_$$corner.log || echo "FAIL liberty $$corner: no verdict"; \
+	done; \
+	[ -z "$$failed" ]
+
+handoff-pins:
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/acr_pins.txt
+
+# The abstract check must fail on a LEF with one south pin moved by a pitch.
+handoff-abstract-fault:
+	mkdir -p $(BUILD)/faults
+	awk -v pin='s_axis_smp_tdata[5]' -v shift=3.68 -f tests/faults/moved_pin.awk $(HANDOFF)/acr.lef > $(BUILD)/faults/moved_pin.lef
+	! $(PYTHON) scripts/check_abstract.py $(BUILD)/faults/moved_pin.lef $(HANDOFF)/acr.gds > $(BUILD)/faults/check_abstract.log 2>&1
+	grep -q "^FAIL abstract: s_axis_smp_tdata\[5\] on met2 .* is in the LEF and not in the GDS" $(BUILD)/faults/check_abstract.log
+	grep -q "^FAIL abstract: s_axis_smp_tdata\[5\] on met2 .* is in the GDS and not in the LEF" $(BUILD)/faults/check_abstract.log
+	@echo "check_abstract fails on the moved pin, as it must"
+
+# The model check must fail on a slow model whose hold at haddr[3] is 150 ps
+# short.
+handoff-liberty-fault:
+	mkdir -p $(BUILD)/faults
+	awk -v pin='haddr[3]' -v type=hold_rising -v shift=-0.15 -f tests/faults/shifted_arc.awk \
+	    $(HANDOFF)/acr_ss_100C_1v60.lib > $(BUILD)/faults/acr_ss_100C_1v60.lib
+	! $(MAKE) --no-print-directory handoff-liberty LIBERTY_CORNERS=ss_100C_1v60 LIBERTY_MODELS=$(BUILD)/faults \
+	    > $(BUILD)/faults/check_liberty.log 2>&1
+	grep -q "^FAIL liberty ss_100C_1v60: haddr\[3\] hold_rising hclk rise is" $(BUILD)/faults/check_liberty.log
+	@echo "check_liberty fails on the shifted hold arc, as it must"
+
+# The pin order check must fail on a table with two bits of slot 3 swapped.
+handoff-pins-fault:
+	mkdir -p $(BUILD)/faults
+	awk -v first='s_axis_smp_tdata[50]' -v second='s_axis_smp_tdata[51]' -f tests/faults/swapped_pins.awk \
+	    $(HANDOFF)/acr_pins.txt > $(BUILD)/faults/swapped_pins.txt
+	! $(PYTHON) scripts/check_pin_order.py $(BUILD)/faults/swapped_pins.txt > $(BUILD)/faults/check_pin_order.log 2>&1
+	grep -q "^FAIL pin order: position 52 holds s_axis_smp_tdata\[50\]" $(BUILD)/faults/check_pin_order.log
+	@echo "check_pin_order fails on the swapped pins, as it must"
