@@ -15,10 +15,8 @@ foreach view [glob $::env(HANDOFF_VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
 }
 read_db $::env(HANDOFF_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-
-# The estimate takes the port loads in when it is made, so it follows the SDC.
+# The SDC measures the clocks' mean arrival as it is read, so the parasitics
+# come first.
 if {$::env(HANDOFF_SPEF) ne ""} {
     read_spef $::env(HANDOFF_SPEF)
     set parasitics "extracted ($::env(HANDOFF_SPEF))"
@@ -27,6 +25,9 @@ if {$::env(HANDOFF_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
 set output $::env(HANDOFF_FILE)
 
 # ----------------------------------------------------------------------------
