@@ -1069,3 +1069,14 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 7 min 50 s
      - round-0 target 3.888 ns, not taken, ``closure-1.rst``
+   * - ``handoff-1``
+     - aee24f5, on ``cts-11``
+     - hand-off views and their checks, placement parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - abstract, models at ss, tt and ff, and pin order pass, each fault case fails, ``handoff-1.rst``

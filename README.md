@@ -162,6 +162,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Reset in `test_mode` (not simulated).** An `hresetn` pulse with no `clk_core` edge inside it may let
   the toggle that the reset leaves reach the core after the bus reset indication has ended, which would
   make a spurious readback. Outside `shift`, `test_mode` is not a specified mode.
+- **Hand-off views.** `make handoff` and its three checks have run only on the clock-tree database of
+  `cts-11`, with placement parasitics and a GDS streamed from that database (`handoff-1`,
+  `runs/handoff-1.rst`). Views of a routed database, read with the sign-off run's SPEF files, have not
+  been written or checked.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 
