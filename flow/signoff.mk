@@ -247,6 +247,7 @@ handoff-liberty: views
 	@mkdir -p $(BUILD)/logs; \
 	failed=""; \
 	for corner in $(LIBERTY_CORNERS); do \
+	    rm -f $(BUILD)/logs/check_liberty_$$corner.log; \
 	    LIBERTY_CORNER=$$corner LIBERTY_MODEL=$(LIBERTY_MODELS)/acr_$$corner.lib LIBERTY_ODB=$(HANDOFF_ODB) \
 	    LIBERTY_SDC=$(HANDOFF)/acr_func_$$corner.sdc LIBERTY_SPEF=$(if $(HANDOFF_SPEF),$(HANDOFF)/acr_$$corner.spef) \
 	    VIEWS=$(BUILD)/views $(OPENROAD) scripts/check_liberty.tcl -log $(BUILD)/logs/check_liberty_$$corner.log \
