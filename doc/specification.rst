@@ -763,11 +763,11 @@ the routed wires. The measured column gives the stages of the two latest large t
    * - After the tree
      - \-
      - 3.10
-     - 3.86 to 4.01
+     - 3.78 to 3.87 (``cts-22``)
    * - Growth with routed wires
      - \-
      - 0.40
-     - 0.7 to 0.9
+     - 0.11 to 0.19 (``grt-ra-21``)
    * - Insertion
      - \-
      - 3.50
@@ -775,8 +775,9 @@ the routed wires. The measured column gives the stages of the two latest large t
 
 The levels below the taps take most of the excess. The tree builder's lowest branch of a large region
 drives 15 or 16 leaves, whose ``buf_16`` inputs alone load it with 0.2 pF, so that level takes about
-0.65 ns with a slow output slew, and the tap that drives 1,900 um to the west column takes 0.90 ns. The growth with routed wires was 0.7 to 0.9 ns on the sixth pass
-(run ``route-8``), against the 0.4 ns allowed. Both stand open (section 13).
+0.65 ns with a slow output slew, and the tap that drives 1,900 um to the west column takes 0.90 ns. The
+growth with routed wires is within its allowance since the tree's nets are timed as clock nets and
+global routing is resistance-aware. The insertion limit stands open (section 13).
 
 13 Budgets
 ==========

@@ -86,11 +86,23 @@ taps up to 0.3 ns late once the repair legalized them (``cts-17``).
      - 3.688
      - not read
      - \-
+   * - ``cts-22``
+     - as ``cts-19``, every tree net timed as a clock net (commit 2e5cc0a)
+     - 3.728
+     - 3.866 / 3.775 / 3.802
+     - 0.381
 
 The one-corner reads are the latest sink at ss with the sign-off constraints, from a script that loads
 only the slow corner. ``cts-19`` is taken (commits 6a0e421 and 98c3e6b). It takes 6.5 minutes at 3
 threads against 5 for ``cts-16``. Skew stays within its limit (0.377, 0.104 and 0.249 ns at ss), and so
 do the crossings (0.218 and 0.114 ns).
+
+``cts-22`` is the tree of the flow as it now stands. Timing the trunk, the taps and the delay buffers
+with the clock wire model, as global routing times them (``runs/clock-model.rst``), moves the target up
+by 0.04 ns and the latest sinks by 0.05 to 0.08 ns against ``cts-19``. Its skew is 0.381, 0.098 and
+0.251 ns, and its crossings 0.216 and 0.145 ns at ss. Global routing of the same kind of tree, with the
+stage made resistance-aware, puts the latest sinks 0.11 to 0.19 ns later (``grt-ra-21``), so a routed
+insertion near 4.0 ns is to be expected.
 
 Eight tap columns (``cts-14``) made the regions' trees faster by about 0.2 ns but added wire to the taps
 of the end columns and 16 taps to the trunk's load, and a denser column became the latest. Three static
@@ -99,8 +111,12 @@ taken.
 
 The remaining excess lies in the two levels of ``buf_16`` below each tap (1.17 to 1.23 ns against 0.80 in
 the budget of specification 12.4) and in the tap that drives 1,900 um to the west column (0.90 ns). The
-lowest branch of a large region drives 15 or 16 leaves, whose inputs alone load it with 0.2 pF. The
-insertion limit stays open.
+lowest branch of a large region drives 15 or 16 leaves, whose inputs alone load it with 0.2 pF. Three
+well-founded attempts at the tree's structure missed 3.5 ns: end columns fed along the trunk (``cts-12``,
+``runs/pass-5.rst``), eight tap columns (``cts-14``) and three static levels (``cts-20``). The balance
+fixes gained 0.33 to 0.40 ns (``cts-11`` against ``cts-22``), not enough. The insertion limit stays open
+with its best figure, 3.866 ns for ``clk_core`` after the tree (``cts-22``), limited by the levels below
+the taps, which need a tree of the project's own below each tap rather than the tree builder's.
 
 2 Antennas
 ==========

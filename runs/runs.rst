@@ -1080,3 +1080,14 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - abstract, models at ss, tt and ff, and pin order pass, each fault case fails, ``handoff-1.rst``
+   * - ``cts-22``
+     - 2e5cc0a with no repair, on ``place-12``
+     - trial: tree and tap balance of the flow as it stands
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 min 47 s at 3 threads
+     - insertion 3.866, 3.775, 3.802 ns, skew within 0.6 ns, spread 0.381 ns, ``closure-1.rst``

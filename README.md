@@ -22,11 +22,20 @@ stage on the same database (`eco-1`) brought setup from -3.82 ns to -0.996 ns an
 
 Since then the RTL has one change, made for the worst path of that ECO stage: reads of `DELAY`, `RATE`
 and `WEIGHT` take one wait state, so the shadow units take the read from a registered address (commit
-55a96b4, specification 9.4 and 12.1). The sixth pass builds it with the flow of commit d01a55b through
-the clock trees and global routing (`place-12`, `cts-11`, `route-8b`, `runs/pass-5.rst`). Global
-routing left 74 overflow at the west end, and detailed routing from it did not converge (2,492
-violations after iteration 8) and was stopped, so no routed database of the current RTL exists. The
+55a96b4, specification 9.4 and 12.1). The sixth pass built it through the clock trees (`place-12`,
+`cts-11`, `runs/pass-5.rst`), and its global routing reached no overflow with up to 100 congestion
+iterations (`route-9`). Detailed routing of `route-9` was still running when the figures below were
+written (`route-9b`, `runs/closure-1.rst`), so no routed database of the current RTL exists, and the
 routed figures below still come from `route-6` and `signoff-3`.
+
+The closure work since then changed the flow at the tree and global routing, judged on `place-12`
+(`runs/closure-1.rst`, `runs/clock-model.rst`): the tap balance no longer puts delay buffers on the
+latest tap and legalizes its buffers every round, the tree's nets are timed with the clock wire model,
+and global routing is resistance-aware, which brings it within 0.2 ns of the tree's estimate and takes
+its setup from -2.97 to -1.22 ns. The default mapping script was tried for its 31% fewer cells and
+rejected for its slower arithmetic (`map-1`). The cause of the antenna diodes was found (long runs that
+end at small gates) and a first fix was tried and not taken, because it crowded the west end, where the
+column of `acr_regs` is the densest part of the band. The next pass runs `make signoff` on this flow.
 
 ## Targets
 
@@ -45,10 +54,10 @@ is an estimate.
 | Setup, ss, `func` (estimate) | 0 ns or better | -3.824 ns on the routed database with no repair after routing, 609 endpoints (open); -0.996 ns after the ECO stage's repair with its own extraction, 88 endpoints left | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
 | Setup, ss, `shift` | 0 ns or better | timed in `signoff-3`, whose shift setup figure was not read | `signoff-3`, 1230f87 |
 | Hold, ss, tt and ff (estimate) | 0 ns or better | -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff in both modes on the routed database (open); +0.05 ns after the ECO stage's repair with its own extraction | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
-| Clock insertion at ss | 3.5 ns or less | 4.130 ns `clk_core`, 4.153 ns `clk_smp`, 4.204 ns `hclk` after the tree; 4.81 to 5.02 ns with global routing parasitics; 4.354 to 4.732 ns on the routed database of `route-6`, 1,001 nets of its SPEF files unread (open) | `cts-11`, `route-8`, d01a55b; `checks-1` on `route-6`, 1230f87 |
-| Skew within a domain | 0.6 ns or less | 0.510 ns `clk_core`, 0.299 ns `clk_smp`, 0.407 ns `hclk` at ss, 0.584 ns over the three trees in `shift` after the tree; 1.145, 0.631 and 0.880 ns, and 1.296 ns in `shift`, on the routed database of `route-6` (open) | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.371 ns and 0.163 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
-| Hold cells | under 8% of cell area, by cause | 282 cells, 0.19% after the tree: crossing 22, SRAM pin 0, scan 163, port 97; 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-11`, d01a55b; `checks-1` on `route-6`, 1230f87 |
+| Clock insertion at ss | 3.5 ns or less | 3.866 ns `clk_core`, 3.775 ns `clk_smp`, 3.802 ns `hclk` after the tree (open); global routing adds 0.11 to 0.19 ns; 4.354 to 4.732 ns on the routed database of `route-6`, 1,001 nets of its SPEF files unread | `cts-22`, 2e5cc0a; `grt-ra-21`, 7334edb; `checks-1` on `route-6`, 1230f87 |
+| Skew within a domain | 0.6 ns or less | 0.381 ns `clk_core`, 0.098 ns `clk_smp`, 0.251 ns `hclk` at ss, 0.381 ns over the three trees in `shift` after the tree; 1.145, 0.631 and 0.880 ns, and 1.296 ns in `shift`, on the routed database of `route-6` (open until a routed database reads them) | `cts-22`, 2e5cc0a; `checks-1` on `route-6`, 1230f87 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.216 ns and 0.145 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-22`, 2e5cc0a; `checks-1` on `route-6`, 1230f87 |
+| Hold cells | under 8% of cell area, by cause | 288 cells, 0.19% after the tree's repair: crossing 35, SRAM pin 0, scan 161, port 92, none unclassified; 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-17`; `checks-1` on `route-6`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,766 to 2,767 flops after placement; 2,768 to 2,769 in the routed database of `route-6` | `place-12`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
@@ -79,13 +88,18 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 - **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
-  (`route-6`). The sixth pass's global routing left 74 overflow in the column of `acr_regs` at the west
-  end, and its detailed routing stalled at about 2,500 violations (`route-8b`). With up to 100
-  congestion iterations the same tree reaches no overflow (`grt-it100`), which the stage allows from
-  commit 7f7f200 on. The regions that start one halo inside the band cut the violations after iteration 5 from
-  1,152 on `route-5` to 665, and the run converged in 17 iterations. 33 nets still break the antenna
-  rule at SRAM data inputs on met4 after the flow's two antenna rounds (`signoff-1`, `signoff-3`). The ECO stage
-  has a third antenna round, which was not reached.
+  (`route-6`, 17 iterations, 1 h 57 min, and 3 h 9 min for the stage with its two antenna rounds). With
+  up to 100 congestion iterations global routing of `cts-11` reaches no overflow after 42 (`route-9`),
+  and its detailed routing went from 88,078 violations after iteration 0 to 1,125 after iteration 11 at
+  12 threads, about 12 minutes an iteration (`route-9b`, still running). Global routing's antenna repair
+  took 36 minutes of `route-9`'s stage and put 13,011 diodes on 1,876 nets, up to 66 on one net: a run
+  of about 1,100 um that ends at a flop's data input breaks the side-area rule even next to its driver,
+  and a diode adds too little diffusion to matter. Buffers at the far ends took 64% of the first round's
+  diodes away but added 612 cells at the west end, where global routing then kept 158 overflow
+  (`grt-17`), so they were not taken. The column of `acr_regs` holds up to 90% of its row area in one
+  60 um bin while the strip west of it is empty, and it must be spread before anything is added there.
+  33 nets still broke the antenna rule at SRAM data inputs on met4 after `route-6`'s two antenna rounds
+  (`signoff-3`).
 - **Whole sign-off run.** `signoff-3`, alone at 12 jobs, ended and wrote `runs/signoff.csv`. Sixteen
   checks passed, among them `lvs`, `gatesim`, `power` and `parasitics`. `size`, `antenna`, `rtl` and
   `slack` are open, and `electrical` failed, because nothing repairs slew and capacitance after routing
@@ -103,7 +117,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   55a96b4 on, reads of `DELAY`, `RATE` and `WEIGHT` take one wait state and the units take the read from
   the registered address (interface 3.1, specification 9.4, design review B7), and after the tree of
   `cts-11` no path from `haddr` is among the ten worst `hclk` endpoints (worst +1.88 ns at `hrdata[12]`).
-  With global routing parasitics `route-8` reads -2.93 ns, and no repair runs at global routing. The
+  With global routing parasitics `route-9` reads -2.97 ns, and -1.22 ns once global routing is
+  resistance-aware (`grt-ra-21`); no repair runs at global routing. The
   readback select also crosses the band and returns in one `clk_core` cycle; it was the worst endpoint
   when `eco-1`'s setup repair began (-2.60 ns). The ECO stage (`make eco`, `flow/eco.tcl`) extracts the
   routed database at the slow and fast corners, repairs slew, capacitance, setup and hold, routes the
@@ -122,19 +137,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   each lane's cone on the final netlist in its place; on `place-12` it passes all four lanes and fails
   on a netlist with two power bits swapped. `structure`, `equiv` and `crossings` pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
   paired across entries and reported different (`signoff-3`).
-- **Clock trees.** After the tree of `cts-21` the trees arrive at 4.08 to 4.24 ns at ss against 3.5 ns,
-  with skew, the spread in `shift` and the crossings within their limits. Global routing of the same
-  tree puts the latest sink 0.11 to 0.19 ns later (midpoint of early and late, `grt-ra-21`). Before,
-  global routing printed 4.81 to 5.02 ns against the clock report's 4.13 to 4.20 ns (`cts-11`,
-  `route-8`): 0.21 ns of that was the late derate in the printed figure, 0.11 to 0.15 ns the signal
-  wire model on the trunk and delay nets during the tree, and up to 0.46 ns clock nets routed around
-  congestion and on met1 and met2. The tap balance now marks every tree net as a clock net, and global
-  routing is resistance-aware (`runs/clock-model.rst`). On the routed database of `route-6` the trees
-  read 4.35 to 4.73 ns with 1,001 clock nets missing from the SPEF files, whose names the tap balance
-  doubled (fixed in commit 5492b90, not yet read on a routed database of this design). On the latest
-  sink's path of `cts-7` the three tree levels below a tap took 1.59 ns of 3.83 ns, the trunk 1.06 ns
-  and the balancing delay cells 0.71 ns. Two trunk trials were slower (`runs/pass-2.rst`), and so was
-  a trial with eight tap columns (`cts-8`).
+- **Clock trees.** The tree of the flow as it stands arrives at 3.866 ns (`clk_core`), 3.775 ns
+  (`clk_smp`) and 3.802 ns (`hclk`) at ss after the tree, against 3.5 ns, with skew, the spread in
+  `shift` and the crossings within their limits (`cts-22`, before repair). The tap balance no longer
+  puts delay buffers on the latest tap and legalizes its buffers every round, which gained 0.33 to 0.40
+  ns on `cts-11` (`runs/closure-1.rst`). Global routing now puts the latest sinks 0.11 to 0.19 ns after
+  the tree's estimate, against 0.45 to 0.67 ns before: the trunk and delay nets were timed with the
+  signal wire model during the tree, and clock nets were routed around congestion and on met1 and met2
+  until global routing was made resistance-aware (`grt-ra-21`, `runs/clock-model.rst`). Three attempts
+  at the tree's structure missed 3.5 ns (end columns fed along the trunk, eight tap columns, three static
+  tree levels). The limit is set by the two levels of `buf_16` that the tree builder puts below each tap,
+  1.17 to 1.23 ns against 0.80 ns in the budget of specification 12.4, and the item stays open.
 - **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
   database (`checks-1`), and 282 cells, 0.19%, each with its cause, after the tree of `cts-11`. After
   the tree of `cts-10` the report failed, because 25 of 289 cells mended same-clock hold from lane 1's
@@ -142,6 +155,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   moves with placement. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
 - **Placement.** Placement takes 24 to 28 minutes at 6 and 12 threads and about 6,150 buffers
   (`place-11`, `place-12`). The sample flops stay in the band since the regions start one halo inside it.
+- **Mapping.** The default ABC script gives 31% fewer cells (124,724 against 181,706) and 3.5% less area,
+  but slower arithmetic: -0.47 ns after the tree and -4.08 ns with global-routing parasitics, against
+  -0.08 and -2.97 ns, and its global routing kept 146 overflow at the west end (`map-1`). The flow keeps
+  the area script.
 - **Size (closed).** The plan's first estimate of about 37,000 cells was corrected to the first full-size
   synthesis at four lanes with fast adders, about 124,000 cells (`runs/synthesis-first.rst`, specification
   12.1 derives it unit by unit). Four lanes are the fewest that hold 16 antennas of 512 samples in the nine
