@@ -79,6 +79,10 @@ In the feed-point table of the sign-off configuration, written from the routed d
 each net. The met4 ring of each SRAM is walled in by the met4 obstructions of the macro and is reached only by
 vias from the met5 straps that cross it.
 
+The workload of the testbench draws 286.5 mW on the routed database of the fourth pass (run
+``signoff-3``), an estimate that rests on the SRAMs' typical-only views. The static IR drop of that run
+was not read.
+
 Signals are routed on met1 to met4 only. Over the block, met5 carries supply only, and the chip must
 route no signal there. Static IR drop is analysed with each SRAM taken as 6 mW, against the
 specification's limit of 3% per rail.
@@ -105,7 +109,33 @@ them is timed both ways with no synchronizer. ``hclk`` is asynchronous to both, 
 synchronized and bounded inside the block. In scan shift the clock multiplexers of the chip drive one 20 MHz
 scan clock onto all three clock pins.
 
-The three trees are built to one common insertion target. The specification limits insertion to 3.5 ns
+The three trees are built to one common insertion target. The latency of each tree at each corner is
+given below as the mean and the latest arrival at its registers, from the tree of the current flow
+before routing (run ``cts-22``, placement parasitics). Global routing adds 0.11 to 0.19 ns at ss
+(run ``grt-ra-21``). The figures are estimates, and the timing models of the hand-off give the routed
+values.
+
+.. list-table:: Clock latency by corner, mean and latest arrival
+   :header-rows: 1
+
+   * - Clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - ``clk_core``
+     - 3.712, 3.866
+     - 2.156, 2.262
+     - 1.478, 1.556
+   * - ``clk_smp``
+     - 3.724, 3.775
+     - 2.142, 2.178
+     - 1.462, 1.492
+   * - ``hclk``
+     - 3.718, 3.802
+     - 2.150, 2.192
+     - 1.470, 1.498
+
+The specification limits insertion to 3.5 ns
 at ss, skew within a domain to 0.6 ns, and the arrival of ``clk_smp`` and ``clk_core`` at their crossing
 registers to within 0.6 ns of each other. The insertion and skew limits are still open items. The chip
 must balance its clock roots against the insertion delay of the block as the timing model gives it
