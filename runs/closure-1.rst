@@ -231,3 +231,47 @@ lane 0's delay model 5,442, lane 0's shadow unit 4,673 and the ingress 4,549, 59
 Every register setting and readback word runs east from there, so the horizontal tracks over it are the
 first to run out. ``route-9`` cleared the overflow in 42 iterations, ``map-1`` and ``grt-17`` did not.
 The next pass must spread ``acr_regs`` over its whole column before it adds anything there.
+
+5 Detailed routing from no overflow
+===================================
+
+``route-9``'s global routing (no overflow, 13,011 diodes) was routed in detail from 01:15 on at 12
+threads (``route-9b``, flow f8a46d1), after a first start at 8 threads had been stopped for the trials
+above. Violations after each iteration, against ``route-6``, which converged in 17 iterations:
+
+.. list-table:: Detailed routing violations by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8
+     - 11
+   * - ``route-6``
+     - 111,356
+     - 55,389
+     - 51,272
+     - 13,098
+     - 3,573
+     - 1,840
+     - 1,133
+     - \-
+   * - ``route-9b``
+     - 88,078
+     - 52,724
+     - 49,587
+     - 12,994
+     - 3,851
+     - 2,489
+     - 1,899
+     - 1,125
+
+Pin access took 6 minutes, iteration 0 13 minutes, and iterations 1 to 11 between 4 and 15 minutes each,
+about 2 hours up to the end of iteration 11, against 1 h 57 min for the whole of ``route-6``'s 17 at 14
+threads. The run was still going when this record was
+written, and it ends with the session, so it gives no routed database. Its global routing ran before the
+stage was made resistance-aware.
