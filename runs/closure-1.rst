@@ -230,7 +230,13 @@ In the 240 x 240 um square at x 180 to 420 um and y 1,080 to 1,320 um, ``acr_reg
 lane 0's delay model 5,442, lane 0's shadow unit 4,673 and the ingress 4,549, 59% of the square in all.
 Every register setting and readback word runs east from there, so the horizontal tracks over it are the
 first to run out. ``route-9`` cleared the overflow in 42 iterations, ``map-1`` and ``grt-17`` did not.
-The next pass must spread ``acr_regs`` over its whole column before it adds anything there.
+The next pass must spread ``acr_regs`` over its whole column before it adds anything there. The
+crowding is already there after global placement (81% in the same bin of ``place-12``'s global
+placement, before any repair). Trial ``gp-1`` set a padding of four sites on each side of every
+``acr_regs`` cell ahead of global placement (``set_placement_padding -instances``), and its global
+placement came out identical to ``place-12``'s, bin for bin, so padding set that way did not reach the
+global placer (whether every cell name matched was not checked). The next attempt must work through the
+region's shape or the placer's own settings.
 
 5 Detailed routing from no overflow
 ===================================

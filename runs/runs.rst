@@ -1091,3 +1091,14 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 4 min 47 s at 3 threads
      - insertion 3.866, 3.775, 3.802 ns, skew within 0.6 ns, spread 0.381 ns, ``closure-1.rst``
+   * - ``gp-1``
+     - 2e5cc0a with a scratch padding hook, from ``place-12``'s floorplan
+     - trial: global placement with four sites of padding on each ``acr_regs`` cell
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3 min 30 s at 3 threads
+     - placement identical to ``place-12``'s, the padding did not reach the global placer, ``closure-1.rst``
