@@ -250,34 +250,35 @@ above. Violations after each iteration, against ``route-6``, which converged in 
 
    * - Iteration
      - 0
-     - 1
      - 2
-     - 3
      - 4
-     - 5
      - 8
      - 11
+     - 14
+     - 16
+     - 17
    * - ``route-6``
      - 111,356
-     - 55,389
      - 51,272
-     - 13,098
      - 3,573
-     - 1,840
      - 1,133
      - \-
+     - \-
+     - \-
+     - 0
    * - ``route-9b``
      - 88,078
-     - 52,724
      - 49,587
-     - 12,994
      - 3,851
-     - 2,489
      - 1,899
      - 1,125
+     - 495
+     - 423
+     - 880
 
-Pin access took 6 minutes, iteration 0 13 minutes, and iterations 1 to 11 between 4 and 15 minutes each,
-about 2 hours up to the end of iteration 11, against 1 h 57 min for the whole of ``route-6``'s 17 at 14
-threads. The run was still going when this record was
-written, and it ends with the session, so it gives no routed database. Its global routing ran before the
+Pin access took 6 minutes, iteration 0 13 minutes, and the later iterations 4 to 15 minutes each, about
+3 h 15 min up to the end of iteration 17, against 1 h 57 min for the whole of ``route-6`` at 14
+threads. After iteration 11 the count fell slowly (943, 709, 495, 492, 423) and rose to 880 in iteration
+17, so the run was stopped there: it could not have ended within the session, and it gives no routed
+database. Its global routing ran before the
 stage was made resistance-aware.

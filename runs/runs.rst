@@ -1102,3 +1102,14 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 3 min 30 s at 3 threads
      - placement identical to ``place-12``'s, the padding did not reach the global placer, ``closure-1.rst``
+   * - ``route-9b``
+     - f8a46d1, on ``route-9``'s global routing
+     - detailed routing at 12 threads, stopped by hand after iteration 17
+     - \-
+     - \-
+     - \-
+     - 0
+     - 880 after iteration 17 (423 after 16)
+     - \-
+     - 3 h 15 min to the end of iteration 17
+     - no routed database, ``closure-1.rst``

@@ -24,9 +24,10 @@ Since then the RTL has one change, made for the worst path of that ECO stage: re
 and `WEIGHT` take one wait state, so the shadow units take the read from a registered address (commit
 55a96b4, specification 9.4 and 12.1). The sixth pass built it through the clock trees (`place-12`,
 `cts-11`, `runs/pass-5.rst`), and its global routing reached no overflow with up to 100 congestion
-iterations (`route-9`). Detailed routing of `route-9` was still running when the figures below were
-written (`route-9b`, `runs/closure-1.rst`), so no routed database of the current RTL exists, and the
-routed figures below still come from `route-6` and `signoff-3`.
+iterations (`route-9`). Its detailed routing went from 88,078 violations to 423 in 16 iterations and
+rose to 880 in the 17th, after 3 h 15 min at 12 threads, and was stopped (`route-9b`,
+`runs/closure-1.rst`), so no routed database of the current RTL exists, and the routed figures below
+still come from `route-6` and `signoff-3`.
 
 The closure work since then changed the flow at the tree and global routing, judged on `place-12`
 (`runs/closure-1.rst`, `runs/clock-model.rst`): the tap balance no longer puts delay buffers on the
@@ -90,8 +91,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 - **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
   (`route-6`, 17 iterations, 1 h 57 min, and 3 h 9 min for the stage with its two antenna rounds). With
   up to 100 congestion iterations global routing of `cts-11` reaches no overflow after 42 (`route-9`),
-  and its detailed routing went from 88,078 violations after iteration 0 to 1,125 after iteration 11 at
-  12 threads, about 12 minutes an iteration (`route-9b`, still running). Global routing's antenna repair
+  and its detailed routing went from 88,078 violations after iteration 0 to 423 after iteration 16 and
+  880 after 17, in 3 h 15 min at 12 threads, and was stopped (`route-9b`). Global routing's antenna repair
   took 36 minutes of `route-9`'s stage and put 13,011 diodes on 1,876 nets, up to 66 on one net: a run
   of about 1,100 um that ends at a flop's data input breaks the side-area rule even next to its driver,
   and a diode adds too little diffusion to matter. Buffers at the far ends took 64% of the first round's
