@@ -68,6 +68,11 @@ export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+# Share of the logic band's height, from its north edge, that the register
+# block's region takes in the west column (flow/macros.tcl)
+export WEST_REGION_SHARE    = 0.4
+# Percent of the west column's area that global placement may fill
+export WEST_COLUMN_MAX_DENSITY = 80
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 
 # Timing repair before placement sees the reset nets unbuffered, misses by

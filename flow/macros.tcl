@@ -140,6 +140,17 @@ fill_region $region centre $centre
 # channel columns in one region spanned the centre, and the carrier loop was
 # stacked on the combiner there at 0.72 density, which detailed routing could
 # not clear.
+#
+# The registers take only the north part of the west column. Lane 0's sample
+# pins enter at the mouth of that column, so the ingress, whose region is the
+# whole band, gathers there too, and with the registers over the full column
+# both were spread at full density over the same bins (75 to 81% of a 60 um
+# bin after global placement), under the horizontal tracks that every
+# register setting takes east. Global routing overflowed there in every pass
+# since the sixth, and the last violations of detailed routing all stood in
+# an 80 x 90 um square there. The registers now keep to the north
+# WEST_REGION_SHARE of the band's height.
+set west_floor [expr {$band_top - $::env(WEST_REGION_SHARE) * ($band_top - $band_bottom)}]
 set edges [list [dbu $core_left]]
 foreach inst [even_srams] {
     lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
@@ -151,13 +162,25 @@ set loop_region [odb::dbRegion_create $block loop]
 $loop_region setRegionType INCLUSIVE
 foreach {left right} $edges {
     if {$left == [dbu $core_left]} {
-        odb::dbBox_create $west_region $left [dbu $band_bottom] $right [dbu $band_top]
+        odb::dbBox_create $west_region $left [dbu $west_floor] $right [dbu $band_top]
     } elseif {$left >= $centre_right && [llength [$loop_region getBoundaries]] == 0} {
         odb::dbBox_create $loop_region $left [dbu $band_bottom] $right [dbu $band_top]
     }
 }
 fill_region $west_region west $west
 fill_region $loop_region loop $loop
+
+# The registers fill about a tenth of their region, and the global placer
+# spreads each region to the placement density by its own cells, so they
+# still stood at that full density where their wires pull. A partial placement blockage
+# over the whole west column of the band leaves the global placer only part
+# of each bin there (WEST_COLUMN_MAX_DENSITY percent of the area counts as
+# free), which spreads the registers over the north of the column and keeps
+# the ingress out of it. The blockage is removed with the regions after
+# global placement.
+set west_blockage [odb::dbBlockage_create $block [lindex $edges 0] [dbu $band_bottom] [lindex $edges 1] [dbu $band_top]]
+$west_blockage setMaxDensity $::env(WEST_COLUMN_MAX_DENSITY)
+puts "Blockage over the west column: max density $::env(WEST_COLUMN_MAX_DENSITY)%"
 
 # The ingress and the reset copies serve every lane and are few, so they
 # take the whole band.

@@ -17,6 +17,11 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The partial blockage over the west column steers global placement only.
+foreach blockage [$block getBlockages] {
+    puts "Released blockage at [[$blockage getBBox] xMin] [[$blockage getBBox] yMin] with max density [$blockage getMaxDensity]%"
+    odb::dbBlockage_destroy $blockage
+}
 # Global placement buffers the ports, and those buffers come without supply
 # connections.
 global_connect
