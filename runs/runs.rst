@@ -1113,3 +1113,135 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 3 h 15 min to the end of iteration 17
      - no routed database, ``closure-1.rst``
+   * - ``gp-2``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement and global routing, 30 iterations, none
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 75%, 9,586,970 um after global routing, ``closure-2.rst``
+   * - ``gp-3``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement and global routing, 30 iterations, register region in the north 40% of the band
+     - \-
+     - \-
+     - \-
+     - 18
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 71%, 9,683,529 um after global routing, ``closure-2.rst``
+   * - ``gp-4``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement, target density 0.45
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 108%, ``closure-2.rst``
+   * - ``gp-5``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement, north 40%, target density 0.45
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 95%, ``closure-2.rst``
+   * - ``gp-6``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement, blockage at 30% on part of the west column
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 76%, ``closure-2.rst``
+   * - ``gp-7``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement, blockage at 80% over the west column
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 76%, ``closure-2.rst``
+   * - ``gp-8``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement and global routing, 30 iterations, north 40%, blockage at 80% over the west column
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 61%, 9,813,842 um after global routing, ``closure-2.rst``
+   * - ``gp-9``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement and global routing, 30 iterations, north 40%, blockage at 70% over the west column
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 2 to 5 min at 3 to 4 threads (global placement)
+     - densest west-end bin 54%, 9,985,893 um after global routing, ``closure-2.rst``
+   * - ``gp-10``
+     - ee4b4e6 with a scratch floorplan hook, from ``place-12``'s pin-placed database
+     - trial: global placement, blockage at 25% over the register region
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - global placement diverged (GPL-0305), ``closure-2.rst``
+   * - ``place-13``
+     - 77c51ae, clean checkout
+     - ``make signoff``, global placement; the machine was shut down in repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - densest west-end bin 69%, ``closure-2.rst``
+   * - ``gp-11``
+     - 77c51ae, clean checkout
+     - ``make place-gp``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 min at 7 threads, from synthesis
+     - densest west-end bin 69.5%, wirelength 5,497,582 um, ``closure-2.rst``
+   * - ``gp-12``
+     - 77c51ae with ``WEST_COLUMN_MAX_DENSITY`` 70, clean checkout
+     - ``make place-gp``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 min at 7 threads, from synthesis
+     - densest west-end bin 70.7%, wirelength +1.7%, not taken, ``closure-2.rst``
