@@ -274,15 +274,12 @@ clean:
 # Layout picture
 # ----------------------------------------------------------------------------
 
-PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-                $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lef)
-
+# Cells coloured by unit, the SRAMs and the power straps, from a placed or
+# routed database (PLACED); the picture fails on a database with no cell and
+# on a shape table it cannot read.
 picture: views
-	echo "read_db $(PLACED); write_def $(BUILD)/picture.def" > $(BUILD)/picture.tcl
-	$(OPENROAD) $(BUILD)/picture.tcl
-	klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/picture.def -rd png=runs/layout.png \
-	    -rd lefs="$(PICTURE_LEFS)" -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp
+	PICTURE_ODB=$(PLACED) PICTURE_SHAPES=$(BUILD)/picture_shapes.txt $(OPENROAD) scripts/layout_units.tcl
+	klayout -zz -r scripts/layout_picture.py -rd shapes=$(BUILD)/picture_shapes.txt -rd png=runs/layout.png
 
 # The project's own mutation run, for the module that the sign-off check keeps
 mutants:

@@ -80,7 +80,7 @@ is an estimate.
 | `make model` | Writes the testbench vectors in `tests/cases/` from the reference model |
 | `make mutants` | The project's own mutation run (`scripts/mutants.py`), which covers `acr_delay_model` (see below) |
 | `make sync-jitter`, `sync-jitter-fault` | `reset_h` and `reset_core` with random synchronizer latency, eight seeds (`scripts/sync_jitter.sh`), and the case that shows it failing on reset indications without their hold |
-| `make picture PLACED=...` | The layout picture `runs/layout.png` from a database |
+| `make picture PLACED=...` | The layout picture `runs/layout.png` from a placed or routed database: cells coloured by unit, the SRAMs outlined, the met4 and met5 straps drawn light under the cells |
 
 Tools that the project needs: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
