@@ -11,6 +11,11 @@ foreach corner $::env(CORNERS) {
     }
 }
 read_db $::env(ECO_ODB)
+
+# The stage reads the views itself, so it keeps the kit's list of cells not
+# to use. Without it the repair took sky130_fd_sc_hd__probe_p_8, whose output
+# lies on met5 alone, and global routing stopped on that pin (GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE_FLOW)
