@@ -1245,3 +1245,69 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - 12 min at 7 threads, from synthesis
      - densest west-end bin 70.7%, wirelength +1.7%, not taken, ``closure-2.rst``
+   * - ``place-14``
+     - 77c51ae, clean checkout, ``make signoff``
+     - placement at 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 54 min from the start of synthesis (repair 39 min)
+     - densest west-end bin 69.5% after global placement, 6,270 repair buffers, ``route-10.rst``
+   * - ``cts-23``
+     - 77c51ae, on ``place-14``
+     - clock trees at 12 threads
+     - -0.01 (placement parasitics)
+     - \-
+     - +0.04
+     - \-
+     - \-
+     - \-
+     - 11 min 41 s
+     - insertion 4.009 / 3.868 / 3.937 ns at ss (``clk_core`` / ``clk_smp`` / ``hclk``), skew within 0.6 ns, ``route-10.rst``
+   * - ``route-10``
+     - 77c51ae, on ``cts-23``
+     - global and detailed routing at 15 threads, two antenna rounds
+     - -1.05 (global routing); -3.47 (routed, extracted)
+     - -64.69 (global routing); -180.26 (routed)
+     - +0.02 (global routing); -0.07 (routed)
+     - 0
+     - 0 after 21 iterations
+     - 4,243,615 (46% of the core, flow report)
+     - global routing 24 min 36 s, detailed routing 2 h 08 min
+     - first routed database of the current RTL; 12,834 diodes at global routing, 59 antenna nets left, ``route-10.rst``
+   * - ``eco-2``
+     - 77c51ae, on ``route-10``
+     - ECO stage: extraction and repair, stopped by GRT-0029 at the incremental global routing
+     - -3.47 before repair
+     - \-
+     - -0.07 before repair
+     - \-
+     - \-
+     - \-
+     - about 9 min to the error
+     - no database; the repair had inserted ``probe_p_8`` cells, whose output lies on met5 only, since the stage did not apply the kit's list of cells not to use, ``route-10.rst``
+   * - ``grt-rep-1``
+     - 77c51ae with a scratch repair step in global routing, on ``cts-23``
+     - trial: repair with global-routing parasitics at 4 to 5 threads, lowest priority
+     - -1.047 before repair
+     - \-
+     - +0.019
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped by GRT-0029 in ``repair_design``'s parasitic update, in either order of repair and incremental routing, since the trial did not apply the kit's list of cells not to use; 1,663 slew and 248 capacitance pins before repair, ``route-10.rst``
+   * - ``eco-3``
+     - 594882d's ECO stage, on ``route-10``
+     - ECO stage at 15 threads: repair and incremental global routing, stopped by DRT-1010 in detailed routing
+     - -2.138 after repair
+     - -18.9 after repair
+     - +0.050 after repair
+     - \-
+     - \-
+     - \-
+     - about 1 h 30 min to the error
+     - no database; 160 non-orthogonal wires that the stage's check did not find, ``route-10.rst``

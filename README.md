@@ -23,20 +23,30 @@ stage on the same database (`eco-1`) brought setup from -3.82 ns to -0.996 ns an
 Since then the RTL has one change, made for the worst path of that ECO stage: reads of `DELAY`, `RATE`
 and `WEIGHT` take one wait state, so the shadow units take the read from a registered address (commit
 55a96b4, specification 9.4 and 12.1). The sixth pass built it through the clock trees (`place-12`,
-`cts-11`, `runs/pass-5.rst`), and its global routing reached no overflow with up to 100 congestion
-iterations (`route-9`). Its detailed routing went from 88,078 violations to 423 in 16 iterations and
-rose to 880 in the 17th, after 3 h 15 min at 12 threads, and was stopped (`route-9b`,
-`runs/closure-1.rst`), so no routed database of the current RTL exists, and the routed figures below
-still come from `route-6` and `signoff-3`.
+`cts-11`, `runs/pass-5.rst`), but its detailed routing stalled in an 80 x 90 um square at the west end,
+where the register file and the ingress had both been spread to full density in the same bins
+(`route-9b`, `runs/closure-1.rst`, `runs/closure-2.rst`).
 
-The closure work since then changed the flow at the tree and global routing, judged on `place-12`
+Commit 77c51ae keeps the register file in the north of the west column and holds a partial blockage over
+that column during global placement, which takes the densest west-end bin from 81% to 69.5%
+(`runs/closure-2.rst`). Its `make signoff` from a clean checkout (`place-14`, `cts-23`, `route-10`,
+`runs/route-10.rst`) gave the first routed database of the current RTL: global routing with no overflow
+in 8.5 minutes of routing, and detailed routing with no violation after 21 iterations in 55 minutes,
+against `route-9b`'s 880 after 3 h 15 min; the stage took 2 h 08 min with its two antenna rounds, which
+left 59 nets over the antenna rule. The routed database reads -3.47 ns setup and -0.07 ns hold with the
+ECO stage's extraction, led by the readback select, which crosses the band and returns in one `clk_core`
+cycle. The ECO stage repaired setup to -2.138 ns and hold to +0.050 ns and then stopped on an error of
+the incremental global routing at a buffer that its repair had inserted (GRT-0029, `eco-2`), so the run
+ended there, 3 h 45 min after it started, with no sign-off run. The routed figures in the table below
+therefore still come from `route-6` and `signoff-3` where `route-10` gives none.
+
+The closure work before that run changed the flow at the tree and global routing, judged on `place-12`
 (`runs/closure-1.rst`, `runs/clock-model.rst`): the tap balance no longer puts delay buffers on the
 latest tap and legalizes its buffers every round, the tree's nets are timed with the clock wire model,
-and global routing is resistance-aware, which brings it within 0.2 ns of the tree's estimate and takes
-its setup from -2.97 to -1.22 ns. The default mapping script was tried for its 31% fewer cells and
-rejected for its slower arithmetic (`map-1`). The cause of the antenna diodes was found (long runs that
-end at small gates) and a first fix was tried and not taken, because it crowded the west end, where the
-column of `acr_regs` is the densest part of the band. The next pass runs `make signoff` on this flow.
+and global routing is resistance-aware, which brings it within 0.2 ns of the tree's estimate. The
+default mapping script was tried for its 31% fewer cells and rejected for its slower arithmetic
+(`map-1`). The cause of the antenna diodes was found (long runs that end at small gates); `route-10`
+still needed 12,834 diodes at global routing.
 
 ## Targets
 
@@ -52,17 +62,17 @@ is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20, with `acr_delay_model` kept as written (fault of the check) | `mutants-9`, 0cf032c |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
 | Size | planned 124,000 cells, synthesis within 1.5 times that | 181,706 cells in synthesis (pass) | `place-12`, `signoff --only size` on f838927 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -3.824 ns on the routed database with no repair after routing, 609 endpoints (open); -0.996 ns after the ECO stage's repair with its own extraction, 88 endpoints left | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
+| Setup, ss, `func` (estimate) | 0 ns or better | -3.47 ns on the routed database of the current RTL with the ECO stage's extraction, the readback select; -2.138 ns after the ECO stage's repair, 18 endpoints, not rerouted (open) | `route-10`, `eco-2`, 77c51ae |
 | Setup, ss, `shift` | 0 ns or better | timed in `signoff-3`, whose shift setup figure was not read | `signoff-3`, 1230f87 |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff in both modes on the routed database (open); +0.05 ns after the ECO stage's repair with its own extraction | `signoff-3` on `route-6`, 1230f87; `eco-1`, 102a59d |
-| Clock insertion at ss | 3.5 ns or less | 3.866 ns `clk_core`, 3.775 ns `clk_smp`, 3.802 ns `hclk` after the tree (open); global routing adds 0.11 to 0.19 ns; 4.354 to 4.732 ns on the routed database of `route-6`, 1,001 nets of its SPEF files unread | `cts-22`, 2e5cc0a; `grt-ra-21`, 7334edb; `checks-1` on `route-6`, 1230f87 |
-| Skew within a domain | 0.6 ns or less | 0.381 ns `clk_core`, 0.098 ns `clk_smp`, 0.251 ns `hclk` at ss, 0.381 ns over the three trees in `shift` after the tree; 1.145, 0.631 and 0.880 ns, and 1.296 ns in `shift`, on the routed database of `route-6` (open until a routed database reads them) | `cts-22`, 2e5cc0a; `checks-1` on `route-6`, 1230f87 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.216 ns and 0.145 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-22`, 2e5cc0a; `checks-1` on `route-6`, 1230f87 |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.07 ns at ss on the routed database of the current RTL, +0.050 ns after the ECO stage's repair, not rerouted; tt and ff not read on it; -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff on `route-6` (open) | `route-10`, `eco-2`, 77c51ae; `signoff-3` on `route-6`, 1230f87 |
+| Clock insertion at ss | 3.5 ns or less | 4.009 ns `clk_core`, 3.868 ns `clk_smp`, 3.937 ns `hclk` after the tree and its repair, placement parasitics; latest sinks 4.190, 4.100 and 4.135 ns (late, with the 5% derate) at global routing (open) | `cts-23`, `route-10`, 77c51ae |
+| Skew within a domain | 0.6 ns or less | 0.494 ns `clk_core`, 0.167 ns `clk_smp`, 0.239 ns `hclk` at ss, 0.494 ns over the three trees in `shift` after the tree; not yet read on a routed database of the current RTL (1.145, 0.631 and 0.880 ns on `route-6`) | `cts-23`, 77c51ae; `checks-1` on `route-6`, 1230f87 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.284 ns and 0.154 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-23`, 77c51ae; `checks-1` on `route-6`, 1230f87 |
 | Hold cells | under 8% of cell area, by cause | 288 cells, 0.19% after the tree's repair: crossing 35, SRAM pin 0, scan 161, port 92, none unclassified; 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-17`; `checks-1` on `route-6`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,766 to 2,767 flops after placement; 2,768 to 2,769 in the routed database of `route-6` | `place-12`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
-| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4; 33 nets break the antenna rule at SRAM data inputs (open) | `route-6`, `signoff-3`, 1230f87 |
+| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4 after 21 iterations; 59 nets over the antenna rule after two antenna rounds (open) | `route-10`, 77c51ae |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 3,213 pins over the slew limit and 431 over capacitance at ss, no buffer on `scan_out` (fail) | `signoff-3`, 1230f87 |
 | Static IR drop | 3% per rail | run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
 | DRC, LVS | clean | LVS 11 of 11 pass; DRC run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
@@ -88,44 +98,49 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-- **Routing and antennas.** The fourth pass routes with no overflow and no detailed-routing violation
-  (`route-6`, 17 iterations, 1 h 57 min, and 3 h 9 min for the stage with its two antenna rounds). With
-  up to 100 congestion iterations global routing of `cts-11` reaches no overflow after 42 (`route-9`),
-  and its detailed routing went from 88,078 violations after iteration 0 to 423 after iteration 16 and
-  880 after 17, in 3 h 15 min at 12 threads, and was stopped (`route-9b`). Global routing's antenna repair
-  took 36 minutes of `route-9`'s stage and put 13,011 diodes on 1,876 nets, up to 66 on one net: a run
-  of about 1,100 um that ends at a flop's data input breaks the side-area rule even next to its driver,
-  and a diode adds too little diffusion to matter. Buffers at the far ends took 64% of the first round's
-  diodes away but added 612 cells at the west end, where global routing then kept 158 overflow
-  (`grt-17`), so they were not taken. The column of `acr_regs` holds up to 90% of its row area in one
-  60 um bin while the strip west of it is empty, and it must be spread before anything is added there.
-  33 nets still broke the antenna rule at SRAM data inputs on met4 after `route-6`'s two antenna rounds
-  (`signoff-3`).
-- **Whole sign-off run.** `signoff-3`, alone at 12 jobs, ended and wrote `runs/signoff.csv`. Sixteen
-  checks passed, among them `lvs`, `gatesim`, `power` and `parasitics`. `size`, `antenna`, `rtl` and
-  `slack` are open, and `electrical` failed, because nothing repairs slew and capacitance after routing
-  and the scan stitch's `scan_out` gates drive their ports without a buffer. The machine was shut down
-  before the later verdicts (`drc`, `routing`, `ir`, `clocks`, `sdc`, `constrained`, `exceptions`,
-  `goals`) and the last line were read, so those have no recorded verdict. The two earlier attempts
-  did not end (`signoff-1` was killed for memory).
-- **Electrical.** 3,213 pins over the slew limit and 431 over their capacitance limit at ss on the
-  routed database. The ECO stage's `repair_design` is the fix, and its result has not been routed yet.
-  The scan stitch buffers the `scan_out` ports from commit 5fa4095 on, which the next pass will show.
-- **Timing.** With its own extraction of the routed database, the ECO stage (`eco-1`) took setup from
-  -3.82 ns to -0.996 ns and hold from -0.32 ns to +0.05 ns, and left 88 setup endpoints. The worst was
-  the path from `haddr`, decoded in `acr_regs` at the west end, to lane 3's shadow word at the east end
-  inside the address phase, behind a 10 ns input delay (-6.03 ns before repair on `cts-7`). From commit
-  55a96b4 on, reads of `DELAY`, `RATE` and `WEIGHT` take one wait state and the units take the read from
-  the registered address (interface 3.1, specification 9.4, design review B7), and after the tree of
-  `cts-11` no path from `haddr` is among the ten worst `hclk` endpoints (worst +1.88 ns at `hrdata[12]`).
-  With global routing parasitics `route-9` reads -2.97 ns, and -1.22 ns once global routing is
-  resistance-aware (`grt-ra-21`); no repair runs at global routing. The
-  readback select also crosses the band and returns in one `clk_core` cycle; it was the worst endpoint
-  when `eco-1`'s setup repair began (-2.60 ns). The ECO stage (`make eco`, `flow/eco.tcl`) extracts the
-  routed database at the slow and fast corners, repairs slew, capacitance, setup and hold, routes the
-  changed nets again and finishes the result as the flow variant `eco`, which `make signoff` signs off.
-  Its rerouting in `eco-1` reported 67 non-orthogonal wires (DRT-1010) and was stopped before its first
-  iteration. The stage now routes such wires again (commit de29890), which no routed run has used yet.
+- **Routing and antennas.** With the register file in the north of the west column under a partial
+  blockage (77c51ae), global routing reaches no overflow in 8.5 minutes of routing and detailed routing
+  ends with no violation after 21 iterations in 55 minutes (`route-10`, `runs/route-10.rst`); the west-end
+  stack that stalled `route-9b` is gone (`runs/closure-2.rst`). The densest west-end bin still holds
+  69.5% after global placement, where the ingress, lane 0's shadow words and delay model and the
+  register file meet. Antenna repair is unchanged: 12,834 diodes and 691 jumpers at global routing, two
+  antenna rounds of detailed routing (1,216 and 674 diodes, 32 and 22 minutes), and 59 nets over the rule
+  after them. Its cause is known (long runs that end at small gates, `runs/closure-1.rst`); buffers at the
+  far ends took 64% of the first round's diodes away in `grt-17` but crowded the west end, and were tried
+  before the west end was spread.
+- **Whole sign-off run.** The `make signoff` of 77c51ae stopped at its ECO stage (`eco-2`, below), so
+  the last whole sign-off run is still `signoff-3` on `route-6`. It ended and wrote `runs/signoff.csv`.
+  Sixteen checks passed, among them `lvs`, `gatesim`, `power` and `parasitics`. `size`, `antenna`, `rtl`
+  and `slack` were open, and `electrical` failed, because nothing repaired slew and capacitance after
+  routing and the scan stitch's `scan_out` gates drove their ports without a buffer. The machine was
+  shut down before the later verdicts (`drc`, `routing`, `ir`, `clocks`, `sdc`, `constrained`,
+  `exceptions`, `goals`) and the last line were read, so those have no recorded verdict.
+- **ECO stage.** On `route-10` the stage's repair took setup from -3.47 to -2.138 ns and hold to +0.050
+  ns, and then the incremental global routing of the 2,119 changed nets stopped with GRT-0029 on a
+  buffer that the repair had inserted (`eco-2`). The buffer was a `sky130_fd_sc_hd__probe_p_8`, whose
+  output lies on met5 only: the stage reads the views itself and did not apply the kit's list of cells
+  not to use, which names the probe cells. The stage now applies it. Run again (`eco-3`), it routed the changed nets globally and then stopped in detailed routing on 160 non-orthogonal wires (DRT-1010) that its own check did not find, so no repaired routed database exists (`runs/route-10.rst`).
+- **Build time.** The run of 77c51ae took 54 minutes to the placed database (39 of them in placement
+  repair, against 17 in `place-12`), 12 to the tree, 25 in global routing and 2 h 08 min in detailed
+  routing, 3 h 45 min to the failed ECO stage. With the ECO stage and a sign-off run of 1.5 to 2 hours
+  after it, the chain would miss the 5 hours of `make signoff`.
+- **Electrical.** On the routed database of the current RTL the ECO stage's repair found 468 slew, 3
+  fanout and 81 capacitance violations at its own extraction and mended them (`eco-2`), but its result
+  was not routed. `signoff-3` on `route-6` had 3,213 pins over the slew limit and 431 over capacitance at
+  ss. The scan stitch buffers the `scan_out` ports from commit 5fa4095 on, which no sign-off run has
+  shown yet.
+- **Timing.** The worst path of the routed database of the current RTL is the readback select: it leaves
+  `acr_regs` at the west end, crosses the band through eight repeaters to a lane's shadow words and
+  returns through four more within one `clk_core` cycle, -3.47 ns with the ECO stage's extraction and
+  -2.138 ns after its repair (`route-10`, `eco-2`, `runs/route-10.rst`). About 3 ns of it is repeated
+  wire, so repair cannot close it; the fix is a register in each lane on the returning word or on the
+  select, an RTL change after freeze that needs its review row and test. Lane 2's and lane 3's Farrow
+  outputs into their weight multiplies follow at -1.6 to -1.2 ns before repair. With global-routing
+  parasitics the same database read -1.05 ns (TNS -64.69 ns) and +0.02 ns hold, so global routing's
+  estimate lies about 2.4 ns under the extracted figure on the readback path. The path from `haddr`
+  into lane 3's shadow word (-6.03 ns on `cts-7`) left the worst paths with the wait state of commit
+  55a96b4 (interface 3.1, specification 9.4, design review B7). No repair runs at global routing; its
+  trial (`grt-rep-1`) stopped on the same probe cell as the ECO stage.
 - **Netlist against RTL.** Synthesis keeps register arrays as registers from commit f43cf24 on, and
   on the placed netlists of `place-11` and `place-12` the `rtl` check now pairs every register: 22,016
   of 22,225 are proved equal to the RTL on `place-12` and none differs by proof. Its random simulation
@@ -138,24 +153,26 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   each lane's cone on the final netlist in its place; on `place-12` it passes all four lanes and fails
   on a netlist with two power bits swapped. `structure`, `equiv` and `crossings` pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
   paired across entries and reported different (`signoff-3`).
-- **Clock trees.** The tree of the flow as it stands arrives at 3.866 ns (`clk_core`), 3.775 ns
-  (`clk_smp`) and 3.802 ns (`hclk`) at ss after the tree, against 3.5 ns, with skew, the spread in
-  `shift` and the crossings within their limits (`cts-22`, before repair). The tap balance no longer
-  puts delay buffers on the latest tap and legalizes its buffers every round, which gained 0.33 to 0.40
-  ns on `cts-11` (`runs/closure-1.rst`). Global routing now puts the latest sinks 0.11 to 0.19 ns after
-  the tree's estimate, against 0.45 to 0.67 ns before: the trunk and delay nets were timed with the
-  signal wire model during the tree, and clock nets were routed around congestion and on met1 and met2
-  until global routing was made resistance-aware (`grt-ra-21`, `runs/clock-model.rst`). Three attempts
-  at the tree's structure missed 3.5 ns (end columns fed along the trunk, eight tap columns, three static
-  tree levels). The limit is set by the two levels of `buf_16` that the tree builder puts below each tap,
+- **Clock trees.** The flow's tree with its repair arrives at 4.009 ns (`clk_core`), 3.868 ns
+  (`clk_smp`) and 3.937 ns (`hclk`) at ss with placement parasitics, against 3.5 ns, with skew, the
+  spread in `shift` and the crossings within their limits (`cts-23`); the trial `cts-22` on `place-12`
+  read 3.866, 3.775 and 3.802 ns before repair. The tap balance no longer puts delay buffers on the
+  latest tap and legalizes its buffers every round, which gained 0.33 to 0.40 ns on `cts-11`
+  (`runs/closure-1.rst`). Global routing puts the latest sinks 0.11 to 0.19 ns after the tree's
+  estimate since it is resistance-aware (`grt-ra-21`, `runs/clock-model.rst`). Three attempts at the
+  tree's structure missed 3.5 ns (end columns fed along the trunk, eight tap columns, three static tree
+  levels). The limit is set by the two levels of `buf_16` that the tree builder puts below each tap,
   1.17 to 1.23 ns against 0.80 ns in the budget of specification 12.4, and the item stays open.
 - **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
   database (`checks-1`), and 282 cells, 0.19%, each with its cause, after the tree of `cts-11`. After
   the tree of `cts-10` the report failed, because 25 of 289 cells mended same-clock hold from lane 1's
   correlator holding registers to `u_accumulator/hold_word` and had no cause of the four, so the count
   moves with placement. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
-- **Placement.** Placement takes 24 to 28 minutes at 6 and 12 threads and about 6,150 buffers
-  (`place-11`, `place-12`). The sample flops stay in the band since the regions start one halo inside it.
+- **Placement.** Placement took 54 minutes at 12 threads in `place-14`, 39 of them in `repair_design`
+  with most of its CPU time spent in the system, against 24 to 28 minutes in `place-11` and `place-12`.
+  The same repair at 3 threads gave the identical database, but it ran at the lowest priority beside
+  detailed routing, so the effect of the thread count is not measured. The sample flops stay in the band
+  since the regions start one halo inside it.
 - **Mapping.** The default ABC script gives 31% fewer cells (124,724 against 181,706) and 3.5% less area,
   but slower arithmetic: -0.47 ns after the tree and -4.08 ns with global-routing parasitics, against
   -0.08 and -2.97 ns, and its global routing kept 146 overflow at the west end (`map-1`). The flow keeps
