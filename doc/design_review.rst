@@ -9,8 +9,8 @@ Chard-ACR Design Review
 1 Method
 ========
 
-The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
-through it by reading and arithmetic, and reported only faults that they could show with a failing case.
+The plan was read against the requirements by working concrete cases through it by reading and
+arithmetic. Only faults that could be shown with a failing case were entered.
 A second reading of the plan added three cases (rows 11 to 13). Each fault was checked against the plan,
 and the plan was fixed. Rows 14 and 15 are cases simulated on the frozen RTL, where the runs named showed
 no fault, so the RTL was left as it is. The testbench runs named below are the ``+test=`` runs of
@@ -109,14 +109,14 @@ that covers it.
 3 Register distribution, revision B
 ===================================
 
-The change of specification 9.4 was read against the requirements and the specification by two reviewers
-who had no part in it, one for function and crossings and one for physical and timing budgets, in the same
-way. They worked the first draft, whose fixes are in the table. The draft sent the solver's software
+The change of specification 9.4 was read against the requirements and the specification in the same way,
+once for function and crossings and once for physical and timing budgets. The readings worked the first
+draft, whose fixes are in the table. The draft sent the solver's software
 weight loads and the initial load to the lanes over a shared bus and acknowledged the initial load after
 those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
 commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
 ``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below pass on the
-revised RTL. Row B7 was found later in the timing of the routed design.
+revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
 
 .. list-table:: Findings on revision B
    :header-rows: 1
@@ -178,3 +178,15 @@ revised RTL. Row B7 was found later in the timing of the routed design.
        registered address (specification 9.4).
      - Bench runs with shadow reads (``ahb_errors``, ``delay_load``, ``reset_h``) check one wait state and
        read-after-write; the next full pass's timing
+   * - B8
+     - High
+     - The core readback path from ``readback_index`` in ``acr_regs`` to a lane's ``DELAY_NOW`` or
+       ``TRIM_NOW`` mux and back to ``readback_data`` crosses the band twice in one ``clk_core`` cycle. On
+       the routed database of run ``route-10`` it misses by 3.47 ns at ss (worst path through lane 2,
+       about 3 ns of it repeated wire), and by 2.14 ns after the ECO repair.
+     - Each lane and the solver register their readback word, and ``acr_regs`` takes it one cycle later
+       (``readback_wait``), so the select and the returning word each cross the band in a cycle of their
+       own (specification 9.4). A core read's acknowledge comes one ``clk_core`` cycle later.
+     - Every bench run that reads ``DELAY_NOW``, ``TRIM_NOW`` or ``WEIGHT_NOW`` with a changing index
+       checks the value (17 of 17 runs pass, run ``readback-1``). With the word taken one cycle early,
+       10 of the 17 runs fail on a stale word (run ``readback-1``); the timing of the next full pass

@@ -466,8 +466,9 @@ revision B, which has been reviewed (design review, section 3).
    Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
                                 broadcast as today. The acknowledge stays at the take
    Core readback                A core-side read index, held from the request to the acknowledge, selects one
-                                32-bit word in each lane and in the solver. ``acr_regs`` captures the unit's word
-                                one cycle later and then acknowledges
+                                32-bit word in each lane and in the solver. Each unit registers the word one
+                                cycle later, and ``acr_regs`` captures the unit's word one cycle after that and
+                                then acknowledges
    Weights to the lanes         Software loads stay in the solver's next-weight store and the boundary decision
                                 stays in the solver. After a boundary the solver sends each lane the weights that
                                 the boundary applied, local antenna ``k`` in cycle ``t + 1 + k`` on the lane's own
@@ -491,7 +492,11 @@ path east to lane 3 in the second half of the address phase, since ``haddr`` arr
 and by 0.996 ns on the routed design after every repair (run ``eco-1``). The unit therefore takes the read one cycle after its
 address phase, from the antenna and register that ``acr_regs`` registers for the write bus, and the read
 has one wait state. The decode of ``haddr`` ends in flops of ``acr_regs``, and the word goes east and
-comes back in cycles of its own.
+comes back in cycles of its own. The core readback is built the same way: its select left
+``readback_index`` in ``acr_regs``, went east to lane 2's word multiplexer and came back to
+``readback_data`` in one ``clk_core`` cycle, and missed by 3.47 ns at ss on the routed database (run
+``route-10``). Each lane and the solver now register the selected word, and ``acr_regs`` takes it one
+cycle later, which adds one ``clk_core`` cycle to a core read's wait states.
 
 10 Clocks, resets and modes
 ===========================
@@ -664,7 +669,10 @@ reason from a report, a review or a failing test, and its commit names that reas
 made since the freeze, at commit 55a96b4: the shadow read of ``DELAY``, ``RATE`` and ``WEIGHT`` takes one
 wait state (9.4), because the routed timing at ss failed on the path from ``haddr`` to lane 3's shadow
 word (run ``eco-1``). It adds one state to ``acr_regs`` and removes logic from the units, so the outline
-stands.
+stands. A second change registers the core readback word in each lane and in the solver and takes it one
+``clk_core`` cycle later in ``acr_regs`` (9.4, design review row B8), because the routed timing at ss
+failed by 3.47 ns on the readback select, which crossed the band and returned in one cycle (run
+``route-10``). It adds 160 flops and one state bit, so the outline stands.
 
 12.2 Bands
 ----------

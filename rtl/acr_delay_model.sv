@@ -430,16 +430,21 @@ module acr_delay_model #(
   // Core readback
   // ==========================================================================
 
-  // DELAY_NOW in the DELAY format, TRIM_NOW sign-extended
+  // DELAY_NOW in the DELAY format, TRIM_NOW sign-extended. The word is
+  // registered here, in the lane, so that the select and the returning word
+  // each cross the band in a cycle of their own; acr_regs takes the word two
+  // cycles after it sets the select.
   logic [14:0] read_trim_value;
 
   assign read_trim_value = trim_now[15*read_k +: 15];
 
-  always_comb begin
-    if (read_trim) begin
-      read_word = {{17{read_trim_value[14]}}, read_trim_value};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else if (read_trim) begin
+      read_word <= {{17{read_trim_value[14]}}, read_trim_value};
     end else begin
-      read_word = delay[read_k][39:8];
+      read_word <= delay[read_k][39:8];
     end
   end
 

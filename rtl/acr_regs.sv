@@ -625,6 +625,7 @@ module acr_regs
   logic               readback_new;
   logic               readback_active;
   logic               readback_bank_wait;
+  logic               readback_wait;
   logic               readback_abort;
   logic               readback_write;
   logic               readback_is_bank;
@@ -650,6 +651,7 @@ module acr_regs
       readback_ack       <= 1'b0;
       readback_active    <= 1'b0;
       readback_bank_wait <= 1'b0;
+      readback_wait      <= 1'b0;
       readback_abort     <= 1'b0;
       readback_write     <= 1'b0;
       readback_is_bank   <= 1'b0;
@@ -668,6 +670,7 @@ module acr_regs
       end else if (readback_new && !readback_active) begin
         readback_req_seen <= readback_req_core;
         readback_active   <= 1'b1;
+        readback_wait     <= 1'b1;
         readback_abort    <= 1'b0;
         readback_write    <= readback_slip;
         readback_is_bank  <= data_word[9:7] == 3'b100;
@@ -689,6 +692,8 @@ module acr_regs
         if (readback_is_bank) begin
           bank_rd_req        <= 1'b1;
           readback_bank_wait <= 1'b1;
+        end else if (readback_wait) begin
+          readback_wait <= 1'b0;
         end else begin
           readback_active <= 1'b0;
           readback_ack    <= readback_ack ^ !(readback_abort || bus_down);
@@ -705,7 +710,9 @@ module acr_regs
   end
 
   // readback_index selects DELAY_NOW or TRIM_NOW in every lane and WEIGHT_NOW
-  // in the solver. The words return to readback_data within the next cycle.
+  // in the solver. Each of them registers its word, and readback_data takes
+  // it one cycle later (readback_wait), so that the select and the returning
+  // word each have a cycle to cross the band.
   always_comb begin
     readback_select  = {32{readback_low[0]}} & {int_count, 11'd0, load_busy, sticky};
     readback_select |= {32{readback_low[1]}} & {beat_count, 15'd0, beat_parity};
@@ -719,7 +726,7 @@ module acr_regs
   always_ff @(posedge clk_core) begin
     if (readback_bank_wait && bank_rd_ack) begin
       readback_data <= bank_rd_data;
-    end else if (readback_active && !readback_bank_wait && !readback_is_bank) begin
+    end else if (readback_active && !readback_bank_wait && !readback_is_bank && !readback_wait) begin
       readback_data <= readback_select;
     end
   end

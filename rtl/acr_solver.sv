@@ -263,11 +263,19 @@ module acr_solver
     assign lane_weight[24*L +: 24] = weight_mirror[{send_k[1], 2'(L), send_k[0]}];
   end
 
-  // WEIGHT_NOW readback
+  // WEIGHT_NOW readback, registered like the lanes' words so that acr_regs
+  // takes every returning word two cycles after it sets the select
   logic [23:0]           readback_weight;
 
   assign readback_weight = weight_mirror[readback_antenna];
-  assign readback_word   = {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_word <= '0;
+    end else begin
+      readback_word <= {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
+    end
+  end
 
   // ==========================================================================
   // Solve control
