@@ -264,17 +264,16 @@ module acr_solver
   end
 
   // WEIGHT_NOW readback, registered like the lanes' words so that acr_regs
-  // takes every returning word two cycles after it sets the select
+  // takes every returning word two cycles after it sets the select. The word
+  // has no reset, since it is taken only two cycles after a select; with an
+  // asynchronous reset here the synthesis flow's ABC mapping of acr_solver
+  // stopped on a segmentation fault (run synth-readback-1).
   logic [23:0]           readback_weight;
 
   assign readback_weight = weight_mirror[readback_antenna];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      readback_word <= '0;
-    end else begin
-      readback_word <= {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
-    end
+  always_ff @(posedge clk) begin
+    readback_word <= {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
   end
 
   // ==========================================================================
