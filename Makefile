@@ -86,7 +86,10 @@ ECO_RESULTS := $(BUILD)/results/sky130hd/acr/eco
 
 eco: views
 	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_ODB=$(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/5_route.odb \
+	    ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb \
 	    ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
