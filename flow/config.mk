@@ -133,10 +133,11 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 # flow/global_route.tcl replaces the stock stage.
 export GRT_ALLOW_CONGESTION  ?= 1
 
-# Electrical and timing repair at global routing takes about an hour at this
-# size, because every repaired net updates the timing graph. Slews and setup
-# are repaired after the tree, and the last violations by the ECO stage on
-# the routed database, with extracted parasitics.
+# flow/global_route.tcl repairs slew, capacitance, setup and hold with global
+# routing parasitics (GRT_REPAIR). The stock stage's own repair stays off,
+# since that stage is replaced. The last violations are left to the ECO stage
+# on the routed database, with extracted parasitics.
+export GRT_REPAIR            ?= 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing is bounded, so that a run that stops converging ends with

@@ -42,6 +42,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ----------------------------------------------------------------------------
+# Repair with global routing parasitics
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance, setup and hold are repaired here, so that detailed
+# routing starts near closure. On the tree of cts-24 the repair took 260 s at
+# 4 threads and brought setup from -1.01 to -0.44 ns and hold from +0.01 to
+# +0.06 ns at ss (trial grt-rep-2). The kit's list of cells not to use keeps
+# the probe cells, whose output lies on met5 alone, out of the repair
+# (GRT-0029 in trial grt-rep-1).
+if {$::env(GRT_REPAIR)} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    source $::env(FLOW_DIR)/cell_padding.tcl
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded
 
