@@ -1311,3 +1311,157 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - about 1 h 30 min to the error
      - no database; 160 non-orthogonal wires that the stage's check did not find, ``route-10.rst``
+   * - ``readback-1``
+     - ece93d8
+     - testbench, sign-off lock, design, bench, mutants and coverage; the bench again with the readback word taken one cycle early
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench 20 s, mutants 322 s
+     - 17 of 17 bench items, 3 of 3 mutants (the two survivors of ``mutants-9``), 3 of 3 coverage; 7 of 17 bench items with the word taken early, ``closure-3.rst``
+   * - ``synth-readback-1``
+     - ece93d8
+     - synthesis, twice, stopped in ABC
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - about 2 min to the error
+     - ``yosys-abc`` segmentation fault mapping ``acr_solver`` with an asynchronous reset on the new readback register; without the reset (c61ad79) synthesis completes, ``closure-3.rst``
+   * - ``mutants-11``
+     - c61ad79
+     - project mutation run (``make mutants``), 3 jobs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 973 s
+     - 12 of 12, 12 of 14 in control, survivors c02 and c12 as before
+   * - ``eco-4``
+     - working tree after c61ad79 (extraction in a process of its own), on ``route-10``
+     - ECO stage at 4 threads: extraction, repair and incremental global routing, stopped by DRT-1231 in detailed routing
+     - -3.47 before repair
+     - \-
+     - -0.07 before repair
+     - \-
+     - \-
+     - \-
+     - about 55 min to the error, beside other runs
+     - no DRT-1010; the detailed router in the repair's process ran no pin access and stopped on a moved flop's ``RESET_B`` with no access point, ``closure-3.rst``
+   * - ``eco-5``
+     - working tree after c61ad79 (three processes: extraction, repair, detailed routing), on ``route-10``
+     - ECO stage at 4 threads, stopped by DRT-1231 in the detailed-routing process
+     - -3.47 before repair, -2.138 after
+     - -18.9 after repair
+     - +0.050 after repair
+     - \-
+     - \-
+     - \-
+     - about 35 min to the error, beside other runs
+     - same pin as ``eco-4``; the flop is unchanged and keeps its access points in the database, ``closure-3.rst``
+   * - ``eco-6``, ``eco-7``
+     - ``eco-5``'s repaired database
+     - detailed routing alone at 4 threads, the database read alone; ``eco-7`` with ``-no_pin_access``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18,303 at 30% of the first iteration (``eco-6``)
+     - \-
+     - 12 min to the error (``eco-6``), about 5 min (``eco-7``)
+     - ``eco-6`` stopped on the same DRT-1231; ``eco-7`` stopped on an assertion in the router's guide processing; cause not found, ``closure-3.rst``
+   * - ``cts-25``, ``cts-26``, ``cts-27``
+     - c61ad79 with ``CTS_BUF_LIST`` (and for ``cts-27`` the trunk cell) changed, on ``place-15``
+     - trial trees at 4 threads, lowest priority, stopped in the tap balance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tap balance target 9.874 (taps skipped), 4.468 and 4.008 ns at round 0, ``cts-27`` 3.712 ns at round 4 against 3.772 for ``cts-24``; not taken, ``closure-3.rst``
+   * - ``place-15``
+     - c61ad79
+     - ``make signoff`` from a clean clone: synthesis, floorplan and placement at 12 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40 min from the start (placement repair 28 min 49 s)
+     - 3,264 slew and 1,490 capacitance violations repaired with 6,412 buffers, ``closure-3.rst``
+   * - ``cts-24``
+     - c61ad79
+     - clock trees at 12 threads
+     - -0.29 after repair
+     - \-
+     - +0.05
+     - \-
+     - \-
+     - \-
+     - 7 min 56 s
+     - tap balance target 3.781 ns; 188 hold buffers, ``closure-3.rst``
+   * - ``route-11``
+     - c61ad79
+     - global and detailed routing (12 and 15 threads), stopped before the ECO stage
+     - -1.01 (global routing)
+     - -55.84 (global routing)
+     - +0.01 (global routing)
+     - 0
+     - 0 after the main routing and both antenna rounds
+     - \-
+     - global routing 20 min 23 s, detailed routing 2 h 06 min 57 s; 3 h 16 min from the start
+     - 13,871 diodes and 713 jumpers at global routing, 1,230 and 780 in the antenna rounds, 57 antenna nets left; latest sinks 4.156, 4.099 and 4.121 ns late at global routing, ``closure-3.rst``
+   * - ``grt-rep-2``
+     - c61ad79 with a scratch repair after global routing, on ``cts-24``
+     - trial: global routing and repair with global-routing parasitics at 4 threads, lowest priority
+     - -0.44 after repair (-1.01 before)
+     - \-
+     - +0.06 after repair
+     - 0
+     - \-
+     - \-
+     - repair 260 s
+     - every ``clk_core`` endpoint met; one ``clk_smp`` scan-data input left; taken in cb59399, ``closure-3.rst``
+   * - ``signoff-4``
+     - c61ad79, on ``route-11``'s base database
+     - ``signoff run -D variant=base -j 12`` from the pass's clone, with no ECO stage
+     - -1.505
+     - -119
+     - -0.0024 (ff, one scan input); ss and tt met
+     - \-
+     - \-
+     - \-
+     - killed by the kernel for memory after about 1 h, beside ``route-12``'s detailed routing
+     - size, lvs, gatesim, ir, sdc pass; electrical, slack, rtl (tool), antenna (57 nets) and clocks (slew at tt) open; drc, routing, goals, levels and record gave no verdict, ``closure-3.rst``
+   * - ``route-12``
+     - cb59399, on ``cts-24``'s tree
+     - global routing with the repair (12 threads, lowest priority); detailed routing still running when the record was written
+     - -0.44 after repair (global routing)
+     - -0.44 (global routing)
+     - +0.06 (global routing)
+     - 0
+     - \-
+     - \-
+     - global routing with repair about 14 min
+     - the same figures as ``grt-rep-2``; 20 antenna nets left after global routing; latest sinks 4.157, 4.099 and 4.174 ns late, ``closure-3.rst``
+   * - ``checks-2``
+     - c61ad79, on ``route-11``'s base database with ``signoff-4``'s SPEF files
+     - ``make clock-report`` and ``make hold-cells``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - a few minutes each
+     - insertion at ss 4.002, 3.905 and 3.965 ns (miss), skew 0.567 ns, crossing 0.280 ns, then STA-2204 at the second crossing; 188 hold cells, 0.14%, one unclassified (fail), ``closure-3.rst``

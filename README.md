@@ -37,8 +37,20 @@ left 59 nets over the antenna rule. The routed database reads -3.47 ns setup and
 ECO stage's extraction, led by the readback select, which crosses the band and returns in one `clk_core`
 cycle. The ECO stage repaired setup to -2.138 ns and hold to +0.050 ns and then stopped on an error of
 the incremental global routing at a buffer that its repair had inserted (GRT-0029, `eco-2`), so the run
-ended there, 3 h 45 min after it started, with no sign-off run. The routed figures in the table below
-therefore still come from `route-6` and `signoff-3` where `route-10` gives none.
+ended there, 3 h 45 min after it started, with no sign-off run.
+
+The next round (`runs/closure-3.rst`) registers the core readback word in each lane and in the solver
+and takes it one `clk_core` cycle later (commits ece93d8 and c61ad79, design review B8, specification
+9.4); the bench passes 17 of 17 items, and 10 of 17 fail when the word is taken one cycle early
+(`readback-1`). The `make signoff` of c61ad79 reached its routed database in 3 h 16 min (`place-15`,
+`cts-24`, `route-11`) and was stopped before the ECO stage, whose detailed routing still stops
+(DRT-1231, below). Its base database was signed off as it stood (`signoff-4`): function on the routed
+netlist, size, LVS, IR, SDC and hold at ss and tt pass, and setup (-1.505 ns), slew and capacitance
+(no repair after the tree), antennas (57 nets), clock slew at tt and the `rtl` tool row stay open.
+Repair at global routing took setup there from -1.01 to -0.44 ns in 260 s (`grt-rep-2`), so commit
+cb59399 runs it in the flow; its routed database (`route-12`) was not finished when these records
+were written. The figures in the table below come from `route-11` and `signoff-4` unless a row names
+another run.
 
 The closure work before that run changed the flow at the tree and global routing, judged on `place-12`
 (`runs/closure-1.rst`, `runs/clock-model.rst`): the tap balance no longer puts delay buffers on the
@@ -56,26 +68,26 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 12 of 12 runs pass on the RTL (17 of 17 bench items), and 16 of 16 reset runs with random synchronizer latency; 24 of 24 on the synthesized and the placed netlist of the RTL, with the bench before `bench-7` | `bench-7`, `jitter-1`, b77a3a8; `signoff --only gatesim` on `place-12`, d01a55b |
+| Function against the reference model | every run passes | 17 of 17 bench items on the RTL of c61ad79, and 24 of 24 on the routed netlist of `route-11`; 16 of 16 reset runs with random synchronizer latency (`jitter-1`, b77a3a8) | `readback-1`, `signoff-4`, c61ad79 |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
 | Line and branch coverage | 90% or more | 98.75% of lines, 98.76% of branches | `signoff --only coverage` in `bench-7`, b77a3a8 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20, with `acr_delay_model` kept as written (fault of the check) | `mutants-9`, 0cf032c |
-| Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-2`, bafe414 |
-| Size | planned 124,000 cells, synthesis within 1.5 times that | 181,706 cells in synthesis (pass) | `place-12`, `signoff --only size` on f838927 |
-| Setup, ss, `func` (estimate) | 0 ns or better | -3.47 ns on the routed database of the current RTL with the ECO stage's extraction, the readback select; -2.138 ns after the ECO stage's repair, 18 endpoints, not rerouted (open) | `route-10`, `eco-2`, 77c51ae |
-| Setup, ss, `shift` | 0 ns or better | timed in `signoff-3`, whose shift setup figure was not read | `signoff-3`, 1230f87 |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | -0.07 ns at ss on the routed database of the current RTL, +0.050 ns after the ECO stage's repair, not rerouted; tt and ff not read on it; -0.320 ns at ss, -0.169 ns at tt, -0.108 ns at ff on `route-6` (open) | `route-10`, `eco-2`, 77c51ae; `signoff-3` on `route-6`, 1230f87 |
-| Clock insertion at ss | 3.5 ns or less | 4.009 ns `clk_core`, 3.868 ns `clk_smp`, 3.937 ns `hclk` after the tree and its repair, placement parasitics; latest sinks 4.190, 4.100 and 4.135 ns (late, with the 5% derate) at global routing (open) | `cts-23`, `route-10`, 77c51ae |
+| Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-11`, c61ad79 |
+| Size | planned 124,000 cells, synthesis within 1.5 times that | passes on the netlist of c61ad79; 181,706 cells in synthesis on `place-12` | `signoff-4`, c61ad79; `place-12`, f838927 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -1.505 ns on the routed database of `route-11` with no repair after the tree, 264 endpoints, TNS -119 ns; output `hrdata[0]` -1.151 ns; with the repair at global routing -0.44 ns (one `clk_smp` scan-data input) at global routing, not yet routed (open) | `signoff-4`, c61ad79; `route-12`, cb59399 |
+| Setup, ss, `shift` | 0 ns or better | among the 41 of 45 slack items that pass on `route-11`; the four misses are func setup, func output setup and ff hold in both modes | `signoff-4`, c61ad79 |
+| Hold, ss, tt and ff (estimate) | 0 ns or better | met at ss and tt in both modes; -0.0024 ns at ff at one scan input in both modes (open) | `signoff-4`, c61ad79 |
+| Clock insertion at ss | 3.5 ns or less | latest sinks 4.156 ns `clk_core`, 4.099 ns `clk_smp`, 4.121 ns `hclk` (late, with the 5% derate; midpoints 3.958, 3.903, 3.924 ns) at global routing; tap balance target 3.781 ns after the tree; four attempts at the tree missed 3.5 ns (open) | `route-11`, `cts-24`, `cts-25` to `cts-27`, c61ad79 |
 | Skew within a domain | 0.6 ns or less | 0.494 ns `clk_core`, 0.167 ns `clk_smp`, 0.239 ns `hclk` at ss, 0.494 ns over the three trees in `shift` after the tree; not yet read on a routed database of the current RTL (1.145, 0.631 and 0.880 ns on `route-6`) | `cts-23`, 77c51ae; `checks-1` on `route-6`, 1230f87 |
 | `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.284 ns and 0.154 ns at ss after the tree; 0.582 ns and 0.268 ns on the routed database of `route-6` | `cts-23`, 77c51ae; `checks-1` on `route-6`, 1230f87 |
 | Hold cells | under 8% of cell area, by cause | 288 cells, 0.19% after the tree's repair: crossing 35, SRAM pin 0, scan 161, port 92, none unclassified; 178 cells, 0.13%, each with its cause, on the routed database of `route-6` | `cts-17`; `checks-1` on `route-6`, 1230f87 |
 | Scan chains | eight, lengths within 10% | 8 chains of 2,766 to 2,767 flops after placement; 2,768 to 2,769 in the routed database of `route-6` | `place-12`, d01a55b; `checks-1` on `route-6`, 1230f87 |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 of 8 chains shift, no unknown control output, on the routed netlist | `checks-1` on `route-6`, 1230f87 |
 | Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 45.95% with every cell of the routed design | `checks-1` on `route-6`, 1230f87 |
-| Routing layers | met1 to met4 for signals | no overflow, no detailed-routing violation on met1 to met4 after 21 iterations; 59 nets over the antenna rule after two antenna rounds (open) | `route-10`, 77c51ae |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 3,213 pins over the slew limit and 431 over capacitance at ss, no buffer on `scan_out` (fail) | `signoff-3`, 1230f87 |
-| Static IR drop | 3% per rail | run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
-| DRC, LVS | clean | LVS 11 of 11 pass; DRC run in `signoff-3`, verdict not read | `signoff-3`, 1230f87 |
+| Routing layers | met1 to met4 for signals | no overflow at global routing, no detailed-routing violation after the main routing and two antenna rounds; 57 nets over the antenna rule (open) | `route-11`, `signoff-4`, c61ad79 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 4,380 pins over the slew limit and 481 over capacitance at ss with no repair after the tree; clock slew at tt 178 ps against 150 ps (open) | `signoff-4`, c61ad79 |
+| Static IR drop | 3% per rail | passes (2 of 2) | `signoff-4`, c61ad79 |
+| DRC, LVS | clean | LVS 11 of 11 pass; DRC gave no verdict, the run was killed for memory | `signoff-4`, c61ad79 |
 
 ## Using the repository
 
@@ -103,44 +115,40 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   ends with no violation after 21 iterations in 55 minutes (`route-10`, `runs/route-10.rst`); the west-end
   stack that stalled `route-9b` is gone (`runs/closure-2.rst`). The densest west-end bin still holds
   69.5% after global placement, where the ingress, lane 0's shadow words and delay model and the
-  register file meet. Antenna repair is unchanged: 12,834 diodes and 691 jumpers at global routing, two
-  antenna rounds of detailed routing (1,216 and 674 diodes, 32 and 22 minutes), and 59 nets over the rule
-  after them. Its cause is known (long runs that end at small gates, `runs/closure-1.rst`); buffers at the
+  register file meet. Antenna repair is unchanged: 13,871 diodes and 713 jumpers at global routing, two
+  antenna rounds of detailed routing (1,230 and 780 diodes), and 57 nets over the rule after them, most at
+  SRAM data inputs on met4 (`route-11`, `signoff-4`). Its cause is known (long runs that end at small gates, `runs/closure-1.rst`); buffers at the
   far ends took 64% of the first round's diodes away in `grt-17` but crowded the west end, and were tried
   before the west end was spread.
-- **Whole sign-off run.** The `make signoff` of 77c51ae stopped at its ECO stage (`eco-2`, below), so
-  the last whole sign-off run is still `signoff-3` on `route-6`. It ended and wrote `runs/signoff.csv`.
-  Sixteen checks passed, among them `lvs`, `gatesim`, `power` and `parasitics`. `size`, `antenna`, `rtl`
-  and `slack` were open, and `electrical` failed, because nothing repaired slew and capacitance after
-  routing and the scan stitch's `scan_out` gates drove their ports without a buffer. The machine was
-  shut down before the later verdicts (`drc`, `routing`, `ir`, `clocks`, `sdc`, `constrained`,
-  `exceptions`, `goals`) and the last line were read, so those have no recorded verdict.
-- **ECO stage.** On `route-10` the stage's repair took setup from -3.47 to -2.138 ns and hold to +0.050
-  ns, and then the incremental global routing of the 2,119 changed nets stopped with GRT-0029 on a
-  buffer that the repair had inserted (`eco-2`). The buffer was a `sky130_fd_sc_hd__probe_p_8`, whose
-  output lies on met5 only: the stage reads the views itself and did not apply the kit's list of cells
-  not to use, which names the probe cells. The stage now applies it. Run again (`eco-3`), it routed the changed nets globally and then stopped in detailed routing on 160 non-orthogonal wires (DRT-1010) that its own check did not find, so no repaired routed database exists (`runs/route-10.rst`).
-- **Build time.** The run of 77c51ae took 54 minutes to the placed database (39 of them in placement
-  repair, against 17 in `place-12`), 12 to the tree, 25 in global routing and 2 h 08 min in detailed
-  routing, 3 h 45 min to the failed ECO stage. With the ECO stage and a sign-off run of 1.5 to 2 hours
-  after it, the chain would miss the 5 hours of `make signoff`.
-- **Electrical.** On the routed database of the current RTL the ECO stage's repair found 468 slew, 3
-  fanout and 81 capacitance violations at its own extraction and mended them (`eco-2`), but its result
-  was not routed. `signoff-3` on `route-6` had 3,213 pins over the slew limit and 431 over capacitance at
-  ss. The scan stitch buffers the `scan_out` ports from commit 5fa4095 on, which no sign-off run has
-  shown yet.
-- **Timing.** The worst path of the routed database of the current RTL is the readback select: it leaves
-  `acr_regs` at the west end, crosses the band through eight repeaters to a lane's shadow words and
-  returns through four more within one `clk_core` cycle, -3.47 ns with the ECO stage's extraction and
-  -2.138 ns after its repair (`route-10`, `eco-2`, `runs/route-10.rst`). About 3 ns of it is repeated
-  wire, so repair cannot close it; the fix is a register in each lane on the returning word or on the
-  select, an RTL change after freeze that needs its review row and test. Lane 2's and lane 3's Farrow
-  outputs into their weight multiplies follow at -1.6 to -1.2 ns before repair. With global-routing
-  parasitics the same database read -1.05 ns (TNS -64.69 ns) and +0.02 ns hold, so global routing's
-  estimate lies about 2.4 ns under the extracted figure on the readback path. The path from `haddr`
-  into lane 3's shadow word (-6.03 ns on `cts-7`) left the worst paths with the wait state of commit
-  55a96b4 (interface 3.1, specification 9.4, design review B7). No repair runs at global routing; its
-  trial (`grt-rep-1`) stopped on the same probe cell as the ECO stage.
+- **Whole sign-off run.** No `make signoff` has reached its summary. `signoff-4` ran the sign-off
+  command whole on the base database of `route-11` (no ECO stage, none of the project's own checks),
+  from the pass's clone, so `lock` compared nothing there. The kernel killed it for memory after about
+  an hour, with a detailed routing run beside it, so `drc`, `routing`, `goals`, `levels` and `record`
+  gave no verdict (`runs/closure-3.rst`, section 6).
+- **ECO stage.** The stage's extraction now runs in a process of its own (commit d93b060): in the
+  repair's process it had reordered every wire, and the detailed router then stopped on 160 of them
+  (DRT-1010, `eco-3`); DRT-1010 is gone (`eco-4`, `eco-5`). Detailed routing of the 2,119 changed nets
+  of `route-10` now stops on a flop pin with no access point (DRT-1231), whether it runs in the repair's
+  process (`eco-4`), in its own with the views (`eco-5`) or with the database alone (`eco-6`); with
+  `-no_pin_access` it stops on an assertion (`eco-7`). The flop is unchanged by the repair and keeps its
+  access points in the database; the cause is not found. Until it is, the repair runs at global
+  routing (commit cb59399), and no repaired routed database exists.
+- **Build time.** The `make signoff` of c61ad79 took 40 minutes to the placed database (29 of them in
+  placement repair), 8 to the tree, 20 in global routing and 2 h 07 min in detailed routing, 3 h 16 min
+  to the routed database, with trial runs beside it (`route-11`). Detailed routing is the main routing
+  (71 minutes) and two antenna rounds (about 55 minutes). With the repair at global routing (about 5
+  minutes), an ECO stage and a sign-off run of about an hour after it, the chain would miss the 5 hours
+  of `make signoff`.
+- **Electrical.** On `route-11`, with no repair after the tree, 4,380 pins are over the slew limit and
+  481 over capacitance at ss (`signoff-4`); the repair at global routing of cb59399 has not reached a
+  sign-off run. The clock pins' slew at tt is 178 ps against 150 ps on 2,027 of 22,322 pins, a cause
+  not yet examined.
+- **Timing.** The readback select (-3.47 ns on `route-10`) is gone with the readback register. On
+  `route-11` setup at ss in `func` is -1.505 ns (lane 0's weight multiply, 264 endpoints) and the output
+  `hrdata[0]` from the solver's shadow word -1.151 ns, with no repair after the tree; hold passes at ss
+  and tt and misses by 2.4 ps at ff at one scan input (`signoff-4`). At global routing the repair
+  leaves -0.44 ns on one scan-data input of the ingress in the `clk_smp` group (`grt-rep-2`,
+  `route-12`).
 - **Netlist against RTL.** Synthesis keeps register arrays as registers from commit f43cf24 on, and
   on the placed netlists of `place-11` and `place-12` the `rtl` check now pairs every register: 22,016
   of 22,225 are proved equal to the RTL on `place-12` and none differs by proof. Its random simulation
@@ -153,26 +161,24 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
   each lane's cone on the final netlist in its place; on `place-12` it passes all four lanes and fails
   on a netlist with two power bits swapped. `structure`, `equiv` and `crossings` pass. On `route-6`, synthesized before that commit, 80 registers of the solver's weight store were
   paired across entries and reported different (`signoff-3`).
-- **Clock trees.** The flow's tree with its repair arrives at 4.009 ns (`clk_core`), 3.868 ns
-  (`clk_smp`) and 3.937 ns (`hclk`) at ss with placement parasitics, against 3.5 ns, with skew, the
-  spread in `shift` and the crossings within their limits (`cts-23`); the trial `cts-22` on `place-12`
-  read 3.866, 3.775 and 3.802 ns before repair. The tap balance no longer puts delay buffers on the
-  latest tap and legalizes its buffers every round, which gained 0.33 to 0.40 ns on `cts-11`
-  (`runs/closure-1.rst`). Global routing puts the latest sinks 0.11 to 0.19 ns after the tree's
-  estimate since it is resistance-aware (`grt-ra-21`, `runs/clock-model.rst`). Three attempts at the
-  tree's structure missed 3.5 ns (end columns fed along the trunk, eight tap columns, three static tree
-  levels). The limit is set by the two levels of `buf_16` that the tree builder puts below each tap,
-  1.17 to 1.23 ns against 0.80 ns in the budget of specification 12.4, and the item stays open.
-- **Hold cells.** 178 cells, 0.13% of the standard-cell area, each with its cause, on the routed
-  database (`checks-1`), and 282 cells, 0.19%, each with its cause, after the tree of `cts-11`. After
-  the tree of `cts-10` the report failed, because 25 of 289 cells mended same-clock hold from lane 1's
-  correlator holding registers to `u_accumulator/hold_word` and had no cause of the four, so the count
-  moves with placement. The ECO stage adds 335 hold buffers (`eco-1`), which no report has classified yet.
-- **Placement.** Placement took 54 minutes at 12 threads in `place-14`, 39 of them in `repair_design`
-  with most of its CPU time spent in the system, against 24 to 28 minutes in `place-11` and `place-12`.
-  The same repair at 3 threads gave the identical database, but it ran at the lowest priority beside
-  detailed routing, so the effect of the thread count is not measured. The sample flops stay in the band
-  since the regions start one halo inside it.
+- **Clock trees.** The latest sinks at global routing are 4.156 ns (`clk_core`), 4.099 ns (`clk_smp`)
+  and 4.121 ns (`hclk`) late at ss on `route-11`, against 3.5 ns; skew, the spread in `shift` and the
+  crossings were within their limits after the tree of `cts-23`. Four attempts missed 3.5 ns: end
+  columns fed along the trunk, eight tap columns, three static tree levels (`runs/closure-1.rst`) and
+  clock buffers below the taps (`cts-25` to `cts-27`, `runs/closure-3.rst`), of which `clkbuf_16`
+  levels gained 0.06 ns. The limit is set by the two levels below each tap, 1.17 to 1.23 ns against
+  0.80 ns in the budget of specification 12.4, and the item stays open.
+- **Hold cells.** 188 cells, 0.14% of the standard-cell area, on the routed database of `route-11`
+  with `signoff-4`'s parasitics: crossing 14, SRAM pin 0, scan 76, port 97, and one unclassified, a
+  same-clock path from lane 1's correlator `held_power` to `u_accumulator/hold_word`, so the report
+  fails (`checks-2`); the same path had 25 cells after the tree of `cts-10`. The clock report on the same
+  database reads insertion 4.002, 3.905 and 3.965 ns at ss, skew 0.567 ns and the `clk_smp` to
+  `clk_core` crossing 0.280 ns, and then stops with STA-2204 at the other crossing, a fault of the
+  report that is not yet found.
+- **Placement.** Placement repair took 29 minutes at 12 threads in `place-15` (39 in `place-14`). Its
+  main thread runs alone and the 12 worker threads each took about 2 minutes 20 seconds, so the repair
+  is serial work and its threads add system time; a run at fewer threads beside nothing else has not
+  been made. The sample flops stay in the band since the regions start one halo inside it.
 - **Mapping.** The default ABC script gives 31% fewer cells (124,724 against 181,706) and 3.5% less area,
   but slower arithmetic: -0.47 ns after the tree and -4.08 ns with global-routing parasitics, against
   -0.08 and -2.97 ns, and its global routing kept 146 overflow at the west end (`map-1`). The flow keeps
