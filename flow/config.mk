@@ -138,6 +138,13 @@ export GRT_ALLOW_CONGESTION  ?= 1
 # since that stage is replaced. The last violations are left to the ECO stage
 # on the routed database, with extracted parasitics.
 export GRT_REPAIR            ?= 1
+
+# Sign-off extraction of route-11 timed setup 0.5 ns worse than global
+# routing's estimate (-1.505 against -1.01 ns at ss) and found slews far over
+# it, so the repair here aims that much above the limits.
+export GRT_SETUP_MARGIN      ?= 0.5
+export GRT_SLEW_MARGIN       ?= 20
+export GRT_CAP_MARGIN        ?= 20
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing is bounded, so that a run that stops converging ends with

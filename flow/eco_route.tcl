@@ -14,12 +14,24 @@
 set eco_db $::env(ECO_GRT)
 source $::env(FLOW_DIR)/eco_load.tcl
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# Nets that the repair changed have lost their wires. With none, the
+# detailed router is not started, since it still works through every tile.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets without wires"
 
-# Rerouted long nets can break the antenna rule again.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
+if {$unrouted > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+    # Rerouted long nets can break the antenna rule again.
+    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+        repair_antennas -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+    }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -56,8 +56,8 @@ report_tns
 if {$::env(GRT_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     source $::env(FLOW_DIR)/cell_padding.tcl
     detailed_placement

@@ -149,8 +149,10 @@ foreach {from to} {clk_smp clk_core clk_core clk_smp} {
         if {$capture eq ""} {
             continue
         }
+        # A port among the startpoints gives two cells to get_cells (run
+        # checks-2), so ports are skipped before any cell is asked for.
         foreach start [get_fanin -to $data -startpoints_only -flat] {
-            if {[get_cells -quiet -of_objects $start] eq ""} {
+            if {[$start is_top_level_port] || [get_cells -quiet -of_objects $start] eq ""} {
                 continue
             }
             set launch [clock_pin_of $start $clock_pins]
