@@ -36,7 +36,6 @@ signoff-build:
 	$(ORFS) NUM_CORES=$(PLACE_THREADS) place
 	$(ORFS) NUM_CORES=$(CTS_THREADS) cts
 	$(MAKE) --no-print-directory route NUM_CORES=$(ROUTE_THREADS)
-	$(MAKE) --no-print-directory eco NUM_CORES=$(ECO_THREADS)
 
 # Every step runs, whatever the steps before it gave, and only a clean sweep
 # passes. A failing step with a row in signoff/pending is marked as such.
@@ -44,15 +43,31 @@ SIGNOFF_STEPS = signoff-run scan-shift xprop power-cone clock-report hold-cells 
 
 # The clock and hold-cell reports read the final database with the sign-off
 # run's parasitics.
-ROUTED_REPORTS = REPORT_ODB=$(FINAL_ODB) \
-                 REPORT_SPEF="slow $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef typical $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef"
+ROUTED_SPEF = slow $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+              typical $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
 
+# The ECO stage is the first step. Where it fails, the steps after it sign
+# off the routed database before it (variant base), so that the run still
+# gives every verdict, and the ECO stage's row fails the run.
 signoff: signoff-build
 	mkdir -p $(SIGNOFF_LOGS)
-	@summary=""; failed=""; \
+	@summary=""; failed=""; variant=eco; \
+	echo "=== eco"; \
+	if $(MAKE) --no-print-directory eco NUM_CORES=$(ECO_THREADS) > $(SIGNOFF_LOGS)/eco.log 2>&1; then \
+	    result=PASS; \
+	else \
+	    result=FAIL; \
+	    failed=" eco"; \
+	    variant=base; \
+	    $(MAKE) --no-print-directory finish NUM_CORES=$(ECO_THREADS) >> $(SIGNOFF_LOGS)/eco.log 2>&1; \
+	fi; \
+	line=$$(printf '%-5s %-13s %s' $$result eco "$$(grep -E '^eco: ' $(SIGNOFF_LOGS)/eco.log | tail -n 1)"); \
+	echo "$$line"; \
+	summary="$$line\n"; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step $(ROUTED_REPORTS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant REPORT_ODB=$(BUILD)/results/sky130hd/acr/$$variant/6_final.odb \
+	           REPORT_SPEF="$(ROUTED_SPEF)" > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	        result=PASS; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending; then \
 	        result=OPEN; \
