@@ -200,6 +200,7 @@ proc interpolate {index values load} {
 }
 
 set arcs {}
+set pin_capacitance {}
 set file [open $model]
 set number 0
 while {[gets $file line] >= 0} {
@@ -211,6 +212,8 @@ while {[gets $file line] >= 0} {
         set related ""
         set type ""
         set table ""
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> capacitance]} {
+        dict set pin_capacitance $pin $capacitance
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
         if {$type ni {setup_rising setup_falling hold_rising hold_falling rising_edge falling_edge
@@ -227,9 +230,15 @@ while {[gets $file line] >= 0} {
         }
         set rf [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
         set values [split [string map {" " ""} $text] ,]
+        # A timing analysis of the chip adds the output pin's own capacitance,
+        # the wire inside the block, to the load it drives (run lib-2), so
+        # the clock to output is read at both together.
         set load 0.0
         if {[dict exists $loads $pin]} {
             set load [dict get $loads $pin]
+        }
+        if {$type in {rising_edge falling_edge} && [dict exists $pin_capacitance $pin]} {
+            set load [expr {$load + [dict get $pin_capacitance $pin]}]
         }
         dict set arcs [list $pin $type $related $rf] [interpolate $index $values $load]
     }
