@@ -114,7 +114,9 @@ export CTS_TAP_COLUMNS        = 4
 export CTS_TAP_ROWS           = 3
 export CTS_TRUNK_BUFFER       = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUF_LIST           = sky130_fd_sc_hd__buf_16
-export CTS_CLUSTER_SIZE       = 30
+# Leaves of 30 sinks gave clock pins up to 178 ps at tt against 150 ps; 20
+# give at most 139 ps on the same placement (trial cts-29)
+export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
