@@ -79,9 +79,10 @@ In the feed-point table of the sign-off configuration, written from the routed d
 each net. The met4 ring of each SRAM is walled in by the met4 obstructions of the macro and is reached only by
 vias from the met5 straps that cross it.
 
-The workload of the testbench draws 286.5 mW on the routed database of the fourth pass (run
-``signoff-3``), an estimate that rests on the SRAMs' typical-only views. The static IR drop of that run
-was not read.
+The workload of the testbench draws 287 mW on the routed database of run ``route-13`` (run
+``signoff-5``), and the static IR drop there is 16.9 mV (0.94%) on ``VDD`` and 17.3 mV (0.96%) on ``VSS``,
+fed at both ends of every met5 strap. Both figures rest on the SRAMs' typical-only views and on 6 mW for
+each SRAM, and are estimates.
 
 Signals are routed on met1 to met4 only. Over the block, met5 carries supply only, and the chip must
 route no signal there. Static IR drop is analysed with each SRAM taken as 6 mW, against the
@@ -110,12 +111,12 @@ synchronized and bounded inside the block. In scan shift the clock multiplexers 
 scan clock onto all three clock pins.
 
 The three trees are built to one common insertion target. The latency of each tree at each corner is
-given below as the mean and the latest arrival at its registers, from the tree of the current flow
-before routing (run ``cts-22``, placement parasitics). Global routing adds 0.11 to 0.19 ns at ss
-(run ``grt-ra-21``). The figures are estimates, and the timing models of the hand-off give the routed
-values.
+given below as the mean and the latest arrival at its registers and SRAM clock pins, on the routed
+database of run ``route-13`` with the parasitics that its sign-off run extracted (run ``checks-4``). The
+figures rest on the SRAMs' typical-only views and are estimates, and the timing models of the hand-off
+give the same latency as their clock tree paths.
 
-.. list-table:: Clock latency by corner, mean and latest arrival
+.. list-table:: Clock latency by corner, mean and latest arrival, route-13
    :header-rows: 1
 
    * - Clock
@@ -123,21 +124,22 @@ values.
      - tt (ns)
      - ff (ns)
    * - ``clk_core``
-     - 3.712, 3.866
-     - 2.156, 2.262
-     - 1.478, 1.556
+     - 3.717, 4.008
+     - 2.073, 2.223
+     - 1.354, 1.454
    * - ``clk_smp``
-     - 3.724, 3.775
-     - 2.142, 2.178
-     - 1.462, 1.492
+     - 3.721, 3.894
+     - 2.051, 2.145
+     - 1.332, 1.397
    * - ``hclk``
-     - 3.718, 3.802
-     - 2.150, 2.192
-     - 1.470, 1.498
+     - 3.895, 4.016
+     - 2.160, 2.236
+     - 1.402, 1.458
 
-The specification limits insertion to 3.5 ns
-at ss, skew within a domain to 0.6 ns, and the arrival of ``clk_smp`` and ``clk_core`` at their crossing
-registers to within 0.6 ns of each other. The insertion and skew limits are still open items. The chip
+The specification limits insertion to 3.5 ns at ss, skew within a domain to 0.6 ns, and the arrival of
+``clk_smp`` and ``clk_core`` at their crossing registers to within 0.6 ns of each other. On ``route-13``
+the skew is at most 0.561 ns (``clk_core`` at ss), 0.569 ns over the three trees in ``shift``, and the
+crossings differ by at most 0.272 ns, while insertion misses its limit and stays an open item. The chip
 must balance its clock roots against the insertion delay of the block as the timing model gives it
 (section 7).
 
@@ -191,7 +193,27 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They are stitc
 global placement, and each chain starts and ends near the scan pins on the west edge. The chains are cut
 into eight strips of equal flop count, and the specification limits the spread of their lengths to 10%.
 Where a chain passes from one clock tree to the next, it goes through a lockup latch
-(``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``). The SRAMs and the flops of the
+(``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``). The chains of run ``route-13`` are listed
+below.
+
+.. table:: Scan chains of run route-13
+
+   =====  ===============  ================  =====  ===============
+   Chain  Input            Output            Flops  Lockup latches
+   =====  ===============  ================  =====  ===============
+   0      ``scan_in[0]``   ``scan_out[0]``   2,785  2
+   1      ``scan_in[1]``   ``scan_out[1]``   2,786  2
+   2      ``scan_in[2]``   ``scan_out[2]``   2,785  2
+   3      ``scan_in[3]``   ``scan_out[3]``   2,786  2
+   4      ``scan_in[4]``   ``scan_out[4]``   2,786  2
+   5      ``scan_in[5]``   ``scan_out[5]``   2,785  1
+   6      ``scan_in[6]``   ``scan_out[6]``   2,786  1
+   7      ``scan_in[7]``   ``scan_out[7]``   2,786  1
+   =====  ===============  ================  =====  ===============
+
+A lockup latch is open in the low phase of the tree that launches into it, so its output changes half a
+scan period after the launching edge, and the next tree's flop holds its bit whatever the difference in
+insertion delay between the trees. The SRAMs and the flops of the
 synchronizers are outside the chains. Each ``scan_out`` is gated by ``scan_en`` and stays low in
 ``func``.
 
@@ -231,6 +253,26 @@ The output minimum of -1.0 ns on the combined stream gives the fabric 1.0 ns of 
 period of its domain after the latest arrival at the pin. ``hresetn`` is timed like the other AHB-Lite
 inputs, and its path into the core is bounded to one core period after the latest arrival.
 
+6.1 Hold at the ports
+---------------------
+
+The hold that each input needs is given below after the rising edge at the block's clock pin, as the
+largest value of the timing model's hold tables of run ``route-13`` (``handoff-3``). The values include
+the block's own clock insertion, so a chip that balances its clock roots against that insertion (section
+3) meets them with the input minimums of section 6. They rest on the SRAMs' typical-only views and are
+estimates.
+
+.. table:: Hold after the clock pin's edge, route-13
+
+   ===============================  ===========  =======  =======  =======
+   Inputs                           Clock        ss (ns)  tt (ns)  ff (ns)
+   ===============================  ===========  =======  =======  =======
+   ``s_axis_smp_tdata[127:0]``      ``clk_smp``  2.924    1.605    1.051
+   ``s_axis_smp_tvalid``            ``clk_smp``  0.358    0.149    0.101
+   AHB-Lite inputs but ``hresetn``  ``hclk``     3.031    1.726    1.105
+   ``hresetn``                      ``hclk``     3.792    2.031    1.257
+   ===============================  ===========  =======  =======  =======
+
 7 Hand-off views
 ================
 
@@ -243,7 +285,7 @@ netlists, the SPEF and the constraints share its names.
    ===========================  ========================================================  ===========================
    File                         Content                                                   Source
    ===========================  ========================================================  ===========================
-   ``acr.gds``                  Layout                                                    Flow variant ``eco``
+   ``acr.gds``                  Layout                                                    Signed-off database
    ``acr.v``                    Routed netlist without supplies, taps and fill            Sign-off database
    ``acr.pg.v``                 Routed netlist with supply pins and every cell            Sign-off database
    ``acr_<corner>.spef``        Parasitics, one file per corner                           Sign-off run

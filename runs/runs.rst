@@ -1445,7 +1445,7 @@ estimate. A dash marks a figure that the stage does not give.
      - size, lvs, gatesim, ir, sdc pass; electrical, slack, rtl (tool), antenna (57 nets) and clocks (slew at tt) open; drc, routing, goals, levels and record gave no verdict, ``closure-3.rst``
    * - ``route-12``
      - cb59399, on ``cts-24``'s tree
-     - global routing with the repair (12 threads, lowest priority); detailed routing still running when the record was written
+     - global routing with the repair (12 threads, lowest priority); detailed routing stopped unfinished when its round ended, and not taken up again, since ``route-13`` carries the same repair
      - -0.44 after repair (global routing)
      - -0.44 (global routing)
      - +0.06 (global routing)
@@ -1465,3 +1465,146 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - a few minutes each
      - insertion at ss 4.002, 3.905 and 3.965 ns (miss), skew 0.567 ns, crossing 0.280 ns, then STA-2204 at the second crossing; 188 hold cells, 0.14%, one unclassified (fail), ``closure-3.rst``
+   * - ``checks-3``
+     - 67118ed, on ``route-11``'s base database with ``signoff-4``'s SPEF files
+     - ``make clock-report``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - about 10 min
+     - the report runs to its end: insertion at ss 4.002, 3.905 and 3.965 ns (miss), skew 0.567 ns, crossings 0.280 and 0.178 ns; STA-2204 gone, ``closure-4.rst``
+   * - ``sdc-1``
+     - 67118ed, on ``route-12``'s global-routing database
+     - trial: the flow's constraints with the lockup exceptions
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - a few minutes
+     - lockup path to ``u_ingress/even_data[16]/SCD`` +22.47 ns, no hold path, exception kept by ``write_sdc``, ``closure-4.rst``
+   * - ``handoff-2``
+     - b7612bb, on ``route-11``'s database as ``signoff-4`` flattened it, with its SPEF files
+     - ``make handoff``, ``make handoff-check`` and the three fault cases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 min for the views at 2 threads
+     - abstract, models at ss, tt and ff (after the check's fix) and pin order pass, each fault case fails; before the fix 37 and 55 clock-to-output misses at ss and tt, ``closure-4.rst``
+   * - ``lib-2``
+     - on ``handoff-2``'s ss model
+     - trial: OpenSTA on a top that instantiates the model
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - seconds
+     - 0.077 pF on the model's ``hrdata[18]``, its pin capacitance and the 20 fF load, ``closure-4.rst``
+   * - ``route-13``
+     - 362419f, ``make signoff`` from a clean clone
+     - routed database; ECO stage failed; stopped in its sign-off run
+     - +0.36 after repair (global routing); -0.18 (ECO extraction, flow constraints)
+     - 0 (global routing)
+     - +0.06 (global routing); +0.02 (ECO extraction)
+     - 0
+     - 0 after the main routing and two antenna rounds
+     - 4,257,910 (46%)
+     - 3 h 21 min to the routed database: synthesis and floorplan 6 min, placement 43, tree 10, global routing 26, detailed routing 1 h 55
+     - 49 nets over the antenna rule; latest sinks 4.157, 4.099 and 4.190 ns late at global routing, ``closure-4.rst``
+   * - ``eco-8``
+     - 362419f, ``route-13``'s ECO stage
+     - repair, then detailed routing stopped on DRT-1231
+     - -0.18 before repair
+     - \-
+     - +0.02 before repair
+     - \-
+     - \-
+     - \-
+     - 15 min to the failure
+     - 34 cells resized or replaced, 136 nets changed, 964 nets without wires; DRT-1231 at ``u_lane[3].u_model/delay[156]/RESET_B``, ``closure-4.rst``
+   * - ``eco-9``
+     - 362419f with the reset nets kept out of the repair, on ``route-13``
+     - trial: ECO stage, stopped during pin access
+     - -0.18 before repair
+     - \-
+     - +0.02 before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - the same 34 cells and 136 nets, ``closure-4.rst``
+   * - ``cts-28``
+     - 362419f with ``CTS_CLUSTER_SIZE=22``, on ``route-13``'s placement
+     - trial: tree and its repair (3 threads, lowest priority)
+     - +0.02
+     - \-
+     - +0.05
+     - \-
+     - \-
+     - \-
+     - 32 min
+     - tap target 3.778 ns, 1,136 leaves, worst clock-pin slew at tt 144.6 ps with placement parasitics, ``closure-4.rst``
+   * - ``cts-29``
+     - 362419f with ``CTS_CLUSTER_SIZE=20``, on ``route-13``'s placement
+     - trial: tree and its repair (4 threads, lowest priority)
+     - +0.04
+     - \-
+     - +0.04
+     - \-
+     - \-
+     - \-
+     - 17 min
+     - tap target 3.829 ns, 1,213 leaves, worst clock-pin slew at tt 139.2 ps; taken in dad5a4a, ``closure-4.rst``
+   * - ``ci-8``
+     - dad5a4a
+     - ``.ci/run`` from a clean clone with an empty HOME and 3 cores
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29 min
+     - 9 of 9 steps pass
+   * - ``signoff-5``
+     - 362419f, on a copy of ``route-13``'s routed database before the ECO stage
+     - ``signoff run -D variant=base -j 6`` from a clone, beside ``route-13`` and trials
+     - -0.361
+     - -0.979
+     - met in every mode and corner
+     - \-
+     - ``drc`` passes
+     - \-
+     - 91 min (``SIGNOFF FAIL``: 23 passed, ``record`` failed, five open)
+     - electrical (379 slew, 38 capacitance pins at ss), slack (lockup path), antenna (49 nets), clocks (slew at tt 210.79 ps), rtl (tool) open; IR 0.94% and 0.96%, 287 mW; drc and lvs pass; ``record`` fails on four figures moved since ``signoff-3``, ``closure-4.rst``
+   * - ``checks-4``
+     - 362419f, on ``signoff-5``'s database and SPEF files
+     - the project's seven checks of ``make signoff``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 46 min, 33 of them the scan shift
+     - clock report fails on insertion (4.008, 3.894, 4.016 ns); hold cells fail, 201 cells, 0.14%, 2 unclassified; scan shift, four-state reset, power cones, utilization 46.18% and chain balance pass, ``closure-4.rst``
+   * - ``handoff-3``
+     - 362419f for the views, b7612bb for their checks, on ``signoff-5``'s database and SPEF files
+     - ``make handoff`` and ``make handoff-check``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 min for the views
+     - abstract and the ss model pass; the tt and ff models and the pin order were still being checked when this row was written, ``closure-4.rst``
