@@ -284,8 +284,10 @@ whose register sits on a gated branch of the tree (``gated_clock_2``), to the ac
 ungated ``tap_row2_1`` branch, and a removal path from ``u_reset_regs/copy_n`` to the ``RESET_B`` of
 ``u_regs/sticky[1]``, both within ``clk_core``. Neither is one of the four causes of the specification.
 
-``make handoff`` wrote the views from ``signoff-5``'s database and SPEF files in 17 minutes
-(``handoff-3``).
+``make handoff`` wrote the views from ``signoff-5``'s database and SPEF files in 17 minutes, and
+``make handoff-check`` passed on them (``handoff-3``): the abstract, the pin order, and the timing models
+at ss, tt and ff, whose largest differences from the database were 16.0, 12.4 and 9.4 ps (all at
+``m_axis_cmb_tdata[19]``). The design is not signed off, so these are not release views.
 
 10 Open after this round
 ========================

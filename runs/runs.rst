@@ -1607,4 +1607,4 @@ estimate. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 17 min for the views
-     - abstract and the ss model pass; the tt and ff models and the pin order were still being checked when this row was written, ``closure-4.rst``
+     - abstract, models at ss, tt and ff (largest difference 16.0, 12.4 and 9.4 ps) and pin order pass, ``closure-4.rst``

@@ -103,8 +103,9 @@ the latest round.
 - **Verification gaps.** No simulation shows metastability, so a reset pin that falls inside the setup
   window of a register that the other domain samples is judged by argument alone (design review, row 14).
   An `hresetn` pulse in `test_mode` with no `clk_core` edge inside it is not simulated.
-- **Hand-off views.** The views of `route-13`'s database were written (`handoff-3`); the design is not
-  signed off, so no release has been made from them.
+- **Hand-off views.** The views of `route-13`'s database were written and pass all three checks of
+  `make handoff-check` at every corner (`handoff-3`); the design is not signed off, so no release has
+  been made from them.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 - **Size (closed).** The plan's first estimate of about 37,000 cells was corrected to the first full-size
