@@ -83,14 +83,32 @@ finish: views
 # repaired database is finished as the flow variant eco, so the database
 # before the ECO stays as it was.
 ECO_RESULTS := $(BUILD)/results/sky130hd/acr/eco
+ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
+
+# The detailed router of the ECO stage can stop on a pin with no access point
+# (DRT-1231) on a net that the repair did not touch. Each try routes again
+# with the nets of every pin named so far released (flow/eco_route.tcl).
+ECO_TRIES   := 1 2 3 4
 
 eco: views
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_ODB=$(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/5_route.odb \
 	    ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb \
-	    ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/release.txt
+	@for try in $(ECO_TRIES); do \
+	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$try \
+	           ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_RELEASE=$(ECO_RESULTS)/release.txt; then \
+	        echo "eco: routed in try $$try"; \
+	        exit 0; \
+	    fi; \
+	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route_$$try.log); \
+	    if [ -z "$$pin" ]; then echo "eco: try $$try failed on no DRT-1231 pin"; exit 1; fi; \
+	    echo "eco: try $$try stopped on DRT-1231 at $$pin"; \
+	    echo "$$pin" >> $(ECO_RESULTS)/release.txt; \
+	done; \
+	echo "eco: DRT-1231 on every one of $(words $(ECO_TRIES)) tries"; \
+	exit 1
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -133,3 +133,23 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # No hold check on data held stable across the crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+
+# A lockup latch passes a scan chain from one tree to the next and drives only
+# the scan-data input of the next chain's first register, which scan_en held
+# at 0 deselects in this mode. The latch and that register are clocked by two
+# different clocks, which would time the path at an arbitrary alignment of
+# their periods (hclk to clk_smp at 2,610 ns, run grt-rep-2). The latches
+# exist from scan stitching on, so the bound is set only where they are.
+set lockups [get_cells -quiet lockup_*]
+if {[llength $lockups] > 0} {
+    # Bounded to half the 50 ns scan period from the latch's opening edge,
+    # the time the shift constraints give the same path
+    set_max_delay 25.0 -ignore_clock_latency -from $lockups
+    # No hold check on a path that only shift uses; the shift constraints
+    # check its hold with the scan clock
+    set_false_path -hold -from $lockups
+}

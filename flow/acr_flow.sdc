@@ -14,15 +14,4 @@ source $::env(CONSTRAINTS_DIR)/acr_func.sdc
 # own constraints time them at sign-off.
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 
-# Lockup latches pass a chain from one tree to the next, and only shift uses
-# them, with one scan clock on all three trees. The functional clocks here
-# would time them at an arbitrary alignment of two unrelated periods (hclk to
-# clk_smp at 2,610 ns, run grt-rep-2), so they get the half scan period from
-# the latch's opening edge and no hold check, which the shift mode's own
-# constraints make at sign-off.
-# The latches exist from scan stitching after global placement on.
-set lockups [get_cells -quiet lockup_*]
-if {[llength $lockups] > 0} {
-    set_max_delay 25.0 -ignore_clock_latency -from $lockups
-    set_false_path -hold -from $lockups
-}
+# The lockup latches keep the bound that the functional constraints give them.

@@ -6,18 +6,76 @@
 # routed and every other net as detailed routing left it. The finished
 # database goes out by ECO_OUT.
 #
-# Open: on the database of run route-10 the detailed router stops here on a
-# flop pin with no access point (DRT-1231, runs eco-4 to eco-6), although the
-# repair neither moved nor changed the flop and its pin keeps its access
-# points in the database; with -no_pin_access it stops on an assertion in its
-# guide processing (run eco-7). runs/closure-3.rst, section 2.
+# On the databases of runs route-10 and route-13 the detailed router stopped
+# here on a flop pin with no access point (DRT-1231, runs eco-4 to eco-8),
+# although the repair neither moved nor changed the flop, its net kept its
+# wires and its pin kept its access points in the database; with
+# -no_pin_access it stopped on an assertion in its guide processing (run
+# eco-7). runs/closure-3.rst, section 2, and runs/closure-4.rst, section 8.
+# The stage therefore retries: the make target lists each pin that the router
+# named in ECO_RELEASE, and this step removes the wires of those pins' nets
+# and routes them again, globally and then in detail.
 set eco_db $::env(ECO_GRT)
 source $::env(FLOW_DIR)/eco_load.tcl
+
+set block [ord::get_db_block]
+
+# Instance names as the router prints them, without escapes
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+set release {}
+if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+    set file [open $::env(ECO_RELEASE)]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend release [plain_name [string trim $line]]
+        }
+    }
+    close $file
+}
+if {[llength $release] > 0} {
+    set wanted [dict create]
+    foreach pin $release {
+        set slash [string last / $pin]
+        dict set wanted [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [plain_name [$inst getName]]
+        if {![dict exists $wanted $name]} {
+            continue
+        }
+        set iterm [$inst findITerm [dict get $wanted $name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: pin $name/[dict get $wanted $name] not found or not connected"
+        }
+        lappend nets [$iterm getNet]
+        dict unset wanted $name
+    }
+    if {[dict size $wanted] > 0} {
+        error "eco: pins not found: [dict keys $wanted]"
+    }
+    # Disconnecting and connecting a pin again marks its net for the
+    # incremental global routing, which gives the net new guides.
+    global_route -start_incremental
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        puts "eco: net [$net getName] released for routing again"
+    }
+    global_route -end_incremental
+}
 
 # Nets that the repair changed have lost their wires. With none, the
 # detailed router is not started, since it still works through every tile.
 set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
         incr unrouted
     }

@@ -66,7 +66,7 @@ signoff: signoff-build
 	summary="$$line\n"; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant REPORT_ODB=$(BUILD)/results/sky130hd/acr/$$variant/6_final.odb \
+	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant REPORT_ODB=$(BUILD)/results/sky130hd/acr/$$variant/6_final.odb SIGNOFF_FLAGS=--record \
 	           REPORT_SPEF="$(ROUTED_SPEF)" > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	        result=PASS; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending; then \
@@ -90,9 +90,13 @@ signoff: signoff-build
 	echo "make signoff: PASS"
 
 # Only SIGNOFF PASS counts here. OPEN also exits 0, but leaves pending rows.
+# make signoff adds --record, so that runs/signoff.csv of its checkout holds
+# the whole run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run: signoff-sources-check
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/acr.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
+	signoff run signoff/acr.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).txt 2>&1; \
 	    status=$$?; \
 	    cat $(SIGNOFF_OUT).txt; \
 	    [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).txt | grep -q '^SIGNOFF PASS'
