@@ -177,7 +177,7 @@ revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
      - One wait state on ``DELAY``, ``RATE`` and ``WEIGHT`` reads. The units take the read from the
        registered address (specification 9.4).
      - Bench runs with shadow reads (``ahb_errors``, ``delay_load``, ``reset_h``) check one wait state and
-       read-after-write; the next full pass's timing
+       read-after-write; in the release pass these paths meet setup at ss (run ``signoff-6``)
    * - B8
      - High
      - The core readback path from ``readback_index`` in ``acr_regs`` to a lane's ``DELAY_NOW`` or
@@ -189,4 +189,5 @@ revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
        own (specification 9.4). A core read's acknowledge comes one ``clk_core`` cycle later.
      - Every bench run that reads ``DELAY_NOW``, ``TRIM_NOW`` or ``WEIGHT_NOW`` with a changing index
        checks the value (17 of 17 runs pass, run ``readback-1``). With the word taken one cycle early,
-       10 of the 17 runs fail on a stale word (run ``readback-1``); the timing of the next full pass
+       10 of the 17 runs fail on a stale word (run ``readback-1``); in the release pass the readback paths
+       meet setup at ss (run ``signoff-6``)

@@ -79,8 +79,9 @@ In the feed-point table of the sign-off configuration, written from the routed d
 each net. The met4 ring of each SRAM is walled in by the met4 obstructions of the macro and is reached only by
 vias from the met5 straps that cross it.
 
-The workload of the testbench draws 287 mW on the routed database of run ``route-13`` (run
-``signoff-5``), and the static IR drop there is 16.9 mV (0.94%) on ``VDD`` and 17.3 mV (0.96%) on ``VSS``,
+The workload of the testbench draws 292.8 mW on the routed database of run ``route-14`` (run
+``signoff-6``, release 1.0), and the static IR drop there is 17.3 mV (0.96%) on ``VDD`` and 17.7 mV (0.98%)
+on ``VSS``,
 fed at both ends of every met5 strap. Both figures rest on the SRAMs' typical-only views and on 6 mW for
 each SRAM, and are estimates.
 
@@ -112,11 +113,11 @@ scan clock onto all three clock pins.
 
 The three trees are built to one common insertion target. The latency of each tree at each corner is
 given below as the mean and the latest arrival at its registers and SRAM clock pins, on the routed
-database of run ``route-13`` with the parasitics that its sign-off run extracted (run ``checks-4``). The
+database of run ``route-14`` with the parasitics that its sign-off run extracted (run ``checks-5``). The
 figures rest on the SRAMs' typical-only views and are estimates, and the timing models of the hand-off
 give the same latency as their clock tree paths.
 
-.. list-table:: Clock latency by corner, mean and latest arrival, route-13
+.. list-table:: Clock latency by corner, mean and latest arrival, route-14
    :header-rows: 1
 
    * - Clock
@@ -124,22 +125,23 @@ give the same latency as their clock tree paths.
      - tt (ns)
      - ff (ns)
    * - ``clk_core``
-     - 3.717, 4.008
-     - 2.073, 2.223
-     - 1.354, 1.454
+     - 3.786, 4.097
+     - 2.107, 2.281
+     - 1.374, 1.489
    * - ``clk_smp``
-     - 3.721, 3.894
-     - 2.051, 2.145
-     - 1.332, 1.397
+     - 3.888, 3.953
+     - 2.138, 2.177
+     - 1.389, 1.417
    * - ``hclk``
-     - 3.895, 4.016
-     - 2.160, 2.236
-     - 1.402, 1.458
+     - 3.935, 4.157
+     - 2.177, 2.297
+     - 1.413, 1.469
 
 The specification limits insertion to 3.5 ns at ss, skew within a domain to 0.6 ns, and the arrival of
-``clk_smp`` and ``clk_core`` at their crossing registers to within 0.6 ns of each other. On ``route-13``
-the skew is at most 0.561 ns (``clk_core`` at ss), 0.569 ns over the three trees in ``shift``, and the
-crossings differ by at most 0.272 ns, while insertion misses its limit and stays an open item. The chip
+``clk_smp`` and ``clk_core`` at their crossing registers to within 0.6 ns of each other. On ``route-14``
+the crossings differ by at most 0.269 ns, and the skew is 0.132 ns in ``clk_smp`` and 0.384 ns in
+``hclk`` at ss, while the skew of ``clk_core`` (0.620 ns), the spread of the three trees in ``shift``
+(0.680 ns) and the insertion miss their limits and stay open items. The chip
 must balance its clock roots against the insertion delay of the block as the timing model gives it
 (section 7).
 
@@ -193,10 +195,10 @@ Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They are stitc
 global placement, and each chain starts and ends near the scan pins on the west edge. The chains are cut
 into eight strips of equal flop count, and the specification limits the spread of their lengths to 10%.
 Where a chain passes from one clock tree to the next, it goes through a lockup latch
-(``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``). The chains of run ``route-13`` are listed
+(``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``). The chains of run ``route-14`` are listed
 below.
 
-.. table:: Scan chains of run route-13
+.. table:: Scan chains of run route-14
 
    =====  ===============  ================  =====  ===============
    Chain  Input            Output            Flops  Lockup latches
@@ -213,7 +215,9 @@ below.
 
 A lockup latch is open in the low phase of the tree that launches into it, so its output changes half a
 scan period after the launching edge, and the next tree's flop holds its bit whatever the difference in
-insertion delay between the trees. The SRAMs and the flops of the
+insertion delay between the trees. A latch drives only the scan-data input of the next chain's first
+flop, so the ``func`` constraints, and the hand-off SDCs of ``func``, bound its path to 25 ns with no hold
+check. The SRAMs and the flops of the
 synchronizers are outside the chains. Each ``scan_out`` is gated by ``scan_en`` and stays low in
 ``func``.
 
@@ -257,20 +261,20 @@ inputs, and its path into the core is bounded to one core period after the lates
 ---------------------
 
 The hold that each input needs is given below after the rising edge at the block's clock pin, as the
-largest value of the timing model's hold tables of run ``route-13`` (``handoff-3``). The values include
+largest value of the timing model's hold tables of run ``route-14`` (``handoff-4``, release 1.0). The values include
 the block's own clock insertion, so a chip that balances its clock roots against that insertion (section
 3) meets them with the input minimums of section 6. They rest on the SRAMs' typical-only views and are
 estimates.
 
-.. table:: Hold after the clock pin's edge, route-13
+.. table:: Hold after the clock pin's edge, route-14
 
    ===============================  ===========  =======  =======  =======
    Inputs                           Clock        ss (ns)  tt (ns)  ff (ns)
    ===============================  ===========  =======  =======  =======
-   ``s_axis_smp_tdata[127:0]``      ``clk_smp``  2.924    1.605    1.051
-   ``s_axis_smp_tvalid``            ``clk_smp``  0.358    0.149    0.101
-   AHB-Lite inputs but ``hresetn``  ``hclk``     3.031    1.726    1.105
-   ``hresetn``                      ``hclk``     3.792    2.031    1.257
+   ``s_axis_smp_tdata[127:0]``      ``clk_smp``  3.039    1.687    1.100
+   ``s_axis_smp_tvalid``            ``clk_smp``  0.335    0.104    0.091
+   AHB-Lite inputs but ``hresetn``  ``hclk``     3.250    1.841    1.177
+   ``hresetn``                      ``hclk``     4.024    2.160    1.344
    ===============================  ===========  =======  =======  =======
 
 7 Hand-off views

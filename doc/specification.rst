@@ -572,7 +572,10 @@ flop at most. Inside its strip a chain visits the ``hclk`` registers, then the `
 the ``clk_core`` registers, each group east along its lower half and back west along its upper half, so that
 it starts and ends near the scan pins on the west edge. Where a chain passes from one clock tree to another
 it goes through a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named ``lockup_<chain>_<n>``) that is open
-while the earlier register's clock is low. The flops of ``acr_sync`` and ``acr_reset_sync`` stay out of the
+while the earlier register's clock is low. A latch drives only the scan-data input of the next chain's first
+register, so its path serves ``shift`` alone, where ``clk_scan`` times it. The ``func`` constraints bound it
+to 25 ns, half the scan period, with no hold check, since the latch and that register are clocked by
+different clocks there. The flops of ``acr_sync`` and ``acr_reset_sync`` stay out of the
 chains with their scan inputs tied low, because a scan path into a synchronizer's first stage would be a
 second input from another domain there. The SRAMs are outside the chains. The stitch writes the chain
 lengths to ``scan_chains.txt`` and the order to ``scan_order.txt`` in the flow's report folder.
@@ -710,7 +713,10 @@ the logic. The SRAMs' met4 ring stripes are walled in by met4 obstructions and c
 met5, so the block carries the chip grid's horizontal met5 straps across its area, at the pitch and width
 given in the Chard-ACR Integration Notes, section 2. The met4 straps meet them, the SRAM rings are strapped
 from them, and they are the block's supply pins. Static IR drop is judged with sources at both ends of each
-met5 strap, with each SRAM taken as 6 mW, against 3% per rail.
+met5 strap, with each SRAM taken as 6 mW, against 3% per rail. On the database of release 1.0 (run
+``route-14``, sign-off run ``signoff-6``) the testbench's workload draws 292.8 mW and the static drop is
+17.3 mV (0.96%) on ``VDD`` and 17.7 mV (0.98%) on ``VSS``. Both figures rest on the SRAMs' typical-only
+views and on 6 mW for each SRAM, and are estimates.
 
 12.4 Clock trees
 ----------------

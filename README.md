@@ -9,16 +9,16 @@ hierarchy is needed.
 
 ![Layout](runs/layout.png)
 
-The design is not signed off. The latest whole pass is the `make signoff` of commit 362419f from a clean
-clone (`route-13`, `runs/closure-4.rst`). It reached the routed database in 3 h 21 min. Its ECO stage
-stopped on DRT-1231 in detailed routing, and the pass was then stopped, so that the sign-off run on the
-routed database before the ECO stage (`signoff-5`) could run alone. That run ended with `SIGNOFF FAIL`:
-23 checks pass, DRC and LVS among them, five stay open (`slack`, `electrical`, `clocks`, `antenna` and
-the `rtl` tool row), and `record` fails because `runs/signoff.csv` still holds the figures of an older
-run (`signoff-3`). The figures in the table below come
-from `route-13` and `signoff-5` unless a row names another run. The commits after 362419f change the
-leaf clusters of the clock trees (dad5a4a, trial `cts-29`), the Liberty check of the hand-off views
-(b7612bb) and the records, and no routed database of them exists yet.
+The design is not signed off. Release 1.0 (`doc/release_notes.rst`) hands it over from the release pass,
+the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`), with the
+design not signed off. The pass reached its routed database in 2 h 35 min. Its ECO stage got past the
+router's DRT-1231 stop by its new retry, but the second try's detailed routing did not converge and was
+stopped, so the pass signed off the routed database before the stage, as `make signoff` is written to
+do. That sign-off run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing,
+the constraints and the netlist simulation among them, and five stay open (`slack`, `electrical`,
+`clocks`, `antenna` and the `rtl` tool row). The figures in the table below come from `route-14`,
+`signoff-6` and the project checks on the same database (`checks-5`) unless a row names another run.
+The commits after 9b34cd3 change records and documents only.
 
 ## Targets
 
@@ -28,26 +28,26 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 17 of 17 bench items on the RTL, 24 of 24 on the routed netlist; 16 of 16 reset runs with random synchronizer latency (`jitter-1`, b77a3a8) | `signoff-5`, 362419f |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | CI function steps `ci-7`, f655e60 |
-| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.75% of lines, 98.76% of branches in `bench-7` | `signoff-5`, 362419f; `bench-7`, b77a3a8 |
-| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 in `mutants-9` | `signoff-5`, 362419f |
+| Function against the reference model | every run passes | 17 of 17 bench items on the RTL, 24 of 24 on the routed netlist; 16 of 16 reset runs with random synchronizer latency (`jitter-1`, b77a3a8) | `signoff-6`, 9b34cd3 |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff-6`, 9b34cd3 |
+| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.75% of lines, 98.76% of branches in `bench-7` | `signoff-6`, 9b34cd3; `bench-7`, b77a3a8 |
+| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 in `mutants-9` | `signoff-6`, 9b34cd3 |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-11`, c61ad79 |
-| Size | planned 124,000 cells, synthesis within 1.5 times that | passes | `signoff-5`, 362419f |
-| Setup, ss, `func` (estimate) | 0 ns or better | -0.361 ns, 5 endpoints, all from `lockup_0_0` to scan-data inputs of the ingress, a path the `func` constraints time between `hclk` and `clk_smp` (open); every other path met | `signoff-5`, 362419f |
-| Setup, ss, `shift` | 0 ns or better | met | `signoff-5`, 362419f |
-| Hold, ss, tt and ff (estimate) | 0 ns or better | met in both modes at every corner | `signoff-5`, 362419f |
-| Clock insertion at ss | 3.5 ns or less | 4.008 ns `clk_core`, 3.894 ns `clk_smp`, 4.016 ns `hclk`; four attempts at the tree missed 3.5 ns (open) | `checks-4`, 362419f |
-| Skew within a domain | 0.6 ns or less | 0.561 ns `clk_core`, 0.254 ns `clk_smp`, 0.243 ns `hclk` at ss, 0.569 ns over the three trees in `shift` | `checks-4`, 362419f |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.272 ns and 0.229 ns at ss | `checks-4`, 362419f |
-| Hold cells | under 8% of cell area, by cause | 201 cells, 0.14%: crossing 14, SRAM pin 0, scan 88, port 97, 2 without one of the four causes (open) | `checks-4`, 362419f |
-| Scan chains | eight, lengths within 10% | 8 chains of 2,785 to 2,786 flops; shift through every chain and the four-state reset simulation pass | `checks-4`, 362419f |
-| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 46.18% | `checks-4`, 362419f |
-| Routing layers | met1 to met4 for signals | no overflow at global routing, no detailed-routing violation; `routing` passes; 49 nets over the antenna rule (open) | `route-13`, `signoff-5`, 362419f |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 379 pins over the slew limit and 38 over capacitance at ss, one SRAM output at tt and ff (open); clock-pin slew at tt 210.79 ps against 150 ps (open) | `signoff-5`, 362419f |
-| Static IR drop | 3% per rail | 0.94% `VDD`, 0.96% `VSS` at 287 mW for the workload | `signoff-5`, 362419f |
-| DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-5`, 362419f |
-| Build time of `make signoff` | 5 hours to the summary | 3 h 21 min to the routed database; no pass has reached the summary (open) | `route-13`, 362419f |
+| Size | planned 124,000 cells, synthesis within 1.5 times that | passes, 182,078 cells | `signoff-6`, 9b34cd3 |
+| Setup, ss, `func` (estimate) | 0 ns or better | -0.129 ns, 5 endpoints, all in the delay models of lanes 0, 1 and 3 (open); the lockup paths pass with their bound | `signoff-6`, 9b34cd3 |
+| Setup, ss, `shift` | 0 ns or better | met | `signoff-6`, 9b34cd3 |
+| Hold and removal, ss, tt and ff (estimate) | 0 ns or better | hold met in both modes at every corner; removal at ss in `func` -0.090 ns, 29 endpoints from `hresetn` to the register file (open) | `signoff-6`, 9b34cd3 |
+| Clock insertion at ss | 3.5 ns or less | 4.097 ns `clk_core`, 3.953 ns `clk_smp`, 4.157 ns `hclk`; four attempts at the tree missed 3.5 ns (open) | `checks-5`, 9b34cd3 |
+| Skew within a domain | 0.6 ns or less | 0.620 ns `clk_core` (open), 0.132 ns `clk_smp`, 0.384 ns `hclk` at ss, 0.680 ns over the three trees in `shift` (open) | `checks-5`, 9b34cd3 |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.269 ns and 0.138 ns at ss | `checks-5`, 9b34cd3 |
+| Hold cells | under 8% of cell area, by cause | 214 cells, 0.15%: crossing 15, SRAM pin 0, scan 101, port 97, 1 without one of the four causes (open) | `checks-5`, 9b34cd3 |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,785 to 2,786 flops; shift through every chain and the four-state reset simulation pass | `checks-5`, 9b34cd3 |
+| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 46.29%; die 9,427,800 um2 | `checks-5`, `signoff-6`, 9b34cd3 |
+| Routing layers | met1 to met4 for signals | no overflow at global routing, no detailed-routing violation; `routing` passes; 45 nets over the antenna rule (open) | `route-14`, `signoff-6`, 9b34cd3 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 461 pins over the slew limit and 31 over capacitance at ss, 11 and 4 at tt, two SRAM outputs at ff (open); clock-pin slew at tt 182.17 ps against 150 ps at 20 pins (open) | `signoff-6`, 9b34cd3 |
+| Static IR drop | 3% per rail | 0.96% `VDD`, 0.98% `VSS` at 292.8 mW for the workload | `signoff-6`, 9b34cd3 |
+| DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-6`, 9b34cd3 |
+| Build time of `make signoff` | 5 hours to the summary | 5 h 30 min to the summary (00:58:37 to 06:28:24): 2 h 35 min to the routed database, 58 min in the ECO stage, stopped in its second routing try, 9 min to finish the database before it, 1 h 17 min of sign-off run and 31 min of project checks (open) | `route-14`, 9b34cd3 |
 
 ## Using the repository
 
@@ -55,7 +55,7 @@ is an estimate.
 |---|---|
 | `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, two seeds of `make sync-jitter`, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
-| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage, then `signoff run signoff/acr.toml` whole and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. Where the ECO stage fails, the checks run on the database before it (variant `base`) and the summary fails on the ECO row. It takes hours and runs outside CI |
+| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage (with up to four detailed-routing tries, each releasing the nets of the pins that DRT-1231 named), then `signoff run signoff/acr.toml --record` whole, which writes the run's figures to `runs/signoff.csv`, and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. Where the ECO stage fails, the checks run on the database before it (variant `base`) and the summary fails on the ECO row. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist with and without supplies, SPEF, stand-alone SDCs of both modes at each corner and the south-edge pin order into `build/handoff/`, from the last sign-off run (`HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_SPEF` name another database; an empty `HANDOFF_SPEF` estimates parasitics from placement) |
 | `make handoff-check`, `handoff-abstract`, `handoff-liberty`, `handoff-pins` | The checks of the hand-off views: the LEF abstract against the GDS, the timing models against the database at each corner, the south-edge pin order against the fabric's; each has a `-fault` target that shows it failing on a broken view |
 | `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `power-cone`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input. `power-cone` stands in for the sign-off `rtl` check on the correlators' power registers (see below) |
@@ -70,30 +70,32 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and cause, and `runs/closure-4.rst` gives
+Every open item stands in `signoff/pending` with its figure and cause, and `runs/closure-5.rst` gives
 the latest round.
 
-- **Setup.** The five misses of `signoff-5` run from the lockup latch `lockup_0_0` (`hclk`) to scan-data
-  inputs of the ingress (`clk_smp`). The `func` constraints hold `scan_en` low but still time this path
-  between two clocks with no common period. The flow's constraints bound it (67118ed), so the repair no
-  longer saw it; the bound belongs in the `func` constraints, with its reason.
-- **ECO stage.** Detailed routing of the repaired database stops on DRT-1231 at a `RESET_B` pin that keeps
-  its access points (`eco-4` to `eco-6`, `eco-8`). The incremental global routing around the repair also
-  removes the wires of nets that the repair did not change. `make signoff` then signs off the database
-  before the stage, and its summary fails on the ECO row.
-- **Slew and capacitance.** 379 and 38 pins at ss remain after the repair at global routing, and lane 2's
-  even SRAM drives 51 fF at `dout0[20]` against 27.56 fF.
-- **Clock trees.** Insertion at ss is 4.0 ns against 3.5 ns, set by the two levels below each tap; four
-  attempts missed it (`runs/closure-1.rst`, `runs/closure-3.rst`). Clock-pin slew at tt is 210.79 ps in the
-  register file; leaves of 20 sinks (dad5a4a) take the estimate after the tree to 139.2 ps, not yet routed.
-- **Antennas.** 49 nets, most at SRAM data inputs on met4. The cause is known (long runs that end at small
+- **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
+  and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
+  violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
+  repair had removed the wires of about 480 nets that the repair did not change, up to 78 pins each, and
+  routing those again among all other wires is what did not converge. The stage must keep global routing
+  to the changed nets, or restore the others' wires, before it can repair the routed database.
+- **Setup and removal.** Without the ECO stage, setup at ss misses by 0.129 ns at 5 endpoints in the delay
+  models of lanes 0, 1 and 3, and removal by 0.090 ns at 29 register-file endpoints behind `hresetn`'s buffer tree. The
+  lockup paths, the cause of `signoff-5`'s misses, now pass with their bound in the `func` constraints.
+- **Slew and capacitance.** 461 and 31 pins at ss remain after the repair at global routing, the worst in
+  the register file, whose cells partly lie far east of its column; two SRAM outputs at ff and four pins
+  at tt exceed capacitance.
+- **Clock trees.** Insertion at ss is 4.1 ns against 3.5 ns, set by the two levels below each tap; four
+  attempts missed it (`runs/closure-1.rst`, `runs/closure-3.rst`). Skew at ss is now 0.620 ns in
+  `clk_core` and 0.680 ns over the trees in `shift`, over 0.6 ns; clock-pin slew at tt is 182.17 ps at 20
+  register-file pins.
+- **Antennas.** 45 nets, most at SRAM data inputs on met4. The cause is known (long runs that end at small
   gates, `runs/closure-1.rst`).
-- **Hold cells.** Two of 201 cells have no cause among the four: a path from a gated to an ungated branch of
-  `clk_core`, and a removal path of the register file's reset.
-- **Build time.** `route-13` reached its routed database in 3 h 21 min (placement repair 37 minutes,
-  detailed routing 1 h 55 min), and a whole pass would take about six hours to its summary.
+- **Hold cells.** One of 214 cells has no cause among the four: a removal path of the register file's
+  reset within `clk_core`.
+- **Build time.** `make signoff` of 9b34cd3 reached its summary in 5 h 30 min, of which the ECO stage took 58 min to a stop by hand in its second routing try; the routed database took 2 h 35 min, 46 min less than in `route-13`.
 - **Netlist against RTL.** The `rtl` check's random simulation reports 45 differences, all in `b_power` of
-  lane 1's correlator, where the netlist's cone equals the RTL by SAT proof and by simulation of all
+  one lane's correlator (lane 2 in `signoff-6` with signoff 1.6d, lane 1 before), where the netlist's cone equals the RTL by SAT proof and by simulation of all
   operand pairs (`bpower-1`). The item is a `tool:` row, and `make power-cone` proves each lane's cone in its
   place (`runs/pass-5.rst`).
 - **Mutants.** The check's netlist of `acr_delay_model` is misread by Verilator, so the module is kept as
@@ -103,9 +105,8 @@ the latest round.
 - **Verification gaps.** No simulation shows metastability, so a reset pin that falls inside the setup
   window of a register that the other domain samples is judged by argument alone (design review, row 14).
   An `hresetn` pulse in `test_mode` with no `clk_core` edge inside it is not simulated.
-- **Hand-off views.** The views of `route-13`'s database were written and pass all three checks of
-  `make handoff-check` at every corner (`handoff-3`); the design is not signed off, so no release has
-  been made from them.
+- **Hand-off views.** Release 1.0's views come from `route-14`'s database and `signoff-6`'s parasitics
+  (`handoff-4`, `doc/release_notes.rst`); the design is not signed off.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 - **Size (closed).** The plan's first estimate of about 37,000 cells was corrected to the first full-size
@@ -118,5 +119,6 @@ the latest round.
 - `doc/interface.rst`: behaviour at the ports and registers.
 - `doc/integration.rst`: the integration notes, with the outline, pins, power grid, clocks and hand-off views.
 - `doc/design_review.rst`: the design review table.
+- `doc/release_notes.rst`: the release notes, with the hand-off views and the open items of each release.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/pending`: every open sign-off item with its figure.
