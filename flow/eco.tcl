@@ -50,8 +50,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_route -start_incremental
-
 # Slew and capacitance first, since global routing's wires were longer than
 # placement estimated and no repair ran at global routing.
 repair_design
@@ -74,17 +72,42 @@ foreach inst $locked {
 }
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-set touched 0
+set changed {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+        lappend changed $net
     }
+}
+# The incremental global routing opens only now. Opened before the repair,
+# it rerouted every net that the repair's trial moves had touched, also
+# those it undid, and removed their wires: 621 nets had none on route-14,
+# 143 of them changed, and detailed routing did not converge among the
+# rest (run eco-10). Opened here, it routes the changed nets alone (192,
+# trial eco-11). Disconnecting and connecting a pin again marks a net for it.
+global_route -start_incremental
+set touched 0
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getITermCount] > 0} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr touched
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets without wires after global routing"
 write_db $::env(ECO_GRT)

@@ -84,17 +84,19 @@ puts "eco: $unrouted nets without wires"
 
 if {$unrouted > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-
-    # Rerouted long nets can break the antenna rule again.
-    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-        repair_antennas -iterations 5 -ratio_margin 30
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-    }
 }
+
+# Antennas are counted and not repaired here. On route-14 the routed
+# database had 45 nets over the rule after detailed routing's two rounds,
+# and the rerouted one 48; a repair round here stopped the stage on
+# GRT-0232, since its incremental global routing found the congestion too
+# high (trial eco-11). The sign-off run reports each net.
+puts "eco: [check_antennas] nets over the antenna rule"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# No slack is reported here: this process has no global routing data to
+# estimate from (EST-0005, trial eco-12), and the finishing step after the
+# stage extracts the routed database and reports its timing.
 write_db $::env(ECO_OUT)

@@ -255,8 +255,8 @@ The build time misses its 5 hours by half an hour. The routed database came 46 m
 
 Each timing model was written in a session with its corner alone loaded, as ``flow/handoff_timing.tcl``
 does, so the fast model carries the fast corner's clock to output. The fault cases of the three checks
-ran again on these views: the abstract check fails on the moved pin and the pin-order check on the
-swapped pins, as they must.
+ran again on these views: the abstract check fails on the moved pin, the pin-order check on the
+swapped pins and the model check on the hold arc shifted by 150 ps at ss, as they must.
 
 The hold that each input needs at the block's clock pin, read from the largest value of the models'
 hold tables, is given in the Chard-ACR Integration Notes, section 6.1.
@@ -288,3 +288,28 @@ The stage's antenna round then stopped it: the routed database has 45 nets over 
 routing's own two rounds, the rerouted one 48, and ``repair_antennas`` stopped in its incremental global
 routing on GRT-0232. So the cause of ``eco-10``'s failure is the early start of the incremental global
 routing, and the retry on DRT-1231 serves; the antenna round does not belong in the stage.
+
+The ECO stage now opens its incremental global routing after the repair, and counts antennas instead of
+repairing them (the commit after 72c8dbe, the release records). A third trial with those scripts on the same database (``eco-12``)
+routed the 194 nets to no violation in the same ten minutes, counted 48 nets over the antenna rule,
+and then stopped on EST-0005 at its slack report, since that process had no global routing data to
+estimate from. The report is gone from the script; the finishing step after the stage extracts and
+reports the routed database. A fourth trial (``eco-13``) with that change was started before these
+records landed; its result is not in them. No whole ``make signoff`` has run the changed stage yet, and the release views come from the
+database before the ECO stage.
+
+10 Open after this round
+========================
+
+- ECO stage: changed after the release pass (section 9) and tried on ``route-14``'s database only; the
+  next whole pass must show that it finishes within the build time, and its sign-off run must show
+  whether the repair closes setup, removal, slew and capacitance with the sign-off extraction.
+- Setup -0.129 ns and removal -0.090 ns at ss in ``func`` before the ECO stage.
+- Slew and capacitance: 461 and 31 pins at ss, worst in the register file, some of whose cells lie far
+  from its column; two SRAM outputs at ff.
+- Clock trees: insertion about 4.1 ns at ss; skew 0.620 ns in ``clk_core`` and 0.680 ns in ``shift``
+  since the leaf clusters of 20 sinks; clock-pin slew at tt 182.17 ps at 20 register-file pins.
+- Antennas: 45 nets after detailed routing's two rounds.
+- Hold cells: one removal path of the register file's reset is unclassified.
+- Build time: 5 h 30 min against 5 hours.
+- ``rtl``: the tool row stands with ``make power-cone`` in its place.

@@ -18,7 +18,9 @@ do. That sign-off run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, D
 the constraints and the netlist simulation among them, and five stay open (`slack`, `electrical`,
 `clocks`, `antenna` and the `rtl` tool row). The figures in the table below come from `route-14`,
 `signoff-6` and the project checks on the same database (`checks-5`) unless a row names another run.
-The commits after 9b34cd3 change records and documents only.
+The commit after the release records changes the ECO stage (incremental global routing opened after
+the repair, no antenna round in the stage), which trials on `route-14`'s database routed to no violation
+(`eco-11`, `eco-12`); no whole `make signoff` has run it yet.
 
 ## Targets
 
@@ -77,8 +79,10 @@ the latest round.
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
   violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
   repair had removed the wires of about 480 nets that the repair did not change, up to 78 pins each, and
-  routing those again among all other wires is what did not converge. The stage must keep global routing
-  to the changed nets, or restore the others' wires, before it can repair the routed database.
+  routing those again among all other wires is what did not converge. The stage now opens that routing
+  after the repair, so that it routes the 192 changed nets alone, and counts antennas instead of repairing
+  them; on `route-14`'s database its routing then reached no violation in ten minutes (`eco-11`,
+  `eco-12`), but no whole `make signoff` has run it, and its sign-off is still to be seen.
 - **Setup and removal.** Without the ECO stage, setup at ss misses by 0.129 ns at 5 endpoints in the delay
   models of lanes 0, 1 and 3, and removal by 0.090 ns at 29 register-file endpoints behind `hresetn`'s buffer tree. The
   lockup paths, the cause of `signoff-5`'s misses, now pass with their bound in the `func` constraints.
