@@ -290,7 +290,7 @@ routing on GRT-0232. So the cause of ``eco-10``'s failure is the early start of 
 routing, and the retry on DRT-1231 serves; the antenna round does not belong in the stage.
 
 The ECO stage now opens its incremental global routing after the repair, and counts antennas instead of
-repairing them (the commit after 72c8dbe, the release records). A third trial with those scripts on the same database (``eco-12``)
+repairing them (commit afd3520, after the release records of 72c8dbe). A third trial with those scripts on the same database (``eco-12``)
 routed the 194 nets to no violation in the same ten minutes, counted 48 nets over the antenna rule,
 and then stopped on EST-0005 at its slack report, since that process had no global routing data to
 estimate from. The report is gone from the script; the finishing step after the stage extracts and

@@ -10,15 +10,15 @@ hierarchy is needed.
 ![Layout](runs/layout.png)
 
 The design is not signed off. Release 1.0 (`doc/release_notes.rst`) hands it over from the release pass,
-the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`), with the
-design not signed off. The pass reached its routed database in 2 h 35 min. Its ECO stage got past the
+the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`). The pass
+reached its routed database in 2 h 35 min. Its ECO stage got past the
 router's DRT-1231 stop by its new retry, but the second try's detailed routing did not converge and was
 stopped, so the pass signed off the routed database before the stage, as `make signoff` is written to
 do. That sign-off run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing,
 the constraints and the netlist simulation among them, and five stay open (`slack`, `electrical`,
 `clocks`, `antenna` and the `rtl` tool row). The figures in the table below come from `route-14`,
 `signoff-6` and the project checks on the same database (`checks-5`) unless a row names another run.
-The commit after the release records changes the ECO stage (incremental global routing opened after
+Commit afd3520, after the release records (72c8dbe), changes the ECO stage (incremental global routing opened after
 the repair, no antenna round in the stage), which trials on `route-14`'s database routed to no violation
 (`eco-11`, `eco-12`); no whole `make signoff` has run it yet.
 
