@@ -294,8 +294,13 @@ repairing them (commit afd3520, after the release records of 72c8dbe). A third t
 routed the 194 nets to no violation in the same ten minutes, counted 48 nets over the antenna rule,
 and then stopped on EST-0005 at its slack report, since that process had no global routing data to
 estimate from. The report is gone from the script; the finishing step after the stage extracts and
-reports the routed database. A fourth trial (``eco-13``) with that change was started before these
-records landed; its result is not in them. No whole ``make signoff`` has run the changed stage yet, and the release views come from the
+reports the routed database. A fourth trial (``eco-13``) with that change routed the same nets to no
+violation again, counted 48 antenna nets and wrote the repaired database in 15 minutes::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 48 nets over the antenna rule
+
+That database was neither finished nor signed off in this round. No whole ``make signoff`` has run the changed stage yet, and the release views come from the
 database before the ECO stage.
 
 10 Open after this round

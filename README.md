@@ -20,7 +20,7 @@ the constraints and the netlist simulation among them, and five stay open (`slac
 `signoff-6` and the project checks on the same database (`checks-5`) unless a row names another run.
 Commit afd3520, after the release records (72c8dbe), changes the ECO stage (incremental global routing opened after
 the repair, no antenna round in the stage), which trials on `route-14`'s database routed to no violation
-(`eco-11`, `eco-12`); no whole `make signoff` has run it yet.
+(`eco-11` to `eco-13`); no whole `make signoff` has run it yet.
 
 ## Targets
 
@@ -82,7 +82,7 @@ the latest round.
   routing those again among all other wires is what did not converge. The stage now opens that routing
   after the repair, so that it routes the 192 changed nets alone, and counts antennas instead of repairing
   them; on `route-14`'s database its routing then reached no violation in ten minutes (`eco-11`,
-  `eco-12`), but no whole `make signoff` has run it, and its sign-off is still to be seen.
+  `eco-12`, `eco-13`), but no whole `make signoff` has run it, and its sign-off is still to be seen.
 - **Setup and removal.** Without the ECO stage, setup at ss misses by 0.129 ns at 5 endpoints in the delay
   models of lanes 0, 1 and 3, and removal by 0.090 ns at 29 register-file endpoints behind `hresetn`'s buffer tree. The
   lockup paths, the cause of `signoff-5`'s misses, now pass with their bound in the `func` constraints.
