@@ -92,7 +92,9 @@ set_output_delay {*}$outside -min  0.5 [get_ports {scan_out[*]}]
 
 # Resets, west edge. The core and sample resets are asynchronous, so their
 # delays count from the clock's edge itself rather than from the registers'
-# mean arrival.
+# mean arrival. Each pin clears reset synchronizers only, in its own domain
+# and in hclk, and hclk samples the synchronizer's output with a plain flop
+# that is the first stage of a synchronizer.
 foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666} {
     set_input_delay -clock $clock -max 10.0 [get_ports $port]
     set_input_delay -clock $clock -min  0.5 [get_ports $port]
@@ -110,8 +112,9 @@ foreach {port clock period} {rst_core_n clk_core 13.333 rst_smp_n clk_smp 26.666
 set outside [at_mean_arrival hclk]
 set_input_delay {*}$outside -max 10.0 [get_ports hresetn]
 set_input_delay {*}$outside -min  0.5 [get_ports hresetn]
-# Into the core it only clears the reset indication's synchronizer, so that
-# path is bounded to one core period after the latest arrival at the pin
+# Into the core it only clears the reset indication's synchronizer, whose
+# output the core samples with a plain flop, so that path is bounded to one
+# core period after the latest arrival at the pin
 set_max_delay 23.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 # No hold check on the asynchronous clear of that synchronizer
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
@@ -125,14 +128,25 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 # through a four-stage synchronizer. The data is held stable while its toggle is
 # in flight, so it must only settle within one period of the receiving clock.
 
-# Shadow registers and commit toggle into the core
+# Shadow registers and commit toggle into the core. hresetn clears the
+# shadows five hclk edges after it falls, at least 26 ns after the last core
+# edge that can still take them, so the data is held across every take.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # No hold check on data held stable across the crossing
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
-# Readback data and acknowledge back to the AHB side
+# Readback data, refusal and acknowledge back to the AHB side
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # No hold check on data held stable across the crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# Beat slip request and acknowledge levels, each through a two-stage
+# synchronizer, bounded to one period of the receiving clock
+set_max_delay 26.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_smp]
+# No hold check on a synchronized level
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_smp]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks hclk]
+# No hold check on a synchronized level
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Lockup latches

@@ -274,8 +274,7 @@ class AcrModel:
     A frame is processed as soon as the ingress delivers it, and timing inside a frame is
     not modelled. Register accesses are atomic. A commit is taken by the core before the
     next frame, unless it carries a delay load while an earlier load is still waiting. Such
-    a commit is held (``COMMIT[0]`` reads 1) and taken right after the frame that completes
-    the earlier load.
+    a commit is refused with ERROR and has no effect.
 
     Three choices stand in for the block's cycle timing:
 
@@ -560,6 +559,8 @@ class AcrModel:
         if kind == "commit":
             if self._core_reset:
                 return "ERROR"
+            if data & 1 and self.shadow[REG_LOAD_MASK] and self.load_waiting:
+                return "ERROR"
             if data & 2:
                 self.sticky = 0
             if data & 1:
@@ -568,9 +569,9 @@ class AcrModel:
             return "OKAY"
 
         if kind == "beat":
-            if self._core_reset:
+            if self._core_reset or self._smp_reset:
                 return "ERROR"
-            if data & 1 and not self._smp_reset:
+            if data & 1:
                 self._slip = True
             return "OKAY"
 

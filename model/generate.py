@@ -470,7 +470,7 @@ def delay_load():
     sc.read(am.REG_STATUS, mask=0x1F)
     sc.read_now(weight=False, trim=False)
 
-    # a second load waits in flight until the first has switched
+    # a second load while the first waits is refused, and taken once the first has switched
     sc.clear_status()
     sc.read(am.REG_STATUS, mask=0x1F)
     first = [d - 0.5 for d in delays]
@@ -481,10 +481,14 @@ def delay_load():
     sc.write(am.REG_COMMIT, 1)
     sc.poll(am.REG_COMMIT, 1, 0)
     load_delays(sc, second, [0] * N_ANTENNAS, 0xF0F0, epoch + 40)
-    sc.write(am.REG_COMMIT, 1)
-    sc.write(am.REG_WEIGHT_MASK, 0)
+    sc.write(am.REG_COMMIT, 1, response="ERROR")
     sc.waits(2)
-    sc.poll(am.REG_COMMIT, 1, 0, limit=4000)
+    sc.write(am.REG_WEIGHT_MASK, 0)
+    sc.read(am.REG_STATUS, mask=0x1F)
+    samples = run_to_frame(sc, samples, epoch + 10)
+    sc.pause()
+    sc.read(am.REG_STATUS, mask=0x1F)
+    sc.commit()
     samples = run_to_frame(sc, samples, epoch + 300)
     sc.pause()
     sc.read(am.REG_STATUS, mask=0x1F)

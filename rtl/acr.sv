@@ -102,7 +102,7 @@ module acr
 
   acr_reset_stage u_reset_solver_bus (
     .clk       (hclk),
-    .rst_in_n  (hresetn),
+    .rst_in_n  (shadow_rst_n),
     .test_mode (test_mode),
     .rst_out_n (solver_hrst_n)
   );
@@ -147,7 +147,9 @@ module acr
   logic                          cfg_initial;
   logic                          cfg_clear_status;
   logic                          core_ready;
-  logic                          beat_slip;
+  logic                          shadow_rst_n;
+  logic                          slip_req;
+  logic                          slip_ack;
   logic [2:0]                    sh_control;
   logic [11:0]                   sh_int_len;
   logic [3:0]                    sh_requant;
@@ -243,7 +245,8 @@ module acr
     .core_ready        (core_ready),
     .s_axis_smp_tdata  (s_axis_smp_tdata),
     .s_axis_smp_tvalid (s_axis_smp_tvalid),
-    .beat_slip         (beat_slip),
+    .slip_req          (slip_req),
+    .slip_ack          (slip_ack),
     .cfg_commit        (cfg_commit),
     .sh_int_len        (sh_int_len),
     .frame_start       (frame_start),
@@ -277,7 +280,7 @@ module acr
 
     acr_reset_stage u_reset_lane_bus (
       .clk       (hclk),
-      .rst_in_n  (hresetn),
+      .rst_in_n  (shadow_rst_n),
       .test_mode (test_mode),
       .rst_out_n (lane_hrst_n)
     );
@@ -486,6 +489,8 @@ module acr
   acr_combine u_combine (
     .clk            (clk_core),
     .rst_n          (combine_rst_n),
+    .frame_start    (frame_start),
+    .frame_first_int (frame_first_int),
     .psum_valid     (psum_valid[0]),
     .psum_index     (psum_index[15:0]),
     .psum_first_int (psum_first_int[0]),
@@ -621,6 +626,7 @@ module acr
     .clk_core             (clk_core),
     .core_rst_n           (regs_rst_n),
     .rst_core_n           (rst_core_n),
+    .rst_smp_n            (rst_smp_n),
     .test_mode            (test_mode),
     .load_busy            (|load_busy),
     .interp_clip          (interp_clip),
@@ -657,7 +663,9 @@ module acr
     .cfg_initial          (cfg_initial),
     .cfg_clear_status     (cfg_clear_status),
     .core_ready           (core_ready),
-    .beat_slip            (beat_slip),
+    .shadow_rst_n         (shadow_rst_n),
+    .slip_req             (slip_req),
+    .slip_ack             (slip_ack),
     .bank_rd_req          (bank_rd_req),
     .readback_index       (readback_index)
   );

@@ -291,27 +291,28 @@ module acr_carrier_loop (
 
   logic signed [31:0] detector;
   logic [31:0]        integral;
-  logic [31:0]        proportional;
+  logic [31:0]        direct;
 
   // zQ >>> 4 of a 16-bit zQ always fits 12 bits, so sat_12 needs no logic.
   assign detector = 32'($signed(out_q[15:4]));
 
-  // PI filter
+  // PI filter. F0 joins the proportional term here, so that every setting of
+  // one update is read in the same cycle and a commit cannot fall between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integral     <= '0;
-      proportional <= '0;
-      term_valid   <= 1'b0;
+      integral   <= '0;
+      direct     <= '0;
+      term_valid <= 1'b0;
     end else begin
       term_valid <= in_phase_step;
       if (in_phase_step) begin
-        integral     <= loop_enable ? integral + (detector <<< gain_i) : 32'd0;
-        proportional <= detector <<< gain_p;
+        integral <= loop_enable ? integral + (detector <<< gain_i) : 32'd0;
+        direct   <= loop_enable ? base_frequency + (detector <<< gain_p) : base_frequency;
       end
     end
   end
 
-  assign frequency_next = loop_enable ? base_frequency + integral + proportional : base_frequency;
+  assign frequency_next = integral + direct;
 
   // The first commit after reset is the initial load, whose F0 gives phi(1).
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,9 @@ module acr_combine
   input  logic                     clk,
   input  logic                     rst_n,
 
+  input  logic                     frame_start,
+  input  logic                     frame_first_int,
+
   input  logic                     psum_valid,
   input  logic [15:0]              psum_index,
   input  logic                     psum_first_int,
@@ -62,17 +65,25 @@ module acr_combine
   // ==========================================================================
 
   logic [3:0]          g_pending;
+  logic [3:0]          g_next;
 
+  // g is chosen at the boundary, with INT_LEN in the ingress, and waits in
+  // g_next until that frame's partial sums arrive. A commit taken in between
+  // would otherwise split the two settings.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       g_pending <= 4'd0;
+      g_next    <= 4'd0;
       g_active  <= 4'd0;
     end else begin
       if (cfg_commit) begin
         g_pending <= sh_requant;
       end
+      if (frame_start && frame_first_int) begin
+        g_next <= g_pending;
+      end
       if (lane_valid && lane_first_int) begin
-        g_active <= g_pending;
+        g_active <= g_next;
       end
     end
   end

@@ -12,7 +12,8 @@ module acr_ingress (
   input  logic [127:0]  s_axis_smp_tdata,
   input  logic          s_axis_smp_tvalid,
 
-  input  logic          beat_slip,
+  input  logic          slip_req,
+  output logic          slip_ack,
   input  logic          cfg_commit,
   input  logic [11:0]   sh_int_len,
 
@@ -28,23 +29,39 @@ module acr_ingress (
 );
 
   // ==========================================================================
-  // Slip request (clk_core)
+  // Slip request (clk_smp)
   // ==========================================================================
 
-  // The pulse is stretched to two core cycles, so that exactly one clk_smp
-  // edge samples it whatever the phase.
-  logic [1:0]    slip_stretch;
+  // A request level from hclk arms a slip once and is answered by the
+  // acknowledge level. For eight cycles after its reset the logic copies the
+  // request without arming, so that a request that met the reset, which the
+  // bus side answers with ERROR, arms nothing.
+  logic          slip_req_smp;
+  logic [7:0]    smp_settle;
   logic          slip_request;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slip_stretch <= 2'b00;
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_slip_req_sync (
+    .clk   (clk_smp),
+    .rst_n (smp_rst_n),
+    .d     (slip_req),
+    .q     (slip_req_smp)
+  );
+
+  always_ff @(posedge clk_smp or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_settle <= 8'd0;
+      slip_ack   <= 1'b0;
     end else begin
-      slip_stretch <= {slip_stretch[0], beat_slip};
+      smp_settle <= {smp_settle[6:0], 1'b1};
+      if (!smp_settle[7] || !slip_req_smp) begin
+        slip_ack <= slip_req_smp;
+      end else if (slip_request) begin
+        slip_ack <= 1'b1;
+      end
     end
   end
 
-  assign slip_request = |slip_stretch;
+  assign slip_request = smp_settle[7] && slip_req_smp && !slip_ack;
 
   // ==========================================================================
   // Beat parity and count (clk_smp)
@@ -163,11 +180,17 @@ module acr_ingress (
         frame_first_int   <= int_next;
         frame_old         <= frame_old || index_next[9];
         if (int_next) begin
-          short_count     <= 12'd0;
-          int_last_active <= int_last_pending;
+          short_count <= 12'd0;
         end else if (short_next) begin
           short_count <= short_count + 12'd1;
         end
+      end
+
+      // The new length is taken in the cycle after the hand-over, with the
+      // other boundary settings, so that a commit reaches all of them at the
+      // same boundary.
+      if (frame_start && frame_first_int) begin
+        int_last_active <= int_last_pending;
       end
     end
   end

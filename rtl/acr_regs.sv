@@ -21,6 +21,7 @@ module acr_regs
   input  logic                   clk_core,
   input  logic                   core_rst_n,
   input  logic                   rst_core_n,
+  input  logic                   rst_smp_n,
   input  logic                   test_mode,
 
   input  logic                   load_busy,
@@ -61,7 +62,9 @@ module acr_regs
   output logic                   cfg_initial,
   output logic                   cfg_clear_status,
   output logic                   core_ready,
-  output logic                   beat_slip,
+  output logic                   shadow_rst_n,
+  output logic                   slip_req,
+  input  logic                   slip_ack,
   output logic                   bank_rd_req,
   output logic [6:0]             readback_index
 );
@@ -91,69 +94,145 @@ module acr_regs
   // Reset indications
   // ==========================================================================
 
-  // Each reset reaches the other side through a reset synchronizer and four
-  // more flops. The toggles take four stages, so a toggle moved by the reset
-  // itself always lands while the indication is still active.
+  // Each reset reaches the other side through a reset synchronizer, which
+  // asserts at once and holds a short pulse. The other side samples it with
+  // a two-stage acr_sync and three more flops, so that it sees the reset only
+  // at its own clock edges, two to four edges after the fall and before a
+  // toggle moved by the reset itself can leave its four-stage synchronizer.
+  // These synchronizers drive only data, so they keep their flops in test
+  // mode.
   logic          core_up_sync;
-  logic [3:0]    core_up_hold;
+  logic          core_up_seen;
+  logic [2:0]    core_up_hold;
   logic          core_down;
+  logic          smp_up_sync;
+  logic          smp_up_seen;
+  logic [2:0]    smp_up_hold;
+  logic          smp_down;
   logic          bus_up_sync;
-  logic [3:0]    bus_up_hold;
+  logic          bus_up_seen;
+  logic [2:0]    bus_up_hold;
   logic          bus_down;
 
   acr_reset_sync u_core_reset_hclk (
     .clk       (hclk),
     .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_out_n (core_up_sync)
   );
 
-  always_ff @(posedge hclk or negedge core_up_sync) begin
-    if (!core_up_sync) begin
-      core_up_hold <= 4'b0000;
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_core_up_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_up_sync),
+    .q     (core_up_seen)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (!core_up_seen) begin
+      core_up_hold <= 3'b000;
     end else begin
-      core_up_hold <= {core_up_hold[2:0], 1'b1};
+      core_up_hold <= {core_up_hold[1:0], 1'b1};
     end
   end
 
-  assign core_down = !core_up_hold[3];
+  assign core_down = !core_up_hold[2];
+
+  acr_reset_sync u_smp_reset_hclk (
+    .clk       (hclk),
+    .rst_in_n  (rst_smp_n),
+    .test_mode (1'b0),
+    .rst_out_n (smp_up_sync)
+  );
+
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_smp_up_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (smp_up_sync),
+    .q     (smp_up_seen)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (!smp_up_seen) begin
+      smp_up_hold <= 3'b000;
+    end else begin
+      smp_up_hold <= {smp_up_hold[1:0], 1'b1};
+    end
+  end
+
+  assign smp_down = !smp_up_hold[2];
 
   acr_reset_sync u_bus_reset_core (
     .clk       (clk_core),
     .rst_in_n  (hresetn),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_out_n (bus_up_sync)
   );
 
-  always_ff @(posedge clk_core or negedge bus_up_sync) begin
-    if (!bus_up_sync) begin
-      bus_up_hold <= 4'b0000;
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_bus_up_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (bus_up_sync),
+    .q     (bus_up_seen)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!bus_up_seen) begin
+      bus_up_hold <= 3'b000;
     end else begin
-      bus_up_hold <= {bus_up_hold[2:0], 1'b1};
+      bus_up_hold <= {bus_up_hold[1:0], 1'b1};
     end
   end
 
-  assign bus_down = !bus_up_hold[3];
+  assign bus_down = !bus_up_hold[2];
 
   // ==========================================================================
-  // Settling after release
+  // Shadow reset
   // ==========================================================================
 
-  // After hresetn the bus side copies the returning toggles for five cycles
-  // and starts none. A toggle sent earlier could reach the core while the
-  // core still sees hresetn active and would be lost.
-  logic [4:0]    bus_settle;
-  logic          bus_settled;
+  // hresetn clears the shadows and the commit flags, in acr_regs, the lanes
+  // and the solver, only six hclk edges after it falls. The core may still
+  // take a commit up to five core edges after the fall, before it sees
+  // bus_down, and must find the data unchanged.
+  logic          bus_reset_sync;
+  logic          bus_reset_seen;
+  logic [4:0]    shadow_hold;
+  logic          shadow_ready;
+  logic          clear_pending;
 
+  acr_reset_sync u_bus_reset_hclk (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (1'b0),
+    .rst_out_n (bus_reset_sync)
+  );
+
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_bus_reset_sample (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (bus_reset_sync),
+    .q     (bus_reset_seen)
+  );
+
+  always_ff @(posedge hclk) begin
+    shadow_hold <= {shadow_hold[3:0], bus_reset_seen};
+  end
+
+  assign shadow_rst_n = test_mode ? hresetn : shadow_hold[3];
+
+  // After hresetn, reads return reset values until the shadows have been
+  // cleared, and writes and toggles wait until the shadows and the lanes'
+  // copies of their reset have been released. A toggle sent earlier could
+  // also reach the core while it still sees hresetn and would be lost.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      bus_settle <= 5'b00000;
-    end else begin
-      bus_settle <= {bus_settle[3:0], 1'b1};
+      clear_pending <= 1'b1;
+    end else if (!shadow_hold[3]) begin
+      clear_pending <= 1'b0;
     end
   end
 
-  assign bus_settled = bus_settle[4];
+  assign shadow_ready = bus_reset_seen && &shadow_hold;
 
   // After its own reset the core copies the incoming toggles for six cycles,
   // until its toggle synchronizers have refilled. The bus side starts nothing
@@ -175,15 +254,17 @@ module acr_regs
   // Address phase
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    ST_IDLE   = 3'd0,
-    ST_WRITE  = 3'd1,
-    ST_COMMIT = 3'd2,
-    ST_CORE   = 3'd3,
-    ST_DONE   = 3'd4,
-    ST_ERROR  = 3'd5,
-    ST_ERROR2 = 3'd6,
-    ST_READ   = 3'd7
+  typedef enum logic [3:0] {
+    ST_IDLE   = 4'd0,
+    ST_WRITE  = 4'd1,
+    ST_COMMIT = 4'd2,
+    ST_CORE   = 4'd3,
+    ST_DONE   = 4'd4,
+    ST_ERROR  = 4'd5,
+    ST_ERROR2 = 4'd6,
+    ST_READ   = 4'd7,
+    ST_LOAD   = 4'd8,
+    ST_SLIP   = 4'd9
   } state_t;
 
   state_t        state;
@@ -198,6 +279,7 @@ module acr_regs
   logic          in_bank;
   logic          is_core;
   logic          is_commit;
+  logic          is_beat;
   logic          read_only;
   logic          mapped;
   logic          bad;
@@ -213,6 +295,7 @@ module acr_regs
 
   assign mapped    = in_low || in_delay || in_weight || in_now || in_bank;
   assign is_commit = in_low && word[3:0] == REG_COMMIT;
+  assign is_beat   = in_low && word[3:0] == REG_BEAT;
   assign is_core   = in_now || in_bank
                   || (in_low && (word[3:0] == REG_STATUS || word[3:0] == REG_BEAT || word[3:0] == REG_FRAME))
                   || (hwrite && is_commit);
@@ -224,10 +307,12 @@ module acr_regs
   always_comb begin
     if (!transfer) begin
       state_next = ST_IDLE;
-    end else if (bad || (is_core && core_down)) begin
+    end else if (bad || (is_core && core_down) || (hwrite && is_beat && smp_down)) begin
       state_next = ST_ERROR;
     end else if (hwrite && is_commit) begin
       state_next = ST_COMMIT;
+    end else if (hwrite && is_beat) begin
+      state_next = ST_SLIP;
     end else if (is_core) begin
       state_next = ST_CORE;
     end else if (hwrite) begin
@@ -247,6 +332,7 @@ module acr_regs
   logic          data_write;
   logic          write_stall;
   logic          commit_take;
+  logic          commit_load;
   logic          shadow_take;
 
   logic          commit_req;
@@ -258,12 +344,12 @@ module acr_regs
   logic          commit_ack_bus;
   logic          commit_ack_seen;
   logic          commit_acked;
+  logic          commit_refused;
   logic          load_wait;
 
   logic          readback_req;
   logic          readback_ack;
   logic          readback_busy;
-  logic          readback_slip;
   logic          readback_ack_bus;
   logic          readback_ack_seen;
   logic          readback_acked;
@@ -273,16 +359,21 @@ module acr_regs
 
   // Settings written while the core is in reset go to the shadows without a
   // stall. The core loads all of them after its release.
-  assign write_stall = (commit_busy || load_wait) && !core_down;
+  assign write_stall = ((commit_busy || load_wait) && !core_down) || !shadow_ready;
+
+  // While LOAD_MASK is set, a COMMIT write waits for the core's answer, which
+  // refuses a load while an earlier one is still waiting. hwdata is not used
+  // here, since it comes too late in the cycle to reach hreadyout.
+  assign commit_load = sh_load_mask != 16'd0;
 
   always_comb begin
     case (state)
-      ST_WRITE,
-      ST_COMMIT: ready_now = !write_stall;
-      ST_CORE,
-      ST_READ,
-      ST_ERROR:  ready_now = 1'b0;
-      default:   ready_now = 1'b1;
+      ST_WRITE:  ready_now = !write_stall;
+      ST_COMMIT: ready_now = !write_stall && !core_down && !commit_load;
+      ST_IDLE,
+      ST_DONE,
+      ST_ERROR2: ready_now = 1'b1;
+      default:   ready_now = 1'b0;
     endcase
   end
 
@@ -290,7 +381,7 @@ module acr_regs
   assign hresp         = state == ST_ERROR || state == ST_ERROR2;
   assign shadow_take   = state == ST_WRITE && !write_stall;
   assign commit_take   = state == ST_COMMIT && !write_stall && hwdata[1:0] != 2'b00 && !core_down;
-  assign readback_send = state == ST_CORE && !core_down && !readback_busy && bus_settled;
+  assign readback_send = state == ST_CORE && !core_down && !readback_busy && shadow_ready;
 
   // Antenna and register of a shadow access
   logic [3:0]    access_antenna;
@@ -330,11 +421,57 @@ module acr_regs
         state <= ST_ERROR2;
       end else if (state == ST_READ) begin
         state <= ST_IDLE;
-      end else if (state == ST_CORE && core_down) begin
+      end else if (state == ST_SLIP) begin
+        if (smp_down) begin
+          state <= ST_ERROR;
+        end else if (!hwdata[0] || (slip_req && slip_ack_bus)) begin
+          state <= ST_DONE;
+        end
+      end else if (state == ST_COMMIT) begin
+        if (write_stall) begin
+          state <= ST_COMMIT;
+        end else if (core_down) begin
+          state <= ST_ERROR;
+        end else if (commit_take) begin
+          state <= ST_LOAD;
+        end else begin
+          state <= ST_DONE;
+        end
+      end else if ((state == ST_CORE || state == ST_LOAD) && core_down) begin
         state <= ST_ERROR;
+      end else if (state == ST_LOAD && commit_acked) begin
+        state <= commit_refused ? ST_ERROR : ST_DONE;
       end else if (state == ST_CORE && readback_acked) begin
         state <= ST_DONE;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Beat slip
+  // ==========================================================================
+
+  // The slip is armed by the clk_smp logic itself, which answers a request
+  // level with an acknowledge level, so that a reset of the core cannot meet
+  // it. While the clk_smp logic is in reset the write gets ERROR.
+  logic          slip_ack_bus;
+
+  acr_sync #(.WIDTH(1), .STAGES(2)) u_slip_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (slip_ack),
+    .q     (slip_ack_bus)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      slip_req <= 1'b0;
+    end else if (state != ST_SLIP || smp_down || !hwdata[0]) begin
+      slip_req <= 1'b0;
+    end else if (slip_req && slip_ack_bus) begin
+      slip_req <= 1'b0;
+    end else if (!slip_ack_bus) begin
+      slip_req <= 1'b1;
     end
   end
 
@@ -347,8 +484,8 @@ module acr_regs
   assign shadow_write = shadow_take && (data_word[9:5] == 5'b00010 || data_word[9:4] == 6'b000110);
   assign shadow_data  = hwdata;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge hclk or negedge shadow_rst_n) begin
+    if (!shadow_rst_n) begin
       sh_control     <= 3'd0;
       sh_int_len     <= 12'd16;
       sh_requant     <= 4'd0;
@@ -398,16 +535,19 @@ module acr_regs
   // A load is due after either reset, and it goes out as a commit marked
   // initial. The core takes it as its initial load, or only acknowledges it
   // when it has already loaded.
+  logic          commit_start;
+  logic          initial_start;
+
+  assign commit_start  = !core_down && shadow_ready && !commit_busy && (load_wait || commit_take);
+  assign initial_start = load_wait;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       commit_req      <= 1'b0;
       commit_busy     <= 1'b0;
-      commit_initial  <= 1'b0;
-      commit_clear    <= 1'b0;
-      commit_apply    <= 1'b0;
       commit_ack_seen <= 1'b0;
       load_wait       <= 1'b1;
-    end else if (core_down || !bus_settled) begin
+    end else if (core_down || !shadow_ready) begin
       commit_busy     <= 1'b0;
       commit_ack_seen <= commit_ack_bus;
       if (core_down) begin
@@ -421,18 +561,22 @@ module acr_regs
           load_wait <= 1'b0;
         end
       end
-    end else if (load_wait) begin
-      commit_req     <= !commit_req;
-      commit_busy    <= 1'b1;
-      commit_initial <= 1'b1;
-      commit_clear   <= 1'b0;
-      commit_apply   <= 1'b1;
-    end else if (commit_take) begin
-      commit_req     <= !commit_req;
-      commit_busy    <= 1'b1;
+    end else if (commit_start) begin
+      commit_req  <= !commit_req;
+      commit_busy <= 1'b1;
+    end
+  end
+
+  // The flags travel with the shadows, so hresetn clears them as late
+  always_ff @(posedge hclk or negedge shadow_rst_n) begin
+    if (!shadow_rst_n) begin
       commit_initial <= 1'b0;
-      commit_clear   <= hwdata[1];
-      commit_apply   <= hwdata[0];
+      commit_clear   <= 1'b0;
+      commit_apply   <= 1'b0;
+    end else if (commit_start) begin
+      commit_initial <= initial_start;
+      commit_clear   <= !initial_start && hwdata[1];
+      commit_apply   <= initial_start || hwdata[0];
     end
   end
 
@@ -453,9 +597,8 @@ module acr_regs
     if (!hresetn) begin
       readback_req      <= 1'b0;
       readback_busy     <= 1'b0;
-      readback_slip     <= 1'b0;
       readback_ack_seen <= 1'b0;
-    end else if (core_down || !bus_settled) begin
+    end else if (core_down || !shadow_ready) begin
       readback_busy     <= 1'b0;
       readback_ack_seen <= readback_ack_bus;
     end else if (readback_acked) begin
@@ -464,7 +607,6 @@ module acr_regs
     end else if (readback_send) begin
       readback_req  <= !readback_req;
       readback_busy <= 1'b1;
-      readback_slip <= data_write && hwdata[0];
     end
   end
 
@@ -517,22 +659,49 @@ module acr_regs
 
   assign read_done = state == ST_DONE;
 
+  // Until the delayed clear has reached the shadows, reads return the reset
+  // values in their place
+  logic [31:0]        low_word [16];
+  logic [31:0]        unit_word;
+  logic [31:0]        unit_reset;
+
   always_comb begin
-    hrdata  = {32{read_done}}                  & readback_data_bus;
-    hrdata |= {32{read_low[REG_ID]}}          & ID_VALUE;
-    hrdata |= {32{read_low[REG_CONTROL]}}     & {29'd0, sh_control};
-    hrdata |= {32{read_low[REG_COMMIT]}}      & {30'd0, core_down, commit_busy || load_wait};
-    hrdata |= {32{read_low[REG_INT_LEN]}}     & {20'd0, sh_int_len};
-    hrdata |= {32{read_low[REG_REQUANT]}}     & {28'd0, sh_requant};
-    hrdata |= {32{read_low[REG_TRIM]}}        & {sh_slope_inv, 13'd0, sh_trim_shift};
-    hrdata |= {32{read_low[REG_LOOP]}}        & {20'd0, sh_ki, 4'd0, sh_kp};
-    hrdata |= {32{read_low[REG_LOOP_F0]}}     & sh_f0;
-    hrdata |= {32{read_low[REG_LOAD_MASK]}}   & {16'd0, sh_load_mask};
-    hrdata |= {32{read_low[REG_LOAD_EPOCH]}}  & {16'd0, sh_load_epoch};
-    hrdata |= {32{read_low[REG_WEIGHT_MASK]}} & {16'd0, sh_weight_mask};
-    hrdata |= {32{read_weight}}               & weight_shadow_word;
+    for (int r = 0; r < 16; r++) begin
+      low_word[r] = 32'd0;
+    end
+    low_word[REG_ID]          = ID_VALUE;
+    low_word[REG_COMMIT]      = {30'd0, core_down, commit_busy || load_wait};
+    low_word[REG_INT_LEN]     = 32'd16;
+    low_word[REG_TRIM]        = {16'h0800, 13'd0, 3'd1};
+    if (!clear_pending) begin
+      low_word[REG_CONTROL]     = {29'd0, sh_control};
+      low_word[REG_INT_LEN]     = {20'd0, sh_int_len};
+      low_word[REG_REQUANT]     = {28'd0, sh_requant};
+      low_word[REG_TRIM]        = {sh_slope_inv, 13'd0, sh_trim_shift};
+      low_word[REG_LOOP]        = {20'd0, sh_ki, 4'd0, sh_kp};
+      low_word[REG_LOOP_F0]     = sh_f0;
+      low_word[REG_LOAD_MASK]   = {16'd0, sh_load_mask};
+      low_word[REG_LOAD_EPOCH]  = {16'd0, sh_load_epoch};
+      low_word[REG_WEIGHT_MASK] = {16'd0, sh_weight_mask};
+    end
+
+    unit_word = {32{read_weight}} & weight_shadow_word;
     for (int L = 0; L < N_LANES; L++) begin
-      hrdata |= {32{read_lane[L]}} & lane_shadow_word[32*L +: 32];
+      unit_word |= {32{read_lane[L]}} & lane_shadow_word[32*L +: 32];
+    end
+
+    case (shadow_select)
+      SEL_DELAY:  unit_reset = 32'h0800_0000;
+      SEL_WEIGHT: unit_reset = 32'h0000_0400;
+      default:    unit_reset = 32'd0;
+    endcase
+    if (!(read_weight || |read_lane)) begin
+      unit_reset = 32'd0;
+    end
+
+    hrdata = ({32{read_done}} & readback_data_bus) | (clear_pending ? unit_reset : unit_word);
+    for (int r = 0; r < 16; r++) begin
+      hrdata |= {32{read_low[r]}} & low_word[r];
     end
   end
 
@@ -556,12 +725,31 @@ module acr_regs
   assign load_held  = sh_load_mask != 16'd0 && load_busy;
 
   // While hresetn holds the shadows at their reset values, a core that has
-  // not loaded yet takes them as they are. The bus side stalls shadow writes
-  // after its own release until its initial commit is acknowledged.
+  // not loaded yet takes them as they are, once the delayed clear of the
+  // shadows has surely passed. The bus side stalls shadow writes after its
+  // own release until its initial commit is acknowledged.
+  logic [3:0]    bus_down_time;
+  logic          bus_down_long;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_down_time <= 4'd0;
+    end else if (!bus_down) begin
+      bus_down_time <= 4'd0;
+    end else if (!bus_down_long) begin
+      bus_down_time <= bus_down_time + 4'd1;
+    end
+  end
+
+  assign bus_down_long = bus_down_time == 4'd15;
+
+  // A commit that loads delays while an earlier load waits is refused whole,
+  // and the bus side answers its COMMIT write with ERROR
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       commit_req_seen  <= 1'b0;
       commit_ack       <= 1'b0;
+      commit_refused   <= 1'b0;
       core_ready       <= 1'b0;
       cfg_commit       <= 1'b0;
       cfg_initial      <= 1'b0;
@@ -572,24 +760,20 @@ module acr_regs
       cfg_clear_status <= 1'b0;
       if (!core_settled || bus_down) begin
         commit_req_seen <= commit_req_core;
-        if (core_settled && !core_ready) begin
+        if (core_settled && !core_ready && bus_down_long) begin
           core_ready  <= 1'b1;
           cfg_commit  <= 1'b1;
           cfg_initial <= 1'b1;
         end
       end else if (commit_new) begin
+        commit_req_seen <= commit_req_core;
+        commit_ack      <= !commit_ack;
+        commit_refused  <= core_ready && !commit_initial && commit_apply && load_held;
         if (!core_ready) begin
-          commit_req_seen <= commit_req_core;
-          commit_ack      <= !commit_ack;
-          core_ready      <= 1'b1;
-          cfg_commit      <= 1'b1;
-          cfg_initial     <= 1'b1;
-        end else if (commit_initial) begin
-          commit_req_seen <= commit_req_core;
-          commit_ack      <= !commit_ack;
-        end else if (!commit_apply || !load_held) begin
-          commit_req_seen  <= commit_req_core;
-          commit_ack       <= !commit_ack;
+          core_ready  <= 1'b1;
+          cfg_commit  <= 1'b1;
+          cfg_initial <= 1'b1;
+        end else if (!commit_initial && !(commit_apply && load_held)) begin
           cfg_commit       <= commit_apply;
           cfg_clear_status <= commit_clear;
         end
@@ -627,7 +811,6 @@ module acr_regs
   logic               readback_bank_wait;
   logic               readback_wait;
   logic               readback_abort;
-  logic               readback_write;
   logic               readback_is_bank;
   logic [2:0]         readback_low;
   logic [N_LANES-1:0] readback_lane;
@@ -653,17 +836,14 @@ module acr_regs
       readback_bank_wait <= 1'b0;
       readback_wait      <= 1'b0;
       readback_abort     <= 1'b0;
-      readback_write     <= 1'b0;
       readback_is_bank   <= 1'b0;
       readback_index     <= 7'd0;
       readback_low       <= 3'd0;
       readback_lane      <= '0;
       readback_weight    <= 1'b0;
       bank_rd_req        <= 1'b0;
-      beat_slip          <= 1'b0;
     end else begin
       bank_rd_req <= 1'b0;
-      beat_slip   <= 1'b0;
 
       if (!core_settled || bus_down) begin
         readback_req_seen <= readback_req_core;
@@ -672,7 +852,6 @@ module acr_regs
         readback_active   <= 1'b1;
         readback_wait     <= 1'b1;
         readback_abort    <= 1'b0;
-        readback_write    <= readback_slip;
         readback_is_bank  <= data_word[9:7] == 3'b100;
         readback_index    <= data_word[6:0];
         readback_low[0]   <= data_word[9:4] == 6'd0 && data_word[3:0] == REG_STATUS;
@@ -697,7 +876,6 @@ module acr_regs
         end else begin
           readback_active <= 1'b0;
           readback_ack    <= readback_ack ^ !(readback_abort || bus_down);
-          beat_slip       <= readback_write && !(readback_abort || bus_down);
         end
       end
 

@@ -83,20 +83,20 @@ module acr_solver
 
   logic        solver_enable;
   logic        trim_enable;
-  logic [2:0]  trim_shift;
-  logic [15:0] slope_inv;
+  logic [2:0]  trim_shift_pending;
+  logic [15:0] slope_inv_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      solver_enable <= 1'b0;
-      trim_enable   <= 1'b0;
-      trim_shift    <= 3'd1;
-      slope_inv     <= 16'h0800;
+      solver_enable      <= 1'b0;
+      trim_enable        <= 1'b0;
+      trim_shift_pending <= 3'd1;
+      slope_inv_pending  <= 16'h0800;
     end else if (cfg_commit) begin
-      solver_enable <= sh_control[0];
-      trim_enable   <= sh_control[1];
-      trim_shift    <= sh_trim_shift;
-      slope_inv     <= sh_slope_inv;
+      solver_enable      <= sh_control[0];
+      trim_enable        <= sh_control[1];
+      trim_shift_pending <= sh_trim_shift;
+      slope_inv_pending  <= sh_slope_inv;
     end
   end
 
@@ -304,6 +304,18 @@ module acr_solver
       end else if (solve_abort || solve_done) begin
         solving <= 1'b0;
       end
+    end
+  end
+
+  // TRIM of the whole solve. The trim sequence reads it over many cycles, so
+  // a commit during the solve waits for the next one.
+  logic [2:0]  trim_shift;
+  logic [15:0] slope_inv;
+
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      trim_shift <= trim_shift_pending;
+      slope_inv  <= slope_inv_pending;
     end
   end
 

@@ -51,6 +51,17 @@ name   = ["*u_sram*addr0*", "*u_sram*wmask0*", "*u_sram*addr1*"]
 reason = "the SRAM views limit these inputs to 0.04 ns, which no cell of the kit can drive, so they are held to the SDC's 1.5 ns, and the flow holds them to 0.5 ns"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The main bench holds its limit of twelve runs, so the directed cases of the
+# bus, the resets and the settings form benches of their own on the same top.
+[[extra_bench]]
+top      = "acr_hazard_tb"
+files    = ["tb/acr_hazard_tb.sv"]
+plusargs = ["+case=load_stall", "+case=hreset_commit", "+case=beat_reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -81,35 +92,43 @@ from   = ["u_regs.commit_req", "u_regs.readback_req", "u_regs.commit_ack", "u_re
 stages = 4
 reason = "commit and readback request and acknowledge toggles, each through a four-stage acr_sync"
 
+# Beat slip levels between hclk and clk_smp
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.slip_req", "u_ingress.slip_ack"]
+stages = 2
+reason = "beat slip request and acknowledge levels, each through a two-stage acr_sync"
+
 # Held data
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_regs.sh_*", "u_lane*.u_shadow.sh_*", "u_solver.sh_weight*", "u_regs.commit_apply",
-            "u_regs.commit_initial", "u_regs.commit_clear", "u_regs.data_word", "u_regs.readback_slip"]
+            "u_regs.commit_initial", "u_regs.commit_clear", "u_regs.data_word"]
 gated_by = ["u_regs.u_commit_req_sync.*", "u_regs.u_readback_req_sync.*"]
-reason   = "shadow registers in acr_regs, the lanes and the solver, commit flags and the readback address, held stable by the bus side until the core acknowledges"
+reason   = "shadow registers in acr_regs, the lanes and the solver, commit flags and the readback address, held stable by the bus side until the core acknowledges; hresetn clears the shadows and flags five hclk edges after it falls, after the last core edge that can still take them"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_regs.readback_data"]
-gated_by = ["u_regs.u_readback_ack_sync.*"]
-reason   = "readback word, held stable by the core until the bus side has seen the acknowledge toggle"
+from     = ["u_regs.readback_data", "u_regs.commit_refused"]
+gated_by = ["u_regs.u_readback_ack_sync.*", "u_regs.u_commit_ack_sync.*"]
+reason   = "readback word and the refusal of a delay-load commit, each held stable by the core until the bus side has seen its acknowledge toggle"
 
 # Raw resets in func
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_smp_n", "hresetn"]
-to     = ["u_reset_core.*", "u_reset_smp.*", "u_regs.u_core_reset_hclk.*", "u_regs.u_bus_reset_core.*"]
+to     = ["u_reset_core.*", "u_reset_smp.*", "u_regs.u_core_reset_hclk.*", "u_regs.u_smp_reset_hclk.*",
+          "u_regs.u_bus_reset_core.*", "u_regs.u_bus_reset_hclk.*"]
 modes  = ["func"]
-reason = "each reset pin reaches only acr_reset_sync stages, for its own domain and as the reset indication of the other side"
+reason = "each reset pin reaches only acr_reset_sync stages, for its own domain and as the reset indication of the other side, which that side samples with a plain flop"
 
 # hresetn in its own domain
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-to     = ["u_regs.*", "u_lane*.u_reset_lane_bus.*", "u_reset_solver_bus.*"]
+to     = ["u_regs.*"]
 modes  = ["func"]
-reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers and the hclk reset copies of the lanes and the solver take it directly"
+reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers take it directly; the shadows take it five edges later from u_regs"
 
 # Raw resets in shift
 [[crossing]]
