@@ -33,9 +33,9 @@ module acr_ingress (
   // ==========================================================================
 
   // A request level from hclk arms a slip once and is answered by the
-  // acknowledge level. For eight cycles after its reset the logic copies the
-  // request without arming, so that a request that met the reset, which the
-  // bus side answers with ERROR, arms nothing.
+  // acknowledge level. For eight cycles after its reset the logic ignores the
+  // request, so that a request that met the reset, which the bus side answers
+  // with ERROR and withdraws, arms nothing. A later request waits for it.
   logic          slip_req_smp;
   logic [7:0]    smp_settle;
   logic          slip_request;
@@ -53,10 +53,10 @@ module acr_ingress (
       slip_ack   <= 1'b0;
     end else begin
       smp_settle <= {smp_settle[6:0], 1'b1};
-      if (!smp_settle[7] || !slip_req_smp) begin
-        slip_ack <= slip_req_smp;
-      end else if (slip_request) begin
+      if (slip_request) begin
         slip_ack <= 1'b1;
+      end else if (!slip_req_smp) begin
+        slip_ack <= 1'b0;
       end
     end
   end
