@@ -853,6 +853,40 @@ module acr_hazard_tb;
     judge_slip(what, error, waits, 0, outputs_before);
   endtask
 
+  // rst_smp_n is pulsed with the stream stopped, and the BEAT write's address
+  // phase comes DELAY hclk cycles after the release, while the hclk side and
+  // then the clk_smp logic still settle.
+  task automatic slip_after_smp_reset(input int delay);
+    bit    error;
+    int    waits;
+    int    outputs_before;
+    string what;
+
+    what = $sformatf("BEAT write %0d hclk cycles after rst_smp_n rises", delay);
+    @(negedge clk_core);
+    rst_smp_n = 1'b0;
+    core_cycles(30);
+    @(negedge hclk);
+    rst_smp_n = 1'b1;
+    repeat (delay) @(negedge hclk);
+    transfer(1'b1, REG_BEAT, 32'h1);
+    error = bus_error;
+    waits = bus_waits;
+
+    // The address phase is taken at the (DELAY + 2)th rising edge of hclk
+    // after the release, and the hclk side sees the clk_smp logic in reset
+    // up to the seventh
+    if (delay + 2 <= 7 && !error) begin
+      fail($sformatf("%s: OKAY after %0d wait states, ERROR expected up to the seventh hclk edge", what, waits));
+    end
+
+    outputs_before = outputs_seen;
+    repeat (8) @(posedge clk_smp);
+    stream_beats(2 * SLIP_FRAMES);
+    wait_stream_idle();
+    judge_slip(what, error, waits, 0, outputs_before);
+  endtask
+
   task automatic beat_reset_case();
     real offsets [$];
 
@@ -862,7 +896,7 @@ module acr_hazard_tb;
         offsets.push_back(real'(eighth) / 8.0);
       end
     end
-    timeout_us = 40.0 + 8.0 * real'(offsets.size());
+    timeout_us = 40.0 + 8.0 * real'(offsets.size()) + 8.0 * 25.0;
 
     start_block();
     start_core();
@@ -870,6 +904,9 @@ module acr_hazard_tb;
       core_reset_in_slip(offsets[index]);
     end
     smp_reset_before_slip();
+    for (int delay = 0; delay <= 24; delay++) begin
+      slip_after_smp_reset(delay);
+    end
   endtask
 
   // ==========================================================================
