@@ -129,7 +129,7 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 # in flight, so it must only settle within one period of the receiving clock.
 
 # Shadow registers and commit toggle into the core. hresetn clears the
-# shadows five hclk edges after it falls, at least 26 ns after the last core
+# shadows six hclk edges after it falls, at least 30 ns after the last core
 # edge that can still take them, so the data is held across every take.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # No hold check on data held stable across the crossing

@@ -61,6 +61,11 @@ top      = "acr_hazard_tb"
 files    = ["tb/acr_hazard_tb.sv"]
 plusargs = ["+case=load_stall", "+case=hreset_commit", "+case=beat_reset"]
 
+[[extra_bench]]
+top      = "acr_settings_tb"
+files    = ["tb/acr_settings_tb.sv"]
+plusargs = ["+case=requant_boundary", "+case=trim_commit"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -105,7 +110,7 @@ scheme   = "qualified"
 from     = ["u_regs.sh_*", "u_lane*.u_shadow.sh_*", "u_solver.sh_weight*", "u_regs.commit_apply",
             "u_regs.commit_initial", "u_regs.commit_clear", "u_regs.data_word"]
 gated_by = ["u_regs.u_commit_req_sync.*", "u_regs.u_readback_req_sync.*"]
-reason   = "shadow registers in acr_regs, the lanes and the solver, commit flags and the readback address, held stable by the bus side until the core acknowledges; hresetn clears the shadows and flags five hclk edges after it falls, after the last core edge that can still take them"
+reason   = "shadow registers in acr_regs, the lanes and the solver, commit flags and the readback address, held stable by the bus side until the core acknowledges; hresetn clears the shadows and flags six hclk edges after it falls, after the last core edge that can still take them"
 
 [[crossing]]
 scheme   = "qualified"
@@ -128,7 +133,7 @@ scheme = "other"
 from   = ["hresetn"]
 to     = ["u_regs.*"]
 modes  = ["func"]
-reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers take it directly; the shadows take it five edges later from u_regs"
+reason = "the AHB system releases hresetn synchronously to hclk, so the hclk registers take it directly; the shadows take it six edges later from u_regs"
 
 # Raw resets in shift
 [[crossing]]

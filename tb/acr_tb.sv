@@ -1408,7 +1408,8 @@ module acr_tb;
       access_after_release(offset, 1'b0, 12'h008, 32'h0);
       check_response(read_error, "OKAY", $sformatf("COMMIT read %0d hclk cycles after the release", offset));
       commit_down[offset] = read_data[1];
-      if (offset > 0 && commit_down[offset] && !commit_down[offset - 1]) begin
+      // Under random synchronizer latency the reads belong to different releases
+      if (!sync_jitter && offset > 0 && commit_down[offset] && !commit_down[offset - 1]) begin
         fail($sformatf("COMMIT[1] reads 1 again %0d hclk cycles after the release", offset));
       end
       if (commit_down[offset]) begin
