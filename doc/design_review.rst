@@ -191,3 +191,87 @@ revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
        checks the value (17 of 17 runs pass, run ``readback-1``). With the word taken one cycle early,
        10 of the 17 runs fail on a stale word (run ``readback-1``); in the release pass the readback paths
        meet setup at ss (run ``signoff-6``)
+
+4 Faults found by directed simulation of the RTL
+================================================
+
+Directed simulations at the ports of ``acr`` on the frozen RTL and its revisions showed the faults C1 to C5
+with legal input, and C6 was found by reading the crossings. Each was repaired at its cause. The runs named
+``acr_hazard_tb`` and ``acr_settings_tb`` are the ``+case=`` runs of ``tb/acr_hazard_tb.sv`` and
+``tb/acr_settings_tb.sv``, which fail on the RTL before the repair and pass after it.
+
+.. list-table:: Findings in directed simulation
+   :header-rows: 1
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - High
+     - A second delay-load commit while the first load waits stays in flight until frame ``E + 3`` of the
+       first load, and every shadow or ``COMMIT`` write meanwhile holds ``hreadyout`` low. With the stream
+       stopped the AHB-Lite bus hangs, and at full rate it is held for up to 1.75 ms.
+     - A ``COMMIT`` write while ``LOAD_MASK`` is not zero waits for the core's answer. The core refuses a
+       load while an earlier one waits, takes nothing from that commit and returns the refusal with its
+       acknowledge, and the write gets ERROR (interface 4.2, specification 9.3).
+     - ``acr_hazard_tb`` ``load_stall``; the ``delay_load`` run commits the second load after the refusal
+   * - C2
+     - High
+     - ``hresetn`` falling about three ``hclk`` cycles after a ``COMMIT`` write clears the shadow registers
+       between the core's decision and the units' copy, so the core runs with reset values (``F0`` = 0,
+       ``INT_LEN`` 16). The decision itself could split, since the reset indication reached it
+       asynchronously.
+     - ``hresetn`` clears the shadows and the commit flags six ``hclk`` edges after it falls, later than
+       the last core edge that can take a commit before the core sees the reset. The indication reaches
+       the core through a synchronizer (C6). A core without its initial load takes the reset values only
+       once the clear has surely passed.
+     - ``acr_hazard_tb`` ``hreset_commit``; ``reset_h`` run; ``make sync-jitter``
+   * - C3
+     - High
+     - A ``BEAT`` write that a core reset meets gets ERROR although the slip was armed, and one made while
+       ``rst_smp_n`` is low gets OKAY and arms nothing.
+     - The ``hclk`` side asks the ``clk_smp`` logic for the slip with a request level and completes the
+       write on its acknowledge level, so the core takes no part after the address phase. A ``BEAT``
+       write while the ``clk_smp`` logic is in reset gets ERROR. The ``clk_smp`` logic ignores a request
+       for eight cycles after its reset, so a request that met the reset, which the ``hclk`` side
+       withdraws, arms nothing, and a later one waits until then (interface 4.5). A first version
+       acknowledged such a request unarmed, which gave OKAY with no slip for a write six or seven
+       ``hclk`` cycles after the release. A mutant that survived the bench pointed at it.
+     - ``acr_hazard_tb`` ``beat_reset``, with the write swept over the 24 cycles after a ``rst_smp_n``
+       pulse; ``beat_slip`` run
+   * - C4
+     - Medium
+     - ``REQUANT`` and ``INT_LEN`` committed within about 14 core cycles after the odd beat of an
+       integration's first frame split: the ingress takes the new length when it hands the frame to the
+       lanes, and the combiner takes the new ``g`` when the frame's partial sums reach it. The integration
+       is requantized with one setting and closed with the other, so its ``BANK`` words fit neither.
+     - The combiner takes the ``g`` that was pending in the cycle where the ingress decides the boundary,
+       and the ingress takes the length in the same cycle. A commit reaches a boundary at frame ``n``
+       when the core takes it while ``FRAME`` reads ``n`` or less (specification 7.4).
+     - ``acr_settings_tb`` ``requant_boundary``; ``load_during_int`` run
+   * - C5
+     - Medium
+     - A ``TRIM`` commit while the solver runs changes ``SLOPE_INV`` and ``TRIM_SHIFT`` in the middle of an
+       antenna's trim, which reads ``SLOPE_INV`` two bits a cycle and ``TRIM_SHIFT`` at the end, so that
+       antenna's trim matches no committed ``TRIM``. The carrier loop read its settings at two edges of
+       one update in the same way.
+     - The solver copies ``TRIM`` when it starts on a bank and every antenna of that solve uses the copy
+       (specification 7.3). Each loop update reads every loop setting at one edge (specification 8).
+     - ``acr_settings_tb`` ``trim_commit``; ``acquire`` and ``loop`` runs
+   * - C6
+     - High
+     - The core-reset indication reached the ``hclk`` state machine, ``hreadyout`` and ``COMMIT[1]``
+       asynchronously, and the ``hresetn`` indication reached the core's commit and readback detectors
+       the same way. A fall inside a capture window can split a decision, give an OKAY that is neither
+       answer, or let a shadow register take a torn word. An RTL simulation cannot show this.
+     - Every reset indication that another domain uses as data passes a two-stage ``acr_sync`` of that
+       domain and three more flops (specification 10.2). The constraints bound the path from each reset
+       pin to the first stage as a synchronizer input. The core reset's clear of the egress toggle pair
+       still reaches ``m_axis_cmb_tvalid`` within one ``clk_smp`` cycle, because interface 2.3 requires
+       ``tvalid`` to fall at the next edge, and ``core_ready`` is sampled by a single flop in ``clk_smp``.
+       A fall inside those flops' setup windows can leave them metastable for part of a cycle. This is
+       not simulated and stays as it is.
+     - Reading of the RTL and constraints; ``reset_core``, ``reset_smp`` and ``reset_h`` runs and
+       ``make sync-jitter`` pass on the repaired RTL

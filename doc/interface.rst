@@ -74,26 +74,49 @@ not depend on the settings.
 The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY
 transfers get a zero-wait OKAY response. The responses are listed below.
 
-.. table:: Responses
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 60 40
 
-   ===============================================================  ===========================================
-   Transfer                                                         Response
-   ===============================================================  ===========================================
-   ``hsize`` other than 2 (word)                                    ERROR, no effect
-   Address not in the register map                                  ERROR, no effect
-   Write to a read-only register                                    ERROR, no effect
-   Access to a "core" register, or a ``COMMIT`` or ``BEAT`` write,  ERROR, no effect
-   while ``COMMIT[1]`` (core in reset) reads 1
-   Read of ``DELAY``, ``RATE`` or ``WEIGHT``                        OKAY after one wait state
-   Read of another shadow register, ``ID`` or ``COMMIT``            OKAY, no wait state
-   Shadow write with no commit in flight                            OKAY, no wait state
-   Shadow write or ``COMMIT`` write with a commit in flight         OKAY after wait states, written once the
-                                                                    commit is acknowledged
-   Read of a "core" register or ``BEAT`` write                      OKAY after wait states
-   ===============================================================  ===========================================
+   * - Transfer
+     - Response
+   * - ``hsize`` other than 2 (word)
+     - ERROR, no effect
+   * - Address not in the register map
+     - ERROR, no effect
+   * - Write to a read-only register
+     - ERROR, no effect
+   * - Access to a "core" register, or a ``COMMIT`` or ``BEAT`` write, while ``COMMIT[1]`` (core in reset)
+       reads 1
+     - ERROR, no effect
+   * - ``BEAT`` write while the ``clk_smp`` logic is in reset
+     - ERROR, no effect
+   * - Read of ``DELAY``, ``RATE`` or ``WEIGHT``
+     - OKAY after one wait state
+   * - Read of another shadow register, ``ID`` or ``COMMIT``
+     - OKAY, no wait state
+   * - Shadow write with no commit in flight
+     - OKAY, no wait state
+   * - ``COMMIT`` write with no commit in flight and ``LOAD_MASK`` zero
+     - OKAY, no wait state
+   * - ``COMMIT`` write with no commit in flight and ``LOAD_MASK`` not zero
+     - OKAY after wait states, once the core has acknowledged the commit, or ERROR, no effect, when bit 0
+       is set and an earlier load is waiting (section 4.2)
+   * - Shadow write or ``COMMIT`` write with a commit in flight
+     - After wait states, written once the commit is acknowledged, then as above
+   * - Read of a "core" register
+     - OKAY after wait states
+   * - ``BEAT`` write
+     - OKAY after wait states, once a slip is armed when bit 0 is set (section 4.5)
 
 An ERROR response takes two cycles, ``hresp`` high in both and ``hreadyout`` low in the first. The byte
 lanes of ``hwdata`` and ``hrdata`` are the little-endian word.
+
+At the clock periods of the Specification, section 10.1, a read of a "core" register other than ``BANK``
+takes about 10 to 12 wait states, as the synchronizers of the request and the acknowledge resolve. A
+``BANK`` read takes about 13 to 18, because it must also get a slot on port 0 of the accumulator SRAM,
+which it shares with the drain and the solver's reads (section 4.6). A ``COMMIT`` write that waits for the
+core's answer takes about 8 to 10 wait states, and a ``BEAT`` write with bit 0 set about 6 to 9.
 
 Transfers may follow each other with no idle cycle, so that the address phase of one overlaps the data
 phase of the one before. A read whose address phase overlaps the data phase of a write to the same
@@ -107,6 +130,8 @@ returned its word.
 
 ``hresetn`` is released synchronously to ``hclk`` by the AHB system. A transfer in the first ``hclk``
 cycle after the release is taken. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low.
+After the release, reads of the shadow registers return their reset values with no wait state, and shadow
+and ``COMMIT`` writes are held with wait states as section 5.3 gives.
 
 4 Requests that meet
 ====================
@@ -116,13 +141,18 @@ cycle after the release is taken. While ``hresetn`` is low, ``hreadyout`` is hig
 
 A commit is in flight from the ``COMMIT`` write until the core acknowledges it. A shadow write during that
 time is held with wait states and lands after the acknowledgement, so it belongs to the next commit and
-never to the one in flight. A second ``COMMIT`` write is held the same way and starts a new commit.
+never to the one in flight. A second ``COMMIT`` write is held the same way and starts a new commit. A
+``COMMIT`` write with bit 1 alone is in flight in the same way, so ``COMMIT[0]`` reads 1 and shadow writes
+are held until the core acknowledges it.
 
 4.2 Delay load against a delay load
 -----------------------------------
 
-A commit with a non-zero ``LOAD_MASK`` is taken by the core only when no earlier load is waiting
-(``STATUS[4]`` low). Until then the commit stays in flight.
+A ``COMMIT`` write made while ``LOAD_MASK`` is not zero waits for the core's answer. With bit 0 set, the
+core refuses the commit when an earlier load is still waiting (``STATUS[4]`` reads 1 as the core receives
+it). The write then gets ERROR and has no effect: no setting is taken, and bit 1 does not clear
+``STATUS``. Otherwise the core takes the commit and the write gets OKAY. Software therefore waits for
+``STATUS[4]`` to read 0 before it commits the next load.
 
 4.3 Software delay load against a solver trim
 ---------------------------------------------
@@ -141,11 +171,16 @@ antenna.
 4.5 Beat slip against the stream
 --------------------------------
 
-A ``BEAT`` write with bit 0 set arms a slip, and the write completes once the slip is armed. The next valid
-beat that would be accepted is dropped instead and does not advance the parity. Frames after it take the
-other parity, so a stream that started on an odd beat is realigned. The frame that contained the dropped
-beat is lost, and no other frame is lost. A second slip written before the first has taken effect is
-merged with it.
+A ``BEAT`` write with bit 0 set arms a slip in the ``clk_smp`` logic, and the write completes with OKAY
+once the slip is armed. The next valid beat that would be accepted is dropped instead and does not advance
+the parity. Frames after it take the other parity, so a stream that started on an odd beat is realigned.
+The frame that contained the dropped beat is lost, and no other frame is lost. A second slip written
+before the first has taken effect is merged with it.
+
+The write gets ERROR and arms nothing when the ``clk_smp`` logic is in reset at its address phase, or
+enters reset before the ``hclk`` side sees the slip armed. A reset of the ``clk_smp`` logic after that
+clears the armed slip (section 5.2). The core takes no part in a ``BEAT`` write after its address phase,
+so a reset of the core during the data phase does not change the outcome.
 
 4.6 Readback against the accumulator drain
 ------------------------------------------
@@ -154,15 +189,19 @@ merged with it.
 and never the ready bank, so a read returns a word of a completed integration. The ready bank changes
 once per integration, when the drain after the boundary ends. A group of ``BANK`` reads that must come
 from one integration is framed by two reads of ``STATUS[31:16]``, and is repeated if the count changed.
+Reading the 128 words of a bank takes about 36 us or more at the wait states of section 3.1, which is
+longer than an integration of ``INT_LEN`` 2 at full rate (27.3 us). A framed read of the whole bank must
+therefore use a longer integration, or be split into smaller groups.
 The order of a read and a drain access on port 0 is free. Before the first integration completes,
 ``BANK`` reads return zero.
 
 4.7 Access while the core is in reset
 -------------------------------------
 
-``COMMIT[1]`` reads 1 from the fall of ``rst_core_n`` until a few ``hclk`` cycles after the core logic
-leaves reset, and ``COMMIT[0]`` then reads 1 until the core has acknowledged its initial load. Accesses
-that need the core get ERROR while ``COMMIT[1]`` reads 1. Shadow writes are accepted with no wait state
+``COMMIT[1]`` reads 1 from two to four ``hclk`` edges after the fall of ``rst_core_n`` until a few
+``hclk`` cycles after the core logic leaves reset, and ``COMMIT[0]`` then reads 1 until the core has
+acknowledged its initial load. Accesses that need the core get ERROR while ``COMMIT[1]`` reads 1, and so
+does a ``COMMIT`` write or a core read during whose wait states ``COMMIT[1]`` rises. Shadow writes are accepted with no wait state
 while ``COMMIT[1]`` reads 1, including the few cycles after the release of ``rst_core_n`` that the
 ``hclk`` side needs to see it, and they are part of the initial load. Once ``COMMIT[1]`` reads 0 they are
 held with wait states until the initial load is acknowledged, then land and belong to the next commit.
@@ -184,16 +223,27 @@ gets ERROR if it needs the core. A shadow write there lands at once and is part 
 5.2 Reset of the sample clock logic
 -----------------------------------
 
-While ``rst_smp_n`` is low, beats are dropped, the parity and the valid-beat count are cleared and the
-output is idle. The core keeps its delays, weights, accumulators and loop, and sees a gap. Combined
-samples of frames delivered before the reset that leave the core during it are lost. After the fabric's
-eight idle cycles the first even beat starts a frame.
+While ``rst_smp_n`` is low, beats are dropped, the parity and the valid-beat count are cleared, a beat
+slip that is armed and has not yet taken a beat is cleared, and the output is idle. The core keeps its
+delays, weights, accumulators and loop, and sees a gap. Combined samples of frames delivered before the
+reset that leave the core during it are lost. After the fabric's eight idle cycles the first even beat
+starts a frame. A ``BEAT`` write gets ERROR while ``rst_smp_n`` is low and up to the seventh rising edge
+of ``hclk`` after its release.
 
 5.3 Reset of the AHB-Lite logic
 -------------------------------
 
-While ``hresetn`` is low the shadow registers take their reset values and the slave is idle. A commit or a
-readback in flight is dropped on the ``hclk`` side, and the core neither takes nor loses a commit because
-of it. The stream and the core are not affected. The settings in the core stay those of the last commit,
-while the shadow registers read their reset values, so software commits again only after it has written
-every shadow register it needs.
+While ``hresetn`` is low the slave is idle, and from the release on the shadow registers read their reset
+values. The registers themselves are cleared six ``hclk`` edges after ``hresetn`` falls, so that a commit
+that the core takes before it sees the reset finds them unchanged. A commit or a readback in flight is
+dropped on the ``hclk`` side. The core takes a commit whole or not at all, and neither takes nor loses one
+because of the reset. When ``hresetn`` falls while the core's initial load after ``rst_core_n`` is in
+flight, the core takes the shadow values from before the reset or the reset values, whole, and which one is
+free. A ``BEAT`` write that ``hresetn`` meets may or may not arm its slip. The stream and the core are not
+affected. The settings in the core stay those of the last commit, while the shadow registers read their
+reset values, so software commits again only after it has written every shadow register it needs.
+
+After the release ``COMMIT[0]`` reads 1, and shadow and ``COMMIT`` writes are held with wait states, until
+the shadow registers have left reset and, with the core out of reset, until the core has acknowledged the
+load that the ``hclk`` side sends after its own reset. A shadow write in the first cycle after the release
+is held for about 14 ``hclk`` cycles.

@@ -188,13 +188,15 @@ before ``E`` and for the ``p = 1`` antenna in the three frames before ``E + 3``.
 the antenna that has just switched needs one more read for ``W3``, so at most five of the nine read slots
 are taken and three are always free. All 16 antennas can load in one commit and complete within six frames.
 
-The commit must reach the core at least three frames before ``E`` (in 16-bit frame arithmetic, ``E`` is 3
-to 32,767 frames ahead). A load that arrives later is applied at the third and sixth frames after its
-arrival instead, and sets the sticky status bit ``LOAD_LATE``. A commit with a non-zero ``LOAD_MASK`` is
-taken by the core only when no earlier load is still waiting. The smallest legal delay of 16 samples
-keeps every read away from the word being assembled or written. With ``Di >= 16`` the newest tap is
-``x[n - 15]``, the read-ahead word reaches ``x[n - 11]`` and a prefetch in the three frames before its
-switch reaches ``x[f - 10]`` in frame ``f``, while every sample up to ``x[n - 3]`` is already in the SRAM.
+The commit must reach the core at least three frames before ``E``. In 16-bit arithmetic ``E - FRAME`` must
+be 3 to 32,767, with ``FRAME`` (section 9.2) as it reads when the core takes the commit. A load outside
+that range is late. It then switches at ``FRAME + 3`` and ``FRAME + 6`` of that moment, as if ``E`` were
+``FRAME + 3``, and sets the sticky status bit ``LOAD_LATE``. A commit with a non-zero ``LOAD_MASK`` is
+refused while an earlier load is still waiting, and its ``COMMIT`` write gets ERROR (section 9.3). The
+smallest legal delay of 16 samples keeps every read away from the word being assembled or written.
+With ``Di >= 16`` the newest tap is ``x[n - 15]``, the read-ahead word reaches ``x[n - 11]`` and a
+prefetch in the three frames before its switch reaches ``x[f - 10]`` in frame ``f``, while every sample up
+to ``x[n - 3]`` is already in the SRAM.
 The largest legal delay of 500 samples keeps the oldest tap clear of the word being overwritten.
 
 5 Weighting and the sum
@@ -313,14 +315,20 @@ most 1/2)::
 
    t = clamp((r - t_prev) >>> TRIM_SHIFT, -2^13, 2^13)
 
+The solver copies ``SLOPE_INV`` and ``TRIM_SHIFT`` when it starts on a bank, a few core cycles after the
+integration count in ``STATUS`` advances, and every antenna of that solve uses this copy. A commit taken
+while the solver runs changes ``TRIM`` from the next solve.
+
 The trim of an antenna is discarded (taken as zero, and zero becomes its ``t_prev``) when its delay
 switched to a load in any frame from the first frame of the bank's integration up to and including the
 boundary where the trim would apply. A trim measured before a load is therefore never added to it.
 With ``SLOPE_INV`` matching the signal and a gain of 1/2, a residual of 0.3 sample is halved every
 integration after the second: about 0.3, 0.3, 0.15 and 0.075 sample in four successive integrations. The
-reference model's self-check measures this within 0.03 sample for a signal filling the band and for one
-filling half of it. For a signal filling the band the cubic interpolator adds a bias of about 0.04 sample
-to ``r`` at fractional delays, so the residual settles near 0.04 sample rather than at zero.
+reference model's self-check, with the antennas starting at a whole-sample delay, measures this within
+0.03 sample for a signal filling the band and for one filling half of it. At a fractional delay the cubic
+interpolator lowers the slope of ``e`` and biases it, and the readings hold within 0.06 sample of these
+values for either signal at any fractional delay. For a signal filling the band the bias is about
+0.04 sample, so the residual settles near 0.04 sample rather than at zero.
 
 7.4 Integration boundary
 ------------------------
@@ -333,7 +341,15 @@ At the first frame of each integration, in this order:
 3. Trims: with ``TRIM_EN`` set and a solver result pending, ``D -= t << 17`` (then clamped), except for
    antennas whose trim is discarded.
 4. The weight set applied here is recorded for the bank that starts accumulating.
-5. A new ``INT_LEN`` or ``REQUANT`` value committed during the integration that ends here takes effect.
+5. ``INT_LEN`` and ``REQUANT`` take the values of the last commit that reaches this boundary.
+
+Steps 2 to 5 use the settings that the core holds in one cycle, the cycle after the ingress hands the
+first frame of the integration to the lanes, so every setting of a commit reaches the same boundary.
+Counted by ``FRAME``, which names the next frame that the ingress will deliver, a commit reaches the
+boundary at frame ``n`` when the core takes it while ``FRAME`` reads ``n`` or less (in 16-bit frame
+arithmetic). A commit taken once ``FRAME`` reads ``n + 1`` waits for the next boundary. A ``FRAME`` read
+made after ``COMMIT[0]`` has returned to 0 reads that value or a later one, so a read of ``n`` or less
+there shows that the commit reaches the boundary at frame ``n``.
 
 A solver result is pending when the solver has finished before the ingress delivers the first frame of
 the integration. The drain ends about 300 core cycles after a boundary and the solver needs at most about
@@ -363,10 +379,12 @@ detector are::
    pd = sat_12(zQ >>> 4)
 
 With ``LOOP_EN`` set, the PI loop filter updates ``acc = acc + (pd << KI)`` and gives
-``f = F0 + acc + (pd << KP)``, all modulo ``2^32``. With ``LOOP_EN`` clear, ``acc`` is zero and ``f = F0``.
-The phase is ``phi(0) = 0``, ``phi(1) = F0`` and ``phi(k + 2) = phi(k + 1) + f(k)``. The loop delay of one
-sample lets the phase, sine and cosine of sample ``k + 2`` be ready when its sum arrives. Loop settings
-take effect when the core takes the commit.
+``f = F0 + acc + (pd << KP)`` with the updated ``acc``, all modulo ``2^32``. With ``LOOP_EN`` clear,
+``acc`` is zero and ``f = F0``. The phase is ``phi(0) = 0``, ``phi(1) = F0`` and
+``phi(k + 2) = phi(k + 1) + f(k)``. The loop delay of one sample lets the phase, sine and cosine of sample
+``k + 2`` be ready when its sum arrives. Each update of ``acc`` and ``f`` reads ``LOOP_EN``, ``KP``, ``KI``
+and ``F0`` in the same core cycle, so it uses the settings of one commit. A commit takes effect from the
+first update after the core takes it.
 
 The combined stream carries ``zI`` in ``m_axis_cmb_tdata[15:0]`` and ``zQ`` in bits 31:16. Each sample is
 presented for one ``clk_smp`` cycle with ``m_axis_cmb_tvalid`` high. At full rate ``tvalid`` is high every
@@ -381,9 +399,11 @@ other ``clk_smp`` cycle.
 The port accepts 32-bit word transfers (``hsize`` = 2) at word addresses. A transfer is taken when
 ``hsel``, ``hready`` and ``htrans[1]`` are high. An ERROR response (two cycles) is given for an unmapped
 address, another ``hsize``, a write to a read-only register, and an access that needs the core while the
-core logic is in reset. Wait states (``hreadyout`` low) stretch a read that needs the core and a shadow
-write while a commit is in flight. A read of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and
-reads of the other shadow registers have none.
+core logic is in reset, a refused delay load (section 9.3) and a ``BEAT`` write while the ``clk_smp``
+logic is in reset. Wait states (``hreadyout`` low) stretch a read that needs the core, a ``BEAT`` write, a
+``COMMIT`` write while ``LOAD_MASK`` is not zero, and a shadow write while a commit is in flight. A read
+of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and reads of the other shadow registers have
+none.
 
 9.2 Register map
 ----------------
@@ -415,25 +435,34 @@ Registers marked "core" are read through the core.
    0x180 + 4a  ``WEIGHT[a]``      RW       [11:0] I, [27:16] Q
    0x200 + 4a  ``DELAY_NOW[a]``   R core   ``D >> 8`` of the next frame in the ``DELAY`` format, before a trim or switch in it
    0x240 + 4a  ``WEIGHT_NOW[a]``  R core   current weight in the ``WEIGHT`` format
-   0x280 + 4a  ``TRIM_NOW[a]``    R core   trim ``t`` applied at the last boundary, signed (zero if none)
+   0x280 + 4a  ``TRIM_NOW[a]``    R core   [31:0] trim ``t`` applied at the last boundary, sign-extended (zero if none)
    0x800 + 4i  ``BANK[i]``        R core   word ``i`` (0 to 127) of the ready bank, zero until the first integration ends
    ==========  =================  =======  =========================================================================================================
 
 Reset values are zero except ``INT_LEN`` (16), ``TRIM`` (``TRIM_SHIFT`` 1, ``SLOPE_INV`` 0x0800),
 ``DELAY[a]`` (16.0 samples) and ``WEIGHT[a]`` (1024 + 0j). A read returns the defined fields and zero
 elsewhere, except ``RATE``, which reads back sign-extended. ``LOAD_MASK`` and ``WEIGHT_MASK`` are plain
-registers, so every commit loads the antennas they name until software clears them.
+registers, so every commit loads the antennas they name until software clears them. ``STATUS[4]`` reads 1
+from the core's take of a load until the frame of its second switch (``E + 3``, or ``FRAME + 6`` for a
+late load, section 4.4), whatever the mask.
 
 9.3 Commit
 ----------
 
 Writing ``COMMIT[0]`` sends the shadow registers to the core. The core takes ``CONTROL``, ``INT_LEN``,
-``REQUANT``, ``TRIM``, ``LOOP`` and ``LOOP_F0`` at once (``INT_LEN`` and ``REQUANT`` apply from the next
-integration boundary), the delays, rates and epoch of the antennas in ``LOAD_MASK`` as a pending load
-(section 4.4), and the weights in ``WEIGHT_MASK`` as a pending weight load for the next boundary. A later
-weight load replaces a pending one for the same antennas. The core copies what it takes and then
-acknowledges, so the commit is in flight for a few cycles of each clock, or longer while an earlier delay
-load is still waiting.
+``REQUANT``, ``TRIM``, ``LOOP`` and ``LOOP_F0`` at once, the delays, rates and epoch of the antennas in
+``LOAD_MASK`` as a pending load (section 4.4), and the weights in ``WEIGHT_MASK`` as a pending weight load.
+``SOLVER_EN``, ``TRIM_EN``, ``INT_LEN``, ``REQUANT`` and the weight load apply from the integration
+boundary that the commit reaches (section 7.4), and ``TRIM`` from the next solve that starts (section 7.3).
+A later weight load replaces a pending one for the same antennas. The core copies what it takes and then
+acknowledges, so the commit is in flight for a few cycles of each clock. A commit with ``COMMIT[0]`` set
+and a non-zero ``LOAD_MASK`` that reaches the core while an earlier load is still waiting (``STATUS[4]``
+reads 1) is refused whole. The core takes nothing from it and clears no status, and the ``COMMIT`` write,
+which waits for the core's answer whenever ``LOAD_MASK`` is not zero, gets ERROR.
+
+Writing ``COMMIT[1]`` clears the sticky bits of ``STATUS`` when the core takes the write. A write with
+bit 1 alone is sent and acknowledged like a commit, and the core takes no setting from it. With both bits
+written the clear acts first, so a ``LOAD_LATE`` that the commit itself causes stays set.
 
 9.4 Register distribution, revision B
 -------------------------------------
@@ -520,8 +549,12 @@ both ways with no synchronizer. The core finds the phase of ``clk_smp`` by sampl
 the ``clk_smp`` domain. ``hclk`` is asynchronous to both. Settings cross into the core through the shadow
 registers and a commit toggle, and readback crosses back by a request and acknowledge toggle pair. The
 data in both directions is held stable while its toggle is in flight, and the toggles pass through
-``acr_sync``. These crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one destination
-period with ``set_false_path -hold``.
+``acr_sync``. ``hresetn`` clears the shadow registers six ``hclk`` edges after it falls, later than the last
+core edge that can take a commit before the core sees the reset, so the data is held stable across a take
+in that case too. A beat slip passes from ``hclk`` to ``clk_smp`` as a request level and back as an
+acknowledge level, each through a two-stage ``acr_sync``, and ``clk_smp`` arms the slip itself. These
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one destination period with
+``set_false_path -hold``.
 
 10.2 Resets
 -----------
@@ -534,11 +567,14 @@ Each domain has its own active-low reset with asynchronous assertion and synchro
 of ``clk_core`` after the pin rises, every unit in the same cycle. The copies keep each reset net inside
 its unit, so that its recovery path is short. ``hresetn`` is released synchronously to ``hclk`` by the AHB
 system, as AMBA requires, and is used directly, so that a transfer in the first cycle after the release is
-taken. Each reset also reaches the other domains through ``acr_reset_sync`` as a reset indication. Across ``hclk`` the indication is held for four cycles after the
-release, and every toggle takes two destination cycles longer than the indication, so a toggle never
-arrives while the indication still looks inactive. While either side of a toggle pair is in reset, its
-detector copies the incoming toggle without acting on it, so no reset alone creates or loses a commit or
-a readback.
+taken. ``rst_core_n`` and ``rst_smp_n`` also reach the ``hclk`` logic, and ``hresetn`` the core, as reset
+indications. Each passes an ``acr_reset_sync`` clocked by the receiving domain, which asserts at once and
+holds a short pulse, and the receiving domain samples its output with a two-stage ``acr_sync`` and three
+more flops. An indication therefore changes only at the receiving domain's clock edges, two to four edges
+after the reset falls, and stays active until the seventh edge after the release. Every toggle takes four
+destination edges, so a toggle moved by a reset never arrives while the indication still looks inactive.
+While either side of a toggle pair is in reset, its detector copies the incoming toggle without acting on
+it, so no reset alone creates or loses a commit or a readback.
 
 .. table:: What each reset does alone
 
@@ -551,11 +587,13 @@ a readback.
                    release the core loads every shadow register once, all 16 delays and weights at once, and
                    shadow writes wait until that load is acknowledged. Beats are dropped until the load is
                    done, and the first frame is formed from the next even beat.
-   ``rst_smp_n``   Clears the beat parity (even), the valid-beat count, the frame being assembled and the
-                   output register. Beats are dropped and ``m_axis_cmb_tvalid`` is low. Combined samples
-                   that the core produces meanwhile are lost. The core keeps running and sees a gap.
-   ``hresetn``     Clears the shadow registers to their reset values and the AHB-Lite slave. The core keeps
-                   its settings and goes on. A commit or readback in flight is dropped on the ``hclk`` side.
+   ``rst_smp_n``   Clears the beat parity (even), the valid-beat count, a beat slip that is armed and has
+                   not yet taken a beat, the frame being assembled and the output register. Beats are
+                   dropped and ``m_axis_cmb_tvalid`` is low. Combined samples that the core produces
+                   meanwhile are lost. The core keeps running and sees a gap. ``BEAT`` writes get ERROR.
+   ``hresetn``     Clears the AHB-Lite slave at once, and the shadow registers to their reset values six
+                   ``hclk`` edges later. The core keeps its settings and goes on. A commit or readback in
+                   flight is dropped on the ``hclk`` side, and the core takes a commit whole or not at all.
    ==============  ==========================================================================================
 
 10.3 Modes
@@ -675,7 +713,10 @@ word (run ``eco-1``). It adds one state to ``acr_regs`` and removes logic from t
 stands. A second change registers the core readback word in each lane and in the solver and takes it one
 ``clk_core`` cycle later in ``acr_regs`` (9.4, design review row B8), because the routed timing at ss
 failed by 3.47 ns on the readback select, which crossed the band and returned in one cycle (run
-``route-10``). It adds 160 flops and one state bit, so the outline stands.
+``route-10``). It adds 160 flops and one state bit, so the outline stands. The repairs of the faults
+found by directed simulation (design review rows C1 to C6) change ``acr_regs``, the ingress, the
+combiner, the solver and the carrier loop. The synthesized netlist has 182,530 cells after them (run
+``route-15``) against 182,078 before (run ``route-14``), so the outline stands.
 
 12.2 Bands
 ----------
