@@ -10,17 +10,22 @@ hierarchy is needed.
 ![Layout](runs/layout.png)
 
 The design is not signed off. Release 1.0 (`doc/release_notes.rst`) hands it over from the release pass,
-the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`). The pass
-reached its routed database in 2 h 35 min. Its ECO stage got past the
-router's DRT-1231 stop by its new retry, but the second try's detailed routing did not converge and was
-stopped, so the pass signed off the routed database before the stage, as `make signoff` is written to
-do. That sign-off run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing,
-the constraints and the netlist simulation among them, and five stay open (`slack`, `electrical`,
-`clocks`, `antenna` and the `rtl` tool row). The figures in the table below come from `route-14`,
-`signoff-6` and the project checks on the same database (`checks-5`) unless a row names another run.
-Commit afd3520, after the release records (72c8dbe), changes the ECO stage (incremental global routing opened after
-the repair, no antenna round in the stage), which trials on `route-14`'s database routed to no violation
-(`eco-11` to `eco-13`); no whole `make signoff` has run it yet.
+the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`), whose sign-off
+run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing, the constraints and
+the netlist simulation among them, and five stay open (`slack`, `electrical`, `clocks`, `antenna` and the
+`rtl` tool row). Its ECO stage did not converge and was stopped, so that pass signed off the routed
+database before the stage.
+
+Since the release, directed simulation at the ports found faults at the AHB-Lite port, the resets and the
+settings pipeline (design review rows C1 to C6). The RTL repairs are in commits 9e8c0a0 and cf8e92a, and
+their tests, which fail before the repairs and pass after them, in f8a2326 and 3a0e7da
+(`runs/repair-1.rst`). The function checks pass on the repaired RTL (`bench-8`). The layout of the
+repaired RTL, the `make signoff` of cf8e92a (`route-15`), is described under Open items. Figures of a
+placed or routed database in the table below still come from `route-14`, `signoff-6` and the project
+checks on the same database (`checks-5`) unless a row names another run. Commit afd3520 changes the ECO
+stage (incremental global routing opened after the repair, no antenna round in the stage), which trials
+on `route-14`'s database routed to no violation (`eco-11` to `eco-13`); no whole `make signoff` has run
+it to the end yet.
 
 ## Targets
 
@@ -30,12 +35,12 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 17 of 17 bench items on the RTL, 24 of 24 on the routed netlist; 16 of 16 reset runs with random synchronizer latency (`jitter-1`, b77a3a8) | `signoff-6`, 9b34cd3 |
+| Function against the reference model | every run passes | 17 of 17 bench items on the RTL; the five directed cases of the bus, reset and settings faults fail on 50a0b3c and pass (`hazard-1`); 16 of 16 reset runs with random synchronizer latency (`jitter-2`, 3a0e7da) | `bench-8`, 3a0e7da |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff-6`, 9b34cd3 |
-| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.75% of lines, 98.76% of branches in `bench-7` | `signoff-6`, 9b34cd3; `bench-7`, b77a3a8 |
-| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 in `mutants-9` | `signoff-6`, 9b34cd3 |
+| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.37% of lines, 98.24% of branches | `bench-8`, 3a0e7da |
+| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 | `bench-8`, 3a0e7da |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-11`, c61ad79 |
-| Size | planned 124,000 cells, synthesis within 1.5 times that | passes, 182,078 cells | `signoff-6`, 9b34cd3 |
+| Size | planned 124,000 cells, synthesis within 1.5 times that | 182,530 cells in synthesis (the check passed at 182,078 in `signoff-6`, 9b34cd3) | `route-15`, cf8e92a |
 | Setup, ss, `func` (estimate) | 0 ns or better | -0.129 ns, 5 endpoints, all in the delay models of lanes 0, 1 and 3 (open); the lockup paths pass with their bound | `signoff-6`, 9b34cd3 |
 | Setup, ss, `shift` | 0 ns or better | met | `signoff-6`, 9b34cd3 |
 | Hold and removal, ss, tt and ff (estimate) | 0 ns or better | hold met in both modes at every corner; removal at ss in `func` -0.090 ns, 29 endpoints from `hresetn` to the register file (open) | `signoff-6`, 9b34cd3 |
@@ -55,7 +60,7 @@ is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage, two seeds of `make sync-jitter`, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
+| `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage (mutants and coverage also run the directed benches `tb/acr_hazard_tb.sv` and `tb/acr_settings_tb.sv`), two seeds of `make sync-jitter`, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
 | `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage (with up to four detailed-routing tries, each releasing the nets of the pins that DRT-1231 named), then `signoff run signoff/acr.toml --record` whole, which writes the run's figures to `runs/signoff.csv`, and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. Where the ECO stage fails, the checks run on the database before it (variant `base`) and the summary fails on the ECO row. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist with and without supplies, SPEF, stand-alone SDCs of both modes at each corner and the south-edge pin order into `build/handoff/`, from the last sign-off run (`HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_SPEF` name another database; an empty `HANDOFF_SPEF` estimates parasitics from placement) |
