@@ -104,3 +104,37 @@ stays::
 
 What was not run: the gate-level runs of the new benches (``gatesim`` runs the main bench), a
 simulation of metastability, and the ``rtl`` and ``crossings`` checks before the routed database.
+
+4 Layout of the repaired RTL, route-15
+======================================
+
+``make signoff`` of commit cf8e92a ran from a clean clone with an empty build folder, started at
+22:59:56. A first start from 9e8c0a0 was stopped in placement when the slip fault of section 2 changed
+the RTL. Each stage ran at the thread count that ``flow/signoff.mk`` pins.
+
+.. table:: Stages of route-15 against route-14
+
+   ===========================  =============  =============  ==========================================================
+   Stage                        route-14       route-15       route-15
+   ===========================  =============  =============  ==========================================================
+   Synthesis and floorplan      5 min          8 min          182,530 cells
+   Placement                    34 min, of     70 min, of     3,255 slew violations, 6,371 buffers; the repair spent
+                                which repair   which repair   8,924 s of system time beside the CI run ``ci-11``
+                                28 min         58 min
+   Clock tree                   8 min          18 min         tap target 3.749 ns at ss; 165 hold buffers; setup
+                                                              +0.01, hold +0.02
+   Global routing               22 min         79 min         no overflow after 33 extra iterations; setup -0.97 before
+                                                              repair, +0.48 after, hold +0.05, TNS 0; 13,948 diodes in
+                                                              five rounds
+   Detailed routing             1 h 25 min     under way      pin access 9 min; 109,631 violations after iteration 0,
+                                                              52,181 after 1, 49,175 after 2 (03:08, 1 h in the stage)
+   ===========================  =============  =============  ==========================================================
+
+The clock arrivals at ss after global routing are 3.640 to 4.047 ns in ``clk_core``, 3.896 to 4.215 ns
+in ``clk_smp`` and 3.820 to 4.028 ns in ``hclk``. Setup after the repair at global routing is 0.27 ns
+better than in ``route-14``, so the repairs cost no timing there.
+
+The run was still in detailed routing when these records were written, so it has no routed database,
+ECO stage or sign-off run here. Its detailed routing came down more slowly than ``route-14``'s, which
+ended with no violation in 1 h 25 min; whether it converges, and the sign-off of the repaired layout,
+belong to the next run.

@@ -78,7 +78,15 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure and cause, and `runs/closure-5.rst` gives
-the latest round.
+the latest round of closure. The sign-off rows there describe `route-14` and `signoff-6`.
+
+- **Layout and sign-off of the repaired RTL.** The repairs of design review rows C1 to C6 change the RTL,
+  so the layout is redone once, by the `make signoff` of cf8e92a (`route-15`, `runs/repair-1.rst`).
+  It reached global routing with no overflow, setup +0.48 ns and hold +0.05 ns at ss after the
+  repair there (`route-14`: +0.21 ns), and was in detailed routing at 49,175 violations after its third
+  iteration when these records were written; its sign-off, and the target table from it, are still to
+  come. Its placement repair (58 min) and global routing (79 min) took far longer than in `route-14`
+  (28 and 22 min), beside a CI run in part; the cause is not traced.
 
 - **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
@@ -112,7 +120,10 @@ the latest round.
   check leaves two survivors in control, the lost resets of `bank_rd_req` and `readback_req`, each
   equivalent at the ports (`runs/pass-2.rst`).
 - **Verification gaps.** No simulation shows metastability, so a reset pin that falls inside the setup
-  window of a register that the other domain samples is judged by argument alone (design review, row 14).
+  window of a register that the other domain samples is judged by argument alone (design review, rows 14
+  and C6). The core reset's clear of the egress toggle pair reaches `m_axis_cmb_tvalid` within one
+  `clk_smp` cycle, as interface 2.3 requires, and `core_ready` is sampled in `clk_smp` by one flop, so a
+  fall inside those flops' setup windows can leave them metastable for part of a cycle (row C6).
   An `hresetn` pulse in `test_mode` with no `clk_core` edge inside it is not simulated.
 - **Hand-off views.** Release 1.0's views come from `route-14`'s database and `signoff-6`'s parasitics
   (`handoff-4`, `doc/release_notes.rst`); the design is not signed off.
