@@ -126,15 +126,116 @@ the RTL. Each stage ran at the thread count that ``flow/signoff.mk`` pins.
    Global routing               22 min         79 min         no overflow after 33 extra iterations; setup -0.97 before
                                                               repair, +0.48 after, hold +0.05, TNS 0; 13,948 diodes in
                                                               five rounds
-   Detailed routing             1 h 25 min     under way      pin access 9 min; 109,631 violations after iteration 0,
-                                                              52,181 after 1, 49,175 after 2 (03:08, 1 h in the stage)
+   Detailed routing             1 h 25 min     3 h 41 min     28 iterations to no violation, then antenna rounds
+                                with its       to the first   (section 4.1); started again from the saved global
+                                antenna        antenna round  routing at 03:46:46 after the first start was stopped
+                                rounds                        at 03:08 in iteration 3
    ===========================  =============  =============  ==========================================================
 
 The clock arrivals at ss after global routing are 3.640 to 4.047 ns in ``clk_core``, 3.896 to 4.215 ns
 in ``clk_smp`` and 3.820 to 4.028 ns in ``hclk``. Setup after the repair at global routing is 0.27 ns
 better than in ``route-14``, so the repairs cost no timing there.
 
-The run was still in detailed routing when these records were written, so it has no routed database,
-ECO stage or sign-off run here. Its detailed routing came down more slowly than ``route-14``'s, which
-ended with no violation in 1 h 25 min; whether it converges, and the sign-off of the repaired layout,
-belong to the next run.
+4.1 Detailed routing
+--------------------
+
+Detailed routing was started again from ``5_1_grt.odb`` of the same clean clone at 15 threads, with
+nothing else running on the machine. Its first iterations repeated the stopped start exactly (109,631,
+52,181 and 49,175 violations), and it reached no violation in iteration 27, 3 h 41 min after the
+iterations began (pin access took 8 min before them)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 26:02:33, elapsed time = 03:41:03, memory = 11837.46 (MB), peak = 13033.01 (MB)
+
+The table gives the violations after each group of iterations and the wall time they took.
+
+.. table:: Detailed routing of route-15, first pass
+
+   ============  ===================  ==========  =======================================================
+   Iterations    Violations after     Wall time   Threads in use (CPU time over wall time)
+   ============  ===================  ==========  =======================================================
+   0 to 3        11,846               1 h 27 min  13 to 14
+   4 to 9        723                  1 h 13 min  1.5 to 6
+   10 to 19      29                   46 min      1 to 1.6
+   20 to 27      0                    14 min      1 to 10 (the last iteration)
+   ============  ===================  ==========  =======================================================
+
+Iterations 4 to 19 took about 2 hours to bring 11,846 violations down to 29, from iteration 5 on with
+one to three of the 15 threads busy, because almost all of them lay in one spot. The router's reports every fifth iteration place 924 of
+1,257 violations after iteration 5, 289 of 311 after iteration 10 and every one after iteration 15 in
+x 250 to 500 um, y 1,250 to 1,500 um, most within x 250 to 325 um and y 1,275 to 1,475 um. They are
+met1 shorts and spacing (986 of 1,257 on met1, 264 on met2) among nets of ``u_regs`` (828 net
+references) and ``u_ingress`` (498) and the top-level settings nets such as ``cfg_commit``::
+
+   violation type: Short
+   	srcs: net:cfg_commit net:u_ingress/_182_
+   	bbox = (270.5650, 1325.7150) - (270.6800, 1325.9450) on Layer met1
+
+The cells of the global-routed database (``5_1_grt.odb``) show what crowds that spot. In the window
+x 250 to 325 um, y 1,275 to 1,475 um, cells cover 82.4% of the area, and 982 of its 2,073 cells are
+antenna diodes (2,457 um2, a fifth of the cell area there). They sit on 184 nets, up to 30 on one net.
+The nets with the most diodes are readback and status bits that run west from the lanes and the solver
+to the register file's read multiplexer, each through its own chain of ``buf_12`` repeaters about 530 um
+apart. The last repeater leaves a long met4 run to one small gate::
+
+   u_regs/net2767: driver u_regs/wire2768 (buf_12) at x 855 um, one load u_regs/_2892_ (o21bai_1, B1_N)
+                   at x 286 um, and 30 diodes
+   chain back to the source: wire2769 at x 1,390, wire2770 at x 1,932, u_solver/solver_late at x 1,972
+
+.. table:: Antenna diodes after global routing, route-15
+
+   ==========================  =========  ======
+   Diodes on one net           Diodes     Share
+   ==========================  =========  ======
+   1                           891        6%
+   2 to 4                      923        7%
+   5 to 9                      1,952      14%
+   10 to 19                    4,606      33%
+   20 or more                  5,412      39%
+   All, on 2,074 signal nets   13,784
+   ==========================  =========  ======
+
+Another 164 diodes sit on clock nets. So 559 nets carry 10,018 of the 13,784 diodes on signal nets, and those that end in the register file pile up at its
+read multiplexer. The cause is the plan of the readback, not the routing: 256 bits of lane shadow and
+readback words (``lane_shadow_word``, ``lane_readback_word``) and the solver's status cross up to 3 mm
+to one multiplexer at the west end. A multiplexer in each lane, with the lanes' words joined on the way
+west, would bring 64 bits to the register file instead. That changes the RTL, and needs a new layout
+and its full run, so it is not tried here.
+
+The first antenna round found 232 nets over the rule and inserted 1,209 diodes::
+
+   [INFO GRT-0012] Found 232 antenna violations.
+   [INFO GRT-0015] Inserted 1209 diodes.
+
+Detailed routing after the round does pin access again (11 min) and started from 18,313 violations after
+its iteration 0. The stage allows two rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
+After that round the routing came down from 18,313 violations to 1,611 in nine iterations (1 h 18 min
+with its pin access, 09:13), again most slowly at the west end. It was still running when these records
+were written, so ``route-15`` has no routed database, ECO stage or sign-off run here. The stage's
+routing to that point took about as long as a whole ``make signoff`` may take, so the sign-off of the
+repaired RTL needs the west end's routing shortened first.
+
+4.2 Placement repair alone, resize-1
+------------------------------------
+
+The placement repair (``repair_design`` of ORFS's resize step) took 58 min in ``route-15`` beside the
+CI run, against 28 min in ``route-14``. Run ``resize-1`` repeated the step from ``route-15``'s
+``3_3_place_gp.odb`` at the same 12 threads, with only the detailed routing's last iterations (one to
+four threads) beside it. It gave the same result, 3,226 cells resized and 6,371 buffers on 3,424 nets,
+in 47 min::
+
+   Took 2839 seconds: repair_design -verbose -match_cell_footprint
+   Elapsed time: 47:48.76[h:]min:sec. CPU time: user 5877.82 sys 8443.95 (499%).
+
+.. table:: Placement repair of route-15's global placement
+
+   ==================  ==========  ===========  ===========
+   Run                 Wall time   User time    System time
+   ==================  ==========  ===========  ===========
+   ``route-15``        58 min      7,184 s      8,924 s
+   ``resize-1``        47 min      5,878 s      8,444 s
+   ==================  ==========  ===========  ===========
+
+So the CI run cost about 10 minutes, and the rest is the step itself. Its system time is larger than its
+user time with or without a second job, which points at the threads waiting on one another rather than
+working. Whether fewer threads make the step faster is not tried yet.

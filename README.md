@@ -54,7 +54,7 @@ is an estimate.
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 461 pins over the slew limit and 31 over capacitance at ss, 11 and 4 at tt, two SRAM outputs at ff (open); clock-pin slew at tt 182.17 ps against 150 ps at 20 pins (open) | `signoff-6`, 9b34cd3 |
 | Static IR drop | 3% per rail | 0.96% `VDD`, 0.98% `VSS` at 292.8 mW for the workload | `signoff-6`, 9b34cd3 |
 | DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-6`, 9b34cd3 |
-| Build time of `make signoff` | 5 hours to the summary | 5 h 30 min to the summary (00:58:37 to 06:28:24): 2 h 35 min to the routed database, 58 min in the ECO stage, stopped in its second routing try, 9 min to finish the database before it, 1 h 17 min of sign-off run and 31 min of project checks (open) | `route-14`, 9b34cd3 |
+| Build time of `make signoff` | 5 hours to the summary | 5 h 30 min to the summary (00:58:37 to 06:28:24): 2 h 35 min to the routed database, 58 min in the ECO stage, stopped in its second routing try, 9 min to finish the database before it, 1 h 17 min of sign-off run and 31 min of project checks (open); `route-15` took 3 h 0 min to its global-routed database and 3 h 49 min more in detailed routing before its antenna rounds (open) | `route-14`, 9b34cd3; `route-15`, cf8e92a |
 
 ## Using the repository
 
@@ -83,11 +83,20 @@ the latest round of closure. The sign-off rows there describe `route-14` and `si
 - **Layout and sign-off of the repaired RTL.** The repairs of design review rows C1 to C6 change the RTL,
   so the layout is redone once, by the `make signoff` of cf8e92a (`route-15`, `runs/repair-1.rst`).
   It reached global routing with no overflow, setup +0.48 ns and hold +0.05 ns at ss after the
-  repair there (`route-14`: +0.21 ns), and was in detailed routing at 49,175 violations after its third
-  iteration when these records were written; its sign-off, and the target table from it, are still to
-  come. Its placement repair (58 min) and global routing (79 min) took far longer than in `route-14`
-  (28 and 22 min), beside a CI run in part; the cause is not traced.
-
+  repair there (`route-14`: +0.21 ns). Its detailed routing, started again from the saved global
+  routing, reached no violation after 28 iterations in 3 h 41 min, against 1 h 25 min with the antenna
+  rounds in `route-14`. After the first antenna round (232 nets, 1,209 diodes) its routing came from
+  18,313 to 1,611 violations in nine iterations and was still running when these records were
+  written. Its ECO stage and sign-off, and the target table from them, are still to come.
+- **Routing time at the west end.** Iterations 4 to 19 of `route-15`'s detailed routing took 2 hours with one
+  to six of its 15 threads busy, because almost every violation lay in the register file's crowd at x 250 to 325 um,
+  y 1,275 to 1,475 um, where cells cover 82% of the area and 982 of 2,073 cells are antenna diodes. The
+  diodes sit on readback and status bits that run up to 3 mm west, each through its own repeaters, to
+  the register file's read multiplexer. Of 13,784 diodes on signal nets, 10,018 are on 559 nets with
+  ten or more. A multiplexer in each lane would bring 64 bits west instead of 256, which is a change of
+  the RTL and a new layout (`runs/repair-1.rst`, section 4.1). Placement repair (58 min) and global
+  routing (79 min) also took far longer than in `route-14` (28 and 22 min). Repeated alone, the placement
+  repair took 47 min with the same result (`resize-1`), so the CI run beside it cost only 10 min.
 - **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
   violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
