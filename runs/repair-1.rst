@@ -238,4 +238,6 @@ in 47 min::
 
 So the CI run cost about 10 minutes, and the rest is the step itself. Its system time is larger than its
 user time with or without a second job, which points at the threads waiting on one another rather than
-working. Whether fewer threads make the step faster is not tried yet.
+working. Run ``resize-2`` repeated the step at 4 threads. It reached the repair's iteration 182,000 (of
+about 191,700) after 26 min, where ``resize-1`` at 12 threads took 34 min, with the same counts there
+(2,628 resized, 5,223 buffers). It was stopped there, before its end, so its whole time is not known.

@@ -96,7 +96,8 @@ the latest round of closure. The sign-off rows there describe `route-14` and `si
   ten or more. A multiplexer in each lane would bring 64 bits west instead of 256, which is a change of
   the RTL and a new layout (`runs/repair-1.rst`, section 4.1). Placement repair (58 min) and global
   routing (79 min) also took far longer than in `route-14` (28 and 22 min). Repeated alone, the placement
-  repair took 47 min with the same result (`resize-1`), so the CI run beside it cost only 10 min.
+  repair took 47 min with the same result (`resize-1`), so the CI run beside it cost only 10 min;
+  at 4 threads it reached the same point sooner than at 12 (`resize-2`, stopped before its end).
 - **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
   violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
