@@ -234,11 +234,11 @@ with legal input, and C6 was found by reading the crossings. Each was repaired a
        ``rst_smp_n`` is low gets OKAY and arms nothing.
      - The ``hclk`` side asks the ``clk_smp`` logic for the slip with a request level and completes the
        write on its acknowledge level, so the core takes no part after the address phase. A ``BEAT``
-       write while the ``clk_smp`` logic is in reset gets ERROR. The ``clk_smp`` logic ignores a request
-       for eight cycles after its reset, so a request that met the reset, which the ``hclk`` side
-       withdraws, arms nothing, and a later one waits until then (interface 4.5). A first version
-       acknowledged such a request unarmed, which gave OKAY with no slip for a write six or seven
-       ``hclk`` cycles after the release. A mutant that survived the bench pointed at it.
+       write around a reset of the ``clk_smp`` logic gets ERROR (interface 5.2). The ``clk_smp`` logic
+       ignores a request for eight cycles after its reset, so a request that met the reset, which the
+       ``hclk`` side withdraws, arms nothing, and a later one waits until then (interface 4.5). A first
+       version acknowledged such a request unarmed, which gave OKAY with no slip for a write six or
+       seven ``hclk`` cycles after the release. A mutant that survived the bench pointed at it.
      - ``acr_hazard_tb`` ``beat_reset``, with the write swept over the 24 cycles after a ``rst_smp_n``
        pulse; ``beat_slip`` run
    * - C4

@@ -89,7 +89,7 @@ transfers get a zero-wait OKAY response. The responses are listed below.
    * - Access to a "core" register, or a ``COMMIT`` or ``BEAT`` write, while ``COMMIT[1]`` (core in reset)
        reads 1
      - ERROR, no effect
-   * - ``BEAT`` write while the ``clk_smp`` logic is in reset
+   * - ``BEAT`` write around a reset of the ``clk_smp`` logic (section 5.2)
      - ERROR, no effect
    * - Read of ``DELAY``, ``RATE`` or ``WEIGHT``
      - OKAY after one wait state
@@ -227,8 +227,8 @@ While ``rst_smp_n`` is low, beats are dropped, the parity and the valid-beat cou
 slip that is armed and has not yet taken a beat is cleared, and the output is idle. The core keeps its
 delays, weights, accumulators and loop, and sees a gap. Combined samples of frames delivered before the
 reset that leave the core during it are lost. After the fabric's eight idle cycles the first even beat
-starts a frame. A ``BEAT`` write gets ERROR while ``rst_smp_n`` is low and up to the seventh rising edge
-of ``hclk`` after its release.
+starts a frame. A ``BEAT`` write gets ERROR from two to four rising edges of ``hclk`` after ``rst_smp_n``
+falls up to the seventh rising edge after its release.
 
 5.3 Reset of the AHB-Lite logic
 -------------------------------

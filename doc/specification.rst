@@ -380,11 +380,11 @@ detector are::
 
 With ``LOOP_EN`` set, the PI loop filter updates ``acc = acc + (pd << KI)`` and gives
 ``f = F0 + acc + (pd << KP)`` with the updated ``acc``, all modulo ``2^32``. With ``LOOP_EN`` clear,
-``acc`` is zero and ``f = F0``. The phase is ``phi(0) = 0``, ``phi(1) = F0`` and
-``phi(k + 2) = phi(k + 1) + f(k)``. The loop delay of one sample lets the phase, sine and cosine of sample
-``k + 2`` be ready when its sum arrives. Each update of ``acc`` and ``f`` reads ``LOOP_EN``, ``KP``, ``KI``
-and ``F0`` in the same core cycle, so it uses the settings of one commit. A commit takes effect from the
-first update after the core takes it.
+``acc`` is zero and ``f = F0``. The phase is ``phi(0) = 0``, ``phi(1)`` = the ``F0`` of the core's
+initial load after a reset, and ``phi(k + 2) = phi(k + 1) + f(k)``. The loop delay of one sample lets the
+phase, sine and cosine of sample ``k + 2`` be ready when its sum arrives. Each update of ``acc`` and ``f``
+reads ``LOOP_EN``, ``KP``, ``KI`` and ``F0`` in the same core cycle, so it uses the settings of one
+commit. A commit takes effect from the first update after the core takes it.
 
 The combined stream carries ``zI`` in ``m_axis_cmb_tdata[15:0]`` and ``zQ`` in bits 31:16. Each sample is
 presented for one ``clk_smp`` cycle with ``m_axis_cmb_tvalid`` high. At full rate ``tvalid`` is high every
@@ -399,11 +399,11 @@ other ``clk_smp`` cycle.
 The port accepts 32-bit word transfers (``hsize`` = 2) at word addresses. A transfer is taken when
 ``hsel``, ``hready`` and ``htrans[1]`` are high. An ERROR response (two cycles) is given for an unmapped
 address, another ``hsize``, a write to a read-only register, and an access that needs the core while the
-core logic is in reset, a refused delay load (section 9.3) and a ``BEAT`` write while the ``clk_smp``
-logic is in reset. Wait states (``hreadyout`` low) stretch a read that needs the core, a ``BEAT`` write, a
-``COMMIT`` write while ``LOAD_MASK`` is not zero, and a shadow write while a commit is in flight. A read
-of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and reads of the other shadow registers have
-none.
+core logic is in reset, a refused delay load (section 9.3) and a ``BEAT`` write around a reset of the
+``clk_smp`` logic (Interface Behaviour, section 5.2). Wait states (``hreadyout`` low) stretch a read that
+needs the core, a ``BEAT`` write, a ``COMMIT`` write while ``LOAD_MASK`` is not zero, and a shadow write
+while a commit is in flight. A read of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and reads of
+the other shadow registers have none.
 
 9.2 Register map
 ----------------
@@ -444,7 +444,8 @@ Reset values are zero except ``INT_LEN`` (16), ``TRIM`` (``TRIM_SHIFT`` 1, ``SLO
 elsewhere, except ``RATE``, which reads back sign-extended. ``LOAD_MASK`` and ``WEIGHT_MASK`` are plain
 registers, so every commit loads the antennas they name until software clears them. ``STATUS[4]`` reads 1
 from the core's take of a load until the frame of its second switch (``E + 3``, or ``FRAME + 6`` for a
-late load, section 4.4), whatever the mask.
+late load, section 4.4), whatever the mask. It also reads 1 for two core cycles while the core takes its
+initial load after ``rst_core_n``.
 
 9.3 Commit
 ----------
@@ -590,7 +591,8 @@ it, so no reset alone creates or loses a commit or a readback.
    ``rst_smp_n``   Clears the beat parity (even), the valid-beat count, a beat slip that is armed and has
                    not yet taken a beat, the frame being assembled and the output register. Beats are
                    dropped and ``m_axis_cmb_tvalid`` is low. Combined samples that the core produces
-                   meanwhile are lost. The core keeps running and sees a gap. ``BEAT`` writes get ERROR.
+                   meanwhile are lost. The core keeps running and sees a gap. ``BEAT`` writes get ERROR
+                   as the Interface Behaviour states in section 5.2.
    ``hresetn``     Clears the AHB-Lite slave at once, and the shadow registers to their reset values six
                    ``hclk`` edges later. The core keeps its settings and goes on. A commit or readback in
                    flight is dropped on the ``hclk`` side, and the core takes a commit whole or not at all.
