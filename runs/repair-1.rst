@@ -176,7 +176,7 @@ x 250 to 325 um, y 1,275 to 1,475 um, cells cover 82.4% of the area, and 982 of 
 antenna diodes (2,457 um2, a fifth of the cell area there). They sit on 184 nets, up to 30 on one net.
 The nets with the most diodes are readback and status bits that run west from the lanes and the solver
 to the register file's read multiplexer, each through its own chain of ``buf_12`` repeaters about 530 um
-apart. The last repeater leaves a long met4 run to one small gate::
+apart. The last repeater leaves a long run to one small gate, mostly on met3 (section 4.3)::
 
    u_regs/net2767: driver u_regs/wire2768 (buf_12) at x 855 um, one load u_regs/_2892_ (o21bai_1, B1_N)
                    at x 286 um, and 30 diodes
@@ -241,3 +241,108 @@ user time with or without a second job, which points at the threads waiting on o
 working. Run ``resize-2`` repeated the step at 4 threads. It reached the repair's iteration 182,000 (of
 about 191,700) after 26 min, where ``resize-1`` at 12 threads took 34 min, with the same counts there
 (2,628 resized, 5,223 buffers). It was stopped there, before its end, so its whole time is not known.
+
+Run ``resize-3`` repeated the step at 4 threads to its end, with the global routing stage of trial
+``wire-1`` (8 threads) beside it. It wrote the same database as ``route-15``, byte for byte by the
+flow's own checksum (``3_4_place_resized  3580  1423  15380960a6f8b34c4893`` against ``3484  1424
+15380960a6f8b34c4893``), in 59 min 41 s (user 5,916 s, system 2,846 s). The thread count therefore
+does not change the result, and the step's wall time depends mostly on what runs beside it: 26 min to
+iteration 182,000 alone at 4 threads, about 42 min beside ``wire-1``. ``make signoff`` runs it alone, so
+``PLACE_THREADS`` stays as it is.
+
+4.3 Antenna diodes and the west end, trials after route-15
+----------------------------------------------------------
+
+Every diode of ``route-15`` comes from the antenna repair at global routing, and the counts on its
+``5_1_grt.odb`` show which nets need them. Of the 13,784 diodes on signal nets, 12,794 sit on nets whose
+pins span more than 300 um and 11,083 on the 1,208 nets that span more than 500 um. The 1,269 nets with a
+single load carry 9,883. The nets with the most are a ``buf_12`` or ``buf_16`` repeater driving one flop
+pin about a millimetre away::
+
+   55 diodes  u_lane[3].u_correlator/net6463  buf_16 -> sedfxbp_1/D, pins 987 um apart
+   55 diodes  u_ingress/net6236               buf_16 -> sdfxtp_1/SCD, pins 1,162 um apart
+
+``check_antennas`` on the net of section 4.1, with its 30 diodes, puts the whole problem on met3, where
+the rule counts side area (the layer is 0.8 um thick)::
+
+   Layer: met3
+     Partial area ratio: 4277.85
+     Required ratio: 6103.52 (Side area)
+   Layer: met4
+     Partial area ratio:  147.20
+     Required ratio: 7668.44 (Side area)
+
+A ratio of 4,278 against the 0.126 um2 gate of ``B1_N`` is about 340 um of met3. The kit allows a side
+ratio of 400 with no diode, 2,609 from the smallest diode area, and 11,600 at 22.5 um2, linear in between.
+With the 30% margin of the repair at global routing, that run needs about 7.4 um2 of diode, 17
+``diode_2`` cells, and each further round of the repair added more. Repeaters placed for slew alone stand
+500 to 1,100 um apart, so every such run ends in a cluster of diodes at its load, and at the register
+file's read multiplexer these clusters fill the spot where detailed routing stalled.
+
+The trials below tried to remove the clusters or make room for them. Each started from a database of
+``route-15`` whose inputs it did not change.
+
+.. table:: Trials on the west end after route-15
+
+   ==========  ===========================================  ==============================================
+   Trial       Change                                       Result
+   ==========  ===========================================  ==============================================
+   ``wire-1``  ``repair_design -max_wire_length 300`` in     stopped unfinished after 62 min of that
+               the repair at global routing, from            repair
+               ``4_cts.odb``
+   ``wire-2``  the same limit in the placement repair        twice the buffers, 78 extra iterations of
+               (``PRE_RESIZE_TCL``), from ``3_3_place_gp``    global routing against 33
+   ``west-1``  west column blockage at 40% rather than 80%   global placement diverged (GPL-0305)
+               (``WEST_COLUMN_MAX_DENSITY``), from the
+               floorplan
+   ``pad-1``   register file and ingress cells padded by     overflow of 9 after 100 extra iterations
+               one site in legalization, from
+               ``3_4_place_resized``
+   ==========  ===========================================  ==============================================
+
+In ``wire-1`` every repeater made the global router route the changed nets again, one repeater at a time.
+A stack of the running process showed it there::
+
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+   rsz::RepairDesign::makeRepeater(...)
+
+In ``west-1`` the west region's cells could not reach the placement density of 0.55 in bins that allow 40%,
+and the placer's overflow stayed at 1.78 until it stopped::
+
+   2000 |   1.7837 |  6.032606e+06 |   +0.00% |  3.28e+31 |  (west)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step
+   length (Inf or NaN).
+
+``wire-2`` gave the limit to the placement repair through the stage's own hook, so that the repeaters
+were placed with placement parasitics. The repair found 3,038 long wires and inserted 12,781 buffers
+rather than 6,371 (area +4.9% rather than +3.2%) in 43 min at 4 threads. Global routing then needed 78
+extra iterations to reach no overflow, against 33 in ``route-15``, and its overflow every tenth
+iteration lay at the west end, in the same nets::
+
+   violation type: Horizontal congestion
+   	srcs: net:sh_f0[15] net:u_ingress/_208_ net:u_regs/net5064 net:u_regs/net4890 ...
+   	comment: capacity:12 usage:13 overflow:1
+   	bbox = (262.2000, 1311.0000) - (269.1000, 1317.9000) on Layer -
+
+``pad-1`` gave every cell of ``u_regs`` and ``u_ingress`` (3,754 cells) one site of padding on each side
+in legalization. Global routing still had an overflow of 9 after its 100 extra iterations, and setup
+before the repair fell to -2.86 ns.
+
+.. table:: Global routing of the trials against route-15
+
+   ==============  ============  ===============  ==================  ==============  ==============
+   Run             Buffers in    Extra            Overflowing tiles   Setup before    Global route
+                   placement     iterations       at iteration 30     repair (ns)     runtime
+   ==============  ============  ===============  ==================  ==============  ==============
+   ``route-15``    6,371         33               2                   -0.97           19 min
+   ``wire-2``      12,781        78               28                  -1.07           49 min
+   ``pad-1``       6,371         100, overflow 9  10                  -2.86           48 min
+   ==============  ============  ===============  ==================  ==============  ==============
+
+Both trials were stopped before their antenna repair, so their diode counts are not known. Neither is
+adopted: the spot holds too many wires as well as too many cells, and the extra repeaters and the padding
+each add to one of them. The fix that remains is to bring fewer wires to the spot, which means the
+readback multiplexer of section 4.1 and a new layout. That was not tried here.

@@ -89,15 +89,21 @@ the latest round of closure. The sign-off rows there describe `route-14` and `si
   18,313 to 1,611 violations in nine iterations and was still running when these records were
   written. Its ECO stage and sign-off, and the target table from them, are still to come.
 - **Routing time at the west end.** Iterations 4 to 19 of `route-15`'s detailed routing took 2 hours with one
-  to six of its 15 threads busy, because almost every violation lay in the register file's crowd at x 250 to 325 um,
-  y 1,275 to 1,475 um, where cells cover 82% of the area and 982 of 2,073 cells are antenna diodes. The
-  diodes sit on readback and status bits that run up to 3 mm west, each through its own repeaters, to
-  the register file's read multiplexer. Of 13,784 diodes on signal nets, 10,018 are on 559 nets with
-  ten or more. A multiplexer in each lane would bring 64 bits west instead of 256, which is a change of
-  the RTL and a new layout (`runs/repair-1.rst`, section 4.1). Placement repair (58 min) and global
-  routing (79 min) also took far longer than in `route-14` (28 and 22 min). Repeated alone, the placement
-  repair took 47 min with the same result (`resize-1`), so the CI run beside it cost only 10 min;
-  at 4 threads it reached the same point sooner than at 12 (`resize-2`, stopped before its end).
+  to six of its 15 threads busy, because almost every violation lay in the register file's crowd at x 250 to
+  325 um, y 1,275 to 1,475 um, where cells cover 82% of the area and 982 of 2,073 cells are antenna diodes
+  (`runs/repair-1.rst`, section 4.1). Nearly all diodes (12,794 of 13,784 on signal nets) sit on nets whose
+  pins span more than 300 um. Repeaters placed for slew stand 500 to 1,100 um apart, and a met3 run of
+  about 340 um into a small gate needs some 17 diodes under the kit's side-area rule and the 30% margin of
+  the repair at global routing (section 4.3). Four trials on `route-15`'s databases were judged at global routing,
+  and none is adopted. A 300 um repeater limit in the repair at global routing did not finish (`wire-1`).
+  The same limit in the placement repair doubled the buffers (12,781 against 6,371) and made global
+  routing slower and more congested at the west end (`wire-2`). A lower blockage over the west column
+  stopped global placement (`west-1`), and padding the register file's and ingress's cells made global
+  routing more congested (`pad-1`). What remains is to bring fewer wires into the spot, for example a
+  readback multiplexer in each lane, with the lanes' words joined on the way west (64 bits to the
+  register file instead of 256), which changes the RTL and needs a new layout. The placement repair
+  gives the same database at 4 and 12 threads, and its time depends on what runs beside it (47 to
+  60 min, `resize-1` to `resize-3`).
 - **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
   violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
