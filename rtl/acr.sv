@@ -168,11 +168,17 @@ module acr
   logic [1:0]                    shadow_select;
   logic [31:0]                   shadow_data;
   logic                          read_take;
+
+  // Read words, joined on their way west. Lane L's word carries the words
+  // of every unit east of it, and the solver's those of the lanes east of
+  // the centre.
   logic [N_LANES*32-1:0]         lane_shadow_word;
   logic [31:0]                   weight_shadow_word;
 
-  // Core readback
+  // Core readback, joined in the same way
   logic [6:0]                    readback_index;
+  logic [N_LANES-1:0]            readback_lane;
+  logic                          readback_weight;
   logic [N_LANES*32-1:0]         lane_readback_word;
   logic [31:0]                   weight_readback_word;
 
@@ -302,6 +308,21 @@ module acr
       assign trim_now[15*A +: 15]          = lane_trim_now[15*k +: 15];
     end
 
+    // Read words from the east
+    logic [31:0]               shadow_east;
+    logic [31:0]               readback_east;
+
+    if (L == N_LANES - 1) begin : g_east_end
+      assign shadow_east   = 32'd0;
+      assign readback_east = 32'd0;
+    end else if (L == N_LANES / 2 - 1) begin : g_east_centre
+      assign shadow_east   = weight_shadow_word;
+      assign readback_east = weight_readback_word;
+    end else begin : g_east_lane
+      assign shadow_east   = lane_shadow_word[32*(L+1) +: 32];
+      assign readback_east = lane_readback_word[32*(L+1) +: 32];
+    end
+
     // DELAY and RATE of the lane's antennas
     acr_lane_shadow #(.LANE(L)) u_shadow (
       .hclk           (hclk),
@@ -311,6 +332,7 @@ module acr
       .shadow_select  (shadow_select),
       .shadow_data    (shadow_data),
       .read_take      (read_take),
+      .shadow_east    (shadow_east),
       .shadow_word    (lane_shadow_word[32*L +: 32]),
       .sh_delay       (lane_delay),
       .sh_rate        (lane_rate)
@@ -366,8 +388,10 @@ module acr
       .trim_write        (trim_write),
       .trim_antenna      (trim_antenna),
       .trim_data         (trim_data),
+      .read_select       (readback_lane[L]),
       .read_trim         (readback_index[5]),
       .read_k            ({readback_index[3], readback_index[0]}),
+      .read_east         (readback_east),
       .frame_index_q     (step_frame_index),
       .frame_first_int_q (step_frame_first_int),
       .step_valid        (step_valid),
@@ -554,6 +578,8 @@ module acr
     .sh_slope_inv    (sh_slope_inv),
     .sh_weight_mask   (sh_weight_mask),
     .readback_antenna (readback_index[3:0]),
+    .readback_select  (readback_weight),
+    .readback_east    (lane_readback_word[32*(N_LANES/2) +: 32]),
     .sol_rd_req       (sol_rd_req),
     .sol_rd_index     (sol_rd_index),
     .lane_weight      (lane_weight),
@@ -571,6 +597,7 @@ module acr
     .shadow_select    (shadow_select),
     .shadow_data      (shadow_data),
     .read_take        (read_take),
+    .shadow_east      (lane_shadow_word[32*(N_LANES/2) +: 32]),
     .shadow_word      (weight_shadow_word)
   );
 
@@ -639,8 +666,7 @@ module acr
     .beat_count           (beat_count),
     .bank_rd_ack          (bank_rd_ack),
     .bank_rd_data         (bank_rd_data),
-    .lane_readback_word   (lane_readback_word),
-    .weight_readback_word (weight_readback_word),
+    .readback_word        (lane_readback_word[31:0]),
     .sh_control           (sh_control),
     .sh_int_len           (sh_int_len),
     .sh_requant           (sh_requant),
@@ -657,8 +683,7 @@ module acr
     .shadow_select        (shadow_select),
     .shadow_data          (shadow_data),
     .read_take            (read_take),
-    .lane_shadow_word     (lane_shadow_word),
-    .weight_shadow_word   (weight_shadow_word),
+    .shadow_word          (lane_shadow_word[31:0]),
     .cfg_commit           (cfg_commit),
     .cfg_initial          (cfg_initial),
     .cfg_clear_status     (cfg_clear_status),
@@ -667,7 +692,9 @@ module acr
     .slip_req             (slip_req),
     .slip_ack             (slip_ack),
     .bank_rd_req          (bank_rd_req),
-    .readback_index       (readback_index)
+    .readback_index       (readback_index),
+    .readback_lane        (readback_lane),
+    .readback_weight      (readback_weight)
   );
 
 endmodule

@@ -25,8 +25,10 @@ module acr_delay_model #(
   input  logic [3:0]      trim_antenna,
   input  logic [14:0]     trim_data,
 
+  input  logic            read_select,
   input  logic            read_trim,
   input  logic [1:0]      read_k,
+  input  logic [31:0]     read_east,
 
   output logic [15:0]     frame_index_q,
   output logic            frame_first_int_q,
@@ -433,19 +435,25 @@ module acr_delay_model #(
   // DELAY_NOW in the DELAY format, TRIM_NOW sign-extended. The word is
   // registered here, in the lane, so that the select and the returning word
   // each cross the band in a cycle of their own; acr_regs takes the word two
-  // cycles after it sets the select.
+  // cycles after it sets the select. It is zero unless the select names this
+  // lane, and it joins the words from the east on their way to acr_regs.
   logic [14:0] read_trim_value;
+  logic [31:0] read_own;
 
   assign read_trim_value = trim_now[15*read_k +: 15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_word <= '0;
+      read_own <= '0;
+    end else if (!read_select) begin
+      read_own <= '0;
     end else if (read_trim) begin
-      read_word <= {{17{read_trim_value[14]}}, read_trim_value};
+      read_own <= {{17{read_trim_value[14]}}, read_trim_value};
     end else begin
-      read_word <= delay[read_k][39:8];
+      read_own <= delay[read_k][39:8];
     end
   end
+
+  assign read_word = read_own | read_east;
 
 endmodule

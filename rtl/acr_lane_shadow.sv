@@ -13,6 +13,7 @@ module acr_lane_shadow #(
   input  logic [1:0]      shadow_select,
   input  logic [31:0]     shadow_data,
   input  logic            read_take,
+  input  logic [31:0]     shadow_east,
   output logic [31:0]     shadow_word,
 
   output logic [4*32-1:0] sh_delay,
@@ -22,6 +23,7 @@ module acr_lane_shadow #(
   localparam logic [31:0] DELAY_RESET = 32'h0800_0000;
   localparam logic [1:0]  SEL_DELAY   = 2'd0;
   localparam logic [1:0]  SEL_RATE    = 2'd1;
+  localparam logic [1:0]  SEL_WEIGHT  = 2'd2;
 
   // Antenna a sits in lane a[2:1] as local antenna {a[3], a[0]}
   logic        lane_hit;
@@ -61,8 +63,9 @@ module acr_lane_shadow #(
   // then, so the stored word is always the current one.
   logic        read_hit;
   logic [31:0] stored_word;
+  logic [31:0] read_own;
 
-  assign read_hit = read_take && lane_hit;
+  assign read_hit = lane_hit && shadow_select != SEL_WEIGHT;
 
   // RATE reads back sign-extended
   always_comb begin
@@ -73,10 +76,14 @@ module acr_lane_shadow #(
     end
   end
 
+  // Every unit clears its word on a read that is not its own, so that the
+  // words of all units can be joined by OR on their way west.
   always_ff @(posedge hclk) begin
-    if (read_hit) begin
-      shadow_word <= stored_word;
+    if (read_take) begin
+      read_own <= read_hit ? stored_word : 32'd0;
     end
   end
+
+  assign shadow_word = read_own | shadow_east;
 
 endmodule

@@ -35,8 +35,7 @@ module acr_regs
   input  logic [15:0]            beat_count,
   input  logic                   bank_rd_ack,
   input  logic [31:0]            bank_rd_data,
-  input  logic [N_LANES*32-1:0]  lane_readback_word,
-  input  logic [31:0]            weight_readback_word,
+  input  logic [31:0]            readback_word,
 
   output logic [2:0]             sh_control,
   output logic [11:0]            sh_int_len,
@@ -55,8 +54,7 @@ module acr_regs
   output logic [1:0]             shadow_select,
   output logic [31:0]            shadow_data,
   output logic                   read_take,
-  input  logic [N_LANES*32-1:0]  lane_shadow_word,
-  input  logic [31:0]            weight_shadow_word,
+  input  logic [31:0]            shadow_word,
 
   output logic                   cfg_commit,
   output logic                   cfg_initial,
@@ -66,7 +64,9 @@ module acr_regs
   output logic                   slip_req,
   input  logic                   slip_ack,
   output logic                   bank_rd_req,
-  output logic [6:0]             readback_index
+  output logic [6:0]             readback_index,
+  output logic [N_LANES-1:0]     readback_lane,
+  output logic                   readback_weight
 );
 
   localparam logic [31:0] ID_VALUE   = 32'h4143_5231;
@@ -626,8 +626,7 @@ module acr_regs
   logic               read_local;
   logic [15:0]        low_hot;
   logic [15:0]        read_low;
-  logic [N_LANES-1:0] read_lane;
-  logic               read_weight;
+  logic               read_unit;
   logic               read_done;
 
   assign read_local = ready_now && transfer && !hwrite && !bad && !is_core;
@@ -642,18 +641,16 @@ module acr_regs
     low_hot[word[3:0]] = 1'b1;
   end
 
-  // A DELAY or RATE word comes from lane a[2:1], a WEIGHT word from the solver
+  // A DELAY or RATE word comes from lane a[2:1], a WEIGHT word from the
+  // solver. Every other unit returns zero for that read, and the words
+  // arrive joined in shadow_word.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      read_low    <= 16'd0;
-      read_lane   <= '0;
-      read_weight <= 1'b0;
+      read_low  <= 16'd0;
+      read_unit <= 1'b0;
     end else begin
-      read_low    <= {16{read_local && in_low}} & low_hot;
-      read_weight <= read_take && shadow_select == SEL_WEIGHT;
-      for (int L = 0; L < N_LANES; L++) begin
-        read_lane[L] <= read_take && shadow_select != SEL_WEIGHT && shadow_antenna[2:1] == 2'(L);
-      end
+      read_low  <= {16{read_local && in_low}} & low_hot;
+      read_unit <= read_take;
     end
   end
 
@@ -685,17 +682,14 @@ module acr_regs
       low_word[REG_WEIGHT_MASK] = {16'd0, sh_weight_mask};
     end
 
-    unit_word = {32{read_weight}} & weight_shadow_word;
-    for (int L = 0; L < N_LANES; L++) begin
-      unit_word |= {32{read_lane[L]}} & lane_shadow_word[32*L +: 32];
-    end
+    unit_word = {32{read_unit}} & shadow_word;
 
     case (shadow_select)
       SEL_DELAY:  unit_reset = 32'h0800_0000;
       SEL_WEIGHT: unit_reset = 32'h0000_0400;
       default:    unit_reset = 32'd0;
     endcase
-    if (!(read_weight || |read_lane)) begin
+    if (!read_unit) begin
       unit_reset = 32'd0;
     end
 
@@ -813,8 +807,6 @@ module acr_regs
   logic               readback_abort;
   logic               readback_is_bank;
   logic [2:0]         readback_low;
-  logic [N_LANES-1:0] readback_lane;
-  logic               readback_weight;
   logic [31:0]        readback_select;
 
   acr_sync #(.WIDTH(1), .STAGES(4)) u_readback_req_sync (
@@ -888,17 +880,16 @@ module acr_regs
   end
 
   // readback_index selects DELAY_NOW or TRIM_NOW in every lane and WEIGHT_NOW
-  // in the solver. Each of them registers its word, and readback_data takes
-  // it one cycle later (readback_wait), so that the select and the returning
-  // word each have a cycle to cross the band.
+  // in the solver. The unit that readback_lane or readback_weight names
+  // registers its word and the others register zero, so that the words
+  // arrive joined in readback_word. readback_data takes it one cycle later
+  // (readback_wait), so that the select and the returning word each have a
+  // cycle to cross the band.
   always_comb begin
     readback_select  = {32{readback_low[0]}} & {int_count, 11'd0, load_busy, sticky};
     readback_select |= {32{readback_low[1]}} & {beat_count, 15'd0, beat_parity};
     readback_select |= {32{readback_low[2]}} & {16'd0, frame_index};
-    readback_select |= {32{readback_weight}} & weight_readback_word;
-    for (int L = 0; L < N_LANES; L++) begin
-      readback_select |= {32{readback_lane[L]}} & lane_readback_word[32*L +: 32];
-    end
+    readback_select |= {32{readback_weight || |readback_lane}} & readback_word;
   end
 
   always_ff @(posedge clk_core) begin

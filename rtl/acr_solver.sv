@@ -22,6 +22,8 @@ module acr_solver
   input  logic [15:0]               sh_slope_inv,
   input  logic [15:0]               sh_weight_mask,
   input  logic [3:0]                readback_antenna,
+  input  logic                      readback_select,
+  input  logic [31:0]               readback_east,
   output logic                      sol_rd_req,
   output logic [6:0]                sol_rd_index,
   output logic [N_LANES*24-1:0]     lane_weight,
@@ -40,6 +42,7 @@ module acr_solver
   input  logic [1:0]                shadow_select,
   input  logic [31:0]               shadow_data,
   input  logic                      read_take,
+  input  logic [31:0]               shadow_east,
   output logic [31:0]               shadow_word
 );
 
@@ -65,17 +68,22 @@ module acr_solver
   end
 
   // Read word. A read is taken one cycle after its address phase, from the
-  // antenna on the write bus, when no write can be in its data phase.
+  // antenna on the write bus, when no write can be in its data phase. The
+  // word is cleared on a read of a lane and joined to the lanes' words east
+  // of the solver.
   logic        read_hit;
+  logic [31:0] read_own;
 
-  assign read_hit    = read_take && shadow_select == SEL_WEIGHT;
+  assign read_hit    = shadow_select == SEL_WEIGHT;
   assign shadow_read = sh_weight[shadow_antenna];
 
   always_ff @(posedge hclk) begin
-    if (read_hit) begin
-      shadow_word <= {4'd0, shadow_read[23:12], 4'd0, shadow_read[11:0]};
+    if (read_take) begin
+      read_own <= read_hit ? {4'd0, shadow_read[23:12], 4'd0, shadow_read[11:0]} : 32'd0;
     end
   end
+
+  assign shadow_word = read_own | shadow_east;
 
   // ==========================================================================
   // Settings
@@ -265,16 +273,21 @@ module acr_solver
 
   // WEIGHT_NOW readback, registered like the lanes' words so that acr_regs
   // takes every returning word two cycles after it sets the select. The word
-  // has no reset, since it is taken only two cycles after a select; with an
-  // asynchronous reset here the synthesis flow's ABC mapping of acr_solver
-  // stopped on a segmentation fault (run synth-readback-1).
+  // is zero unless the select names the solver, and it joins the words of
+  // the lanes east of the solver. It has no reset, since it is taken only two
+  // cycles after a select; with an asynchronous reset here the synthesis
+  // flow's ABC mapping of acr_solver stopped on a segmentation fault (run
+  // synth-readback-1).
   logic [23:0]           readback_weight;
+  logic [31:0]           readback_own;
 
   assign readback_weight = weight_mirror[readback_antenna];
 
   always_ff @(posedge clk) begin
-    readback_word <= {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
+    readback_own <= {32{readback_select}} & {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
   end
+
+  assign readback_word = readback_own | readback_east;
 
   // ==========================================================================
   // Solve control
