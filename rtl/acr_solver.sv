@@ -274,20 +274,20 @@ module acr_solver
   // WEIGHT_NOW readback, registered like the lanes' words so that acr_regs
   // takes every returning word two cycles after it sets the select. The word
   // is zero unless the select names the solver, and it joins the words of
-  // the lanes east of the solver. It has no reset, since it is taken only two
-  // cycles after a select; with an asynchronous reset here the synthesis
-  // flow's ABC mapping of acr_solver stopped on a segmentation fault (run
-  // synth-readback-1).
+  // the lanes east of the solver. The register has no reset and the select
+  // acts after it, since the synthesis flow's ABC mapping of acr_solver
+  // stopped on a segmentation fault with an asynchronous reset here (run
+  // synth-readback-1) and with the select in front of it (run synth-join-1).
   logic [23:0]           readback_weight;
   logic [31:0]           readback_own;
 
   assign readback_weight = weight_mirror[readback_antenna];
 
   always_ff @(posedge clk) begin
-    readback_own <= {32{readback_select}} & {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
+    readback_own <= {4'd0, readback_weight[23:12], 4'd0, readback_weight[11:0]};
   end
 
-  assign readback_word = readback_own | readback_east;
+  assign readback_word = ({32{readback_select}} & readback_own) | readback_east;
 
   // ==========================================================================
   // Solve control
