@@ -116,7 +116,8 @@ weight loads and the initial load to the lanes over a shared bus and acknowledge
 those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
 commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
 ``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below pass on the
-revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
+revised RTL. Rows B7 and B8 were found later in the timing of the routed design, and row B9 in its
+detailed routing.
 
 .. list-table:: Findings on revision B
    :header-rows: 1
@@ -191,6 +192,19 @@ revised RTL. Rows B7 and B8 were found later in the timing of the routed design.
        checks the value (17 of 17 runs pass, run ``readback-1``). With the word taken one cycle early,
        10 of the 17 runs fail on a stale word (run ``readback-1``); in the release pass the readback paths
        meet setup at ss (run ``signoff-6``)
+   * - B9
+     - Medium
+     - The register file's read multiplexer takes 128 lane shadow bits, 128 lane readback bits and 64 bits
+       from the solver, each on its own repeater chain that ends in a cluster of antenna diodes at the
+       multiplexer. In run ``route-15`` the cells there cover 82% of the area at x 250 to 325 um, y 1,275
+       to 1,475 um, and detailed routing spent two hours of iterations on that spot alone.
+     - A unit that a read does not name returns zero, and each lane and the solver join their word by OR
+       to the words from the east, so ``acr_regs`` takes one 32-bit shadow word and one 32-bit readback
+       word (specification 9.4). Wait states and the cycles in which words are taken do not change.
+     - Bench runs that read ``DELAY``, ``RATE``, ``WEIGHT``, ``DELAY_NOW``, ``TRIM_NOW`` and
+       ``WEIGHT_NOW`` across the lanes pass (17 of 17, run ``join-1``). With the clear of the delay
+       model, the lane shadow or the solver removed, 10, 3 and 10 of the 17 runs fail (run ``join-1``).
+       Layout of run ``route-16``
 
 4 Faults found by directed simulation of the RTL
 ================================================

@@ -490,15 +490,17 @@ revision B, which has been reviewed (design review, section 3).
                                 stay as they are
    Shadow reads                 Each unit registers one 32-bit word in the cycle after the read's address
                                 phase, selected by the antenna and register that ``acr_regs`` has registered
-                                for the write bus. ``acr_regs`` selects the unit in the next cycle, so the read
-                                has one wait state. No write is in its data phase when the word is taken, and
-                                nothing is forwarded into it
+                                for the write bus, and a unit that the read does not name registers zero. The
+                                words are joined by OR on their way west, and ``acr_regs`` takes the joined
+                                word in the next cycle, so the read has one wait state. No write is in its data
+                                phase when the word is taken, and nothing is forwarded into it
    Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
                                 broadcast as today. The acknowledge stays at the take
-   Core readback                A core-side read index, held from the request to the acknowledge, selects one
-                                32-bit word in each lane and in the solver. Each unit registers the word one
-                                cycle later, and ``acr_regs`` captures the unit's word one cycle after that and
-                                then acknowledges
+   Core readback                A core-side read index and a unit select, held from the request to the
+                                acknowledge, pick one 32-bit word. The selected lane or the solver registers
+                                the word one cycle later, every other unit registers zero, and the words are
+                                joined on their way west as the shadow words are. ``acr_regs`` captures the
+                                joined word one cycle after that and then acknowledges
    Weights to the lanes         Software loads stay in the solver's next-weight store and the boundary decision
                                 stays in the solver. After a boundary the solver sends each lane the weights that
                                 the boundary applied, local antenna ``k`` in cycle ``t + 1 + k`` on the lane's own
@@ -718,7 +720,12 @@ failed by 3.47 ns on the readback select, which crossed the band and returned in
 ``route-10``). It adds 160 flops and one state bit, so the outline stands. The repairs of the faults
 found by directed simulation (design review rows C1 to C6) change ``acr_regs``, the ingress, the
 combiner, the solver and the carrier loop. The synthesized netlist has 182,530 cells after them (run
-``route-15``) against 182,078 before (run ``route-14``), so the outline stands.
+``route-15``) against 182,078 before (run ``route-14``), so the outline stands. A further change, at
+commits c4f0841 and 21249d7, joins the read words of the lanes and the solver on their way west (9.4,
+design review row B9), because detailed routing of run ``route-15`` stalled for two hours at the
+register file's read multiplexer, where 320 read bits ended. The synthesized netlist then has 179,400
+cells, and 348 nets join ``acr_regs`` to the other units against 599 (run ``route-16``), so the outline
+stands.
 
 12.2 Bands
 ----------

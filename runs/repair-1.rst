@@ -346,3 +346,60 @@ Both trials were stopped before their antenna repair, so their diode counts are 
 adopted: the spot holds too many wires as well as too many cells, and the extra repeaters and the padding
 each add to one of them. The fix that remains is to bring fewer wires to the spot, which means the
 readback multiplexer of section 4.1 and a new layout. That was not tried here.
+
+5 Read words joined on their way west, route-16
+================================================
+
+5.1 Placement of route-14 and route-15
+--------------------------------------
+
+Run ``place-14`` placed the release pass's commit (9b34cd3) again from a clone, to see whether the repairs
+of section 1 had crowded the west end. They had not, to any large degree. The placement repair found
+3,264 slew violations and inserted 6,412 buffers (``route-15``: 3,255 and 6,371), and at iteration
+182,000 both had the same counts within 1%. In the window of section 4.1 cells cover 58.3% of the area
+after placement against 63.5% in ``route-15``, with the register file (4,145 against 4,265 um2) and the
+ingress (2,761 against 2,831 um2) the largest owners in both. The window was crowded before the repairs,
+and ``route-14``'s faster detailed routing does not show that it had room to spare.
+
+5.2 The change
+--------------
+
+The register file's read multiplexer took 320 bits: the 32-bit shadow word and readback word of each
+lane and of the solver. Commit c4f0841 has every unit return zero for a read that does not name it, and
+each lane and the solver join their word by OR to the words from the east, so that ``acr_regs`` takes
+one 32-bit shadow word and one 32-bit readback word (specification 9.4, design review row B9). The
+cycles in which words are registered and taken do not change.
+
+Synthesis of c4f0841 stopped in ABC on ``acr_solver`` (``synth-join-1``)::
+
+   13.59. Extracting gate netlist of module `\acr_solver$acr.u_solver' to `<abc-temp-dir>/input.blif'..
+   ERROR: ABC failed with status B
+   yosys-abc[8958]: segfault at 9c ip 000055f4dc410ada sp 00007ffd16b2a530 error 4 in yosys-abc
+
+It is the fault of ``synth-readback-1`` (``closure-3.rst``), met this time with the select ANDed in front
+of the solver's readback register. Commit 21249d7 keeps that register as it was and applies the select
+after it; the select is held from the request to the acknowledge, so the word that ``acr_regs`` takes
+is the same. Synthesis then completes.
+
+.. table:: Synthesis before and after the join
+
+   ==================================  =============  =============
+   Figure                              ``route-15``   ``route-16``
+   ==================================  =============  =============
+   Cells                               182,530        179,400
+   ``acr_regs`` area (um2)             15,019         13,384
+   Nets between ``acr_regs`` and the   599            348
+   other units (floorplan database)
+   ==================================  =============  =============
+
+Run ``join-1`` checked the function. The bench passes 17 of 17 items, coverage is 98.4% of lines and 98.2%
+of branches, and the mutants are 30 of 30 and 18 of 20 with the two known survivors (106 and 108), as in
+``bench-8``. Each of the three new clears was removed by hand, one at a time, and the bench failed each
+time::
+
+   delay model clear removed (c4f0841)   FAIL  bench  7 of 17 items passed
+   lane shadow clear removed (c4f0841)   FAIL  bench  14 of 17 items passed
+   solver select removed (21249d7)       FAIL  bench  7 of 17 items passed
+
+``make sync-jitter`` with seeds 1 and 2 passes 4 of 4 runs on 21249d7. The project's mutation run
+(``make mutants``), which covers ``acr_delay_model``, was not run on the change.
