@@ -168,3 +168,6 @@ with the same line at the same sample. The entry stays.
 
 A retry on commit 55cdd6d (run ``mutants-10``), the RTL with the shadow-read wait state, with signoff 1.6d
 and without the entry, stopped in 45 s with the same line at the same sample. The entry stays.
+
+A retry on commit e4696d7 (run ``mutants-keep-3``), with the read words joined in ``acr_delay_model``,
+signoff 1.6d and no entry, stopped in 145 s with the same line at the same sample. The entry stays.

@@ -401,5 +401,6 @@ time::
    lane shadow clear removed (c4f0841)   FAIL  bench  14 of 17 items passed
    solver select removed (21249d7)       FAIL  bench  7 of 17 items passed
 
-``make sync-jitter`` with seeds 1 and 2 passes 4 of 4 runs on 21249d7. The project's mutation run
-(``make mutants``), which covers ``acr_delay_model``, was not run on the change.
+``make sync-jitter`` with seeds 1 and 2 passes 4 of 4 runs on 21249d7 (``jitter-3``). The project's
+mutation run, which covers ``acr_delay_model``, catches 12 of 12 and 12 of 14 in control, with the
+survivors c02 and c12 as before (``mutants-13``, 31 min at 3 jobs beside ``route-16``).
