@@ -146,7 +146,7 @@ checkout ``signoff run --only lock`` passes 2 of 2 (``lock-1``). The open items:
 - ``electrical``: at ss 461 pins over the slew limit (worst ``u_regs/_1378_/A1``, 3.47 ns) and 31 over
   capacitance (worst ``u_regs/_1372_/Y``, 213.2 fF against 103.5 fF); at tt 11 and 4; at ff two SRAM
   outputs (``u_lane[1].u_delay/u_sram_even/u_macro/dout0[1]``, 33.31 fF against 27.56 fF). The worst pins
-  belong to the register file. In the layout picture of this database (``runs/layout.png``) some
+  belong to the register file. In the layout picture of this database (``runs/layout.png`` at that time) some
   register-file cells lie far east of its column at the west end, among the correlators of lanes 0 and
   1, which gives long nets; this was seen in the picture and not yet traced net by net.
 - ``clocks``: clock-pin slew at tt 182.17 ps at ``u_regs/sticky[3]/CLK``, 20 of 22,322 pins over 150 ps,

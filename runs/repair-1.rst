@@ -404,3 +404,92 @@ time::
 ``make sync-jitter`` with seeds 1 and 2 passes 4 of 4 runs on 21249d7 (``jitter-3``). The project's
 mutation run, which covers ``acr_delay_model``, catches 12 of 12 and 12 of 14 in control, with the
 survivors c02 and c12 as before (``mutants-13``, 31 min at 3 jobs beside ``route-16``).
+
+5.3 Layout, route-16
+--------------------
+
+``make signoff`` of commit 21249d7 ran from a clean clone with an empty build folder, started at
+18:02:45, with ``join-1``, ``mutants-13`` and a CI run beside parts of it. The table compares its stages
+with ``route-15``.
+
+.. table:: Stages of route-16 against route-15
+
+   ===========================  =============  =============  =====================================================
+   Stage                        route-15       route-16       route-16
+   ===========================  =============  =============  =====================================================
+   Synthesis and floorplan      8 min          9 min          179,400 cells
+   Placement                    70 min, of     50 min, of     2,892 slew violations, 5,659 buffers (3,255 and 6,371)
+                                which repair   which repair
+                                58 min         40 min
+   Clock tree                   18 min         15 min         209 hold buffers (165)
+   Global routing               79 min         40 min         no overflow after 16 extra iterations (33); wirelength
+                                                              10,712,919 um (11,583,257); setup -1.24 ns before
+                                                              repair, +0.46 after, hold +0.05, TNS 0; 16,620 diodes
+                                                              in five rounds (13,948)
+   Detailed routing, first      3 h 41 min,    1 h 07 min,    pin access 6 min before the iterations in both
+   pass to no violation         28 iterations  12 iterations
+   ===========================  =============  =============  =====================================================
+
+The register file's spot is no longer crowded. In the window x 250 to 325 um, y 1,275 to 1,475 um cells
+cover 57.6% of the area after global routing (82.4% in ``route-15``), with 257 antenna diodes (982). At
+iteration 10 of global routing no overflowing tile lay at the west end (25 of 54 in ``route-15``), and
+the 32 that remained stood along the south SRAM row, as in ``route-15``.
+
+Detailed routing reached no violation after iteration 11. Iterations 0 to 3 kept 13 to 14 threads busy;
+from iteration 4 on the violations were spread over the band (171 after iteration 5, in eight places of
+250 um, none with more than 31), so the tail took 8 minutes rather than two hours::
+
+   [INFO DRT-0195] Start 11th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:07:46, elapsed time = 01:07:22, memory = 11197.00 (MB), peak = 12108.97 (MB)
+
+.. table:: Detailed routing of route-16, first pass
+
+   ============  ===================  ==========  =======================
+   Iteration     Violations after     Wall time   route-15, violations
+   ============  ===================  ==========  =======================
+   0             98,163               13 min      109,631
+   1             46,710               15 min      52,181
+   2             43,580               15 min      49,175
+   3             8,019                15 min      11,846
+   4 to 11       0                    8 min       723 after iteration 9
+   ============  ===================  ==========  =======================
+
+The diodes have moved rather than gone. The joins of lane 0, which take the words from lane 1 about
+900 um away, hold the largest cluster now: in x 575 to 725 um, y 1,250 to 1,450 um cells cover 65.2%,
+1,022 of them diodes. That spot did not hold up detailed routing. The first antenna round found 174
+nets over the rule and inserted 1,038 diodes (232 and 1,209 in ``route-15``)::
+
+   [INFO GRT-0012] Found 174 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO GRT-0015] Inserted 1038 diodes.
+
+Each antenna round does pin access again (7 min) and then routes from the violations that the new diodes
+cause. Both rounds reached no violation, and the stage ended with 45 nets over the rule, as many as in
+``route-14``::
+
+   [INFO GRT-0012] Found 67 antenna violations.
+   [INFO GRT-0015] Inserted 639 diodes.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 45 net violations.
+   Elapsed time: 1:55:51[h:]min:sec. CPU time: user 83451.13 sys 153.21 (1202%). Peak memory: 13477688KB.
+
+.. table:: Antenna rounds of route-16's detailed routing
+
+   ========================  ==================  ===================  ==========  ============
+   Round                     Nets over the rule  Diodes inserted      Iterations  Wall time
+   ========================  ==================  ===================  ==========  ============
+   After the first pass      174                 1,038                8           21 min
+   After the first round     67                  639                  5           14 min
+   After the second round    45                  none (the stage      \-          \-
+                                                 allows two rounds)
+   ========================  ==================  ===================  ==========  ============
+
+The routed database (``5_route.odb``, 46% utilization, no detailed-routing violation) was written at
+21:54:03, 3 h 51 min after the start, against 2 h 35 min in ``route-14``. The ECO stage started from it at
+once. These records were written while that stage ran, so ``route-16`` has no ECO result, sign-off run or
+project checks here. They go on from this routed database, without routing again.
+
+The layout picture of the README (``runs/layout.png``) is drawn from this routed database by ``make
+picture``. The register file (black) keeps to the north of the west column.

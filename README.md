@@ -9,6 +9,8 @@ hierarchy is needed.
 
 ![Layout](runs/layout.png)
 
+The picture shows the routed database of `route-16` (commit 21249d7), before its ECO stage.
+
 The design is not signed off. Release 1.0 (`doc/release_notes.rst`) hands it over from the release pass,
 the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`), whose sign-off
 run (`signoff-6`) ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing, the constraints and
@@ -19,8 +21,10 @@ database before the stage.
 Since the release, directed simulation at the ports found faults at the AHB-Lite port, the resets and the
 settings pipeline (design review rows C1 to C6). The RTL repairs are in commits 9e8c0a0 and cf8e92a, and
 their tests, which fail before the repairs and pass after them, in f8a2326 and 3a0e7da
-(`runs/repair-1.rst`). The function checks pass on the repaired RTL (`bench-8`). The layout of the
-repaired RTL, the `make signoff` of cf8e92a (`route-15`), is described under Open items. Figures of a
+(`runs/repair-1.rst`). The first layout of the repaired RTL (`route-15`) stalled in detailed routing at the
+register file's read multiplexer, so commits c4f0841 and 21249d7 join the read words of the lanes and
+the solver on their way west (design review row B9). The function checks pass on that RTL (`join-1`).
+Its layout, the `make signoff` of 21249d7 (`route-16`), is described under Open items. Figures of a
 placed or routed database in the table below still come from `route-14`, `signoff-6` and the project
 checks on the same database (`checks-5`) unless a row names another run. Commit afd3520 changes the ECO
 stage (incremental global routing opened after the repair, no antenna round in the stage), which trials
@@ -35,12 +39,12 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 17 of 17 bench items on the RTL; the five directed cases of the bus, reset and settings faults fail on 50a0b3c and pass (`hazard-1`); 16 of 16 reset runs with random synchronizer latency (`jitter-2`, 3a0e7da) | `bench-8`, 3a0e7da |
+| Function against the reference model | every run passes | 17 of 17 bench items on the RTL; the five directed cases of the bus, reset and settings faults fail on 50a0b3c and pass (`hazard-1`); 4 of 4 reset runs with random synchronizer latency (`jitter-3`, 21249d7; 16 of 16 in `jitter-2`, 3a0e7da) | `join-1`, 21249d7 |
 | Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff-6`, 9b34cd3 |
-| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.37% of lines, 98.24% of branches | `bench-8`, 3a0e7da |
-| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 | `bench-8`, 3a0e7da |
-| Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-11`, c61ad79 |
-| Size | planned 124,000 cells, synthesis within 1.5 times that | 182,530 cells in synthesis (the check passed at 182,078 in `signoff-6`, 9b34cd3) | `route-15`, cf8e92a |
+| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.4% of lines, 98.2% of branches | `join-1`, 21249d7 |
+| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 | `join-1`, 21249d7 |
+| Project mutation run | 85% over all, 70% in control | 12 of 12, 12 of 14 | `mutants-13`, 21249d7 |
+| Size | planned 124,000 cells, synthesis within 1.5 times that | 179,400 cells in synthesis (the check passed at 182,078 in `signoff-6`, 9b34cd3) | `route-16`, 21249d7 |
 | Setup, ss, `func` (estimate) | 0 ns or better | -0.129 ns, 5 endpoints, all in the delay models of lanes 0, 1 and 3 (open); the lockup paths pass with their bound | `signoff-6`, 9b34cd3 |
 | Setup, ss, `shift` | 0 ns or better | met | `signoff-6`, 9b34cd3 |
 | Hold and removal, ss, tt and ff (estimate) | 0 ns or better | hold met in both modes at every corner; removal at ss in `func` -0.090 ns, 29 endpoints from `hresetn` to the register file (open) | `signoff-6`, 9b34cd3 |
@@ -54,7 +58,7 @@ is an estimate.
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 461 pins over the slew limit and 31 over capacitance at ss, 11 and 4 at tt, two SRAM outputs at ff (open); clock-pin slew at tt 182.17 ps against 150 ps at 20 pins (open) | `signoff-6`, 9b34cd3 |
 | Static IR drop | 3% per rail | 0.96% `VDD`, 0.98% `VSS` at 292.8 mW for the workload | `signoff-6`, 9b34cd3 |
 | DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-6`, 9b34cd3 |
-| Build time of `make signoff` | 5 hours to the summary | 5 h 30 min to the summary (00:58:37 to 06:28:24): 2 h 35 min to the routed database, 58 min in the ECO stage, stopped in its second routing try, 9 min to finish the database before it, 1 h 17 min of sign-off run and 31 min of project checks (open); `route-15` took 3 h 0 min to its global-routed database and 3 h 49 min more in detailed routing before its antenna rounds (open) | `route-14`, 9b34cd3; `route-15`, cf8e92a |
+| Build time of `make signoff` | 5 hours to the summary | 5 h 30 min to the summary (00:58:37 to 06:28:24): 2 h 35 min to the routed database, 58 min in the ECO stage, stopped in its second routing try, 9 min to finish the database before it, 1 h 17 min of sign-off run and 31 min of project checks (open); `route-16` reached its routed database in 3 h 51 min, its summary not yet reached (open) | `route-14`, 9b34cd3; `route-16`, 21249d7 |
 
 ## Using the repository
 
@@ -81,29 +85,23 @@ Every open item stands in `signoff/pending` with its figure and cause, and `runs
 the latest round of closure. The sign-off rows there describe `route-14` and `signoff-6`.
 
 - **Layout and sign-off of the repaired RTL.** The repairs of design review rows C1 to C6 change the RTL,
-  so the layout is redone once, by the `make signoff` of cf8e92a (`route-15`, `runs/repair-1.rst`).
-  It reached global routing with no overflow, setup +0.48 ns and hold +0.05 ns at ss after the
-  repair there (`route-14`: +0.21 ns). Its detailed routing, started again from the saved global
-  routing, reached no violation after 28 iterations in 3 h 41 min, against 1 h 25 min with the antenna
-  rounds in `route-14`. After the first antenna round (232 nets, 1,209 diodes) its routing came from
-  18,313 to 1,611 violations in nine iterations and was still running when these records were
-  written. Its ECO stage and sign-off, and the target table from them, are still to come.
-- **Routing time at the west end.** Iterations 4 to 19 of `route-15`'s detailed routing took 2 hours with one
-  to six of its 15 threads busy, because almost every violation lay in the register file's crowd at x 250 to
-  325 um, y 1,275 to 1,475 um, where cells cover 82% of the area and 982 of 2,073 cells are antenna diodes
-  (`runs/repair-1.rst`, section 4.1). Nearly all diodes (12,794 of 13,784 on signal nets) sit on nets whose
-  pins span more than 300 um. Repeaters placed for slew stand 500 to 1,100 um apart, and a met3 run of
-  about 340 um into a small gate needs some 17 diodes under the kit's side-area rule and the 30% margin of
-  the repair at global routing (section 4.3). Four trials on `route-15`'s databases were judged at global routing,
-  and none is adopted. A 300 um repeater limit in the repair at global routing did not finish (`wire-1`).
-  The same limit in the placement repair doubled the buffers (12,781 against 6,371) and made global
-  routing slower and more congested at the west end (`wire-2`). A lower blockage over the west column
-  stopped global placement (`west-1`), and padding the register file's and ingress's cells made global
-  routing more congested (`pad-1`). What remains is to bring fewer wires into the spot, for example a
-  readback multiplexer in each lane, with the lanes' words joined on the way west (64 bits to the
-  register file instead of 256), which changes the RTL and needs a new layout. The placement repair
-  gives the same database at 4 and 12 threads, and its time depends on what runs beside it (47 to
-  60 min, `resize-1` to `resize-3`).
+  so the layout is redone once. The `make signoff` of cf8e92a (`route-15`, `runs/repair-1.rst`,
+  section 4) took 3 h 41 min in detailed routing to its first pass with no violation, two hours of it on
+  the register file's read multiplexer at the west end, where 320 read bits ended among 982 antenna
+  diodes. It was not finished. With the read words joined on their way west (c4f0841, 21249d7, design
+  review row B9), the `make signoff` of 21249d7 (`route-16`, section 5) reached global routing in 1 h 55
+  min with no overflow after 16 extra iterations (33), setup +0.46 ns and hold +0.05 ns at ss after the
+  repair there, and its detailed routing reached no violation in 12 iterations and 1 h 07 min, with the
+  last violations spread over the band. With its two antenna rounds the routed database took 3 h 51 min
+  (`route-14`: 2 h 35 min), with no detailed-routing violation and 45 nets over the antenna rule. Its
+  ECO stage, sign-off run and project checks, and the target table from them, are still to come; they go
+  on from this routed database.
+- **Antenna diodes.** Global routing of `route-16` placed 16,620 diodes (13,948 in `route-15`), nearly
+  all on nets whose pins lie more than 300 um apart, where a met3 run of about 340 um into a small gate
+  needs some 17 diodes under the kit's side-area rule and the 30% margin of the repair (section 4.3).
+  The largest cluster is now at lane 0's joins (1,022 diodes in x 575 to 725 um, y 1,250 to 1,450 um),
+  which did not hold up detailed routing. The four trials on `route-15` that aimed at the clusters
+  (repeater limits, a lower west blockage, cell padding) were not adopted (section 4.3).
 - **ECO stage.** On `route-14` the retry on DRT-1231 (9b34cd3) released the two nets the router named,
   and the second try went past that stop, but its detailed routing came down only from 11,018 to 1,771
   violations in eight iterations and was stopped (`eco-10`). The incremental global routing around the
