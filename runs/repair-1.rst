@@ -493,3 +493,14 @@ project checks here. They go on from this routed database, without routing again
 
 The layout picture of the README (``runs/layout.png``) is drawn from this routed database by ``make
 picture``. The register file (black) keeps to the north of the west column.
+
+The ECO stage found setup at ss of -0.36 ns and hold of +0.03 ns on the routed database with extracted
+parasitics and the flow's constraints, resized or removed 15 cells, inserted 3 hold buffers and left 94
+nets to route again. Its first routing try stopped on DRT-1231 at one pin, and the second try was running,
+with that pin's net released, when these records were written::
+
+   eco: try 1 stopped on DRT-1231 at u_lane\[1\].u_shadow/sh_delay\[89\]$_DFFE_PN0P_/RESET_B
+   eco: net u_lane\[1\].u_shadow/net1636 released for routing again
+
+A CI run of 961d038 from a clean clone passed 9 of 9 steps in 97 min at the lowest priority beside
+``route-16`` (``ci-12``).
