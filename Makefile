@@ -88,6 +88,8 @@ ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
 # The detailed router of the ECO stage can stop on a pin with no access point
 # (DRT-1231) on a net that the repair did not touch. Each try routes again
 # with the nets of every pin named so far released (flow/eco_route.tcl).
+# The router can also leave a port net with a bare point on its pin, which
+# flow/eco_pins.tcl joins to the net's wire again.
 ECO_TRIES   := 1 2 3 4
 
 eco: views
@@ -109,6 +111,7 @@ eco: views
 	done; \
 	echo "eco: DRT-1231 on every one of $(words $(ECO_TRIES)) tries"; \
 	exit 1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=eco_pins ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
