@@ -89,7 +89,8 @@ ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
 # (DRT-1231) on a net that the repair did not touch. Each try routes again
 # with the nets of every pin named so far released (flow/eco_route.tcl).
 # The router can also leave a port net with a bare point on its pin, which
-# flow/eco_pins.tcl joins to the net's wire again.
+# flow/eco_pins.tcl joins to the net's wire again. That step stops the stage
+# where a net is left without wires.
 ECO_TRIES   := 1 2 3 4
 
 eco: views

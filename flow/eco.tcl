@@ -88,13 +88,29 @@ foreach net [$block getNets] {
 # 143 of them changed, and detailed routing did not converge among the
 # rest (run eco-10). Opened here, it routes the changed nets alone (192,
 # trial eco-11). Disconnecting and connecting a pin again marks a net for it.
+#
+# A net that the repair created is unknown to the incremental global
+# routing, which ignores its pins and leaves it without guides: 18 such nets
+# had no wires after route-16's ECO stage. Each is made again under the same
+# name inside the incremental routing, which then routes it (trial
+# exp-guides, 18 nets to none).
 global_route -start_incremental
 set touched 0
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {[$net getITermCount] > 0} {
+    set name [$net getName]
+    if {![dict exists $before $name] && [$net getBTermCount] == 0} {
+        set fresh [odb::dbNet_create $block "${name}_eco"]
+        $fresh setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
+    } elseif {[$net getITermCount] > 0} {
         set iterm [lindex [$net getITerms] 0]
         $iterm disconnect
         $iterm connect $net

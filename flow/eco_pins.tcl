@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_pins.tcl : port wires restored after the ECO stage's routing
+# eco_pins.tcl : port wires restored and nets checked after ECO routing
 # ============================================================================
 
 # The detailed router of the ECO stage rerouted nets next to its changed
@@ -22,12 +22,13 @@ set op_point     4
 set op_point_ext 5
 set op_via       6
 set op_tech_via  7
+set op_rect      8
 set op_rule      11
 set op_end       12
 
 # Paths of one point, and every point where the net has a shape on a layer
 proc wire_points {wire} {
-    global op_path op_junction op_short op_vwire op_point op_point_ext op_via op_tech_via op_rule op_end
+    global op_path op_junction op_short op_vwire op_point op_point_ext op_via op_tech_via op_rect op_rule op_end
     set bare {}
     set points {}
     set wired [dict create]
@@ -70,6 +71,9 @@ proc wire_points {wire} {
             }
             lappend path $last
             lappend points [list $layer {*}[lrange $last 0 1]]
+        } elseif {$op == $op_rect} {
+            # A patch gives the path a shape of its own
+            lappend path $last
         } elseif {$op == $op_via || $op == $op_tech_via} {
             # A via adds a second point, so its path is not bare
             lappend path $last
@@ -175,4 +179,16 @@ if {$left > 0} {
     error "eco: $left bare points on pins after the repair"
 }
 puts "eco: $repaired port wires restored"
+
+# Every net with two pins or more must have wires. The detailed router
+# skips a net that global routing gave no guides, and says nothing.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets without wires after routing: [lrange $unrouted 0 9]"
+}
 write_db $::env(ECO_OUT)
