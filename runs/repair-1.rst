@@ -488,19 +488,118 @@ cause. Both rounds reached no violation, and the stage ended with 45 nets over t
 
 The routed database (``5_route.odb``, 46% utilization, no detailed-routing violation) was written at
 21:54:03, 3 h 51 min after the start, against 2 h 35 min in ``route-14``. The ECO stage started from it at
-once. These records were written while that stage ran, so ``route-16`` has no ECO result, sign-off run or
-project checks here. They go on from this routed database, without routing again.
+once and was stopped in its second routing try, so it was run again from the same database (section 5.4).
 
 The layout picture of the README (``runs/layout.png``) is drawn from this routed database by ``make
 picture``. The register file (black) keeps to the north of the west column.
 
-The ECO stage found setup at ss of -0.36 ns and hold of +0.03 ns on the routed database with extracted
-parasitics and the flow's constraints, resized or removed 15 cells, inserted 3 hold buffers and left 94
-nets to route again. Its first routing try stopped on DRT-1231 at one pin, and the second try was running,
-with that pin's net released, when these records were written::
+5.4 ECO stage, eco-14
+---------------------
+
+The ECO stage ran again from ``route-16``'s routed database, from the clone of 21249d7, started at
+23:14:43 (run ``eco-14``). It found setup at ss of -0.36 ns and hold of +0.03 ns with extracted
+parasitics and the flow's constraints, the worst setup path ending at ``hrdata[19]``. The repair upsized
+3 cells and cloned 11 (15 resized or removed in all), which the resizer estimated at +0.058 ns, and
+inserted 3 hold buffers. 94 nets were left to route again. As in the first attempt, the first routing try
+stopped on DRT-1231 at one pin, and the second, with that pin's net released, reached no violation::
 
    eco: try 1 stopped on DRT-1231 at u_lane\[1\].u_shadow/sh_delay\[89\]$_DFFE_PN0P_/RESET_B
    eco: net u_lane\[1\].u_shadow/net1636 released for routing again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 48 net violations.
+   eco: routed in try 2
+
+The finishing step then stopped on the extracted parasitics, and ``make signoff`` fell back to the
+database before the stage (variant ``base``), as it is written to::
+
+   [WARNING ODB-0395] cannot order clk_core
+   [WARNING RCX-0114] Net 61 clk_core does not start from an iterm or a bterm.
+   [ERROR STA-1670] .../results/sky130hd/acr/eco/6_final.spef line 1169517, syntax error
+
+The SPEF entry of ``clk_core`` has no pins, and ``clk_smp`` and ``hclk`` drew the same two warnings. The
+wires of the three clock port nets before and after the routing try showed the cause. Besides the 94
+nets without wires, the wires of 155 nets that came in routed changed, the released net and the three
+among them, and the router wrote back each one's first path, which starts on the block pin, without its
+second point::
+
+   before:  - clk_core ( PIN clk_core ) ( clk_core_trunk_06182 A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+              + ROUTED met3 ( 1380 1100580 0 ) ( 10350 * 300 )
+   after:     + ROUTED met3 ( 1380 1100580 0 )
+
+The pin's met3 shape ends at x = 2.0 um, so each net was open between its pin and its first via, over
+9.0 um for ``clk_core`` and 0.3 um for ``clk_smp`` and ``hclk``. Commit 57220b4 adds a step after the
+routing tries (``flow/eco_pins.tcl``). It finds every path of one point on a block pin that no other path
+of the net passes through, and draws the wire again along the pin's track to the nearest point of the
+net on that layer, with the width of the net's rule and an end extension of half that width, as the
+router had drawn it. Where no point lies on the track, or a bare point is left, the stage stops. On
+``route-16``'s routed ECO database it restored the three wires, which then read as before the stage, and
+on the routed database before the stage it found none::
+
+   eco: clk_core wire from pin clk_core (1380 1100580) to (10350 1100580) on met3 restored
+   eco: clk_smp wire from pin clk_smp (1380 1078820) to (2300 1078820) on met3 restored
+   eco: hclk wire from pin hclk (1380 1122340) to (2300 1122340) on met3 restored
+   eco: 3 port wires restored
+
+The new step and the finish then ran on the routed ECO database in the same clone, with the Makefile and
+script of 57220b4, and extraction gave none of the three warnings. The sign-off run that ``make signoff``
+had begun on the database before the stage was stopped after 25 min, and the steps of ``make signoff``
+ran on the ECO variant instead (section 5.5).
+
+.. table:: ECO stage of route-16, eco-14
+
+   ============================  ==========  =================================================
+   Step                          Wall time   Result
+   ============================  ==========  =================================================
+   Extraction                    7 min       parasitics of the routed database at ss and ff
+   Repair                        8 min       setup -0.36 ns, hold +0.03 ns before; 15 cells,
+                                             3 hold buffers, 94 nets to route again
+   Routing, try 1                12 min      DRT-1231 at one ``RESET_B`` pin
+   Routing, try 2                18 min      no violation, 48 nets over the antenna rule
+   Port wires (57220b4)          1 min       3 wires restored
+   Finish, report and GDS        14 min      no extraction warning on the clock port nets
+   ============================  ==========  =================================================
+
+5.5 Sign-off of the ECO variant, signoff-7
+------------------------------------------
+
+``signoff run -D variant=eco -j 12 --record`` started at 01:05 on the finished ECO database, with the
+project's checks that need no parasitics beside it (scan shift, four-state reset, power cones,
+utilization and chain balance, all of which passed; utilization 46.11%, chains of 2,791 to 2,792 flops).
+The run was killed by the kernel's out-of-memory handler after 1 h 31 min, in its DRC and LVS steps,
+because the sign-off run of section 5.6 had been started beside it and the two processes held 16.7 GB
+and 12.7 GB. It had given 20 verdicts by then, so it has no DRC, LVS or routing verdict and no record.
+
+Its parasitics check failed at every corner, and that showed a second fault of the ECO stage::
+
+   FAIL  parasitics   0 of 3 items passed, 3871 s
+           fail ss_100C_1v60: 22 of 182385 loaded nets have no or partial parasitics (unrouted or open?):
+           clk_core_tap_gate_0_out, clk_core_tap_gate_1_out, clk_core_tap_gate_2_out, hclk_trunk_0_out,
+           net7063 and 17 more
+
+Eighteen of the nets (``net7063`` to ``net7080``) had no wires and no global-routing guides. The repair
+had created them for its clones and wire buffers, and the incremental global routing, which is opened
+after the repair, leaves a net alone that did not exist when it was opened. The detailed router skips a
+net without guides and says nothing, and ``flow/eco_route.tcl`` counted nets without wires only before
+routing. A trial on the stage's globally routed database (``exp-guides``) touched one pin of each such
+net inside the incremental routing, as the stage does, and none got guides; making each net again under
+its own name inside the incremental routing gave all 18 guides. Commit 2f6255f puts that into
+``flow/eco.tcl``, and ``flow/eco_pins.tcl`` now stops the stage when a net of two or more pins is left
+without wires. On ``eco-14``'s routed database it stops on the 18 nets, and on the routed database before
+the stage it passes. No whole ECO stage has run with 2f6255f.
+
+The other four nets are clock nets with the tree's non-default rule, which the router rerouted in part.
+As with the port nets of section 5.4, each came out with one to three paths of a single point that it did
+not have before, so it is cut inside the tree, for example ``clk_core_tap_gate_0_out`` at a met4 point at
+(1,082.38, 1,109.42) um. The points do not lie on a block pin, so ``flow/eco_pins.tcl`` cannot tell where
+the lost wire went, and this fault is open. With those nets cut, the slack of the ECO variant is not a
+figure of a working layout: output setup at ss missed by 0.988 ns at ``hrdata[4]`` and hold by 0.202 ns
+at ss, 0.182 ns at tt and 0.140 ns at ff, at scan inputs of lane 3's correlator. The ECO variant is
+therefore not signed off, and the design is signed off on the routed database before the stage
+(section 5.6), which is what ``make signoff`` does when the stage fails.
+
+The check ``rtl`` reported 2,358 of 9,939 registers and 8 outputs different from the RTL on this netlist,
+with 12,506 registers of the RTL that it could not pair; section 5.6 compares it with the database before
+the stage.
 
 A CI run of 961d038 from a clean clone passed 9 of 9 steps in 97 min at the lowest priority beside
 ``route-16`` (``ci-12``).
