@@ -601,5 +601,70 @@ The check ``rtl`` reported 2,358 of 9,939 registers and 8 outputs different from
 with 12,506 registers of the RTL that it could not pair; section 5.6 compares it with the database before
 the stage.
 
+5.6 Sign-off of the routed database before the stage, signoff-8 and checks-7
+----------------------------------------------------------------------------
+
+``make finish`` had written the database before the ECO stage (variant ``base``) when the stage first
+failed, as ``make signoff`` does. ``signoff run -D variant=base -j 12 --record`` ran on it from 02:21,
+with the project's checks that need no parasitics beside it (``checks-7``), and the clock report and the
+hold-cell report after it with its parasitics. The run ended after 1 h 51 min with ``SIGNOFF OPEN``: 23 checks passed and five stayed open.
+
+.. table:: Sign-off of route-16 before the ECO stage against route-14 (signoff-6)
+
+   ==============================  =========================================  =========================================
+   Check                           ``signoff-6``, route-14                    ``signoff-8``, route-16
+   ==============================  =========================================  =========================================
+   Setup at ss, ``func``           -0.129 ns, 5 endpoints in the delay        met inside the block; outputs -0.333 ns,
+                                   models                                     4 of 67 at ``hrdata``, 0.577 ns in all
+   Removal at ss, ``func``         -0.090 ns, 29 endpoints                    met
+   Hold, both modes, ss, tt, ff    met                                        met
+   Slew at ss                      461 pins                                   200 pins, worst 1.975 ns against 1.486 ns
+   Capacitance at ss, tt           31, 4 pins                                 14, 1 pins
+   Antenna                         45 nets                                    45 nets
+   ``rtl``                         45 differences in one lane's ``b_power``   2,358 of 9,939 registers and 8 outputs
+   DRC, LVS                        pass                                       DRC 3 of 3, LVS 11 of 11
+   IR drop, ``VDD`` and ``VSS``    0.96%, 0.98%                               0.96%, 0.99% at 292 mW
+   ==============================  =========================================  =========================================
+
+Setup inside the block is met without the ECO stage. The four outputs that miss are ``hrdata`` bits
+whose path starts at a lane 3 shadow word register at the east end and crosses the block through the
+joins of section 5.2 to the west edge::
+
+   fail output_setup/func/ss_100C_1v60: -0.33297 ns (at least 0), u_lane[3].u_shadow/read_own[19]$_SDFFCE_PN0P_/Q
+   to hrdata[19]; 4 of 67 endpoints miss, by 0.5768 ns in all
+
+The path has no register between the shadow word and the port. It passes the OR joins of lanes 3 and 2,
+the solver and lanes 1 and 0, each 0.8 to 1.5 ns over its long wire, and the register file's read
+multiplexer, and arrives at 13.76 ns against 13.43 ns required (the 20 ns edge less 10.0 ns of output
+delay and 0.6 ns of uncertainty). The flow's estimate before the ECO stage was -0.36 ns at
+``hrdata[19]`` (section 5.4), and the stage's repair had cleared it in its own estimate. The join of
+section 5.2 made this path, and the layout was not redone for it.
+
+The project's checks on the same database and parasitics (``checks-7``) gave the figures below. Hold
+cells now pass, with none outside the four causes (one in ``checks-5``), and the skew within each domain
+is within 0.6 ns (0.620 ns in ``clk_core`` before). Insertion and the skew over the three trees in
+``shift`` still miss.
+
+.. table:: Project checks on route-16 before the ECO stage, checks-7
+
+   ==============  ======  ==========================================================================
+   Check           Result  Figures
+   ==============  ======  ==========================================================================
+   Scan shift      pass    every chain, 46 min beside the sign-off run
+   Four-state      pass    no control output unknown after reset
+   Power cones     pass    each lane's cone into ``b_power``
+   Clock report    fail    insertion at ss 3.873 ns ``clk_core``, 3.907 ns ``clk_smp``, 4.121 ns
+                           ``hclk``; skew 0.454, 0.245 and 0.479 ns, 0.701 ns over the trees in
+                           ``shift``; crossings 0.291 and 0.124 ns
+   Hold cells      pass    215 cells, 0.15%: crossing 6, SRAM pin 2, scan 109, port 98
+   Utilization     pass    46.11%
+   Chain balance   pass    8 chains of 2,791 to 2,792 flops
+   ==============  ======  ==========================================================================
+
+The ``rtl`` check paired far fewer registers than on ``route-14``'s netlist: 12,506 registers of the RTL
+and 12,408 of the netlist found no partner, and every difference it reports comes through those. The
+same netlist passes ``equiv`` (6 of 6) and the bench (``gatesim``, 24 of 24), and ``make power-cone``
+passes. The cause was not analysed, so this is an open item and not known to be a fault of the check.
+
 A CI run of 961d038 from a clean clone passed 9 of 9 steps in 97 min at the lowest priority beside
 ``route-16`` (``ci-12``).
