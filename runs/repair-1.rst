@@ -666,5 +666,10 @@ and 12,408 of the netlist found no partner, and every difference it reports come
 same netlist passes ``equiv`` (6 of 6) and the bench (``gatesim``, 24 of 24), and ``make power-cone``
 passes. The cause was not analysed, so this is an open item and not known to be a fault of the check.
 
+``make handoff VARIANT=base`` then wrote the hand-off views from ``signoff-8``'s database and parasitics
+in 25 min (``handoff-5``). The LEF abstract matches the GDS (4,284.44 x 2,200.48 um, 274 pins) and the
+south-edge pin order is the fabric's (162 pins). The check of the timing models against the database was stopped at landing in its first corner after 14 min, so the models are not checked. These views are not a release, since the
+design is not signed off.
+
 A CI run of 961d038 from a clean clone passed 9 of 9 steps in 97 min at the lowest priority beside
 ``route-16`` (``ci-12``).

@@ -129,8 +129,9 @@ gives the latest round. The sign-off rows there describe `route-16` and `signoff
   fall inside those flops' setup windows can leave them metastable for part of a cycle (row C6).
   An `hresetn` pulse in `test_mode` with no `clk_core` edge inside it is not simulated.
 - **Hand-off views.** Release 1.0's views come from `route-14`'s database and `signoff-6`'s parasitics
-  (`handoff-4`, `doc/release_notes.rst`). No views were made from `route-16`, and the design is not
-  signed off.
+  (`handoff-4`, `doc/release_notes.rst`). `make handoff VARIANT=base` wrote views of `route-16` before
+  its ECO stage from `signoff-8` (`handoff-5`); their abstract and pin order checks pass, and
+  their timing models were not checked (the check was stopped in its first corner). The design is not signed off, so they are not a release.
 - **Delay loads** complete within six frames rather than the four that the plan gave, because three words a
   switch must be read in the spare slots (specification 4.4).
 - **Size (closed).** The plan's first estimate of about 37,000 cells was corrected to the first full-size
