@@ -668,7 +668,7 @@ passes. The cause was not analysed, so this is an open item and not known to be 
 
 ``make handoff VARIANT=base`` then wrote the hand-off views from ``signoff-8``'s database and parasitics
 in 25 min (``handoff-5``). The LEF abstract matches the GDS (4,284.44 x 2,200.48 um, 274 pins) and the
-south-edge pin order is the fabric's (162 pins). The check of the timing models against the database was stopped at landing in its first corner after 14 min, so the models are not checked. These views are not a release, since the
+south-edge pin order is the fabric's (162 pins). The check of the timing models against the database was stopped after 14 min in its first corner, so the models are not checked. These views are not a release, since the
 design is not signed off.
 
 A CI run of 961d038 from a clean clone passed 9 of 9 steps in 97 min at the lowest priority beside
