@@ -246,4 +246,4 @@ reset values, so software commits again only after it has written every shadow r
 After the release ``COMMIT[0]`` reads 1, and shadow and ``COMMIT`` writes are held with wait states, until
 the shadow registers have left reset and, with the core out of reset, until the core has acknowledged the
 load that the ``hclk`` side sends after its own reset. A shadow write in the first cycle after the release
-is held for about 14 ``hclk`` cycles.
+is held for about 16 ``hclk`` cycles.

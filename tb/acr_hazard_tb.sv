@@ -420,6 +420,13 @@ module acr_hazard_tb;
     bus_data(1'b0, addr, 32'h0);
   endtask
 
+  task automatic release_with_write(input pin_t pin, input logic [11:0] addr, input logic [31:0] data);
+    @(negedge hclk);
+    release_pin(pin);
+    bus_address(1'b1, addr);
+    bus_data(1'b1, addr, data);
+  endtask
+
   task automatic check_first_read(input string pin, input logic [11:0] addr, input logic [31:0] mask,
                                   input logic [31:0] value);
     string what;
@@ -910,6 +917,53 @@ module acr_hazard_tb;
   endtask
 
   // ==========================================================================
+  // Load after a release of hresetn
+  // ==========================================================================
+
+  localparam int          BUS_PULSE  = 8;
+  localparam int          LOAD_WAITS = 14;
+  localparam int          LOAD_LIMIT = 18;
+  localparam logic [31:0] F0_WRITTEN = 32'h2468_ace1;
+
+  task automatic bus_pulse();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (BUS_PULSE) @(posedge hclk);
+  endtask
+
+  // With the core running, the hclk side sends a load after its own reset,
+  // and COMMIT[0] reads 1 from the release until the core acknowledges it.
+  task automatic bus_release_case();
+    timeout_us = 40.0;
+    start_block();
+    start_core();
+    stream_on();
+    core_cycles(200);
+
+    // COMMIT from the release on
+    bus_pulse();
+    release_with_read(PIN_BUS, REG_COMMIT);
+    check_first_read("hresetn", REG_COMMIT, 32'h3, 32'h1);
+    poll(REG_COMMIT, 32'h3, 32'h0, "load after hresetn");
+
+    // Shadow write in the first cycle after the release
+    core_cycles(40);
+    bus_pulse();
+    release_with_write(PIN_BUS, REG_LOOP_F0, F0_WRITTEN);
+    if (bus_error) begin
+      fail($sformatf("write %03h in the first hclk cycle after hresetn rose answered ERROR", REG_LOOP_F0));
+    end
+    note($sformatf("shadow write in the first hclk cycle after hresetn rose had %0d wait states", bus_waits));
+    // About 16 cycles, so 14 to 18, which stays above the 8 to 10 of a load's round trip alone
+    if (bus_waits < LOAD_WAITS || bus_waits > LOAD_LIMIT) begin
+      fail($sformatf("shadow write in the first hclk cycle after hresetn rose had %0d wait states, %0d to %0d expected",
+                     bus_waits, LOAD_WAITS, LOAD_LIMIT));
+    end
+    read_expect(REG_LOOP_F0, 32'hffffffff, F0_WRITTEN, "shadow written in the first hclk cycle after hresetn rose");
+    read_expect(REG_COMMIT, 32'h3, 32'h0, "COMMIT after the held shadow write");
+  endtask
+
+  // ==========================================================================
   // Case selection
   // ==========================================================================
 
@@ -921,7 +975,8 @@ module acr_hazard_tb;
       "load_stall":    load_stall_case();
       "hreset_commit": hreset_commit_case();
       "beat_reset":    beat_reset_case();
-      default:         abort("no case given, +case=load_stall, hreset_commit or beat_reset expected");
+      "bus_release":   bus_release_case();
+      default:         abort("no case given, +case=load_stall, hreset_commit, beat_reset or bus_release expected");
     endcase
     finish_run();
   end

@@ -1210,22 +1210,22 @@ module acr_tb;
     endcase
   endfunction
 
-  // Streams LEAD_FRAMES frames and TAIL_QUEUED more, and drops the pin of
-  // WHICH next to edge EDGE_INDEX of the frame after the lead. DELIVERED
-  // counts the frames whose odd beat was taken before the fall, and
-  // UNCERTAIN is set when the pin fell with that frame's odd beat edge.
-  task automatic fall_at_edge(input string which, input int edge_index, input int side, output int delivered,
-                              output bit uncertain);
+  // Streams LEAD frames and TAIL_QUEUED more, and drops the pin of WHICH
+  // next to edge EDGE_INDEX of the frame after the lead. DELIVERED counts
+  // the frames whose odd beat was taken before the fall, and UNCERTAIN is
+  // set when the pin fell with that frame's odd beat edge.
+  task automatic fall_at_edge(input string which, input int lead, input int edge_index, input int side,
+                              output int delivered, output bit uncertain);
     int  first_line;
     real fall_ns;
 
     first_line = next_line;
-    queue_frames(LEAD_FRAMES + TAIL_QUEUED);
+    queue_frames(lead + TAIL_QUEUED);
     beat_limit = next_line;
 
     // At this falling edge of clk_smp the even beat of the frame goes out,
     // and clk_core edge 0 of the frame is one core period later.
-    wait_beats(first_line + 2 * LEAD_FRAMES);
+    wait_beats(first_line + 2 * lead);
     fall_ns = $realtime + core_period_ns * real'(edge_index + 1) + EDGE_SKIRT_NS * real'(side);
     #(fall_ns - $realtime);
     case (which)
@@ -1239,7 +1239,7 @@ module acr_tb;
       end
     endcase
 
-    delivered = LEAD_FRAMES + ((edge_index == 3 || (edge_index == 2 && side > 0)) ? 1 : 0);
+    delivered = lead + ((edge_index == 3 || (edge_index == 2 && side > 0)) ? 1 : 0);
     uncertain = edge_index == 2 && side == 0;
   endtask
 
@@ -1255,7 +1255,7 @@ module acr_tb;
     start_phase({"rst_smp_n falls ", edge_name(edge_index, side)});
     frames_before  = segment_frames;
     outputs_before = output_total;
-    fall_at_edge("smp", edge_index, side, delivered, uncertain);
+    fall_at_edge("smp", LEAD_FRAMES, edge_index, side, delivered, uncertain);
     beat_limit = beats_sampled;
     repeat (2) @(negedge clk_smp);
     next_line  = beats_sampled;
@@ -1295,7 +1295,7 @@ module acr_tb;
 
     start_phase({"rst_core_n falls ", edge_name(edge_index, side)});
     outputs_before = output_total;
-    fall_at_edge("core", edge_index, side, delivered, uncertain);
+    fall_at_edge("core", LEAD_FRAMES, edge_index, side, delivered, uncertain);
     wait_beats(next_line);
     repeat (2) @(negedge clk_smp);
     frozen       = outputs_seen;
@@ -1453,6 +1453,44 @@ module acr_tb;
     $display("%0.3f us: COMMIT[1] reads 1 up to %0d hclk cycles after the release", $realtime / 1000.0, last_down);
   endtask
 
+  // The stream runs without a gap from a core release into the second short
+  // period, and rst_core_n falls 1 ns after clk_core edge 1 of the frame
+  // AFTER_BOUNDARY frames past its first. The drain of the first period takes
+  // two slots for each of 128 words and ends about 300 core cycles after the
+  // boundary, so falls from 12 to 60 frames (about 50 to 240 core cycles)
+  // land inside it. Nothing of that drain may reach the first bank.
+  localparam int SHORT_FRAMES = 256;
+  localparam int DRAIN_FIRST  = 12;
+  localparam int DRAIN_STEP   = 24;
+  localparam int DRAIN_LAST   = 60;
+
+  task automatic core_fall_in_drain(input int after_boundary);
+    int outputs_before;
+    int delivered;
+    bit uncertain;
+    int frozen;
+
+    start_phase($sformatf("rst_core_n falls %0d frames after a short period boundary", after_boundary));
+    assert_reset("core");
+    repeat (2) @(negedge clk_smp);
+    frozen = outputs_seen;
+    repeat (16) @(posedge clk_core);
+    release_reset("core");
+    check_stream_frozen(frozen);
+
+    outputs_before = output_total;
+    fall_at_edge("core", SHORT_FRAMES + after_boundary, 1, 1, delivered, uncertain);
+    wait_beats(next_line);
+    repeat (2) @(negedge clk_smp);
+    frozen       = outputs_seen;
+    output_total = outputs_before + delivered;
+    repeat (16) @(posedge clk_core);
+    release_reset("core");
+    check_stream_frozen(frozen);
+    check_bus_quiet();
+    check_first_bank();
+  endtask
+
   task automatic core_reset_phases();
     int frozen;
     int pulse_cycle;
@@ -1478,6 +1516,10 @@ module acr_tb;
     check_stream_frozen(frozen);
     check_bus_quiet();
     check_first_bank();
+
+    for (int after_boundary = DRAIN_FIRST; after_boundary <= DRAIN_LAST; after_boundary += DRAIN_STEP) begin
+      core_fall_in_drain(after_boundary);
+    end
 
     start_phase("core reset during a FRAME read and during BANK reads");
     core_reset_in_read(12'h034, 2);
@@ -1549,6 +1591,14 @@ module acr_tb;
         bus_pulse_case(length, delay, 1'b1);
       end
     end
+
+    start_phase("COMMIT in the first hclk cycle after hresetn rises with the core running");
+    assert_reset("h");
+    repeat (8) @(posedge hclk);
+    pending_release = RELEASE_H;
+    run_read(3'd2, 12'h008, 32'h00000003, 32'h00000001, "OKAY");
+    wait_core_loaded();
+    check_bus_quiet();
     phase = "";
   endtask
 
