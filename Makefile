@@ -88,9 +88,9 @@ ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
 # The detailed router of the ECO stage can stop on a pin with no access point
 # (DRT-1231) on a net that the repair did not touch. Each try routes again
 # with the nets of every pin named so far released (flow/eco_route.tcl).
-# The router can also leave a port net with a bare point on its pin, which
-# flow/eco_pins.tcl joins to the net's wire again. That step stops the stage
-# where a net is left without wires.
+# The router can also write a path back as a single point, which cuts the
+# net at a port pin or inside. flow/eco_pins.tcl draws the lost wires again
+# and stops the stage where a net stays cut or is left without wires.
 ECO_TRIES   := 1 2 3 4
 
 eco: views
