@@ -96,12 +96,12 @@ def reset_value(address):
 
 
 def read_waits(address):
-    """Wait states of an OKAY read: one in the lanes and the solver, none in the register block.
+    """Wait states of an OKAY read: two in the lanes and the solver, none in the register block.
 
     ``None`` for a read through the core, whose wait states vary.
     """
     if am.REG_DELAY <= address < am.REG_WEIGHT + 4 * N_ANTENNAS:
-        return 1
+        return 2
     if address in (am.REG_ID, am.REG_COMMIT) or address in am.SHADOW_FIELDS:
         return 0
     return None

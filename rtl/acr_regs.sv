@@ -264,7 +264,8 @@ module acr_regs
     ST_ERROR2 = 4'd6,
     ST_READ   = 4'd7,
     ST_LOAD   = 4'd8,
-    ST_SLIP   = 4'd9
+    ST_SLIP   = 4'd9,
+    ST_JOIN   = 4'd10
   } state_t;
 
   state_t        state;
@@ -420,6 +421,8 @@ module acr_regs
       end else if (state == ST_ERROR) begin
         state <= ST_ERROR2;
       end else if (state == ST_READ) begin
+        state <= ST_JOIN;
+      end else if (state == ST_JOIN) begin
         state <= ST_IDLE;
       end else if (state == ST_SLIP) begin
         if (smp_down) begin
@@ -621,8 +624,8 @@ module acr_regs
   // ==========================================================================
 
   // A local register is picked in the address phase and a shadow word in the
-  // wait state. Both are held as one-hot selects, so that the ready cycle has
-  // only an AND-OR in front of hrdata.
+  // second wait state. Both reach hrdata from registers, so that the ready
+  // cycle has only an AND-OR in front of the port.
   logic               read_local;
   logic [15:0]        low_hot;
   logic [15:0]        read_low;
@@ -633,7 +636,9 @@ module acr_regs
 
   // A shadow read is taken by its unit one cycle after its address phase,
   // from the registered antenna and register, to keep the haddr decode out of
-  // the path across the die. The read has one wait state for it.
+  // the path across the die. The joined word crosses the die in the second
+  // wait state and is registered here, since the port's output budget leaves
+  // no room for the joins in the ready cycle.
   assign read_take = state == ST_READ;
 
   always_comb begin
@@ -650,7 +655,15 @@ module acr_regs
       read_unit <= 1'b0;
     end else begin
       read_low  <= {16{read_local && in_low}} & low_hot;
-      read_unit <= read_take;
+      read_unit <= state == ST_JOIN;
+    end
+  end
+
+  logic [31:0]        unit_data;
+
+  always_ff @(posedge hclk) begin
+    if (state == ST_JOIN) begin
+      unit_data <= shadow_word;
     end
   end
 
@@ -682,7 +695,7 @@ module acr_regs
       low_word[REG_WEIGHT_MASK] = {16'd0, sh_weight_mask};
     end
 
-    unit_word = {32{read_unit}} & shadow_word;
+    unit_word = {32{read_unit}} & unit_data;
 
     case (shadow_select)
       SEL_DELAY:  unit_reset = 32'h0800_0000;

@@ -444,12 +444,12 @@ module acr_tb;
     hwdata = $urandom;
   endtask
 
-  // Wait states that the register map fixes for an OKAY read: one for the
+  // Wait states that the register map fixes for an OKAY read: two for the
   // shadow registers held in the lanes and the solver, none for those of the
   // register block, and -1 where a read goes through the core.
   function automatic int fixed_read_waits(input logic [11:0] addr);
     if (addr >= 12'h100 && addr < 12'h1c0) begin
-      return 1;
+      return 2;
     end
     if (addr <= 12'h02c && addr != 12'h00c) begin
       return 0;
