@@ -150,6 +150,8 @@ export GRT_CAP_MARGIN        ?= 20
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing is bounded, so that a run that stops converging ends with
-# its violations reported rather than running on.
+# its violations reported rather than running on. Each antenna round after
+# routing costs a few minutes, and on route-17 the first two took the count
+# from 174 nets to 67 and then 45.
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -10,6 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/balance_taps.tcl
 
 # Port budgets count from the mean clock arrival at the registers, which is

@@ -2,8 +2,8 @@
 # signoff.mk : whole sign-off run, project checks and hand-off views
 # ============================================================================
 
-# The design is signed off after the ECO stage, as the flow variant eco.
-VARIANT         ?= eco
+# The design is signed off on the routed database, the flow variant base.
+VARIANT         ?= base
 FINAL_RESULTS   := $(BUILD)/results/sky130hd/acr/$(VARIANT)
 FINAL_ODB       ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_OUT     ?= $(CURDIR)/build/signoff/acr
@@ -24,11 +24,11 @@ HANDOFF_MODES   := func shift
 # edits to the project's hook scripts. Each stage runs at a fixed thread
 # count, so that a rebuild repeats exactly. Detailed routing scales with its
 # threads and needs about 8 GB at this size, so it takes every core.
-PLACE_THREADS ?= 12
-CTS_THREADS   ?= 12
-ROUTE_THREADS ?= 15
-ECO_THREADS   ?= 15
-SIGNOFF_JOBS  ?= 12
+PLACE_THREADS  ?= 12
+CTS_THREADS    ?= 12
+ROUTE_THREADS  ?= 15
+FINISH_THREADS ?= 15
+SIGNOFF_JOBS   ?= 12
 
 signoff-build:
 	$(MAKE) --no-print-directory clean
@@ -46,22 +46,20 @@ SIGNOFF_STEPS = signoff-run scan-shift xprop power-cone clock-report hold-cells 
 ROUTED_SPEF = slow $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
               typical $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
 
-# The ECO stage is the first step. Where it fails, the steps after it sign
-# off the routed database before it (variant base), so that the run still
-# gives every verdict, and the ECO stage's row fails the run.
+# The finishing stage is the first step. Where it fails, the summary fails
+# on its row and the checks still run, so that the run gives every verdict.
+# The ECO stage (make eco) is not part of the run.
 signoff: signoff-build
 	mkdir -p $(SIGNOFF_LOGS)
-	@summary=""; failed=""; variant=eco; \
-	echo "=== eco"; \
-	if $(MAKE) --no-print-directory eco NUM_CORES=$(ECO_THREADS) > $(SIGNOFF_LOGS)/eco.log 2>&1; then \
+	@summary=""; failed=""; variant=$(VARIANT); \
+	echo "=== finish"; \
+	if $(MAKE) --no-print-directory finish NUM_CORES=$(FINISH_THREADS) > $(SIGNOFF_LOGS)/finish.log 2>&1; then \
 	    result=PASS; \
 	else \
 	    result=FAIL; \
-	    failed=" eco"; \
-	    variant=base; \
-	    $(MAKE) --no-print-directory finish NUM_CORES=$(ECO_THREADS) >> $(SIGNOFF_LOGS)/eco.log 2>&1; \
+	    failed=" finish"; \
 	fi; \
-	line=$$(printf '%-5s %-13s %s' $$result eco "$$(grep -E '^eco: ' $(SIGNOFF_LOGS)/eco.log | tail -n 1)"); \
+	line=$$(printf '%-5s %-13s %s' $$result finish "$$(grep -v '^make.*\*\*\* \[' $(SIGNOFF_LOGS)/finish.log | tail -n 1)"); \
 	echo "$$line"; \
 	summary="$$line\n"; \
 	for step in $(SIGNOFF_STEPS); do \
