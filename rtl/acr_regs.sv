@@ -659,21 +659,31 @@ module acr_regs
     end
   end
 
-  logic [31:0]        unit_data;
-
-  always_ff @(posedge hclk) begin
-    if (state == ST_JOIN) begin
-      unit_data <= shadow_word;
-    end
-  end
-
   assign read_done = state == ST_DONE;
 
   // Until the delayed clear has reached the shadows, reads return the reset
-  // values in their place
+  // values in their place. A unit's word is judged when it is registered
+  // here, since a word that the unit took in the last cycle before its clear
+  // arrives after clear_pending has fallen.
+  logic [31:0]        unit_reset;
+  logic [31:0]        unit_data;
+
+  always_comb begin
+    case (shadow_select)
+      SEL_DELAY:  unit_reset = 32'h0800_0000;
+      SEL_WEIGHT: unit_reset = 32'h0000_0400;
+      default:    unit_reset = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == ST_JOIN) begin
+      unit_data <= clear_pending ? unit_reset : shadow_word;
+    end
+  end
+
   logic [31:0]        low_word [16];
   logic [31:0]        unit_word;
-  logic [31:0]        unit_reset;
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
@@ -697,16 +707,7 @@ module acr_regs
 
     unit_word = {32{read_unit}} & unit_data;
 
-    case (shadow_select)
-      SEL_DELAY:  unit_reset = 32'h0800_0000;
-      SEL_WEIGHT: unit_reset = 32'h0000_0400;
-      default:    unit_reset = 32'd0;
-    endcase
-    if (!read_unit) begin
-      unit_reset = 32'd0;
-    end
-
-    hrdata = ({32{read_done}} & readback_data_bus) | (clear_pending ? unit_reset : unit_word);
+    hrdata = ({32{read_done}} & readback_data_bus) | unit_word;
     for (int r = 0; r < 16; r++) begin
       hrdata |= {32{read_low[r]}} & low_word[r];
     end
