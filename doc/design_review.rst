@@ -116,8 +116,10 @@ weight loads and the initial load to the lanes over a shared bus and acknowledge
 those writes. The cases that passed include shadow writes and reads in the first cycle after ``hresetn``,
 commit copies, delay loads, core readback across each reset, trims over the bus, the cut counts, the new
 ``hclk`` and ``clk_core`` paths, hold, the ``hclk`` tree, scan and area. The runs named below pass on the
-revised RTL. Rows B7 and B8 were found later in the timing of the routed design, and row B9 in its
-detailed routing.
+revised RTL. Rows B7 and B8 were found later in the timing of the routed design, row B9 in its
+detailed routing, and row B10 in the port timing of the routed design; the change of row B10 was read
+against the requirements and the specification once, and the three faults that reading found in the
+documents are fixed.
 
 .. list-table:: Findings on revision B
    :header-rows: 1
@@ -175,10 +177,10 @@ detailed routing.
      - The shadow read path from ``haddr`` through the decode to lane 3's shadow word takes the address
        phase across the die. It misses by 6.03 ns at ss before repair and by 0.996 ns after repair on the
        routed design.
-     - One wait state on ``DELAY``, ``RATE`` and ``WEIGHT`` reads. The units take the read from the
-       registered address (specification 9.4).
-     - Bench runs with shadow reads (``ahb_errors``, ``delay_load``, ``reset_h``) check one wait state and
-       read-after-write; in the release pass these paths meet setup at ss (run ``signoff-6``)
+     - The units take the read from the registered address one cycle after its address phase, which gives
+       ``DELAY``, ``RATE`` and ``WEIGHT`` reads a wait state (specification 9.4).
+     - Bench runs with shadow reads (``ahb_errors``, ``delay_load``, ``reset_h``) check the wait states of
+       interface 3.1 and read-after-write; in the release pass these paths meet setup at ss (run ``signoff-6``)
    * - B8
      - High
      - The core readback path from ``readback_index`` in ``acr_regs`` to a lane's ``DELAY_NOW`` or
@@ -205,6 +207,20 @@ detailed routing.
        ``WEIGHT_NOW`` across the lanes pass (17 of 17, run ``join-1``). With the clear of the delay
        model, the lane shadow or the solver removed, 10, 3 and 10 of the 17 runs fail (run ``join-1``).
        Layout of run ``route-16``
+   * - B10
+     - High
+     - A read of ``DELAY[6]`` (0x130, lane 3 at the east end): in the cycle in which ``hreadyout`` rises,
+       lane 3's registered word runs through the OR joins of the lanes and the solver and the AND-OR of
+       ``acr_regs`` to ``hrdata``, with no register on the way. On the routed design of run ``route-16``
+       setup at ss misses at 4 ``hrdata`` outputs by 0.333 ns (13.76 ns against 13.43 ns, run
+       ``signoff-8``).
+     - ``acr_regs`` registers the joined word one cycle later and drives ``hrdata`` from that register, so
+       the read has two wait states; the reset values replace the word in that register when a reset of
+       the shadows lands during the read (specification 9.4).
+     - Bench runs ``ahb_errors``, ``delay_load`` and ``reset_h`` check two wait states and fail on the RTL
+       before the change; ``acr_hazard_tb`` case ``shadow_clear`` reads ``DELAY[6]`` at eight offsets
+       after a short ``hresetn`` pulse and fails on the first form of the change, which judged the reset
+       before the register. Output setup at ss (run ``signoff-10``)
 
 4 Faults found by directed simulation of the RTL
 ================================================

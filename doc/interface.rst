@@ -92,7 +92,7 @@ transfers get a zero-wait OKAY response. The responses are listed below.
    * - ``BEAT`` write around a reset of the ``clk_smp`` logic (section 5.2)
      - ERROR, no effect
    * - Read of ``DELAY``, ``RATE`` or ``WEIGHT``
-     - OKAY after one wait state
+     - OKAY after two wait states
    * - Read of another shadow register, ``ID`` or ``COMMIT``
      - OKAY, no wait state
    * - Shadow write with no commit in flight
@@ -121,8 +121,8 @@ core's answer takes about 8 to 10 wait states, and a ``BEAT`` write with bit 0 s
 Transfers may follow each other with no idle cycle, so that the address phase of one overlaps the data
 phase of the one before. A read whose address phase overlaps the data phase of a write to the same
 register returns the value written. When the write has wait states, the read's address phase is extended
-with them, and the same holds. A ``DELAY``, ``RATE`` or ``WEIGHT`` read is taken in its wait state, when
-the write before it has completed. A write that follows the read starts its data phase after the read has
+with them, and the same holds. A ``DELAY``, ``RATE`` or ``WEIGHT`` read is taken in its first wait state,
+when the write before it has completed. A write that follows the read starts its data phase after the read has
 returned its word.
 
 3.2 Reset of the port
@@ -130,8 +130,8 @@ returned its word.
 
 ``hresetn`` is released synchronously to ``hclk`` by the AHB system. A transfer in the first ``hclk``
 cycle after the release is taken. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low.
-After the release, reads of the shadow registers return their reset values with no wait state, and shadow
-and ``COMMIT`` writes are held with wait states as section 5.3 gives.
+After the release, reads of the shadow registers return their reset values with the wait states of section
+3.1, and shadow and ``COMMIT`` writes are held with wait states as section 5.3 gives.
 
 4 Requests that meet
 ====================

@@ -402,7 +402,7 @@ address, another ``hsize``, a write to a read-only register, and an access that 
 core logic is in reset, a refused delay load (section 9.3) and a ``BEAT`` write around a reset of the
 ``clk_smp`` logic (Interface Behaviour, section 5.2). Wait states (``hreadyout`` low) stretch a read that
 needs the core, a ``BEAT`` write, a ``COMMIT`` write while ``LOAD_MASK`` is not zero, and a shadow write
-while a commit is in flight. A read of ``DELAY``, ``RATE`` or ``WEIGHT`` has one wait state, and reads of
+while a commit is in flight. A read of ``DELAY``, ``RATE`` or ``WEIGHT`` has two wait states, and reads of
 the other shadow registers have none.
 
 9.2 Register map
@@ -474,7 +474,7 @@ west of the centre, because the SRAM rows close the band above and below and lea
 bits to the lanes and the solver and takes about 1,230 readback bits back, and the solver broadcasts 624
 bits of weights and trims to the lanes. Revision B moves storage into the units that use it. It changes no
 port, register, commit rule or reset rule, and the only latency seen at the ports that it changes is the
-wait state of a ``DELAY``, ``RATE`` or ``WEIGHT`` read. The crossing scheme of 10.1 stays. The RTL has
+wait states of a ``DELAY``, ``RATE`` or ``WEIGHT`` read. The crossing scheme of 10.1 stays. The RTL has
 revision B, which has been reviewed (design review, section 3).
 
 .. table:: Revision B
@@ -491,9 +491,10 @@ revision B, which has been reviewed (design review, section 3).
    Shadow reads                 Each unit registers one 32-bit word in the cycle after the read's address
                                 phase, selected by the antenna and register that ``acr_regs`` has registered
                                 for the write bus, and a unit that the read does not name registers zero. The
-                                words are joined by OR on their way west, and ``acr_regs`` takes the joined
-                                word in the next cycle, so the read has one wait state. No write is in its data
-                                phase when the word is taken, and nothing is forwarded into it
+                                words are joined by OR on their way west in the next cycle, at whose end
+                                ``acr_regs`` registers the joined word, so the read has two wait states and
+                                ``hrdata`` comes from a register. No write is in its data phase when the word
+                                is taken, and nothing is forwarded into it
    Commit                       Each unit's core side copies from its own shadows on the take pulses, which are
                                 broadcast as today. The acknowledge stays at the take
    Core readback                A core-side read index and a unit select, held from the request to the
@@ -522,9 +523,10 @@ built to the common insertion target. A shadow read that selected its word in th
 path east to lane 3 in the second half of the address phase, since ``haddr`` arrives 10 ns into the
 ``hclk`` cycle. That path missed by 6.03 ns at ss after the tree and before its repair (run ``cts-7``),
 and by 0.996 ns on the routed design after every repair (run ``eco-1``). The unit therefore takes the read one cycle after its
-address phase, from the antenna and register that ``acr_regs`` registers for the write bus, and the read
-has one wait state. The decode of ``haddr`` ends in flops of ``acr_regs``, and the word goes east and
-comes back in cycles of its own. The core readback is built the same way: its select left
+address phase, from the antenna and register that ``acr_regs`` registers for the write bus. The decode of
+``haddr`` ends in flops of ``acr_regs``, and the word goes east and comes back in cycles of its own. The
+joined word is registered in ``acr_regs`` before ``hrdata``, because the port's output delay of 10.0 ns
+leaves less than half of the ``hclk`` cycle for it, so the read has two wait states. The core readback is built the same way: its select left
 ``readback_index`` in ``acr_regs``, went east to lane 2's word multiplexer and came back to
 ``readback_data`` in one ``clk_core`` cycle, and missed by 3.47 ns at ss on the routed database (run
 ``route-10``). Each lane and the solver now register the selected word, and ``acr_regs`` takes it one
@@ -711,8 +713,8 @@ routed design reads 45.95% on it. The outline is therefore fixed at a requested 
 
 The RTL is frozen at commit e080930, the RTL of the third full pass. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit names that reason. One change has been
-made since the freeze, at commit 55a96b4: the shadow read of ``DELAY``, ``RATE`` and ``WEIGHT`` takes one
-wait state (9.4), because the routed timing at ss failed on the path from ``haddr`` to lane 3's shadow
+made since the freeze, at commit 55a96b4: the shadow read of ``DELAY``, ``RATE`` and ``WEIGHT`` first gave
+the read one wait state (9.4), because the routed timing at ss failed on the path from ``haddr`` to lane 3's shadow
 word (run ``eco-1``). It adds one state to ``acr_regs`` and removes logic from the units, so the outline
 stands. A second change registers the core readback word in each lane and in the solver and takes it one
 ``clk_core`` cycle later in ``acr_regs`` (9.4, design review row B8), because the routed timing at ss
@@ -725,7 +727,10 @@ commits c4f0841 and 21249d7, joins the read words of the lanes and the solver on
 design review row B9), because detailed routing of run ``route-15`` stalled for two hours at the
 register file's read multiplexer, where 320 read bits ended. The synthesized netlist then has 179,400
 cells, and 348 nets join ``acr_regs`` to the other units against 599 (run ``route-16``), so the outline
-stands.
+stands. The last change registers the joined shadow word in ``acr_regs``, which gives a ``DELAY``,
+``RATE`` or ``WEIGHT`` read a second wait state (9.4, design review row B10), because setup at ss missed
+by 0.333 ns at ``hrdata`` on the path from lane 3's shadow word through the joins (run ``signoff-8``). It
+adds 32 flops and one state, so the outline stands.
 
 12.2 Bands
 ----------

@@ -59,7 +59,7 @@ reason = "the SRAM views limit these inputs to 0.04 ns, which no cell of the kit
 [[extra_bench]]
 top      = "acr_hazard_tb"
 files    = ["tb/acr_hazard_tb.sv"]
-plusargs = ["+case=load_stall", "+case=hreset_commit", "+case=beat_reset", "+case=bus_release"]
+plusargs = ["+case=load_stall", "+case=hreset_commit", "+case=beat_reset", "+case=bus_release", "+case=shadow_clear"]
 
 [[extra_bench]]
 top      = "acr_settings_tb"

@@ -964,6 +964,48 @@ module acr_hazard_tb;
   endtask
 
   // ==========================================================================
+  // Shadow reads across the delayed clear
+  // ==========================================================================
+
+  localparam logic [11:0] REG_DELAY_6   = 12'h130;
+  localparam int          CLEAR_PULSE   = 2;
+  localparam int          CLEAR_OFFSETS = 8;
+  localparam int          SHADOW_WAITS  = 2;
+
+  // Interface Behaviour, sections 3.1 and 5.3. An hresetn pulse shorter than
+  // the six edges of the delayed clear lets the clear land after the release,
+  // so reads started at each offset from the release meet it in each of their
+  // cycles. Every one must return the reset value after two wait states.
+  task automatic shadow_clear_case();
+    timeout_us = 20.0;
+    start_block();
+    for (int offset = 0; offset < CLEAR_OFFSETS; offset++) begin
+      write_okay(REG_DELAY_6, DELAY_FIRST);
+      read_expect(REG_DELAY_6, 32'hffffffff, DELAY_FIRST, "DELAY[6] before the pulse");
+
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (CLEAR_PULSE) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      repeat (offset) @(negedge hclk);
+      bus_address(1'b0, REG_DELAY_6);
+      bus_data(1'b0, REG_DELAY_6, 32'h0);
+
+      if (bus_error) begin
+        fail($sformatf("read %03h started %0d hclk cycles after hresetn rose answered ERROR", REG_DELAY_6, offset));
+      end else begin
+        check_word(REG_DELAY_6, bus_rdata, 32'hffffffff, DELAY_RESET,
+                   $sformatf("read started %0d hclk cycles after a %0d-cycle hresetn pulse", offset, CLEAR_PULSE));
+      end
+      if (bus_waits != SHADOW_WAITS) begin
+        fail($sformatf("read %03h started %0d hclk cycles after hresetn rose had %0d wait states, %0d expected",
+                       REG_DELAY_6, offset, bus_waits, SHADOW_WAITS));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Case selection
   // ==========================================================================
 
@@ -976,7 +1018,8 @@ module acr_hazard_tb;
       "hreset_commit": hreset_commit_case();
       "beat_reset":    beat_reset_case();
       "bus_release":   bus_release_case();
-      default:         abort("no case given, +case=load_stall, hreset_commit, beat_reset or bus_release expected");
+      "shadow_clear":  shadow_clear_case();
+      default:         abort("no case given, +case=load_stall, hreset_commit, beat_reset, bus_release or shadow_clear expected");
     endcase
     finish_run();
   end
