@@ -117,6 +117,33 @@ eco: views
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# Trial of the ECO stage's incremental routing on the routed database: the
+# nets in TRIAL_NETS lose their wires and are routed again, globally with
+# TRIAL_SETTINGS (flow: the stage's settings of flow/eco_grt.tcl; none: as
+# the stage ran up to eco-15) and then in detail, and the clock report reads
+# the result with its extracted parasitics, whose slow file also stands for
+# typical. TRIAL_SETTINGS=keep extracts the routed database as it is. The
+# target ends well when the report prints its table, misses or not.
+TRIAL_RESULTS := $(BUILD)/results/sky130hd/acr/trial_$(TRIAL_SETTINGS)
+TRIAL_SPEF     = slow $(TRIAL_RESULTS)/eco_slow.spef fast $(TRIAL_RESULTS)/eco_fast.spef typical $(TRIAL_RESULTS)/eco_slow.spef
+
+eco-reroute-trial: views
+	mkdir -p $(TRIAL_RESULTS)
+	@if [ "$(TRIAL_SETTINGS)" = keep ]; then \
+	    cp $(RESULTS)/5_route.odb $(TRIAL_RESULTS)/5_route.odb; \
+	else \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute_trial.tcl RUN_LOG_NAME_STEM=trial_grt_$(TRIAL_SETTINGS) \
+	        ECO_ODB=$(RESULTS)/5_route.odb ECO_GRT=$(TRIAL_RESULTS)/5_1_grt.odb TRIAL_SETTINGS=$(TRIAL_SETTINGS) \
+	        TRIAL_NETS="$(TRIAL_NETS)" && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=trial_route_$(TRIAL_SETTINGS) \
+	        ECO_GRT=$(TRIAL_RESULTS)/5_1_grt.odb ECO_OUT=$(TRIAL_RESULTS)/5_route.odb; \
+	fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=trial_extract_$(TRIAL_SETTINGS) \
+	    ECO_ODB=$(TRIAL_RESULTS)/5_route.odb RESULTS_DIR=$(TRIAL_RESULTS)
+	CLOCK_ODB=$(TRIAL_RESULTS)/5_route.odb CLOCK_SPEF="$(TRIAL_SPEF)" VIEWS=$(BUILD)/views \
+	    $(OPENROAD) scripts/clock_report.tcl -log $(BUILD)/logs/clock_report_trial_$(TRIAL_SETTINGS).log; \
+	    grep -q '^clk_core  *slow ' $(BUILD)/logs/clock_report_trial_$(TRIAL_SETTINGS).log
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -94,6 +94,7 @@ foreach net [$block getNets] {
 # had no wires after route-16's ECO stage. Each is made again under the same
 # name inside the incremental routing, which then routes it (trial
 # exp-guides, 18 nets to none).
+source $::env(FLOW_DIR)/eco_grt.tcl
 global_route -start_incremental
 set touched 0
 foreach net $changed {
@@ -118,7 +119,7 @@ foreach net $changed {
     incr touched
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
+global_route -end_incremental {*}$::eco_grt_args
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

@@ -59,6 +59,7 @@ if {[llength $release] > 0} {
     }
     # Disconnecting and connecting a pin again marks its net for the
     # incremental global routing, which gives the net new guides.
+    source $::env(FLOW_DIR)/eco_grt.tcl
     global_route -start_incremental
     foreach net [lsort -unique $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -69,7 +70,7 @@ if {[llength $release] > 0} {
         $iterm connect $net
         puts "eco: net [$net getName] released for routing again"
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$::eco_grt_args
 }
 
 # Nets that the repair changed have lost their wires. With none, the
