@@ -93,25 +93,32 @@ ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
 # and stops the stage where a net stays cut or is left without wires.
 ECO_TRIES   := 1 2 3 4
 
+# Detailed routing of an ECO database in up to four tries: $(1) the globally
+# routed database, $(2) the routed one, $(3) the folder that keeps the list
+# of released pins, $(4) the stem of the logs' names
+define eco_route_tries
+rm -f $(3)/release.txt
+@for try in $(ECO_TRIES); do \
+    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$try \
+           ECO_GRT=$(1) ECO_OUT=$(2) ECO_RELEASE=$(3)/release.txt; then \
+        echo "eco: routed in try $$try"; \
+        exit 0; \
+    fi; \
+    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(4)_$$try.log); \
+    if [ -z "$$pin" ]; then echo "eco: try $$try failed on no DRT-1231 pin"; exit 1; fi; \
+    echo "eco: try $$try stopped on DRT-1231 at $$pin"; \
+    echo "$$pin" >> $(3)/release.txt; \
+done; \
+echo "eco: DRT-1231 on every one of $(words $(ECO_TRIES)) tries"; \
+exit 1
+endef
+
 eco: views
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_ODB=$(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_ODB=$(RESULTS)/5_route.odb \
 	    ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb
-	rm -f $(ECO_RESULTS)/release.txt
-	@for try in $(ECO_TRIES); do \
-	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$try \
-	           ECO_GRT=$(ECO_RESULTS)/5_1_grt.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_RELEASE=$(ECO_RESULTS)/release.txt; then \
-	        echo "eco: routed in try $$try"; \
-	        exit 0; \
-	    fi; \
-	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route_$$try.log); \
-	    if [ -z "$$pin" ]; then echo "eco: try $$try failed on no DRT-1231 pin"; exit 1; fi; \
-	    echo "eco: try $$try stopped on DRT-1231 at $$pin"; \
-	    echo "$$pin" >> $(ECO_RESULTS)/release.txt; \
-	done; \
-	echo "eco: DRT-1231 on every one of $(words $(ECO_TRIES)) tries"; \
-	exit 1
+	$(call eco_route_tries,$(ECO_RESULTS)/5_1_grt.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS),eco_route)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=eco_pins ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -129,15 +136,14 @@ TRIAL_SPEF     = slow $(TRIAL_RESULTS)/eco_slow.spef fast $(TRIAL_RESULTS)/eco_f
 
 eco-reroute-trial: views
 	mkdir -p $(TRIAL_RESULTS)
-	@if [ "$(TRIAL_SETTINGS)" = keep ]; then \
-	    cp $(RESULTS)/5_route.odb $(TRIAL_RESULTS)/5_route.odb; \
-	else \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute_trial.tcl RUN_LOG_NAME_STEM=trial_grt_$(TRIAL_SETTINGS) \
-	        ECO_ODB=$(RESULTS)/5_route.odb ECO_GRT=$(TRIAL_RESULTS)/5_1_grt.odb TRIAL_SETTINGS=$(TRIAL_SETTINGS) \
-	        TRIAL_NETS="$(TRIAL_NETS)" && \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=trial_route_$(TRIAL_SETTINGS) \
-	        ECO_GRT=$(TRIAL_RESULTS)/5_1_grt.odb ECO_OUT=$(TRIAL_RESULTS)/5_route.odb; \
-	fi
+ifeq ($(TRIAL_SETTINGS),keep)
+	cp $(RESULTS)/5_route.odb $(TRIAL_RESULTS)/5_route.odb
+else
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute_trial.tcl RUN_LOG_NAME_STEM=trial_grt_$(TRIAL_SETTINGS) \
+	    ECO_ODB=$(RESULTS)/5_route.odb ECO_GRT=$(TRIAL_RESULTS)/5_1_grt.odb TRIAL_SETTINGS=$(TRIAL_SETTINGS) \
+	    TRIAL_NETS="$(TRIAL_NETS)"
+	$(call eco_route_tries,$(TRIAL_RESULTS)/5_1_grt.odb,$(TRIAL_RESULTS)/5_route.odb,$(TRIAL_RESULTS),trial_route_$(TRIAL_SETTINGS))
+endif
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=trial_extract_$(TRIAL_SETTINGS) \
 	    ECO_ODB=$(TRIAL_RESULTS)/5_route.odb RESULTS_DIR=$(TRIAL_RESULTS)
 	CLOCK_ODB=$(TRIAL_RESULTS)/5_route.odb CLOCK_SPEF="$(TRIAL_SPEF)" VIEWS=$(BUILD)/views \
