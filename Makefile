@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place place-gp cts route finish eco scan-shift xprop scan-shift-fault xprop-fault power-cone power-cone-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
+.PHONY: all synth floorplan place place-gp cts route finish eco eco-reroute-trial scan-shift xprop scan-shift-fault xprop-fault power-cone power-cone-fault picture mutants report-timing clean test model views placed-odb check-place check-floorplan \
         check-floorplan-fault check-place-fault clock-report hold-cells clock-report-fault hold-cells-fault sync-jitter sync-jitter-fault \
         clock-nets
 
@@ -81,7 +81,10 @@ finish: views
 
 # Timing repair on the routed database with extracted parasitics. The
 # repaired database is finished as the flow variant eco, so the database
-# before the ECO stays as it was.
+# before the ECO stays as it was. The stage is not part of make signoff or
+# of CI: it last ran whole at commit 05a4646 on route-17 (run eco-15), where
+# it lost hold and clock skew against the database it started from
+# (runs/repair-2.rst, runs/repair-3.rst).
 ECO_RESULTS := $(BUILD)/results/sky130hd/acr/eco
 ECO_LOGS    := $(BUILD)/logs/sky130hd/acr/base
 
