@@ -9,7 +9,7 @@ hierarchy is needed.
 
 ![Layout](runs/layout.png)
 
-The picture shows the finished database of `route-17` (commit 6d9892a) after its ECO stage (`eco-15`).
+The picture shows the finished database of `route-18` (commit b3ac26c), which `make signoff` signs off as routed.
 
 The design is not signed off. Release 1.0 (`doc/release_notes.rst`) hands it over from the release pass,
 the `make signoff` of commit 9b34cd3 from a clean clone (`route-14`, `runs/closure-5.rst`), whose sign-off
@@ -22,17 +22,20 @@ Since the release, directed simulation at the ports found faults at the AHB-Lite
 settings pipeline (design review rows C1 to C6). The RTL repairs are in commits 9e8c0a0 and cf8e92a, and
 their tests, which fail before the repairs and pass after them, in f8a2326 and 3a0e7da
 (`runs/repair-1.rst`). Commits c4f0841 and 21249d7 join the read words of the lanes and the solver on
-their way west (design review row B9). The bench also resets the core inside a drain and reads `COMMIT`
-right after `hresetn` (040602f, `runs/repair-2.rst`), and the function checks pass on that bench
-(`bench-9`). The layout is `route-17`, the rebuild of 6d9892a to the routed database, which gives the same
-layout as `route-16`. Its ECO stage (`eco-15`) ran with the step of 05a4646, which joins four clock nets
-that the stage's detailed router had cut inside the tree, and its sign-off run (`signoff-9`) ended with
-`SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing, the parasitics and the netlist simulation among
-them, and five stay open (`slack`, `electrical`, `clocks`, `antenna` and `rtl`). The ECO variant misses
-hold at scan inputs of lane 3's correlator, which the routed database before the stage meets
-(`signoff-8`), and its output setup is worse. Figures of a placed or routed database in the table below
-come from `signoff-9` and the project checks on the same database (`checks-8`) unless a row names another
-run. No whole `make signoff` has run 05a4646 in one go.
+their way west (design review row B9), and the bench resets the core inside a drain and reads `COMMIT`
+right after `hresetn` (040602f, `runs/repair-2.rst`). A read of `DELAY`, `RATE` or `WEIGHT` now has two
+wait states, since `acr_regs` registers the joined shadow word before `hrdata` (396fa22 and 28c7831, design
+review row B10, tests in b3ac26c); stray clock sinks are moved to a near leaf after the tree, and detailed
+routing has a third antenna round (2cddcfd). `make signoff` signs off the routed database and runs no ECO
+stage (`runs/repair-3.rst`).
+
+The layout is `route-18`, built and finished by the `make signoff` of b3ac26c from a clean clone. That
+run's sign-off step was killed by the kernel for memory 25 minutes in, when trial routings ran beside it,
+so the sign-off run and the project's checks ran again on the same database by the same steps:
+`make -o signoff-build signoff` in the same clone (`signoff-10`), and the checks by their make targets in
+a second clone beside it (`checks-9`). `signoff-10` ended with `SIGNOFF OPEN`: 23 checks pass, DRC, LVS, IR, routing, the parasitics, the crossings and the netlist simulation among them, and five stay open (`slack`, `electrical`, `clocks`, `antenna` and the `rtl` tool row). Output setup is met, hold inside the block is met at every corner in both modes, and skew is within 0.6 ns in every domain; one output misses hold at ff by 0.034 ns and setup inside the block misses by 0.051 ns. No whole `make signoff` has run b3ac26c in one go.
+Figures of a placed or routed database in the table below come from `signoff-10` and `checks-9` unless a
+row names another run.
 
 ## Targets
 
@@ -42,34 +45,35 @@ is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Function against the reference model | every run passes | 17 of 17 bench items on the RTL, with the core reset inside a drain and `COMMIT` read after `hresetn`; the five directed cases of the bus, reset and settings faults fail on 50a0b3c and pass (`hazard-1`), and `bus_release` passes; 16 of 16 reset runs with random synchronizer latency (`jitter-4`) | `bench-9`, 040602f |
-| Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff-9`, 05a4646 |
-| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.4% of lines, 98.2% of branches | `bench-9`, 040602f |
-| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 30 of 30, 18 of 20 | `bench-9`, 040602f |
+| Function against the reference model | every run passes | 17 of 17 bench items on the RTL, with two wait states on `DELAY`, `RATE` and `WEIGHT` reads (12 of 17 on the RTL of 5a8f9fb, `waits-1`); the directed cases of the hazard and settings benches pass, `shadow_clear` among them, which fails on 396fa22 and 5a8f9fb (`hazard-2`); 16 of 16 reset runs with random synchronizer latency (`jitter-4`, 040602f) | `signoff-10`, b3ac26c |
+| Throughput | at most 4.0 core cycles per combined sample | 4.0 | `signoff-10`, b3ac26c |
+| Line and branch coverage | 90% or more | 3 of 3 items pass; 98.4% of lines, 98.1% of branches | `signoff-10`, b3ac26c |
+| Mutants | 85% of 30, 70% of 20 in control | 3 of 3 items pass, with `acr_delay_model` kept as written (fault of the check); 96.7% over all, 90.0% in control | `signoff-10`, b3ac26c |
 | Project mutation run | 85% over all, 70% in control | 12 of 12, 14 of 16 | `mutants-14`, 040602f |
-| Size | planned 124,000 cells, synthesis within 1.5 times that | 179,391 cells in synthesis; the check passes | `signoff-9`, 05a4646 |
-| Setup, ss, `func` (estimate) | 0 ns or better | met inside the block; -1.004 ns at 5 of 67 outputs, all `hrdata`, 2.77 ns in all, from a lane 3 shadow word through the read joins to the port (open); -0.333 ns at 4 outputs before the ECO stage (`signoff-8`) | `signoff-9`, 05a4646 |
-| Setup, ss, `shift` | 0 ns or better | met | `signoff-9`, 05a4646 |
-| Hold and removal, ss, tt and ff (estimate) | 0 ns or better | removal met; hold misses in both modes at scan inputs of lane 3's correlator, by 0.202 ns at 31 endpoints at ss, 0.182 ns at 46 at tt and 0.140 ns at 51 at ff (open); met at every corner before the ECO stage (`signoff-8`) | `signoff-9`, 05a4646 |
-| Clock insertion at ss | 3.5 ns or less | 4.378 ns `clk_core`, 3.950 ns `clk_smp`, 4.200 ns `hclk`; 3.873, 3.907 and 4.121 ns before the ECO stage (`checks-7`); four attempts at the tree missed 3.5 ns (open) | `checks-8`, 05a4646 |
-| Skew within a domain | 0.6 ns or less | 0.856 ns `clk_core`, from lane 3's correlator to its own ring registers, 0.246 ns `clk_smp`, 0.479 ns `hclk` at ss; 0.856 ns over the three trees in `shift`; 0.454 ns `clk_core` and 0.701 ns in `shift` before the ECO stage (`checks-7`) (open) | `checks-8`, 05a4646 |
-| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.229 ns and 0.086 ns at ss | `checks-8`, 05a4646 |
-| Hold cells | under 8% of cell area, by cause | 218 cells, 0.15%: crossing 6, SRAM pin 2, scan 110, port 99, and one that the ECO stage added inside lane 3's delay buffer without any of the four causes (open) | `checks-8`, 05a4646 |
-| Scan chains | eight, lengths within 10% | 8 chains of 2,791 to 2,792 flops; shift through every chain and the four-state reset simulation pass | `checks-8`, 05a4646 |
-| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 46.11%; die 9,427,800 um2 | `checks-8`, 05a4646 |
-| Routing layers | met1 to met4 for signals | no overflow at global routing, no detailed-routing violation; `routing` passes 5 of 5; 51 nets over the antenna rule (open), 45 before the ECO stage | `route-17`, `eco-15`, `signoff-9`, 05a4646 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 127 pins over the slew limit and 14 over capacitance at ss, worst at the inputs of two clones that the ECO stage made (3.17 ns against 1.5 ns); 6 and 2 pins at tt (open); clock-pin slew at tt 258.46 ps against 150 ps at 29 pins (open) | `signoff-9`, 05a4646 |
-| Static IR drop | 3% per rail | 0.965% `VDD`, 0.988% `VSS` at 292 mW for the workload | `signoff-9`, 05a4646 |
-| DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-9`, 05a4646 |
-| Build time of `make signoff` | 5 hours to the summary | about 4 h 46 min in parts, not in one run: 1 h 58 min to the routed database, 28 min in the ECO stage, 1 h 38 min of sign-off run, 42 min for the project checks after it (open until one run measures it) | `route-17`, `eco-15`, `signoff-9`, `checks-8`, 05a4646 |
+| Size | planned 124,000 cells, synthesis within 1.5 times that | 179,471 cells in synthesis (`route-18`); the check passes | `signoff-10`, b3ac26c |
+| Setup, ss, `func` (estimate) | 0 ns or better | met at every output (-1.004 ns at 5 `hrdata` outputs on `route-17`'s ECO variant, `signoff-9`); -0.051 ns inside the block at 14 of 53,903 endpoints, 0.279 ns in all, from lane 0's delay model (open) | `signoff-10`, b3ac26c |
+| Setup, ss, `shift` | 0 ns or better | met | `signoff-10`, b3ac26c |
+| Hold and removal, ss, tt and ff (estimate) | 0 ns or better | removal met; hold met inside the block at every corner in both modes; -0.034 ns at ff in `func` at one output, `m_axis_cmb_tdata[28]` (open) | `signoff-10`, b3ac26c |
+| Clock insertion at ss | 3.5 ns or less | 3.919 ns `clk_core`, 3.803 ns `clk_smp`, 3.956 ns `hclk` (open; 4.097, 3.953 and 4.157 ns on `route-14`); four attempts at the tree missed 3.5 ns | `checks-9`, b3ac26c |
+| Skew within a domain | 0.6 ns or less | 0.516 ns `clk_core`, 0.277 ns `clk_smp`, 0.228 ns `hclk` at ss; 0.552 ns over the three trees in `shift` | `checks-9`, b3ac26c |
+| `clk_smp` and `clk_core` at crossings | within 0.6 ns | 0.370 ns and 0.123 ns at ss | `checks-9`, b3ac26c |
+| Hold cells | under 8% of cell area, by cause | 245 cells, 0.17%: crossing 10, SRAM pin 20, scan 117, port 97, and one on the removal path from lane 1's reset copy `u_reset_lane/copy_n` to `u_delay/frame_phase[1]` without any of the four causes (open) | `checks-9`, b3ac26c |
+| Scan chains | eight, lengths within 10% | 8 chains of 2,795 to 2,796 flops; shift through every chain and the four-state reset simulation pass | `checks-9`, b3ac26c |
+| Outline and utilization | about 2:1, 46% within one point | core 4,264.2 x 2,162.4 um (aspect 1.97), 46.17%; die 9,427,800 um2 | `checks-9`, b3ac26c |
+| Routing layers | met1 to met4 for signals | no overflow at global routing, no detailed-routing violation; `routing` passes 5 of 5; 30 nets over the antenna rule after three antenna rounds (open; 45 on `route-14`) | `route-18`, `signoff-10`, b3ac26c |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 280 pins over the slew limit and 19 over capacitance at ss, worst `u_lane[3].u_farrow/_25592_/Y` (2.125 ns against 1.486 ns); one SRAM output over capacitance at tt and ff (open); clock-pin slew at tt 159.15 ps against 150 ps at 23 of 22,417 pins, worst `u_solver/read_own[2]/CLK`, in both modes (open; 182.17 ps at 20 pins on `route-14`) | `signoff-10`, b3ac26c |
+| Static IR drop | 3% per rail | 0.97% `VDD`, 0.99% `VSS` at 293 mW for the workload | `signoff-10`, b3ac26c |
+| DRC, LVS | clean | DRC 3 of 3 and LVS 11 of 11 pass | `signoff-10`, b3ac26c |
+| Build time of `make signoff` | 5 hours to the summary | not measured in one run: 3 h 24 min to the finished database (`route-18`), 1 h 29 min of sign-off run (`signoff-10`) and about 50 min of project checks (`checks-9`), about 5 h 45 min in parts (open) | `route-18`, `signoff-10`, `checks-9`, b3ac26c |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | The test command of CI (`scripts/ci_test.sh`): model self-checks, vectors against their generator, `signoff` on lock, design, bench, mutants and coverage (mutants and coverage also run the directed benches `tb/acr_hazard_tb.sv` and `tb/acr_settings_tb.sv`), two seeds of `make sync-jitter`, the flow through global placement with scan stitching, `signoff --early` on the placed database, the floorplan check and its fault case, the chain balance and its fault case |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Flow stages; each saves its database under `build/flow/`. `eco` repairs the routed database and finishes it as the variant `eco` |
-| `make signoff` | Rebuilds from a clean tree to the routed database, runs the ECO stage (with up to four detailed-routing tries, each releasing the nets of the pins that DRT-1231 named, then a step that draws again the wires that the router cut, at port pins and inside nets, and stops on a net that stays cut or has no wires), then `signoff run signoff/acr.toml --record` whole, which writes the run's figures to `runs/signoff.csv`, and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. Where the ECO stage fails, the checks run on the database before it (variant `base`) and the summary fails on the ECO row. It takes hours and runs outside CI |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | Flow stages; each saves its database under `build/flow/` |
+| `make eco`, `eco-reroute-trial` | The ECO stage, outside `make signoff` and CI: `eco` repairs the routed database and finishes it as the variant `eco` (with up to four detailed-routing tries, each releasing the nets of the pins that DRT-1231 named, then a step that draws again the wires that the router cut); it last ran whole at commit 05a4646 on `route-17` (`eco-15`). `eco-reroute-trial` routes the nets in `TRIAL_NETS` again as the stage does and runs the clock report on the result (`runs/repair-3.rst`) |
+| `make signoff` | Rebuilds from a clean tree to the routed database (with a move of stray clock sinks to a near leaf after the tree and three antenna rounds after detailed routing), finishes it, then runs `signoff run signoff/acr.toml --record` whole on it, which writes the run's figures to `runs/signoff.csv`, and the project's checks (scan shift, four-state reset, power cones, clock report, hold cells, utilization, chain balance) on the result, and prints a summary. It signs off the routed database (variant `base`) and runs no ECO stage. It takes hours and runs outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, routed netlist with and without supplies, SPEF, stand-alone SDCs of both modes at each corner and the south-edge pin order into `build/handoff/`, from the last sign-off run (`HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_SPEF` name another database; an empty `HANDOFF_SPEF` estimates parasitics from placement) |
 | `make handoff-check`, `handoff-abstract`, `handoff-liberty`, `handoff-pins` | The checks of the hand-off views: the LEF abstract against the GDS, the timing models against the database at each corner, the south-edge pin order against the fabric's; each has a `-fault` target that shows it failing on a broken view |
 | `make clock-report`, `hold-cells`, `scan-shift`, `xprop`, `power-cone`, `utilization`, `scan-balance` | The project's own checks, one at a time; each has a `-fault` target that shows it failing on a bad input. `power-cone` stands in for the sign-off `rtl` check on the correlators' power registers (see below) |
@@ -84,49 +88,44 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayo
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and cause, and `runs/repair-2.rst` gives the
-latest round. The sign-off rows there describe the ECO variant of `route-17` and `signoff-9`.
+Every open item stands in `signoff/pending` with its figure and cause, and `runs/repair-3.rst` gives the
+latest round. The sign-off rows there describe `route-18`, `signoff-10` and `checks-9`.
 
-- **ECO stage.** On `route-17` the stage repaired setup at ss from -0.36 ns in its own estimate, routed its
-  changes in the second try after DRT-1231 in the first, and its last step drew again three port wires and
-  five wires of four clock nets that the detailed router had cut (`eco-15`, `runs/repair-2.rst`). The result
-  is connected and passes DRC, LVS, routing and the parasitics check, but its timing is worse than before
-  the stage. Hold misses at scan inputs of lane 3's correlator at every corner (0.202 ns at ss), and output
-  setup by 1.004 ns instead of 0.333 ns. The clock report shows where: the latest `clk_core` sink is now a
-  ring register of lane 3's correlator, at 4.378 ns, 0.5 ns later than the latest sink before the stage, and
-  the skew of `clk_core` is 0.856 ns. The stage's hold repair, which saw hold met (+0.03 ns) on the
-  parasitics from before its routing, added one hold cell without any of the four causes. Why the stage
-  delays that clock was not analysed. The router's cause for cutting the nets is not known either, and the
-  step mends its output rather than preventing it.
+- **One whole `make signoff`.** The `make signoff` of b3ac26c built and finished `route-18`, but its sign-off
+  step was killed for memory when trial routings ran beside it (`stop-3`). The sign-off run and the checks
+  ran again on the same database by the same steps (`signoff-10`, `checks-9`), so the result has not yet
+  come from one run, and the build time is not measured.
+- **Timing of `route-18`.** Hold at ff in `func` misses by 0.034 ns at one output, `m_axis_cmb_tdata[28]`,
+  whose budget follows the clock at `u_ingress/odd_data[32]` while the egress flop, on another tap of
+  `clk_smp`, gets its clock 16 ps earlier. Setup at ss misses by 0.051 ns inside the block at 14 endpoints
+  in lane 0's delay model, where `route-14` missed by 0.129 ns. The hold-cell report finds one cell,
+  `u_lane[1].u_reset_lane/hold6505` on a removal path from lane 1's reset copy, with none of its four
+  causes. Each needs a change on the routed database; none was made.
+- **ECO stage.** `make eco` is outside `make signoff` and CI; it last ran whole at 05a4646 on `route-17`
+  (`eco-15`), where it lost hold at every corner at scan inputs of lane 3's correlator, delayed that
+  correlator's ring clock by about 0.5 ns, raised the antenna count from 45 to 51, and added one hold cell
+  without a cause (`runs/repair-2.rst`). Since b6ce5c1 it routes changed nets with the global routing
+  stage's layer adjustments and resistance awareness, but on `route-18` the 42 nets of that ring clock got
+  the same guides with and without them (`reroute-1`, `reroute-2`), so why the stage's routing moves that
+  clock is still not known (`runs/repair-3.rst`, section 4).
 - **Antenna diodes.** Global routing of `route-16` placed 16,620 diodes (13,948 in `route-15`), nearly
   all on nets whose pins lie more than 300 um apart, where a met3 run of about 340 um into a small gate
   needs some 17 diodes under the kit's side-area rule and the 30% margin of the repair
-  (`runs/repair-1.rst`, section 4.3). The largest cluster is at lane 0's read joins (1,022 diodes), which
-  did not hold up detailed routing.
-- **Setup at the read port.** Setup at ss misses by 1.004 ns at 5 of 67 outputs after the ECO stage,
-  and by 0.333 ns at 4 before it, all `hrdata`. The path runs with no register from a lane 3 shadow word
-  through the read joins of every lane and the solver (0.8 to 1.5 ns each) to the port. Setup inside the
-  block and removal pass.
-- **Slew and capacitance.** 127 and 14 pins at ss remain after the ECO stage (200 and 14 before it),
-  the worst at the inputs of two clones that the stage made (3.17 ns against 1.5 ns); at tt 6 pins exceed
-  slew and 2 capacitance, one of them an SRAM output.
-- **Clock trees.** Insertion at ss is 3.9 to 4.4 ns against 3.5 ns, set by the two levels below each tap;
-  four attempts missed it (`runs/closure-1.rst`, `runs/closure-3.rst`). Before the ECO stage skew within each
-  domain was within 0.6 ns, but not over the three trees in `shift` (see the table); clock-pin slew at tt is
-  258.46 ps at 29 pins, the worst at the solver's read word register.
-- **Antennas.** 45 nets after two antenna rounds, and 51 after the ECO stage, which counts its antennas
-  without repairing them; the worst is now a met3 run into a lane 0 shadow gate. The cause is known (long
-  runs that end at small gates, `runs/closure-1.rst`).
-- **Build time.** The parts of the rebuild add up to about 4 h 46 min: 1 h 58 min to the routed database
-  (`route-17`), 28 min in the ECO stage (`eco-15`), 1 h 38 min of sign-off run (`signoff-9`) and
-  42 min for the project checks after it (`checks-8`). The summary was not reached in one run, so the
-  target is not yet measured.
-- **Netlist against RTL.** On the netlists of `route-16` and `route-17` the `rtl` check pairs far fewer
-  registers than before (12,506 of the RTL without a partner) and reports 2,358 registers and 8 outputs
-  different through them,
-  while the same netlist passes `equiv` and the bench on the netlist, and `make power-cone` passes. The
-  cause was not analysed. On `route-14`'s netlist its 45 differences in one lane's `b_power` were shown to
-  be the check's own fault (`bpower-1`, `runs/pass-5.rst`).
+  (`runs/repair-1.rst`, section 4.3).
+- **Slew and capacitance.** 280 pins over the slew limit and 19 over capacitance at ss (200 and 14 on
+  `route-16`), the worst at `u_lane[3].u_farrow/_25592_/Y` (2.125 ns against 1.486 ns); at tt and ff one
+  SRAM output exceeds capacitance. No repair runs after detailed routing.
+- **Clock trees.** Insertion at ss is 3.80 to 3.96 ns against 3.5 ns, set by the two levels below each
+  tap; four attempts missed it (`runs/closure-1.rst`, `runs/closure-3.rst`). Skew is within 0.6 ns in each
+  domain and over the three trees in `shift`. Clock-pin slew at tt is 159.15 ps at 23 pins, the worst at the solver's read word register (182.17 ps at 20 pins on `route-14`).
+- **Antennas.** 30 nets after three antenna rounds; the worst is a met3 run into a lane 0 shadow gate. The
+  cause is known (long runs that end at small gates, `runs/closure-1.rst`).
+- **Netlist against RTL.** On `route-18`'s netlist the `rtl` check pairs the registers again and reports
+  45 differences, all in lane 1's `b_power` (`signoff-10`), the pattern that was shown to be the check's
+  own fault on `route-14`'s netlist (`bpower-1`, `runs/pass-5.rst`). `make power-cone` proves that cone
+  equal to the RTL in all four lanes of the same netlist (`checks-9`), and the row is kept as a `tool:` row.
+  On the netlists of `route-16` and `route-17` the check had paired far fewer registers, for a reason not
+  analysed.
 - **Mutants.** The check's netlist of `acr_delay_model` is misread by Verilator, so the module is kept as
   written under `[[mutants.keep]]` and `scripts/mutants.py` mutates it instead (`runs/mutants-tool.rst`). The
   check leaves two survivors in control, the lost resets of `bank_rd_req` and `readback_req`, each
